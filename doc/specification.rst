@@ -1,0 +1,250 @@
+Specification of the multi-line laser tracker
+=============================================
+
+The multi-line laser tracker labels each ridge peak of a 1,280 x 1,024 sensor
+row with the laser line (0 to 7) that made it. For every row it predicts where
+each line crosses the row from the previous frame's 3D points under the new
+inertial pose, gates the row's peaks against those predictions, and resolves
+conflicts with a greedy matcher. Matched peaks on every eighth row are
+triangulated into 3D points for the next frame. The block ``mlt_tracker`` is
+built flat as one level in IHP SG13G2 at 136 MHz. The ports, beat formats and
+registers are given in the interface description.
+
+Rates
+-----
+
+The sensor delivers 400 frames/s of 1,024 rows. At 136 MHz (7.35 ns) a row
+therefore has 332 ``clk_core`` cycles (136 MHz / 409,600 rows/s = 332.03).
+The block holds ``PEAKS`` peaks of each row, 12 in this release, and must
+emit a row's last label within 40 cycles of its last peak beat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Stream parser
+     - ``peak_parser``, ``peak_regfile``
+     - Decodes tags, counts rows, keeps the ``PEAKS`` strongest peaks of a row in
+       a double-buffered register file sorted by rank, passes configuration
+       packets and markers on in order
+   * - Configuration
+     - ``config_regs``
+     - Shadow and active register sets; the shadow set is copied at a frame marker
+   * - Pose port
+     - ``pose_port``, ``pose_sync``
+     - Collects twelve words in ``clk_pose`` and passes the held bank to
+       ``clk_core`` with a four-phase request and acknowledge
+   * - Geometry pipeline
+     - ``geometry_pipe``, ``reciprocal``
+     - Motion composition, projection and triangulation on four 17 x 17
+       multipliers; one operation every four cycles
+   * - Sequencer
+     - ``track_sequencer``
+     - Schedules the geometry operations, owns the memory ports, clears both
+       memories after reset, paces ``peak_ready``
+   * - Gate interpolator
+     - ``gate_interp``
+     - Reads a band's two sample rows of windows and interpolates the window
+       of each line for each row
+   * - Cost array
+     - ``cost_array``
+     - ``PEAKS`` x 8 distance cells, each with its bid flag
+   * - Greedy matcher
+     - ``greedy_matcher``
+     - Mutual-choice rounds over the free-masked costs
+   * - Label output
+     - ``label_output``
+     - Formats labels, row beats, markers and responses into one stream with a
+       queue
+   * - Wrappers
+     - ``point_sram``, ``gate_sram``, ``clock_gate``, ``sync_cell``,
+       ``reset_sync``
+     - Memories, clock gates (sg13g2_slgcp_1) and synchronizers
+
+Arithmetic
+----------
+
+All quantities are integers. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. ``bitlength(a)`` of a positive integer is the
+position of its highest set bit plus one. A result marked invalid makes the
+whole point or window invalid.
+
+Formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Column u, cx, window centre
+     - Unsigned 16 bits, 1/32 pixel
+   * - Row v
+     - 0 to 1023, converted to 1/32 pixel as v << 5
+   * - fx
+     - Unsigned 16 bits, 1/16 pixel
+   * - kx, ky
+     - Unsigned 16 bits, 2^24 / focal length in pixels
+   * - Ray components rx, ry; plane normal; rotation entries
+     - Signed 16 bits, 2^-14
+   * - Point X, Y, Z; plane offset d; translation
+     - Signed 16 bits, 1/16 mm (Z = 0 marks an invalid point)
+   * - Gate half-width
+     - Unsigned 13 bits, 1/32 pixel
+
+The constants are ``ZMIN`` = 64 (4 mm) and ``DEN_MIN`` = 1024 (1/16).
+
+Reciprocal. For 32,768 <= m <= 65,535, ``RECIP(m) = min(65535, floor(2^31 / m))``.
+The unit computes it from a table seed and two Newton steps and corrects the
+last unit, so that the result is exactly this value for every m.
+
+Motion composition. When a pose (Rn, tn) arrives, the motion from the
+reference pose (Ro, to) is composed for rows i = 0 and i = 2 only, because
+projection needs only X' and Z'::
+
+    M[i][j] = sat16((Rn[0][i]*Ro[0][j] + Rn[1][i]*Ro[1][j] + Rn[2][i]*Ro[2][j]) >>> 14)
+    T[i]    = sat16((Rn[0][i]*(to[0]-tn[0]) + Rn[1][i]*(to[1]-tn[1]) + Rn[2][i]*(to[2]-tn[2])) >>> 14)
+
+``sat16`` clamps to -32,768 and 32,767. The reference pose after reset is the
+identity (16,384 on the diagonal) with zero translation. A frame without a
+pose uses the identity motion: M[0] = (16384, 0, 0), M[2] = (0, 0, 16384),
+T = (0, 0).
+
+Projection of a point (X, Y, Z), valid when Z is not 0::
+
+    Xp = ((M[0][0]*X + M[0][1]*Y + M[0][2]*Z) >>> 14) + T[0]      invalid unless -32768 <= Xp <= 32767
+    Zp = ((M[2][0]*X + M[2][1]*Y + M[2][2]*Z) >>> 14) + T[2]      invalid unless ZMIN <= Zp <= 32767
+    k  = bitlength(Zp)
+    y  = RECIP(Zp << (16 - k))
+    q  = (Xp * y) >>> (k + 1)                                      invalid unless -32768 <= q <= 32767
+    c  = cx + ((fx * q) >>> 13)                                    invalid unless 0 <= c <= 65535
+
+The window written for the point has centre c, the line's gate half-width
+and the valid flag. An invalid projection writes an invalid window.
+
+Triangulation of a matched peak at column u on sample row v for line l::
+
+    rx  = sat16(((u - cx) * kx) >>> 15)
+    ry  = sat16((((v << 5) - cy) * ky) >>> 15)
+    den = sat16((nx*rx + ny*ry + nz*16384) >>> 14)                 invalid if |den| < DEN_MIN
+    a   = |den|
+    k   = bitlength(a)
+    y   = RECIP(a << (16 - k))
+    t   = (d * y) >>> (k + 1), negated when den < 0                invalid unless ZMIN <= t <= 32767
+    X   = (t * rx) >>> 14                                          invalid unless -32768 <= X <= 32767
+    Y   = (t * ry) >>> 14                                          invalid unless -32768 <= Y <= 32767
+    Z   = t
+
+An invalid triangulation writes the point (0, 0, 0).
+
+Window interpolation. Row r lies in band b = r >> 3, at step s = r & 7,
+between sample rows 8b and 8b + 8. Let w0 be line l's window at sample row
+8b and w1 its window at sample row 8b + 8 (for band 127, w1 = w0)::
+
+    both valid:   c = c0 + (((c1 - c0) * s) >>> 3),  h = h0 + (((h1 - h0) * s) >>> 3)
+    only w0:      c = c0, h = h0
+    only w1:      c = c1, h = h1
+    neither:      c, h = the line's acquisition window (not a prediction)
+
+Cost. A held peak at column u bids for an enabled line when |u - c| <= h,
+with cost |u - c|, which fits 13 bits because h does.
+
+Because the window is stored at the sample row where the point was measured,
+the prediction ignores the vertical image motion of the point between frames.
+At 400 frames/s that motion is a few rows, and a laser line's column changes
+slowly along the rows, so the gate half-width absorbs it.
+
+Frame schedule
+--------------
+
+The point memory holds, for each line l and sample row 8j (j = 0 to 127),
+the point measured at that row in the previous frame. The window memory
+holds, for the same entries, the window predicted for this frame. Both are
+single-buffered, and the schedule reads every entry before it is overwritten:
+
+1. At a frame marker, the shadow configuration becomes active and the held
+   pose, if any, becomes the frame's motion and the new reference pose. The
+   points of sample rows 0 and 8 are projected and their windows written.
+   ``peak_ready`` stays low until that is done.
+2. When row 8b of the frame is accepted (b = 0 to 125), the points of sample
+   row 8(b + 2) are projected and their windows written.
+3. Every point is set invalid as it is read for projection, so a line that
+   this frame does not match at a sample row leaves no stale point.
+4. When a sample row 8b is matched, each matched line's peak is triangulated
+   and written as the point of (l, 8b).
+5. Row r of the frame uses the windows of sample rows 8b and 8b + 8, which
+   steps 1 and 2 wrote before row 8b arrived.
+6. After a reset the sequencer writes every entry of both memories invalid.
+
+A frame marker takes effect after every operation of the rows accepted
+before it has finished. A frame that ends before row 1023 leaves the points
+of the sample rows that it did not reach from an earlier frame; the next
+frame projects them as if they were its previous frame's.
+
+Matcher
+-------
+
+Each round has two selections over the same free-masked costs. Every free
+line chooses its cheapest free peak (ties to the lower rank), and every free
+peak chooses its cheapest free line (ties to the lower line). Each pair that
+chose each other is assigned, and both leave the free sets. The result equals
+the sequential greedy assignment: the least bid among the free pairs is always
+mutual, so each round assigns at least one line and eight rounds suffice, and
+a pair assigned in a round is the least bid of its line and its peak, so no
+cheaper bid is taken away from it.
+
+Row pipeline
+------------
+
+Cycles are counted in ``clk_core`` from the acceptance of a row's last beat
+(cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - Banks swap; the row's windows are ready
+   * - 2 to 3
+     - Cost array registers its inputs, then its costs
+   * - 4 to 27
+     - At most eight rounds of at most three cycles
+   * - 28
+     - Labels queued
+   * - 29 to 36
+     - At most eight label beats leave
+
+``peak_ready`` is held low while the matcher's worst-case remaining work on
+the previous row would make the next row miss the 40-cycle bound, so
+back-to-back rows are paced at about 30 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - Points
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 4
+     - {Z, Y, X}
+     - {line bit, sample row}
+   * - Windows
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4
+     - {0, 0, valid, half-width[12:0], centre[15:0]}
+     - {line bit, sample row}
+
+Macro m holds lines 2m and 2m + 1. A_DLY is tied high, the BIST inputs low
+and the bit masks high, inside the wrappers. Read data is registered by flops
+at the DOUT pins with no logic in between.

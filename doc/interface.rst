@@ -395,7 +395,7 @@ With ``label_ready`` held high, a row's last output beat transfers at most 40
 ``clk_core`` cycles after its last peak beat was accepted. Rows of 12 peaks
 offered back to back are accepted at a mean of well under 332 cycles a row.
 ``peak_ready`` is low while ``rst_core_n`` is asserted, for the memory clear
-of 256 cycles after it is released, for up to 128 cycles after each frame
+of 256 cycles after it is released, for up to 320 cycles after each frame
 marker, and whenever the matcher or the output queue is busy; a sender must
 not assume any other pattern.
 

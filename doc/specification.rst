@@ -169,7 +169,9 @@ single-buffered, and the schedule reads every entry before it is overwritten:
 1. At a frame marker, the shadow configuration becomes active and the held
    pose, if any, becomes the frame's motion and the new reference pose. The
    points of sample rows 0 and 8 are projected and their windows written.
-   ``peak_ready`` stays low until that is done.
+   ``peak_ready`` stays low until that is done, for at most 320 cycles,
+   which is less than one sensor row (332 cycles), so the front end holds
+   at most one row.
 2. When row 8b of the frame is accepted (b = 0 to 125), the points of sample
    row 8(b + 2) are projected and their windows written.
 3. Every point is set invalid as it is read for projection, so a line that
@@ -248,3 +250,87 @@ Memories
 Macro m holds lines 2m and 2m + 1. A_DLY is tied high, the BIST inputs low
 and the bit masks high, inside the wrappers. Read data is registered by flops
 at the DOUT pins with no logic in between.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 7.35 ns (136 MHz) in ``func``, 40 ns in ``shift``
+     - Everything but the pose port
+   * - ``clk_pose``
+     - 20 ns (50 MHz) in ``func``, 40 ns in ``shift``
+     - ``pose_port`` and the pose side of ``pose_sync``
+
+The two clocks are asynchronous. Only three things cross between them: the
+request and the acknowledge, each through a two-flop ``sync_cell``, and the
+held pose bank, which is stable from before the request rises until the
+acknowledge has been seen. The crossings are bounded to one core period by
+``set_max_delay -ignore_clock_latency``.
+
+Each reset is asserted asynchronously and released through a two-flop
+``reset_sync`` in its own domain. In scan test mode the synchronizer is
+bypassed, so that no scan chain can reset the core in the middle of a shift.
+
+The clock enters at the south edge centre. Clock nets above the leaf level
+run on Metal4 and Metal5 only, at double width and double spacing, north
+through the centre and into the memory channels from their open ends, so
+that no trunk crosses a macro. The tree targets are 0.6 ns of skew and 2.7 ns
+of insertion delay at the slow corner. Leaf clusters have at most eight sinks
+because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
+drives one buffer, which drives the gated registers, because the gate alone
+reaches 0.26 ns of transition at the slow corner with eight loads.
+
+Floorplan
+---------
+
+The core is a rectangle with a 1.5:1 aspect ratio, long side horizontal, at
+52% utilization: standard cells of the routed design, without fill, plus the
+macros, over the core area. The eight macros take 481,353 um2
+(4 x 596.48 x 118.78 plus 4 x 416.64 x 118.78), so the core area is
+(cells + 481,353) / 0.52. The outline is fixed at RTL freeze from the
+measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - North-west
+     - Point memories as two mirrored pairs (R0 above MX), each pair facing an
+       80 um channel that opens east; the DOUT capture flops and the address
+       registers are placed in the channel
+   * - North-east
+     - Gate memories, arranged alike, with channels opening west
+   * - North centre
+     - Pose port and crossing under the north pins, geometry pipeline,
+       sequencer
+   * - South band
+     - Parser under the peak pins (west), cost array and matcher (centre),
+       label output under the label pins (east), configuration and gate
+       interpolator beside the matcher
+
+Every macro pin is on its bottom edge, so a macro placed R0 faces down and
+its MX partner faces up into the same channel. The macros are placed by
+script from their instance names, flush with the north edge, with a soft
+placement blockage over each channel mouth. Metal5 runs horizontally over the
+macros and carries the supply straps there, so no signal crosses a macro.
+
+Both streams leave the south edge in the front end's pin order, which the
+pin-order file states once. The pose port, its clock and reset, and the scan
+ports are on the north edge between the two macro stacks.
+
+Power
+-----
+
+Standard cells are fed by Metal1 rails. TopMetal1 straps run across the whole
+core, and Metal5 straps over the macros tie their Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!). The block's supply pins are on TopMetal1, and TopMetal2
+is left to the chip. Static IR drop is held to 2.5% per rail, with the block
+fed only where the chip's TopMetal2 straps cross it, at the pitch that the
+integration notes give.

@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan added the R-cases, and writing the specification added the S-cases. Each
+row gives the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. The status of each test is kept in the README
+and in the run records, which say what was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Costs A-P0 = 3, A-P1 = 2, B-P0 = 5, C-P1 = 1. A bid and grant round gives C-P1 and B-P0, where sequential greedy gives C-P1 and A-P0.
+     - serious
+     - A pair is assigned only when each chose the other among all free lines and peaks, ties by cost, line, rank.
+     - Matcher unit bench (directed and random rows); bench run ``review``
+   * - DR-2
+     - The pose is absolute, but was used as the motion since the last frame. A scanner at rest at 10 degrees predicts column 986 for a line at 640.
+     - serious
+     - The motion R_new^T R_old, R_new^T (t_old - t_new) is composed when a pose arrives; points stay in camera coordinates.
+     - Bench run ``review``, constant non-identity pose over several frames
+   * - DR-3
+     - Without a pose the early projection never ran and rows 0 and 8 kept stale points. A pose or a configuration arriving near the marker mixed two frames.
+     - serious
+     - Pose and configuration are decided at the marker, rows 0 and 8 are projected after it, every point is invalidated as it is read, and a newer pose replaces a held one.
+     - Bench runs ``review`` and ``pose_timing``
+   * - DR-4
+     - In shift the reset synchronizer flops sit on a chain, so a 0 in the last stage resets the core in mid-shift.
+     - serious
+     - ``reset_sync`` passes the port reset through while ``scan_mode`` is 1.
+     - Scan shift simulation with 0 in every synchronizer stage
+   * - DR-5
+     - A short row right after a row that needs eight rounds waits for the matcher and leaves after 44 cycles or more.
+     - serious
+     - ``peak_ready`` is held low while the matcher's remaining work on the previous row would break the bound.
+     - Bench run ``review`` (back-to-back worst case); ``row_latency`` over every row of ``workload``
+   * - DR-6
+     - The SRAM read budget left out the capture setup and the unshared clock path derate; the SRAM inputs need 1.1 ns of hold.
+     - serious
+     - DOUT goes straight to flops in the wrapper, each SRAM clock sits on its capture flops' branch, hold cells are budgeted in the channels.
+     - Routed timing at both corners on every SRAM path
+   * - DR-7
+     - Four 12-way selection levels take 7.0 to 7.7 ns against 7.35.
+     - moderate
+     - Rounds may take up to three cycles; the compare matrices are computed once a row so that the round is masking only.
+     - Placed timing on the round loop
+   * - DR-8
+     - The plan's size summed to about 40,000 cells.
+     - moderate
+     - The geometry pipeline issues every four cycles on four multipliers.
+     - Cell count at the first synthesis
+   * - DR-9
+     - sg13g2_slgcp_1 driving eight clock pins reaches 0.26 ns of transition.
+     - moderate
+     - Each clock gate drives one buffer that drives its sinks.
+     - Clock transition at every corner after the clock tree
+   * - DR-10
+     - A frame marker right after row 1023 left before that row's labels.
+     - moderate
+     - Markers and responses wait until every earlier row has queued its labels.
+     - Bench run ``review``
+   * - DR-11
+     - A pose reset just after the request rose cleared the bank, and the core took a pose of zeros.
+     - moderate
+     - The bank has no reset, ``pose_ready`` stays low after a pose reset until the acknowledge reads low, and a small depth or denominator gives an invalid result.
+     - Bench runs ``pose_reset`` (reset in each cycle of a transfer) and ``review`` (point behind the camera)
+   * - R-1
+     - Empty rows and half-filled beats were undefined. A front end that skips an empty row shifts every later row number, and the unused half of a beat can win a line.
+     - serious
+     - Every row is sent, an empty row as one beat; intensity 0 marks an empty peak; a row without labels gives one tag-3 beat.
+     - Bench run ``rows``
+   * - R-2
+     - A pose reset after six words leaves the sender's remaining words to be stored as the next pose's first words, and every later pose is mixed.
+     - serious
+     - The word count clears after 16 idle cycles; words of a pose come with shorter gaps and poses are separated by longer ones.
+     - Bench run ``pose_reset``
+   * - R-3
+     - A pose finished 15 ns before its marker is seen by the core only after it, and is then used for the next frame, with a good flag.
+     - serious
+     - The interface gives a 200 ns lead for a pose to count, and forbids a pose before the previous frame's marker.
+     - Bench run ``pose_timing``
+   * - R-4
+     - With every input registered, the label output register cannot follow ``label_ready`` and either repeats or loses a beat, and a one-beat row slips in before ``peak_ready`` falls.
+     - serious
+     - Handshake inputs are exempt: ``label_ready`` advances the output register directly, and the peak handshake feeds ``peak_ready``'s next state.
+     - Bench runs ``backpressure`` and ``review``
+   * - S-1
+     - The composition's translation difference is 17 bits and the reciprocal is an unsigned 16-bit value, so 16 x 16 multipliers cannot hold the operands.
+     - minor
+     - The four multipliers are 17 x 17 signed.
+     - Geometry unit bench
+   * - S-2
+     - The plan gave no minimum reset lengths.
+     - minor
+     - Four cycles of each reset's own clock, given in the interface.
+     - Bench runs ``core_reset``, ``pose_reset``, ``both_resets``
+   * - S-3
+     - A frame cut short before row 1023 leaves its unreached sample rows' points from an older frame.
+     - minor
+     - Stated in the specification; the model keeps the same memories, so the bench predicts it.
+     - Bench run ``rows``

@@ -1,0 +1,124 @@
+#!/usr/bin/env bash
+# Matcher timing check
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build="$root/build/unit_matcher/timing"
+liberty="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+peaks="${PEAKS:-12}"
+
+# Check the tools and the library
+for tool in yosys sta; do
+  command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+[ -f "$liberty" ] || { echo "FAIL: $liberty not found"; exit 1; }
+mkdir -p "$build"
+
+# Write the wrapper that joins the two stages
+cat > "$build/matcher_timing_top.sv" <<VERILOG
+// Cost array and matcher timing wrapper
+module matcher_timing_top #(
+  parameter int PEAKS = $peaks
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   start,
+  input  logic [PEAKS-1:0]       peak_valid,
+  input  logic [PEAKS-1:0][15:0] peak_column,
+  input  logic [7:0]             line_enable,
+  input  logic [7:0][15:0]       win_centre,
+  input  logic [7:0][12:0]       win_half,
+  output logic                   busy,
+  output logic                   done,
+  output logic [7:0]             line_matched,
+  output logic [7:0][3:0]        line_peak,
+  output logic [7:0][12:0]       line_cost
+);
+  logic                        cost_valid;
+  logic [PEAKS-1:0][7:0]       bid;
+  logic [PEAKS-1:0][7:0][12:0] cost;
+
+  cost_array #(.PEAKS(PEAKS)) costs (.*);
+
+  greedy_matcher #(.PEAKS(PEAKS)) matcher (
+    .clk, .rst_n, .start(cost_valid), .bid, .cost,
+    .busy, .done, .line_matched, .line_peak, .line_cost
+  );
+endmodule
+VERILOG
+
+# Give abc the driver and load that the flow uses
+cat > "$build/abc.constr" <<CONSTR
+set_driving_cell sg13g2_buf_4
+set_load 6.0
+CONSTR
+
+# Synthesize against the slow corner
+# The abc delay target is the period divided by the aging derate, because
+# abc knows no derate.
+echo "timing: synthesizing cost_array and greedy_matcher at PEAKS=$peaks"
+cat > "$build/synth.ys" <<YOSYS
+read_slang $root/rtl/cost_array.sv $root/rtl/greedy_matcher.sv $build/matcher_timing_top.sv --top matcher_timing_top
+hierarchy -top matcher_timing_top
+synth -flatten -top matcher_timing_top
+dfflibmap -liberty $liberty -dont_use sg13g2_dfrbp_2
+abc -D 6600 -constr $build/abc.constr -liberty $liberty
+opt_clean -purge
+setundef -zero
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+stat -liberty $liberty
+write_verilog -noattr $build/matcher_timing_top.v
+YOSYS
+timeout 1800 yosys -q -l "$build/synth.log" -s "$build/synth.ys" >/dev/null
+grep -q "Chip area" "$build/synth.log" || { echo "FAIL: synthesis gave no statistics"; exit 1; }
+
+# Time the register paths with the aging derate
+echo "timing: running sta"
+cat > "$build/timing.tcl" <<TCL
+read_liberty $liberty
+read_verilog $build/matcher_timing_top.v
+link_design matcher_timing_top
+create_clock -name clk_core -period 7.35 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
+set_timing_derate -late 1.113 -cell_delay
+set_load 0.01 [all_outputs]
+
+# Sort the registers by the stage that owns their output
+set cost_stage {}
+set round_loop {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_df*" *] {
+  set output [get_nets -of_objects [get_pins -of_objects \$cell -filter "direction == output"]]
+  if {[string match "cost*" [get_full_name \$output]] || [string match "bid*" [get_full_name \$output]]} {
+    lappend cost_stage \$cell
+  } else {
+    lappend round_loop \$cell
+  }
+}
+puts "registers: cost stage [llength \$cost_stage], matcher [llength \$round_loop]"
+
+# Report the worst path into each group
+foreach group {cost_stage round_loop} {
+  set endpoints [set \$group]
+  report_checks -path_delay max -from [all_registers] -to \$endpoints -format full -fields {fanout slew} -digits 3
+  set path [find_timing_paths -path_delay max -from [all_registers] -to \$endpoints]
+  puts "SLACK \$group [format %.3f [get_property \$path slack]]"
+}
+TCL
+timeout 1800 sta -no_splash -exit "$build/timing.tcl" > "$build/timing.log" 2>&1 || { echo "FAIL: sta failed, see $build/timing.log"; exit 1; }
+grep -E "^registers|^SLACK" "$build/timing.log"
+
+# Hold both stages to the margin that placement needs
+margin="${MARGIN:-0.8}"
+cells=$(awk '/ cells$/ {count = $1} END {print count}' "$build/synth.log")
+echo "timing: $cells cells, log in $build/timing.log"
+[ "$(grep -c '^SLACK' "$build/timing.log")" -eq 2 ] || { echo "FAIL: sta reported no slack"; exit 1; }
+awk -v margin="$margin" '
+  /^SLACK/ {
+    if ($3 + 0 < margin) {
+      printf "FAIL: %s slack %s ns is under the %s ns margin\n", $2, $3, margin
+      short = 1
+    }
+  }
+  END { exit short }
+' "$build/timing.log" || exit 1
+echo "timing: PASS, both stages keep $margin ns"

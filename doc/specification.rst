@@ -41,8 +41,9 @@ Units
        ``clk_core`` with a four-phase request and acknowledge
    * - Geometry pipeline
      - ``geometry_pipe``, ``reciprocal``
-     - Motion composition, projection and triangulation on four 17 x 17
-       multipliers; one operation every four cycles
+     - Motion composition, projection and triangulation on one 17 x 17
+       multiplier with a serial divider; one projection or triangulation
+       every 16 cycles
    * - Sequencer
      - ``track_sequencer``
      - Schedules the geometry operations, owns the memory ports, clears both
@@ -99,8 +100,8 @@ Formats:
 The constants are ``ZMIN`` = 64 (4 mm) and ``DEN_MIN`` = 1024 (1/16).
 
 Reciprocal. For 32,768 <= m <= 65,535, ``RECIP(m) = min(65535, floor(2^31 / m))``.
-The unit computes it from a table seed and two Newton steps and corrects the
-last unit, so that the result is exactly this value for every m.
+The unit computes it exactly by restoring division, one quotient bit a cycle
+for 16 cycles.
 
 Motion composition. When a pose (Rn, tn) arrives, the motion from the
 reference pose (Ro, to) is composed for rows i = 0 and i = 2 only, because

@@ -4,11 +4,11 @@ module geometry_pipe (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              op_valid,
-  output logic              op_ready,     // every second cycle from 16 cycles after an accept, 64 after a compose
+  output logic              op_ready,     // every second cycle from 16 cycles after an accept, 62 after a compose
   input  logic [1:0]        op_code,      // 0 compose, 1 project, 2 triangulate, 3 ignored
   input  logic [9:0]        op_tag,
   input  logic [23:0][15:0] op_operand,
-  output logic              res_valid,    // 42 cycles after a project accept, 44 after a triangulate, 65 after a compose
+  output logic              res_valid,    // 35 cycles after a project accept, 39 after a triangulate, 63 after a compose
   output logic [1:0]        res_code,
   output logic [9:0]        res_tag,
   output logic [7:0][15:0]  res_word
@@ -99,7 +99,7 @@ module geometry_pipe (
   logic                middle_negative;
   logic                middle_fault;
 
-  logic [13:1]         back_stage;
+  logic [8:1]          back_stage;
   logic                back_triangulate;
   logic                back_negative;
   logic [9:0]          back_tag;
@@ -113,10 +113,7 @@ module geometry_pipe (
   logic                column_bad;
   logic                coordinate_bad;
   logic                project_fault;
-  logic                result_shift;
-  logic                result_clear;
-  logic                result_last;
-  logic [15:0]         result_entry;
+  logic                triangulate_fault;
 
   // Extend a word to a multiplier operand
   function automatic logic [16:0] extend(input logic [15:0] word, input logic is_signed);
@@ -192,7 +189,7 @@ module geometry_pipe (
     end else begin
       phase <= !phase;
       if (accept) begin
-        wait_pairs <= (op_code == OP_COMPOSE) ? 5'd31 : 5'd7;
+        wait_pairs <= (op_code == OP_COMPOSE) ? 5'd30 : 5'd7;
       end else if (phase && wait_pairs != 5'd0) begin
         wait_pairs <= wait_pairs - 5'd1;
       end
@@ -242,7 +239,7 @@ module geometry_pipe (
   end
 
   // Count the front steps
-  assign front_last = (front_code == OP_COMPOSE) ? 6'd64 : 6'd16;
+  assign front_last = (front_code == OP_COMPOSE) ? 6'd62 : 6'd16;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,7 +416,7 @@ module geometry_pipe (
   assign dot_fits = dot_wide[19:15] == '0 || dot_wide[19:15] == '1;
   assign dot_word = dot_fits ? dot_wide[15:0] : {dot_wide[19], {15{!dot_wide[19]}}};
 
-  // Keep Xp, the rays, T0 and T2
+  // Keep Xp, the rays and T0
   always_ff @(posedge clk) begin
     if (front_step == 6'd8 && front_code == OP_PROJECT) begin
       front_x <= dot_word;
@@ -433,9 +430,6 @@ module geometry_pipe (
     end
     if (front_step == 6'd14 && front_code == OP_COMPOSE) begin
       front_x <= dot_word;
-    end
-    if (front_step == 6'd26 && front_code == OP_COMPOSE) begin
-      front_y <= dot_word;
     end
   end
 
@@ -492,7 +486,7 @@ module geometry_pipe (
     if (!rst_n) begin
       back_stage <= '0;
     end else begin
-      back_stage <= {back_stage[12:1], inverse_done};
+      back_stage <= {back_stage[7:1], inverse_done};
     end
   end
 
@@ -519,8 +513,6 @@ module geometry_pipe (
       back_c <= middle_c;
       back_fault <= middle_fault || scaled_bad;
       scaled_hold <= scaled[15:0];
-    end else if (back_stage[4] && !back_triangulate) begin
-      back_fault <= project_fault;
     end else if ((back_stage[4] || back_stage[6]) && back_triangulate) begin
       back_fault <= back_fault || coordinate_bad;
     end
@@ -531,76 +523,55 @@ module geometry_pipe (
   assign column_bad = coordinate[19:16] != '0;
   assign coordinate_bad = coordinate[19:15] != '0 && coordinate[19:15] != '1;
   assign project_fault = back_fault || column_bad;
+  assign triangulate_fault = back_fault;
 
-  // Pick the next result word
-  // A result enters word 7 and moves down a word at each shift, so its first word is word 0 after eight
-  // shifts. A compose enters M from step 32, after the result of the operation before it has left, then T0
-  // and T2. A triangulation enters X and Y before its last checks, so its last shift clears them on a fault.
-  always_comb begin
-    result_shift = 1'b0;
-    result_clear = 1'b0;
-    result_last = 1'b0;
-    result_entry = 16'd0;
+  // Write the result words
+  // A compose writes T0 and T2 at step 26, after the result of the operation before it has left, then each
+  // row of M as it completes.
+  always_ff @(posedge clk) begin
     if (front_code == OP_COMPOSE) begin
       case (front_step)
-        6'd32, 6'd38, 6'd44, 6'd50, 6'd56, 6'd62: begin
-          result_shift = 1'b1;
-          result_entry = dot_word;
+        6'd26: begin
+          res_word[6] <= front_x;
+          res_word[7] <= dot_word;
+          res_tag <= tag_hold;
+          res_code <= OP_COMPOSE;
         end
-        6'd63: begin
-          result_shift = 1'b1;
-          result_entry = front_x;
-        end
-        6'd64: begin
-          result_shift = 1'b1;
-          result_entry = front_y;
-          result_last = 1'b1;
-        end
+        6'd32:   res_word[0] <= dot_word;
+        6'd38:   res_word[1] <= dot_word;
+        6'd44:   res_word[2] <= dot_word;
+        6'd50:   res_word[3] <= dot_word;
+        6'd56:   res_word[4] <= dot_word;
+        6'd62:   res_word[5] <= dot_word;
         default: ;
       endcase
     end
-    if (!back_triangulate) begin
-      if (back_stage[4]) begin
-        result_shift = 1'b1;
-        result_entry = project_fault ? 16'd0 : coordinate[15:0];
-      end
-      if (back_stage[5]) begin
-        result_shift = 1'b1;
-        result_entry = {15'd0, !back_fault};
-      end
-      if (back_stage[11:6] != '0) begin
-        result_shift = 1'b1;
-      end
-      result_last = result_last || back_stage[11];
-    end else begin
-      if (back_stage[4] || back_stage[6]) begin
-        result_shift = 1'b1;
-        result_entry = coordinate[15:0];
-      end
-      if (back_stage[8]) begin
-        result_shift = 1'b1;
-        result_entry = back_fault ? 16'd0 : coordinate[15:0];
-      end
-      if (back_stage[13:9] != '0) begin
-        result_shift = 1'b1;
-      end
-      result_clear = back_stage[13] && back_fault;
-      result_last = result_last || back_stage[13];
-    end
-  end
 
-  // Shift the result words
-  always_ff @(posedge clk) begin
-    if (result_shift) begin
-      res_word <= {result_entry, res_word[7:1]};
-      if (result_clear) begin
-        res_word[1:0] <= '0;
-      end
+    if (back_stage[4] && !back_triangulate) begin
+      res_word <= '0;
+      res_word[0] <= project_fault ? 16'd0 : coordinate[15:0];
+      res_word[1] <= {15'd0, !project_fault};
+      res_tag <= back_tag;
+      res_code <= OP_PROJECT;
     end
-    if (result_last) begin
-      res_tag <= (front_code == OP_COMPOSE && front_step == 6'd64) ? tag_hold : back_tag;
-      res_code <= (front_code == OP_COMPOSE && front_step == 6'd64) ? OP_COMPOSE
-                : (back_triangulate ? OP_TRIANGULATE : OP_PROJECT);
+
+    if (back_stage[4] && back_triangulate) begin
+      res_word[0] <= coordinate[15:0];
+    end
+
+    if (back_stage[6] && back_triangulate) begin
+      res_word[1] <= coordinate[15:0];
+    end
+
+    if (back_stage[8] && back_triangulate) begin
+      res_word <= '0;
+      if (!triangulate_fault) begin
+        res_word[0] <= res_word[0];
+        res_word[1] <= res_word[1];
+        res_word[2] <= coordinate[15:0];
+      end
+      res_tag <= back_tag;
+      res_code <= OP_TRIANGULATE;
     end
   end
 
@@ -609,7 +580,9 @@ module geometry_pipe (
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= result_last;
+      res_valid <= (back_stage[4] && !back_triangulate)
+                || (back_stage[8] && back_triangulate)
+                || (front_step == 6'd62 && front_code == OP_COMPOSE);
     end
   end
 

@@ -5,11 +5,11 @@
 module geometry_tb;
 
   localparam int LIMIT = 100000;
-  localparam int PROJECT_LATENCY = 42;
-  localparam int TRIANGULATE_LATENCY = 44;
-  localparam int COMPOSE_LATENCY = 65;
+  localparam int PROJECT_LATENCY = 35;
+  localparam int TRIANGULATE_LATENCY = 39;
+  localparam int COMPOSE_LATENCY = 63;
   localparam int SHORT_GAP = 16;
-  localparam int COMPOSE_GAP = 64;
+  localparam int COMPOSE_GAP = 62;
   localparam int RESET_GAP = 2;
 
   typedef struct packed {

@@ -6,6 +6,8 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="$root/build/unit_geometry/timing"
 liberty="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 margin="${MARGIN:-0.8}"
+# The unit measured 6,048 cells after its rework; the limit keeps it from growing back.
+cell_limit="${CELL_LIMIT:-6200}"
 
 # Check the tools and the library
 for tool in yosys sta; do
@@ -59,12 +61,20 @@ TCL
 timeout 1800 sta -no_splash -exit "$build/timing.tcl" > "$build/timing.log" 2>&1 || { echo "FAIL: sta failed, see $build/timing.log"; exit 1; }
 grep -E "^Startpoint|^Endpoint|slack \(" "$build/timing.log" | sed 's/^/timing: /'
 
-# Judge the slack against the margin that placement needs
+# Judge the slack against the margin that placement needs, and the size against its budget
 slack=$(awk '/^SLACK/ {print $2}' "$build/timing.log")
 [ -n "$slack" ] || { echo "FAIL: no slack in $build/timing.log"; exit 1; }
+status=0
 if awk -v s="$slack" -v m="$margin" 'BEGIN {exit !(s >= m)}'; then
-  echo "timing: PASS slack $slack ns, at least $margin ns, $cells cells"
+  echo "timing: PASS slack $slack ns, at least $margin ns"
 else
-  echo "timing: FAIL slack $slack ns, below $margin ns, $cells cells"
-  exit 1
+  echo "timing: FAIL slack $slack ns, below $margin ns"
+  status=1
 fi
+if [ "$cells" -le "$cell_limit" ]; then
+  echo "timing: PASS $cells cells, at most $cell_limit"
+else
+  echo "timing: FAIL $cells cells, above $cell_limit"
+  status=1
+fi
+exit $status

@@ -1,0 +1,1 @@
+# Tracker reference model

@@ -376,8 +376,8 @@ Matching
 --------
 
 For each row, each enabled line has a window (centre c and half-width h, both
-in 1/32 pixel). A held peak at column u bids for the line when |u - c| is at
-most h, with the cost |u - c|. The block then assigns peaks to lines as a
+in 1/32 pixel). A held peak at column u bids for the line when ``|u - c|`` is at
+most h, with the cost ``|u - c|``. The block then assigns peaks to lines as a
 sequential greedy assignment would: of all bids whose line and peak are both
 still free, the one of least cost is taken, ties going to the lower line
 number and then to the lower peak rank, until no bid is left. Each line gets

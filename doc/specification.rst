@@ -54,7 +54,7 @@ Units
        of each line for each row
    * - Cost array
      - ``cost_array``
-     - ``PEAKS`` x 8 distance cells, each with its bid flag
+     - ceil(``PEAKS`` / 2) x 8 distance cells, used in two passes over the held peaks
    * - Greedy matcher
      - ``greedy_matcher``
      - Mutual-choice rounds over the free-masked costs
@@ -151,8 +151,8 @@ between sample rows 8b and 8b + 8. Let w0 be line l's window at sample row
     only w1:      c = c1, h = h1
     neither:      c, h = the line's acquisition window (not a prediction)
 
-Cost. A held peak at column u bids for an enabled line when |u - c| <= h,
-with cost |u - c|, which fits 13 bits because h does.
+Cost. A held peak at column u bids for an enabled line when ``|u - c| <= h``,
+with cost ``|u - c|``, which fits 13 bits because h does.
 
 Because the window is stored at the sample row where the point was measured,
 the prediction ignores the vertical image motion of the point between frames.
@@ -191,14 +191,18 @@ frame projects them as if they were its previous frame's.
 Matcher
 -------
 
-Each round has two selections over the same free-masked costs. Every free
-line chooses its cheapest free peak (ties to the lower rank), and every free
-peak chooses its cheapest free line (ties to the lower line). Each pair that
-chose each other is assigned, and both leave the free sets. The result equals
-the sequential greedy assignment: the least bid among the free pairs is always
-mutual, so each round assigns at least one line and eight rounds suffice, and
-a pair assigned in a round is the least bid of its line and its peak, so no
-cheaper bid is taken away from it.
+The matcher assigns one pair in each round. A round finds the least cost
+among the bids whose line and peak are both still free, with ties going to the
+lower line and then to the lower peak rank. That line and peak are assigned
+and leave the free sets. A round takes three cycles, over which the search
+through the 13-bit costs is split, and at most eight rounds are needed
+because each assigns one line. The matcher stops early
+when no free bid is left, so a row with R assigned pairs takes 3R cycles
+from start to done, and a row with no bid takes one cycle.
+
+Repeatedly taking the least free bid, in this tie order, is the definition
+of the sequential greedy assignment, so the matcher gives the same lines,
+ranks and costs as the reference model for every row.
 
 Row pipeline
 ------------
@@ -213,13 +217,14 @@ Cycles are counted in ``clk_core`` from the acceptance of a row's last beat
      - Step
    * - 1
      - Banks swap; the row's windows are ready
-   * - 2 to 3
-     - Cost array registers its inputs, then its costs
-   * - 4 to 27
-     - At most eight rounds of at most three cycles
-   * - 28
+   * - 2 to 4
+     - Cost array registers its inputs, then computes the costs of the first
+       half of the peaks and then of the rest
+   * - 5 to 28
+     - At most eight rounds of three cycles
+   * - 29
      - Labels queued
-   * - 29 to 36
+   * - 30 to 37
      - At most eight label beats leave
 
 ``peak_ready`` is held low while the matcher's worst-case remaining work on

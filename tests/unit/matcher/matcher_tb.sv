@@ -9,6 +9,7 @@ module matcher_tb #(
   localparam int LINES = 8;
   localparam int BOUND = 24;
   localparam int DIRECTED = 9;
+  localparam int COST_LATENCY = 3;
 
   typedef struct {
     logic [PEAKS-1:0]            peak_valid;
@@ -67,6 +68,8 @@ module matcher_tb #(
   endtask
 
   // Compute bids and costs as the specification defines them
+  // The cost port carries the low 13 bits of |u - c| on every pair, which is
+  // the whole distance wherever a bid is set.
   function automatic void reference_costs(ref row_t row);
     int distance;
     for (int p = 0; p < PEAKS; p++) begin
@@ -76,7 +79,7 @@ module matcher_tb #(
           distance = -distance;
         end
         row.bid[p][l] = row.peak_valid[p] && row.line_enable[l] && distance <= int'(row.win_half[l]);
-        row.cost[p][l] = row.bid[p][l] ? 13'(distance) : 13'd0;
+        row.cost[p][l] = 13'(distance);
       end
     end
   endfunction
@@ -371,11 +374,15 @@ module matcher_tb #(
   int   issued;
   int   completed;
   int   seed;
+  int   rows;
 
   // Drive rows and check every cycle
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = SEED;
+    end
+    if (!$value$plusargs("rows=%d", rows)) begin
+      rows = ROWS;
     end
     void'($urandom(seed));
     issued = 0;
@@ -391,9 +398,9 @@ module matcher_tb #(
     rst_n = 1'b1;
     @(negedge clk);
     next_issue = cycle + 2;
-    $display("bench: PEAKS=%0d seed=%0d, %0d directed and %0d random rows", PEAKS, seed, DIRECTED, ROWS);
+    $display("bench: PEAKS=%0d seed=%0d, %0d directed and %0d random rows", PEAKS, seed, DIRECTED, rows);
 
-    while (completed < DIRECTED + ROWS) begin
+    while (completed < DIRECTED + rows) begin
       @(negedge clk);
       cycle++;
 
@@ -402,6 +409,10 @@ module matcher_tb #(
         if (cycle < running_start + running.cycles) begin
           if (done || !busy) begin
             fail($sformatf("done %b busy %b early in the row", done, busy));
+          end
+          checks++;
+          if (bid !== running.bid || cost !== running.cost) begin
+            fail("bid or cost moved while the matcher was reading them");
           end
         end else begin
           checks++;
@@ -437,7 +448,7 @@ module matcher_tb #(
         void'(cost_due.pop_front());
         checks++;
         if (!cost_valid) begin
-          fail("cost_valid missing two cycles after start");
+          fail($sformatf("cost_valid missing %0d cycles after start", COST_LATENCY));
         end
         if (bid !== row.bid || cost !== row.cost) begin
           fail("bid or cost differs from the reference");
@@ -454,9 +465,9 @@ module matcher_tb #(
       end
 
       // Issue the next row
-      // A row is started as soon as its costs would reach the matcher no
-      // earlier than the running row's done, which is the closest spacing
-      // the interface allows.
+      // A row is started as soon as its first pass would land no earlier
+      // than the running row's done, two cycles after start, which is the
+      // closest spacing the interface allows.
       start = 1'b0;
       peak_valid = PEAKS'($urandom());
       for (int p = 0; p < PEAKS; p++) begin
@@ -467,7 +478,7 @@ module matcher_tb #(
         win_centre[l] = 16'($urandom());
         win_half[l] = 13'($urandom());
       end
-      if (cycle >= next_issue && issued < DIRECTED + ROWS) begin
+      if (cycle >= next_issue && issued < DIRECTED + rows) begin
         row_t row;
         row = (issued < DIRECTED) ? directed_row(issued) : random_row();
         reference_costs(row);
@@ -480,9 +491,9 @@ module matcher_tb #(
         win_centre = row.win_centre;
         win_half = row.win_half;
         cost_queue.push_back(row);
-        cost_due.push_back(cycle + 2);
+        cost_due.push_back(cycle + COST_LATENCY);
         issued++;
-        next_issue = cycle + row.cycles + $urandom_range(3, 0) * ($urandom_range(1, 0));
+        next_issue = cycle + COST_LATENCY - 2 + row.cycles + $urandom_range(3, 0) * ($urandom_range(1, 0));
         if (issued <= DIRECTED) begin
           $display("bench: directed row %0d has %0d pairs, %0d cycles", issued - 1, row.pairs, row.cycles);
         end

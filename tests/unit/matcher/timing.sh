@@ -72,6 +72,20 @@ YOSYS
 timeout 1800 yosys -q -l "$build/synth.log" -s "$build/synth.ys" >/dev/null
 grep -q "Chip area" "$build/synth.log" || { echo "FAIL: synthesis gave no statistics"; exit 1; }
 
+# Count the cost array alone with the same mapping
+echo "timing: counting cost_array alone"
+cat > "$build/count.ys" <<YOSYS
+read_slang $root/rtl/cost_array.sv --top cost_array -G PEAKS=$peaks
+synth -flatten -top cost_array
+dfflibmap -liberty $liberty -dont_use sg13g2_dfrbp_2
+abc -D 6600 -constr $build/abc.constr -liberty $liberty
+opt_clean -purge
+stat -liberty $liberty
+YOSYS
+timeout 1800 yosys -q -l "$build/count.log" -s "$build/count.ys" >/dev/null
+cost_cells=$(awk '/ cells$/ {count = $1} END {print count}' "$build/count.log")
+[ -n "$cost_cells" ] || { echo "FAIL: no cell count for cost_array"; exit 1; }
+
 # Time the register paths with the aging derate
 echo "timing: running sta"
 cat > "$build/timing.tcl" <<TCL
@@ -107,10 +121,15 @@ TCL
 timeout 1800 sta -no_splash -exit "$build/timing.tcl" > "$build/timing.log" 2>&1 || { echo "FAIL: sta failed, see $build/timing.log"; exit 1; }
 grep -E "^registers|^SLACK" "$build/timing.log"
 
-# Hold both stages to the margin that placement needs
+# Hold both stages to the margin that placement needs, and the cost array to its size
 margin="${MARGIN:-0.8}"
+cell_limit="${CELL_LIMIT:-12500}"
 cells=$(awk '/ cells$/ {count = $1} END {print count}' "$build/synth.log")
-echo "timing: $cells cells, log in $build/timing.log"
+echo "timing: $cells cells in both stages, $cost_cells in cost_array alone, log in $build/timing.log"
+if [ "$cost_cells" -gt "$cell_limit" ]; then
+  echo "FAIL: cost_array has $cost_cells cells, over the $cell_limit limit"
+  exit 1
+fi
 [ "$(grep -c '^SLACK' "$build/timing.log")" -eq 2 ] || { echo "FAIL: sta reported no slack"; exit 1; }
 awk -v margin="$margin" '
   /^SLACK/ {
@@ -121,4 +140,4 @@ awk -v margin="$margin" '
   }
   END { exit short }
 ' "$build/timing.log" || exit 1
-echo "timing: PASS, both stages keep $margin ns"
+echo "timing: PASS, both stages keep $margin ns and cost_array is within $cell_limit cells"

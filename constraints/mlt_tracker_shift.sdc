@@ -1,0 +1,47 @@
+# Tracker constraints, scan shift mode
+
+# Core clock from the tester
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Pose clock from the tester
+create_clock -name clk_pose -period 40.0 [get_ports clk_pose]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_pose]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_pose]
+
+# Scan on
+# Shift holds scan_en and scan_mode high: every flop takes its scan input, every clock gate is open and each
+# reset_sync passes its port straight through.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Tester drivers and loads
+set inputs [get_ports {clk_core clk_pose rst_core_n rst_pose_n peak_valid peak_data[*] peak_tag[*] peak_last label_ready pose_valid pose_data[*] scan_en scan_mode scan_in[*]}]
+set outputs [get_ports {peak_ready label_valid label_data[*] label_tag[*] label_last pose_ready scan_out[*]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+set_load 0.020 $outputs
+
+# Grade
+source constraints/mlt_tracker_grade.sdc
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+set pose_arrival [at_mean_arrival clk_pose]
+
+# Core ports, half the tester period
+set core_inputs [get_ports {peak_valid peak_data[*] peak_tag[*] peak_last label_ready rst_core_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {peak_ready label_valid label_data[*] label_tag[*] label_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 20.0 $core_inputs
+set_input_delay {*}$core_arrival -min 0.0 $core_inputs
+set_output_delay {*}$core_arrival -max 20.0 $core_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_outputs
+
+# Pose ports, half the tester period
+set pose_inputs [get_ports {pose_valid pose_data[*] rst_pose_n scan_in[7]}]
+set pose_outputs [get_ports {pose_ready scan_out[7]}]
+set_input_delay {*}$pose_arrival -max 20.0 $pose_inputs
+set_input_delay {*}$pose_arrival -min 0.0 $pose_inputs
+set_output_delay {*}$pose_arrival -max 20.0 $pose_outputs
+set_output_delay {*}$pose_arrival -min 0.0 $pose_outputs

@@ -1,0 +1,89 @@
+# Tracker flow rules
+
+FLOW_BUILD := $(BUILD)/flow
+GRADE_BUILD := $(BUILD)/grade
+FLOW_BLOCK := flow/mlt_tracker
+OPENROAD := openroad -no_init -no_splash -exit
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FLOW_BUILD GRADE_BUILD THREADS
+
+FLOW_COMMON := $(FLOW_BLOCK)/setup.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*.sdc)
+GRADE_KIT := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*_1p[023]*V_*.lib) \
+             $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
+             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: grade synth floorplan place flow-reports flow-ci FORCE
+FORCE:
+
+# Content stamps
+# A stage's stamp holds a hash of its own inputs and of the stamp before it. The file is rewritten only when that
+# hash changes, so a stage reruns when the content of anything upstream changes, never because of a date.
+# $(1) stamp name, $(2) input files, $(3) upstream target, $(4) upstream stamp
+define content_stamp
+$(1): FORCE | $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) /dev/null; $(if $(4),cat $(4);) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $$(notdir $$(basename $$@)) changed"; fi
+endef
+
+# Run one stage, timed and logged
+# $(1) stage name, $(2) command
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "flow: running $(1)"
+	@start=$$(date +%s); $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/logs/times.txt; \
+	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Grade
+$(eval $(call content_stamp,$(GRADE_BUILD)/grade.stamp,flow/grade/make_grade.tcl $(GRADE_KIT)))
+$(GRADE_BUILD)/mlt_tracker_grade.tcl: $(GRADE_BUILD)/grade.stamp
+	tclsh flow/grade/make_grade.tcl $(GRADE_BUILD)
+grade: $(GRADE_BUILD)/mlt_tracker_grade.tcl
+
+# Synthesis
+$(eval $(call content_stamp,$(FLOW_BUILD)/1_synth.stamp,design.json $(RTL_FILES) $(FLOW_BLOCK)/synth.tcl $(FLOW_BLOCK)/setup.tcl flow/lib/views.tcl))
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.stamp
+	@rm -f $@
+	$(call run_stage,1_synth,env RTL_FILES="$(RTL_FILES)" yosys -c $(FLOW_BLOCK)/synth.tcl)
+synth: $(FLOW_BUILD)/1_synth.v
+
+# OpenROAD stages: output, script, upstream output, extra inputs
+define openroad_stage
+$(eval $(call content_stamp,$(FLOW_BUILD)/$(1).stamp,$(FLOW_BLOCK)/$(2) $(FLOW_COMMON) $(4),$(FLOW_BUILD)/$(3) $(GRADE_BUILD)/mlt_tracker_grade.tcl,$(FLOW_BUILD)/$(basename $(3)).stamp $(GRADE_BUILD)/grade.stamp))
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
+	@rm -f $$@
+	$$(call run_stage,$(1),$(OPENROAD) $(FLOW_BLOCK)/$(2))
+endef
+
+$(eval $(call openroad_stage,2_1_floorplan,floorplan.tcl,1_synth.v,$(FLOW_BLOCK)/macro_place.tcl $(FLOW_BLOCK)/pin_order.txt))
+$(eval $(call openroad_stage,2_2_scan,scan_swap.tcl,2_1_floorplan.odb))
+$(eval $(call openroad_stage,2_3_pdn,pdn.tcl,2_2_scan.odb))
+$(eval $(call openroad_stage,3_1_global_place,global_place.tcl,2_3_pdn.odb))
+$(eval $(call openroad_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_global_place.odb))
+$(eval $(call openroad_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb))
+$(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb))
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+
+# Placement timing at the slow corner, hold at the fast one
+PLACE_REPORT := $(FLOW_BUILD)/reports/3_4_place_slow.txt
+$(eval $(call content_stamp,$(FLOW_BUILD)/3_5_report.stamp,$(FLOW_BLOCK)/report_timing.tcl $(FLOW_COMMON),$(FLOW_BUILD)/3_4_place.odb,$(FLOW_BUILD)/3_4_place.stamp))
+$(PLACE_REPORT): $(FLOW_BUILD)/3_5_report.stamp
+	@rm -f $@
+	$(call run_stage,report_fast,env REPORT_STAGE=3_4_place REPORT_CORNER=fast $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
+	$(call run_stage,report_slow,env REPORT_STAGE=3_4_place REPORT_CORNER=slow $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
+	@grep -h "^worst slack\|^tns" $(FLOW_BUILD)/logs/report_slow.log $(FLOW_BUILD)/logs/report_fast.log
+place: $(PLACE_REPORT)
+
+# Landing checks through global placement
+# The checks fail on an unconstrained endpoint, an SDC name that matches nothing, a misplaced or overlapping
+# macro and an unconnected supply pin, then hand the placed database to the early sign-off and the floorplan check.
+CI_DATABASE := $(FLOW_BUILD)/3_2_scan_stitch.odb
+CI_LOGS := $(patsubst %,$(FLOW_BUILD)/logs/%.log,2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place 3_2_scan_stitch check_stage)
+flow-ci: $(CI_DATABASE)
+	$(call run_stage,check_stage,env CHECK_DATABASE=$(CI_DATABASE) $(OPENROAD) $(FLOW_BLOCK)/check_stage.tcl)
+	@if grep -E "WARNING STA-[0-9]+\].*(not found|no valid objects)" $(CI_LOGS); then echo "flow-ci: an SDC line matches nothing"; exit 1; fi
+	signoff run $(CONFIG) --early $(CI_DATABASE)
+	openroad -no_init -no_splash -exit -db $(CI_DATABASE) scripts/check_floorplan.tcl
+	@echo "flow-ci: passed"

@@ -1,0 +1,57 @@
+# Tracker flow settings
+
+# Design
+set top mlt_tracker
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set grade_dir [expr {[info exists ::env(GRADE_BUILD)] ? $::env(GRADE_BUILD) : "build/grade"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# Corners
+# The SRAM fast views are characterised at -55 C, the cells at -40 C.
+set corners {slow fast}
+set corner_name(slow) slow_1p08V_125C
+set corner_name(fast) fast_1p32V_m40C
+set corner_name(typical) typ_1p20V_25C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typical) typ_1p20V_25C
+
+# Synthesis
+set clock_period_ps 7350
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dly* sg13g2_antennanp}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set utilization 0.52
+# Port buffers, tie cells and repair add this share to the synthesized cell area, as measured at placement.
+set placement_growth 1.21
+set aspect_ratio 1.5
+set core_margin 10.0
+set site CoreSite
+set macro_channel 80.0
+set macro_halo 6.0
+set pin_layer_vertical Metal2
+set pin_order_file flow/mlt_tracker/pin_order.txt
+
+# Scan
+set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_pose}
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 12.0
+
+# Placement and repair
+set place_density 0.62
+set routing_layers Metal2-Metal5

@@ -1,0 +1,221 @@
+# Floorplan and scan check
+source flow/mlt_tracker/setup.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+set failures 0
+
+proc failed {message} {
+    global failures
+    puts "floorplan check: FAIL $message"
+    incr failures
+}
+
+proc passed {message} {
+    puts "floorplan check: ok $message"
+}
+
+# Take the database that openroad -db opened
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "floorplan check: FAIL no database is open; run openroad -db DATABASE -exit scripts/check_floorplan.tcl"
+    exit 1
+}
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set core_width [expr {double($core_x1 - $core_x0) / $dbu}]
+set core_height [expr {double($core_y1 - $core_y0) / $dbu}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+
+# Utilization of cells and macros over the core
+# The outline is sized from the synthesized cells at their scan size and the measured growth to placement, which
+# varies with the RTL and the repair, so a database after global placement is held within 3 points of the target.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set target [expr {100.0 * $utilization}]
+if {abs($used - $target) > 3.0} {
+    failed [format "utilization %.1f%% is not within 3 points of %.0f%%" $used $target]
+} else {
+    passed [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $used $cell_area $macro_area]
+}
+
+# Aspect ratio of the core, long side horizontal
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $aspect_ratio) > 0.01 * $aspect_ratio} {
+    failed [format "core aspect %.3f is not %.2f" $aspect $aspect_ratio]
+} else {
+    passed [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+}
+
+# Return the bounding box of a macro's signal pins as placed
+proc pin_box {inst} {
+    set box ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {$box eq ""} {
+            set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+        }
+    }
+    return $box
+}
+
+# Memory stacks: north, flush with their side, mirrored pairs with pins facing the channel
+set soft_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend soft_blockages [$blockage getBBox] }
+}
+foreach {master side} {RM_IHPSG13_1P_256x48_c2_bm_bist west RM_IHPSG13_1P_256x32_c2_bm_bist east} {
+    set stack {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend stack [list [[$inst getBBox] yMax] $inst] }
+    }
+    set stack [lsort -integer -decreasing -index 0 $stack]
+    set before $failures
+    if {[llength $stack] != 4} { failed "expected 4 instances of $master, found [llength $stack]"; continue }
+    set top [[lindex $stack 0 1] getBBox]
+    if {[$top yMax] != $core_y1} { failed "$master stack is not flush with the north edge" }
+    foreach entry $stack {
+        set box [[lindex $entry 1] getBBox]
+        set edge [expr {$side eq "west" ? [$box xMin] - $core_x0 : $core_x1 - [$box xMax]}]
+        if {$edge > 2 * $dbu} { failed "[[lindex $entry 1] getName] is [expr {double($edge) / $dbu}] um off the $side edge" }
+    }
+    foreach {upper lower} [list [lindex $stack 0 1] [lindex $stack 1 1] [lindex $stack 2 1] [lindex $stack 3 1]] {
+        set names "[$upper getName] and [$lower getName]"
+        if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+            failed "$names are [$upper getOrient] and [$lower getOrient], not R0 over MX"
+        }
+        set channel_low [[$lower getBBox] yMax]
+        set channel_high [[$upper getBBox] yMin]
+        set channel [expr {double($channel_high - $channel_low) / $dbu}]
+        if {abs($channel - $macro_channel) > 1.0} { failed "$names leave a [format %.1f $channel] um channel, not $macro_channel" }
+        lassign [pin_box $upper] x0 y0 x1 y1
+        if {$y0 != $channel_low && $y0 > [[$upper getBBox] yMin] + $dbu} { failed "[$upper getName] pins do not face its channel" }
+        lassign [pin_box $lower] x0 y0 x1 y1
+        if {$y1 < [[$lower getBBox] yMax] - $dbu} { failed "[$lower getName] pins do not face its channel" }
+
+        # The channel opens towards the centre, and a soft blockage covers its mouth
+        set mouth_x [expr {$side eq "west" ? [[$upper getBBox] xMax] : [[$upper getBBox] xMin]}]
+        set covered 0
+        foreach box $soft_blockages {
+            if {[$box xMin] <= $mouth_x && [$box xMax] >= $mouth_x && [$box yMin] <= $channel_low && [$box yMax] >= $channel_high} { set covered 1 }
+        }
+        if {!$covered} { failed "no soft blockage covers the mouth of the channel of $names" }
+    }
+    if {$failures == $before} { passed "$master stack placed at the north-$side" }
+}
+
+# Pin sides and order from the pin-order file
+set groups [read_pin_order $pin_order_file]
+set die [$block getDieArea]
+set before $failures
+dict for {group pins} $groups {
+    set previous ""
+    foreach pin $pins {
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} { failed "$pin is not a port"; continue }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set south [expr {[$box yMin] == [$die yMin]}]
+        set north [expr {[$box yMax] == [$die yMax]}]
+        switch $group {
+            south_west { set right [expr {$south && $x < $centre_x}] }
+            south_east { set right [expr {$south && $x > $centre_x}] }
+            south_centre { set right $south }
+            north_centre { set right $north }
+        }
+        if {!$right} { failed "$pin is not on the $group edge" }
+        if {$previous ne "" && $x <= $previous} { failed "$pin is out of the pin order" }
+        set previous $x
+    }
+}
+if {$failures == $before} { passed "pins of [dict size $groups] groups follow $pin_order_file" }
+
+# Layers: signal pins on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2
+set top_signal [[$tech findLayer Metal5] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ne "TopMetal1"} { failed "supply pin [$bterm getName] is on $layer" }
+            } elseif {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+                failed "signal pin [$bterm getName] is on $layer"
+            }
+        }
+    }
+}
+foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} { failed "the block has no $supply pin" }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                set layer [[$via getTopLayer] getName]
+            } else {
+                set layer [[$wire getTechLayer] getName]
+            }
+            if {$layer eq "TopMetal2"} { failed "[$net getName] has a shape on TopMetal2"; break }
+        }
+    }
+}
+if {[regexp {^Metal\d-Metal(\d)$} $routing_layers -> highest] && $highest <= 5} {
+    passed "signal layers $routing_layers, supply pins on TopMetal1, TopMetal2 empty"
+} else {
+    failed "the flow routes signals on $routing_layers"
+}
+
+# Scan chains once stitched
+set stitched 0
+foreach load [scan_loads [[$block findBTerm "scan_in\[0\]"] getNet]] {
+    if {[lindex $load 0] eq "flop"} { set stitched 1 }
+}
+if {!$stitched} {
+    puts "floorplan check: note chains are not stitched yet, so they are not judged"
+} else {
+    set traced [trace_chains [expr {[llength $scan_chains] / 2}]]
+    set total 0
+    foreach {chain clock} $scan_chains {
+        set members [lindex $traced $chain]
+        incr total [llength $members]
+        foreach name $members {
+            set source [clock_source [[$block findInst $name] findITerm CLK]]
+            if {$source ne $clock} { failed "chain $chain holds $name on $source"; break }
+        }
+        if {[llength $members] && [feeds_one_flop [$block findInst [lindex $members end]]]} {
+            failed "chain $chain ends on [lindex $members end], which only feeds another flop"
+        }
+    }
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    }
+    if {$total != $scan_flops} { failed "chains hold $total of $scan_flops scan flops" }
+    passed "[expr {[llength $scan_chains] / 2}] chains hold $total scan flops, each on its own clock"
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: PASS"

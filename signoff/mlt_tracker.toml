@@ -1,0 +1,56 @@
+# Sign-off configuration of the tracker
+include = "signoff/mlt_tracker.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlt_tracker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlt_tracker_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Shift mode first: reset_sync passes each reset port straight to its domain while scan_mode is 1.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pose_n"]
+modes = ["shift"]
+reason = "in shift the tester holds both resets high and reset_sync passes them straight through, so no chain can reset a domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pose_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pose_request"]
+reason = "the pose request enters the core through the sync_cell u_pose_sync.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pose_acknowledge"]
+reason = "the acknowledge returns to the pose clock through the sync_cell u_pose_port.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["pose_bank"]
+reason = "the pose bank is held still from the request until the acknowledge returns, and the core copies it on the synchronized request's rising edge"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched by location after global placement"

@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=pose_reset",
       "+test=both_resets",
-      "+test=pose_timing"
+      "+test=pose_timing",
+      "+test=latency_tail"
     ]
   },
   "spec": "doc/specification.rst",

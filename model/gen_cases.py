@@ -34,6 +34,7 @@ from mlt_model.tracker import PEAKS, Tracker  # noqa: E402
 #   9  figure point: [3:0] 0 power window start, 1 power window end, 2 row_cycles start,
 #      3 row_cycles stop
 #   10 resume point after an overlapped reset
+#   11 background pose, followed by three kind 1 lines: the peak stream goes on while the words are sent
 #
 # Expected lines are 68 bits (17 hex digits): [66] label_last, [65:64] label_tag, [63:0] data.
 # A line with [67] set is a control line, kind in [66:64]:
@@ -134,6 +135,13 @@ class Case:
     def pose(self, words, outcome="now"):
         self._pose_lines(words)
         self.actions.append(["pose", list(words), outcome])
+
+    def background_pose(self, words):
+        # Follow it with enough rows that the twelfth word lands at least 200 ns before the next marker,
+        # because the model applies the pose at that marker.
+        self._line(11)
+        self._pose_lines(words)
+        self.actions.append(["pose", list(words), "now"])
 
     def timed_pose(self, words, nanoseconds, after):
         self._line(7, nanoseconds | (int(after) << 32))
@@ -375,6 +383,46 @@ def overlapping_rows(case, rng, frames, rows, spread=400, widest=700):
             case.row(peaks)
 
 
+def tie_rows(case, rng, masks):
+    # Give every line the same acquisition window, so that bids tie on cost and the line order decides
+    centre = rng.randint(8000, 50000)
+    registers = {0x13 + 4 * line: acquire_register(centre, 600) for line in range(8)}
+    case.configure(registers)
+    for mask in masks:
+        case.write(0x04, mask)
+        case.marker()
+
+        # Leave row 0 empty, so that no point is triangulated and every window stays the acquisition window
+        case.row([])
+        distance = rng.randint(0, 500)
+        case.row([peak(centre + distance, 500)])
+        case.row([peak(centre - distance, 400), peak(centre + distance, 700)])
+        step = 1 << rng.randint(0, 6)
+        case.row([peak(centre + distance + step, 900), peak(centre - distance, 300), peak(centre + distance, 300)])
+
+
+def bit_step_rows(case, rng):
+    # Place the lines one column apart and the peaks at costs that differ in a single bit
+    centre = rng.randint(9000, 50000)
+    registers = {0x04: 0xFF}
+    for line in range(8):
+        registers[0x13 + 4 * line] = acquire_register(centre + line, 8191)
+    case.configure(registers)
+    case.marker()
+    case.row([])
+    for bit in range(13):
+        base = rng.randint(0, (1 << 13) - 1 - (1 << bit)) & ~(1 << bit)
+        peaks = []
+        for k in range(PEAKS // 2):
+            offset = base if k % 2 else base | (1 << bit)
+            offset = min(offset + k // 2, 8190 - 8)
+            sign = -1 if k % 3 == 0 else 1
+            peaks.append(peak(centre + sign * offset + (k % 2) * 7, 900 - 10 * k))
+        peaks.append(peak(centre + base, 100))
+        peaks.append(peak(centre + (base ^ (1 << bit)), 120))
+        case.row(peaks)
+
+
 def chain_rows(case, rng, rows):
     # Lines and peaks alternate with growing gaps, so each round assigns one pair
     base = 20000
@@ -405,6 +453,12 @@ def case_review():
     case = Case("review", 202)
     rng = case.rng
     case.settings(ready=0, gaps=0)
+
+    # Ties between every pair of lines, then costs a single bit apart
+    pairs = [(1 << a) | (1 << b) for a in range(8) for b in range(a + 1, 8)]
+    tie_rows(case, rng, pairs + [0xFF, 0x90, 0x49, 0xF0, 0x0F])
+    bit_step_rows(case, rng)
+    case.reset()
 
     # DR-1 counterexample, random overlapping gates
     counterexample_rows(case, rng)
@@ -734,6 +788,9 @@ def case_random():
                     case.idle(rng.randint(1, 400))
         if section % 2:
             case.reset(delay=rng.randint(0, 40))
+
+    # Ties under random line masks
+    tie_rows(case, rng, [rng.randint(1, 255) for _ in range(8)])
     case.idle(100)
     case.end()
     return case
@@ -968,8 +1025,37 @@ def case_pose_timing():
     return case
 
 
+# Sample row 1008 triangulated while the last band's rows follow at full rate
+def case_latency_tail():
+    case = Case("latency_tail", 1212)
+    rng = case.rng
+    case.settings(ready=0, gaps=0)
+    scene = standard_scene(rng, depth_mm=400.0)
+    trajectory = Trajectory(yaw_deg=2.0, position=(5.0, 0.0, 0.0), yaw_rate_deg=0.05, velocity=(0.2, 0.1, 0.1))
+    case.configure(scene.registers())
+
+    # Send the next pose in the background near row 1008, so that its composition also takes the pipeline
+    for frame, lead in enumerate((None, 1, 0)):
+        pose = trajectory.pose(frame)
+        if lead is None:
+            case.pose(pose_words(*pose))
+        case.marker()
+        for row in range(1024):
+            if lead is not None and row == 1008 - lead:
+                case.background_pose(pose_words(*trajectory.pose(frame + 1)))
+            if row < 984 or 1008 < row < 1016:
+                case.row([])
+            else:
+                case.row(scene.row_peaks(row, pose, spurious=0))
+        if lead is None:
+            case.pose(pose_words(*trajectory.pose(frame + 1)))
+    case.idle(100)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_review, case_rows, case_frame, case_config, case_random, case_backpressure,
-         case_core_reset, case_pose_reset, case_both_resets, case_pose_timing]
+         case_core_reset, case_pose_reset, case_both_resets, case_pose_timing, case_latency_tail]
 
 
 def main():

@@ -146,7 +146,10 @@ module track_sequencer #(
   end
 
   // Hold the next row back while the matcher's worst case would push it past the latency bound.
-  assign pace_hold = match_busy & (pace_count != 6'd0);
+  // Hold a sample row's beats while the previous sample row still triangulates, because its labels
+  // cannot leave until the triangulation queue is free, and the wait must not count against its latency.
+  assign pace_hold = (match_busy & (pace_count != 6'd0))
+                   | ((window_row[2:0] == 3'd0) & triangulation_busy);
   assign fill_locked = label_row_active & (label_read_bank != match_bank);
   assign accept_enable = ~clearing & ~marker_busy;
   assign packet_enable = ~match_busy & ~row_pending & packet_space & ~clearing & ~marker_busy;

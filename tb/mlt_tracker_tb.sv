@@ -72,6 +72,7 @@ module mlt_tracker_tb;
   //   8  pacing: [31:0] cycles from one row's first beat to the next (0 = back to back)
   //   9  figure point: [3:0] 0 power start, 1 power end, 2 row_cycles start, 3 row_cycles stop
   //   10 resume point after an overlapped reset
+  //   11 background pose and three kind 1 lines: the peak stream goes on while the words are sent
   // Expected lines (68 bits): [66] label_last, [65:64] label_tag, [63:0] data; [67] marks a
   // control line with kind [66:64]: 1 choice of two alternatives ([31:0] lines in the first),
   // 2 skip ([31:0] lines), 3 core reset point, 7 end.
@@ -630,6 +631,7 @@ module mlt_tracker_tb;
           stimulus_index = stimulus_index + 1;
         end
         1: begin
+          wait (!pose_busy);
           start_pose(POSE_NORMAL, stimulus_index);
           wait (!pose_busy);
           #300.0;
@@ -669,6 +671,7 @@ module mlt_tracker_tb;
           @(negedge clk_core);
         end
         6: begin
+          wait (!pose_busy);
           pose_trigger_word = int'(line[7:0]);
           pose_trigger_extra = int'(line[15:8]);
           pose_trigger_pose_reset = line[16];
@@ -682,6 +685,7 @@ module mlt_tracker_tb;
           @(negedge clk_core);
         end
         7: begin
+          wait (!pose_busy);
           if (stimulus[stimulus_index + 4][79:76] != 4'd0 || stimulus[stimulus_index + 4][73:72] != 2'd1)
             fail("timed pose not followed by a frame marker");
           if (!line[32]) begin
@@ -733,9 +737,16 @@ module mlt_tracker_tb;
           stimulus_index = stimulus_index + 1;
         end
         10: stimulus_index = stimulus_index + 1;
+        11: begin
+          wait (!pose_busy);
+          start_pose(POSE_NORMAL, stimulus_index + 1);
+          $display("bench: cycle %0d: background pose started", cycle);
+          stimulus_index = stimulus_index + 4;
+        end
         default: fail($sformatf("unknown stimulus kind %0d", kind));
       endcase
     end
+    wait (!pose_busy);
     $display("bench: cycle %0d: stimulus done, %0d rows sent", cycle, rows_sent);
 
     // Wait for the last expected beat

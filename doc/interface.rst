@@ -186,7 +186,7 @@ A peak is a 32-bit word.
 A peak of intensity 0 is empty. It is never held, matched or labelled, so the
 unused half of a row's last beat is sent with intensity 0.
 
-The block holds the ``PEAKS`` strongest peaks of each row (12 in this
+The block holds the ``PEAKS`` strongest peaks of each row (10 in this
 release). When a row has more, the peaks of lowest intensity are dropped, and
 between peaks of equal intensity the later one in the row is dropped. Within
 a row the held peaks are numbered by rank: rank 0 is the strongest, and

@@ -15,7 +15,7 @@ Rates
 
 The sensor delivers 400 frames/s of 1,024 rows. At 136 MHz (7.35 ns) a row
 therefore has 332 ``clk_core`` cycles (136 MHz / 409,600 rows/s = 332.03).
-The block holds ``PEAKS`` peaks of each row, 12 in this release, and must
+The block holds ``PEAKS`` peaks of each row, 10 in this release, and must
 emit a row's last label within 40 cycles of its last peak beat.
 
 Units
@@ -340,3 +340,15 @@ VDDARRAY! and VSS!). The block's supply pins are on TopMetal1, and TopMetal2
 is left to the chip. Static IR drop is held to 2.5% per rail, with the block
 fed only where the chip's TopMetal2 straps cross it, at the pitch that the
 integration notes give.
+
+Size
+----
+
+``PEAKS`` moves the size more than any other choice, because the cost array,
+the matcher and the register file grow with it. The plan allowed 10 to 16.
+The first synthesis at 12 gave 61,600 cells. After the geometry pipeline
+moved onto one multiplier and the cost array onto two passes, the block was
+still well above the target of about 31,000 cells, so ``PEAKS`` is set to 10,
+the lowest value allowed. A row of 12 peaks then loses its two weakest, and
+the workload still offers 12 a row. The measured counts are in the run
+records.

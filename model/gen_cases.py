@@ -304,6 +304,10 @@ def tracked_section(case, scene, trajectory, frames, rows, first_frame=0, fill_t
 
 
 # Workload: a full frame, a paced power window, then back to back
+# The sensor rate is specified for 12 peaks a row, whatever the block holds.
+WORKLOAD_PEAKS = 12
+
+
 def case_workload():
     case = Case("workload", 101)
     rng = case.rng
@@ -322,7 +326,7 @@ def case_workload():
     case.idle(200)
     case.figure(2)
     for row in range(1024):
-        case.row(scene.row_peaks(row, pose, fill_to=PEAKS))
+        case.row(scene.row_peaks(row, pose, fill_to=WORKLOAD_PEAKS))
     case.figure(3)
 
     # Frame 1 at the sensor rate, then back to back
@@ -333,12 +337,12 @@ def case_workload():
     case.pace(332)
     case.figure(0)
     for row in range(64):
-        case.row(scene.row_peaks(row, pose, fill_to=PEAKS))
+        case.row(scene.row_peaks(row, pose, fill_to=WORKLOAD_PEAKS))
     case.figure(1)
     case.pace(0)
     case.figure(2)
     for row in range(64, 1024):
-        case.row(scene.row_peaks(row, pose, fill_to=PEAKS))
+        case.row(scene.row_peaks(row, pose, fill_to=WORKLOAD_PEAKS))
     case.figure(3)
     case.idle(100)
     case.end()

@@ -1,7 +1,7 @@
 // Multi-line laser tracker
 
 module mlt_tracker #(
-  parameter int PEAKS = 12
+  parameter int PEAKS = 10
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -4,7 +4,7 @@ import copy
 
 from . import arith
 
-PEAKS = 12
+PEAKS = 10
 LINES = 8
 ROWS = 1024
 SAMPLES = 128

@@ -196,9 +196,12 @@ among the bids whose line and peak are both still free, with ties going to the
 lower line and then to the lower peak rank. That line and peak are assigned
 and leave the free sets. A round takes three cycles, over which the search
 through the 13-bit costs is split, and at most eight rounds are needed
-because each assigns one line. The matcher stops early
-when no free bid is left, so a row with R assigned pairs takes 3R cycles
-from start to done, and a row with no bid takes one cycle.
+because each assigns one line. The winner of a round is applied to the
+free sets at the start of the next round, so that the update is not at the
+end of the loop. The matcher stops when no free bid is left, which it sees
+one cycle into the next round: a row with R assigned pairs takes 3R + 1
+cycles from start to done for R below 8, eight pairs take 24 cycles, and a
+row with no bid takes one cycle.
 
 Repeatedly taking the least free bid, in this tie order, is the definition
 of the sequential greedy assignment, so the matcher gives the same lines,

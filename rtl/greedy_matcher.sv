@@ -1,6 +1,5 @@
 // Greedy peak-to-line matcher
 
-// Start to done takes 3 R cycles for R assigned pairs (at most 8), or 1 cycle when nothing bids, so 24 at most
 module greedy_matcher #(
   parameter int PEAKS = 12
 ) (
@@ -10,67 +9,127 @@ module greedy_matcher #(
   input  logic [PEAKS-1:0][7:0]       bid,
   input  logic [PEAKS-1:0][7:0][12:0] cost,
   output logic                        busy,
+  // Done comes 3 R + 1 cycles after start for R < 8 assigned pairs, and 24 cycles after it for 8
   output logic                        done,
   output logic [7:0]                  line_matched,
+  // Peak and cost are defined only on matched lines
   output logic [7:0][3:0]             line_peak,
   output logic [7:0][12:0]            line_cost
 );
 
   localparam int LINES = 8;
   localparam int COST_BITS = 13;
-  localparam int DIGITS = (COST_BITS + 1) / 2;
+  localparam int LEVELS_MAX = 3;
 
-  // Digit j holds cost bits 2 j + 1 and 2 j, and the top digit bit 12 alone.
-  // A round resolves digits 6 to 4 in its first cycle, 3 to 1 in its second,
-  // and digit 0 with the tie-break and the update in its third.
-  localparam int FIRST_SPLIT = 4;
-  localparam int SECOND_SPLIT = 1;
-  localparam int FIRST_LOW = 2 * FIRST_SPLIT;
-  localparam int SECOND_LOW = 2 * SECOND_SPLIT;
+  // Digits of the cost, from the top
+  // A round resolves cost bits 12 to 10 in its first cycle, after the last
+  // winner is decoded, bits 9 to 5 in its second and bits 4 to 0 in its
+  // third. The line selection of the last digit of a cycle is finished in the
+  // next cycle, so that it runs beside the next digit's peak selection.
+  localparam int DIGITS = 8;
+  localparam int DIGIT_LOW [DIGITS] = '{11, 10, 8, 6, 5, 3, 1, 0};
+  localparam int DIGIT_WIDTH [DIGITS] = '{2, 1, 2, 2, 1, 2, 2, 1};
+  localparam int FIRST_END = 1;
+  localparam int SECOND_END = 4;
+  localparam int FIRST_LOW = DIGIT_LOW[FIRST_END - 1];
+  localparam int SECOND_LOW = DIGIT_LOW[SECOND_END - 1];
 
   localparam logic [1:0] FIRST = 2'd0;
+  localparam logic [1:0] SECOND = 2'd1;
   localparam logic [1:0] THIRD = 2'd2;
+  localparam logic [2:0] LAST_ROUND = 3'(LINES - 1);
 
-  logic [1:0]                                phase;
-  logic [LINES-1:0]                          line_free;
-  logic [PEAKS-1:0]                          peak_free;
-  logic [PEAKS-1:0][LINES-1:0]               alive_first;
-  logic [PEAKS-1:0][LINES-1:0]               alive_second;
-  logic [LINES-1:0]                          active_first;
-  logic [LINES-1:0]                          active_second;
-  logic [LINES-1:0][COST_BITS-1:FIRST_LOW]   minimum_first;
-  logic [LINES-1:0][COST_BITS-1:SECOND_LOW]  minimum_second;
+  typedef logic [LINES-1:0][LEVELS_MAX-1:0] reaches_t;
 
-  logic                                      working;
-  logic                                      first_cycle;
-  logic                                      third_cycle;
-  logic                                      finishing;
-  logic [PEAKS-1:0][LINES-1:0]               candidate;
-  logic [LINES-1:0]                          line_bidding;
-  logic                                      any_candidate;
-  logic [LINES-1:0][COST_BITS-1:0]           line_minimum;
-  logic [PEAKS-1:0][LINES-1:0]               survivor;
-  logic [LINES-1:0]                          active;
-  logic [PEAKS-1:0][LINES-1:0]               first_survivor;
-  logic [LINES-1:0][3:0]                     first_rank;
-  logic [LINES-1:0]                          winner_line;
-  logic [PEAKS-1:0]                          winner_peak;
-  logic [LINES-1:0]                          line_left;
-  logic [PEAKS-1:0]                          peak_left;
-  logic                                      any_left;
+  logic [1:0]                   phase;
+  logic [2:0]                   round;
+  logic [LINES-1:0]             line_free;
+  logic [PEAKS-1:0]             peak_free;
+  logic [LINES-1:0]             tied_lines;
+  logic [PEAKS-1:0][LINES-1:0]  alive_first;
+  logic [PEAKS-1:0][LINES-1:0]  alive_second;
+  logic [LINES-1:0]             active_first;
+  logic [LINES-1:0]             active_second;
+  reaches_t                     reaches_first;
+  reaches_t                     reaches_second;
+  logic [COST_BITS-1:SECOND_LOW]  round_minimum;
+
+  logic                         working;
+  logic                         first_cycle;
+  logic                         second_cycle;
+  logic                         third_cycle;
+  logic                         finishing;
+  logic [LINES-1:0]             line_open;
+  logic [PEAKS-1:0]             peak_open;
+  logic [PEAKS-1:0][LINES-1:0]  candidate;
+  logic [LINES-1:0]             line_bidding;
+  logic                         any_candidate;
+  logic [COST_BITS-1:0]         digit_minimum;
+  logic [PEAKS-1:0][LINES-1:0]  survivor;
+  logic [LINES-1:0]             active;
+  logic [PEAKS-1:0][LINES-1:0]  first_survivor;
+  logic [LINES-1:0][3:0]        first_rank;
+  logic [LINES-1:0]             winner_line;
+  logic [PEAKS-1:0]             winner_peak;
+  logic [COST_BITS-1:0]         round_cost;
+
+  // Find the thresholds that any active line reaches
+  function automatic logic [LEVELS_MAX-1:0] reached(input logic [LINES-1:0] lines, input reaches_t reaches);
+    reached = '0;
+    for (int v = 0; v < LEVELS_MAX; v++) begin
+      for (int l = 0; l < LINES; l++) begin
+        reached[v] = reached[v] | (lines[l] & reaches[l][v]);
+      end
+    end
+  endfunction
+
+  // Keep the lines that reach every threshold that another active line reaches
+  function automatic logic [LINES-1:0] keep_lines(input logic [LINES-1:0] lines, input reaches_t reaches,
+                                                   input logic [LEVELS_MAX-1:0] any_reaches);
+    for (int l = 0; l < LINES; l++) begin
+      keep_lines[l] = lines[l];
+      for (int v = 0; v < LEVELS_MAX; v++) begin
+        keep_lines[l] = keep_lines[l] & ~(any_reaches[v] & ~reaches[l][v]);
+      end
+    end
+  endfunction
 
   // Decode the round phase
   assign working = start | busy;
   assign first_cycle = working & (phase == FIRST);
+  assign second_cycle = busy & (phase == SECOND);
   assign third_cycle = busy & (phase == THIRD);
 
-  // Mask the bids with the free sets
-  // The free sets return to full when a row finishes, so that a start needs
-  // no mux in front of the masks.
+  // Pick the last round's winner
+  // The third cycle ends with the set of lines that tie at the least cost,
+  // and with each unmatched line's first surviving rank in line_peak. The
+  // lowest tied line and its rank are decoded here, in the next round's first
+  // cycle, because the third cycle has no time left for them.
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      winner_line[l] = tied_lines[l];
+      for (int m = 0; m < l; m++) begin
+        winner_line[l] = winner_line[l] & ~tied_lines[m];
+      end
+    end
+    for (int p = 0; p < PEAKS; p++) begin
+      winner_peak[p] = 1'b0;
+      for (int l = 0; l < LINES; l++) begin
+        winner_peak[p] = winner_peak[p] | (winner_line[l] & (line_peak[l] == 4'(p)));
+      end
+    end
+  end
+
+  // Mask the bids with the free sets and the last winner
+  // Only the peaks are masked per entry. A taken line keeps its entries but
+  // is never active, which keeps the line mask out of the digit chain.
+  assign line_open = line_free & ~winner_line;
+  assign peak_open = peak_free & ~winner_peak;
+
   always_comb begin
     for (int p = 0; p < PEAKS; p++) begin
       for (int l = 0; l < LINES; l++) begin
-        candidate[p][l] = bid[p][l] & line_free[l] & peak_free[p];
+        candidate[p][l] = bid[p][l] & peak_open[p];
       end
     end
     for (int l = 0; l < LINES; l++) begin
@@ -78,6 +137,7 @@ module greedy_matcher #(
       for (int p = 0; p < PEAKS; p++) begin
         line_bidding[l] = line_bidding[l] | candidate[p][l];
       end
+      line_bidding[l] = line_bidding[l] & line_open[l];
     end
   end
 
@@ -88,32 +148,35 @@ module greedy_matcher #(
   // beats on that digit, and across lines it drops every line whose least
   // digit is beaten by another line. The thresholds depend only on the costs,
   // so they settle early and the loop is only masking and OR trees.
-  for (genvar j = 0; j < DIGITS; j++) begin : digit
-    localparam int WIDTH = (2 * j + 2 <= COST_BITS) ? 2 : 1;
+  for (genvar k = 0; k < DIGITS; k++) begin : digit
+    localparam int LOW = DIGIT_LOW[k];
+    localparam int WIDTH = DIGIT_WIDTH[k];
     localparam int LEVELS = (1 << WIDTH) - 1;
 
-    logic [PEAKS-1:0][LINES-1:0]              alive_entry;
-    logic [PEAKS-1:0][LINES-1:0]              alive_exit;
-    logic [LINES-1:0]                         active_entry;
-    logic [LINES-1:0]                         active_exit;
-    logic [LEVELS-1:0][PEAKS-1:0][LINES-1:0]  at_most;
-    logic [LINES-1:0][LEVELS-1:0]             line_reaches;
-    logic [LEVELS-1:0]                        any_reaches;
-    logic [LINES-1:0][WIDTH-1:0]              line_digit;
+    logic [PEAKS-1:0][LINES-1:0]             alive_entry;
+    logic [PEAKS-1:0][LINES-1:0]             alive_exit;
+    logic [LINES-1:0]                        active_entry;
+    logic [LINES-1:0]                        active_exit;
+    logic [LINES-1:0]                        update_active;
+    reaches_t                                update_reaches;
+    logic [LEVELS-1:0][PEAKS-1:0][LINES-1:0] at_most;
+    reaches_t                                line_reaches;
+    logic [LEVELS_MAX-1:0]                   any_reaches;
+    logic [WIDTH-1:0]                        value;
 
     // Select the entry of this digit
-    if (j == DIGITS - 1) begin : from_candidates
+    if (k == 0) begin : from_candidates
       assign alive_entry = candidate;
       assign active_entry = line_bidding;
-    end else if (j == FIRST_SPLIT - 1) begin : from_first
+    end else if (k == FIRST_END + 1) begin : from_first
       assign alive_entry = alive_first;
-      assign active_entry = active_first;
-    end else if (j == SECOND_SPLIT - 1) begin : from_second
+      assign active_entry = digit[k - 1].active_exit;
+    end else if (k == SECOND_END + 1) begin : from_second
       assign alive_entry = alive_second;
-      assign active_entry = active_second;
+      assign active_entry = digit[k - 1].active_exit;
     end else begin : from_previous
-      assign alive_entry = digit[j + 1].alive_exit;
-      assign active_entry = digit[j + 1].active_exit;
+      assign alive_entry = digit[k - 1].alive_exit;
+      assign active_entry = digit[k - 1].active_exit;
     end
 
     // Decode the thresholds of every cost
@@ -121,14 +184,16 @@ module greedy_matcher #(
       for (int v = 0; v < LEVELS; v++) begin
         for (int p = 0; p < PEAKS; p++) begin
           for (int l = 0; l < LINES; l++) begin
-            at_most[v][p][l] = cost[p][l][2 * j +: WIDTH] <= WIDTH'(v);
+            at_most[v][p][l] = cost[p][l][LOW +: WIDTH] <= WIDTH'(v);
           end
         end
       end
     end
 
     // Find the thresholds that each line reaches
+    // Levels above this digit's own read as reached, so that they drop nothing.
     always_comb begin
+      line_reaches = '1;
       for (int l = 0; l < LINES; l++) begin
         for (int v = 0; v < LEVELS; v++) begin
           line_reaches[l][v] = 1'b0;
@@ -151,45 +216,37 @@ module greedy_matcher #(
       end
     end
 
-    // Drop the beaten lines
+    // Drop the beaten lines, a cycle late at the end of a cycle
+    if (k == FIRST_END) begin : late_first
+      assign update_active = active_first;
+      assign update_reaches = reaches_first;
+    end else if (k == SECOND_END) begin : late_second
+      assign update_active = active_second;
+      assign update_reaches = reaches_second;
+    end else begin : in_time
+      assign update_active = active_entry;
+      assign update_reaches = line_reaches;
+    end
+
+    assign any_reaches = reached(update_active, update_reaches);
+    assign active_exit = keep_lines(update_active, update_reaches, any_reaches);
+
+    // Count the thresholds that no line reaches
     always_comb begin
+      value = '0;
       for (int v = 0; v < LEVELS; v++) begin
-        any_reaches[v] = 1'b0;
-        for (int l = 0; l < LINES; l++) begin
-          any_reaches[v] = any_reaches[v] | (active_entry[l] & line_reaches[l][v]);
-        end
-      end
-      for (int l = 0; l < LINES; l++) begin
-        active_exit[l] = active_entry[l];
-        for (int v = 0; v < LEVELS; v++) begin
-          active_exit[l] = active_exit[l] & ~(any_reaches[v] & ~line_reaches[l][v]);
-        end
+        value = value + WIDTH'(!any_reaches[v]);
       end
     end
 
-    // Record the digit of each line's least cost
-    always_comb begin
-      for (int l = 0; l < LINES; l++) begin
-        line_digit[l] = '0;
-        for (int v = 0; v < LEVELS; v++) begin
-          line_digit[l] = line_digit[l] + WIDTH'(!line_reaches[l][v]);
-        end
-        line_minimum[l][2 * j +: WIDTH] = line_digit[l];
-      end
-    end
+    assign digit_minimum[LOW +: WIDTH] = value;
   end
 
-  assign survivor = digit[0].alive_exit;
-  assign active = digit[0].active_exit;
+  assign survivor = digit[DIGITS-1].alive_exit;
+  assign active = digit[DIGITS-1].active_exit;
 
-  // Break ties to the lower line and the lower peak rank
+  // Find each line's lowest surviving rank
   always_comb begin
-    for (int l = 0; l < LINES; l++) begin
-      winner_line[l] = active[l];
-      for (int m = 0; m < l; m++) begin
-        winner_line[l] = winner_line[l] & ~active[m];
-      end
-    end
     for (int l = 0; l < LINES; l++) begin
       first_rank[l] = 4'd0;
       for (int p = 0; p < PEAKS; p++) begin
@@ -200,36 +257,33 @@ module greedy_matcher #(
         first_rank[l] = first_rank[l] | ({4{first_survivor[p][l]}} & 4'(p));
       end
     end
-    for (int p = 0; p < PEAKS; p++) begin
-      winner_peak[p] = |(first_survivor[p] & winner_line);
-    end
   end
 
-  // Look ahead for a bid that the next round could take
-  always_comb begin
-    line_left = line_free & ~winner_line;
-    peak_left = peak_free & ~winner_peak;
-    any_left = 1'b0;
-    for (int p = 0; p < PEAKS; p++) begin
-      for (int l = 0; l < LINES; l++) begin
-        any_left = any_left | (bid[p][l] & line_left[l] & peak_left[p]);
-      end
-    end
-  end
+  // Join the digits of the round's least cost
+  assign round_cost = {round_minimum, digit_minimum[SECOND_LOW-1:0]};
 
-  assign finishing = (first_cycle & ~any_candidate) | (third_cycle & ~any_left);
+  // Stop at the first cycle with no free bid, or after the last line
+  assign finishing = (first_cycle & ~any_candidate) | (third_cycle & (round == LAST_ROUND));
 
   // Carry a round between its cycles
   // These registers load every cycle without an enable, because each is read
   // only in the cycle right after the one that wrote it.
   always_ff @(posedge clk) begin
-    alive_first <= digit[FIRST_SPLIT].alive_exit;
-    active_first <= digit[FIRST_SPLIT].active_exit;
-    alive_second <= digit[SECOND_SPLIT].alive_exit;
-    active_second <= digit[SECOND_SPLIT].active_exit;
-    for (int l = 0; l < LINES; l++) begin
-      minimum_first[l] <= line_minimum[l][COST_BITS-1:FIRST_LOW];
-      minimum_second[l] <= {minimum_first[l], line_minimum[l][FIRST_LOW-1:SECOND_LOW]};
+    alive_first <= digit[FIRST_END].alive_exit;
+    active_first <= digit[FIRST_END].active_entry;
+    reaches_first <= digit[FIRST_END].line_reaches;
+    alive_second <= digit[SECOND_END].alive_exit;
+    active_second <= digit[SECOND_END].active_entry;
+    reaches_second <= digit[SECOND_END].line_reaches;
+  end
+
+  // Hold the digits that earlier cycles found
+  always_ff @(posedge clk) begin
+    if (first_cycle) begin
+      round_minimum[COST_BITS-1:FIRST_LOW] <= digit_minimum[COST_BITS-1:FIRST_LOW];
+    end
+    if (second_cycle) begin
+      round_minimum[FIRST_LOW-1:SECOND_LOW] <= digit_minimum[FIRST_LOW-1:SECOND_LOW];
     end
   end
 
@@ -239,52 +293,66 @@ module greedy_matcher #(
       busy <= 1'b0;
       done <= 1'b0;
       phase <= FIRST;
+      round <= 3'd0;
     end else begin
       busy <= working & ~finishing;
       done <= finishing;
       if (finishing | ~working) begin
         phase <= FIRST;
-      end else if (phase == THIRD) begin
+        round <= 3'd0;
+      end else if (third_cycle) begin
         phase <= FIRST;
+        round <= round + 3'd1;
       end else begin
         phase <= phase + 2'd1;
       end
     end
   end
 
-  // Take the winning pair out of the free sets
+  // Take the last winner out of the free sets
+  // The free sets return to full and the tied set to empty when a row
+  // finishes, so that a start needs no mux in front of the masks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_free <= '1;
       peak_free <= '1;
+      tied_lines <= '0;
     end else if (finishing) begin
       line_free <= '1;
       peak_free <= '1;
-    end else if (third_cycle) begin
-      line_free <= line_left;
-      peak_free <= peak_left;
+      tied_lines <= '0;
+    end else begin
+      if (first_cycle) begin
+        line_free <= line_open;
+        peak_free <= peak_open;
+      end
+      tied_lines <= active & {LINES{third_cycle}};
     end
   end
 
   // Record the winning line
+  // The eighth round can only take the one line left, so it marks every line
+  // matched in its third cycle, together with done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_matched <= '0;
     end else if (start) begin
       line_matched <= '0;
-    end else if (third_cycle) begin
+    end else if (third_cycle & (round == LAST_ROUND)) begin
+      line_matched <= '1;
+    end else if (first_cycle) begin
       line_matched <= line_matched | winner_line;
     end
   end
 
+  // Write every unmatched line each round
+  // Only the winner's write is kept, because the line is matched from then
+  // on, so the late winner one-hot stays off the enables of these registers.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
-      if (start) begin
-        line_peak[l] <= 4'd0;
-        line_cost[l] <= 13'd0;
-      end else if (third_cycle & winner_line[l]) begin
+      if (third_cycle & ~line_matched[l]) begin
         line_peak[l] <= first_rank[l];
-        line_cost[l] <= {minimum_second[l], line_minimum[l][SECOND_LOW-1:0]};
+        line_cost[l] <= round_cost;
       end
     end
   end

@@ -119,7 +119,9 @@ module matcher_tb #(
       row.line_cost[best_line] = row.cost[best_peak][best_line];
       row.pairs++;
     end
-    row.cycles = (row.pairs == 0) ? 1 : 3 * row.pairs;
+    // Expect done one cycle after the round that leaves no free bid, or right
+    // after the round that takes the last line.
+    row.cycles = (row.pairs == LINES) ? 3 * LINES : 3 * row.pairs + 1;
   endfunction
 
   // Resolve the row in mutual-choice rounds
@@ -355,11 +357,18 @@ module matcher_tb #(
   endfunction
 
   // Check the results of a row against its reference
+  // Peak and cost are compared on matched lines only, where the port defines them.
   task automatic check_result(input row_t row, input string when);
+    logic [7:0][3:0]  peak;
+    logic [7:0][12:0] line_cost_seen;
+    for (int l = 0; l < LINES; l++) begin
+      peak[l] = row.matched[l] ? line_peak[l] : 4'd0;
+      line_cost_seen[l] = row.matched[l] ? line_cost[l] : 13'd0;
+    end
     checks++;
-    if (line_matched !== row.matched || line_peak !== row.peak || line_cost !== row.line_cost) begin
+    if (line_matched !== row.matched || peak !== row.peak || line_cost_seen !== row.line_cost) begin
       fail($sformatf("%s: matched %b peak %h cost %h, expected %b %h %h", when,
-        line_matched, line_peak, line_cost, row.matched, row.peak, row.line_cost));
+        line_matched, peak, line_cost_seen, row.matched, row.peak, row.line_cost));
     end
   endtask
 

@@ -61,6 +61,7 @@ cat > "$build/synth.ys" <<YOSYS
 read_slang $root/rtl/cost_array.sv $root/rtl/greedy_matcher.sv $build/matcher_timing_top.sv --top matcher_timing_top
 hierarchy -top matcher_timing_top
 synth -flatten -top matcher_timing_top
+rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $liberty -dont_use sg13g2_dfrbp_2
 abc -D 6600 -constr $build/abc.constr -liberty $liberty
 opt_clean -purge
@@ -97,47 +98,75 @@ set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_timing_derate -late 1.113 -cell_delay
 set_load 0.01 [all_outputs]
 
-# Sort the registers by the stage that owns their output
-set cost_stage {}
-set round_loop {}
+# Sort the registers into groups by the name of the register
+set groups {}
 foreach cell [get_cells -filter "ref_name =~ sg13g2_df*" *] {
-  set output [get_nets -of_objects [get_pins -of_objects \$cell -filter "direction == output"]]
-  if {[string match "cost*" [get_full_name \$output]] || [string match "bid*" [get_full_name \$output]]} {
-    lappend cost_stage \$cell
+  set name [get_full_name \$cell]
+  regsub {_reg\$} \$name {} name
+  regsub -all {\[[0-9]+\]} \$name {} name
+  if {[string match "costs.*" \$name] || \$name eq "bid" || \$name eq "cost"} {
+    set stage cost
   } else {
-    lappend round_loop \$cell
+    set stage matcher
   }
+  dict lappend groups "\$stage \$name" \$cell
 }
-puts "registers: cost stage [llength \$cost_stage], matcher [llength \$round_loop]"
+puts "registers: [llength [get_cells -filter "ref_name =~ sg13g2_df*" *]] in [dict size \$groups] groups"
 
-# Report the worst path into each group
-foreach group {cost_stage round_loop} {
-  set endpoints [set \$group]
+# Report the worst path into each group with its depth in cells
+# A group loaded only from the wrapper's ports has no register path here.
+foreach key [lsort [dict keys \$groups]] {
+  set path [find_timing_paths -path_delay max -from [all_registers] -to [dict get \$groups \$key]]
+  if {[llength \$path] == 0} {
+    puts "PORTS \$key"
+    continue
+  }
+  set depth [expr {([llength [get_property \$path points]] - 2) / 2}]
+  puts "SLACK \$key [format %.3f [get_property \$path slack]] \$depth"
+}
+foreach stage {cost matcher} {
+  set endpoints {}
+  dict for {key cells} \$groups {
+    if {[lindex \$key 0] eq \$stage} {
+      lappend endpoints {*}\$cells
+    }
+  }
   report_checks -path_delay max -from [all_registers] -to \$endpoints -format full -fields {fanout slew} -digits 3
-  set path [find_timing_paths -path_delay max -from [all_registers] -to \$endpoints]
-  puts "SLACK \$group [format %.3f [get_property \$path slack]]"
 }
 TCL
 timeout 1800 sta -no_splash -exit "$build/timing.tcl" > "$build/timing.log" 2>&1 || { echo "FAIL: sta failed, see $build/timing.log"; exit 1; }
-grep -E "^registers|^SLACK" "$build/timing.log"
+grep "^registers" "$build/timing.log"
 
-# Hold both stages to the margin that placement needs, and the cost array to its size
-margin="${MARGIN:-0.8}"
-cell_limit="${CELL_LIMIT:-12500}"
+# Hold each stage to the margin that placement needs, and both to their size
+cost_margin="${COST_MARGIN:-0.8}"
+matcher_margin="${MATCHER_MARGIN:-2.3}"
+cost_limit="${COST_CELL_LIMIT:-12500}"
+matcher_limit="${MATCHER_CELL_LIMIT:-8500}"
 cells=$(awk '/ cells$/ {count = $1} END {print count}' "$build/synth.log")
-echo "timing: $cells cells in both stages, $cost_cells in cost_array alone, log in $build/timing.log"
-if [ "$cost_cells" -gt "$cell_limit" ]; then
-  echo "FAIL: cost_array has $cost_cells cells, over the $cell_limit limit"
-  exit 1
+matcher_cells=$((cells - cost_cells))
+echo "timing: $cells cells in both stages, $cost_cells in cost_array alone, $matcher_cells in the matcher, log in $build/timing.log"
+echo "timing: worst path into each register group (slack in ns, depth in cells)"
+grep "^SLACK" "$build/timing.log" | awk '{printf "  %-8s %-30s %7s %4s\n", $2, $3, $4, $5}'
+grep "^PORTS" "$build/timing.log" | awk '{printf "  %-8s %-30s fed from ports only\n", $2, $3}'
+status=0
+if [ "$cost_cells" -gt "$cost_limit" ]; then
+  echo "FAIL: cost_array has $cost_cells cells, over the $cost_limit limit"
+  status=1
 fi
-[ "$(grep -c '^SLACK' "$build/timing.log")" -eq 2 ] || { echo "FAIL: sta reported no slack"; exit 1; }
-awk -v margin="$margin" '
+if [ "$matcher_cells" -gt "$matcher_limit" ]; then
+  echo "FAIL: the matcher has $matcher_cells cells, over the $matcher_limit limit"
+  status=1
+fi
+grep -q "^SLACK matcher" "$build/timing.log" && grep -q "^SLACK cost" "$build/timing.log" || { echo "FAIL: sta reported no slack"; exit 1; }
+awk -v cost="$cost_margin" -v matcher="$matcher_margin" '
   /^SLACK/ {
-    if ($3 + 0 < margin) {
-      printf "FAIL: %s slack %s ns is under the %s ns margin\n", $2, $3, margin
+    margin = ($2 == "matcher") ? matcher : cost
+    if ($4 + 0 < margin) {
+      printf "FAIL: %s %s slack %s ns is under the %s ns margin\n", $2, $3, $4, margin
       short = 1
     }
   }
   END { exit short }
-' "$build/timing.log" || exit 1
-echo "timing: PASS, both stages keep $margin ns and cost_array is within $cell_limit cells"
+' "$build/timing.log" || status=1
+[ "$status" -eq 0 ] || exit 1
+echo "timing: PASS, the cost stage keeps $cost_margin ns, the matcher $matcher_margin ns, and both are within their cell limits"

@@ -107,3 +107,18 @@ and in the run records, which say what was run.
      - minor
      - Stated in the specification; the model keeps the same memories, so the bench predicts it.
      - Bench run ``rows``
+   * - S-4
+     - The plan's matcher chose mutually in rounds over pairwise compare matrices, which come to about 864 13-bit comparators (20,000 cells or more).
+     - moderate
+     - Each round takes the least free bid over all lines and peaks, three cycles a round, at most eight rounds; the result is the sequential greedy assignment by construction.
+     - Matcher unit bench; bench runs ``review`` and ``random``
+   * - S-5
+     - At the first synthesis the cost array took 22,066 cells and the geometry pipeline 15,060, so the block came to 61,600 cells against about 31,000.
+     - serious
+     - The geometry pipeline uses one Booth multiplier and a serial divider, the cost array computes half the peaks in each of two passes, and ``PEAKS`` is 10. A marker's projections then take up to 320 cycles.
+     - Cell count at synthesis and placement (run records)
+   * - S-6
+     - Sample row 1008, seven empty rows and row 1016 back to back: row 1016's labels waited for row 1008's triangulations and left 45 cycles after its last beat.
+     - serious
+     - A sample row's beats are held at the input while the previous sample row still triangulates.
+     - Bench run ``latency_tail``

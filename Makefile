@@ -21,9 +21,9 @@ include flow/flow.mk
 check: cases-check bench units xcheck flow-ci
 	@echo "check: all landing checks passed"
 
-# Run the bench on the RTL
+# Run the bench, coverage and mutants on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Run the unit benches
 units:

@@ -15,10 +15,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
 
-.PHONY: check bench mutants units xcheck cases cases-check flow-ci signoff views clean
+.PHONY: check bench mutants units xcheck scan-shift cases cases-check flow-ci signoff views clean
 
 # Run the landing checks
-check: cases-check bench units xcheck flow-ci
+check: cases-check bench units xcheck flow-ci scan-shift
 	@echo "check: all landing checks passed"
 
 # Run the bench, coverage and mutants on the RTL
@@ -33,6 +33,10 @@ units:
 # Check that no control output is unknown after reset
 xcheck:
 	bash scripts/xcheck/run.sh
+
+# Shift patterns through every scan chain of the stitched database
+scan-shift: $(FLOW_BUILD)/3_2_scan_stitch.odb
+	bash scripts/scan_shift/run.sh $(FLOW_BUILD)/3_2_scan_stitch.odb
 
 # Regenerate the bench cases from the reference model
 cases:

@@ -12,7 +12,7 @@ GRADE_KIT := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*_1
              $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: grade synth floorplan place flow-reports flow-ci FORCE
+.PHONY: grade synth floorplan place cts grt drt picture flow-reports flow-ci FORCE
 FORCE:
 
 # Content stamps
@@ -62,19 +62,48 @@ $(eval $(call openroad_stage,2_2_scan,scan_swap.tcl,2_1_floorplan.odb))
 $(eval $(call openroad_stage,2_3_pdn,pdn.tcl,2_2_scan.odb))
 $(eval $(call openroad_stage,3_1_global_place,global_place.tcl,2_3_pdn.odb))
 $(eval $(call openroad_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_global_place.odb))
-$(eval $(call openroad_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb))
-$(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb))
+$(eval $(call openroad_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
+$(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 
-# Placement timing at the slow corner, hold at the fast one
-PLACE_REPORT := $(FLOW_BUILD)/reports/3_4_place_slow.txt
-$(eval $(call content_stamp,$(FLOW_BUILD)/3_5_report.stamp,$(FLOW_BLOCK)/report_timing.tcl $(FLOW_COMMON),$(FLOW_BUILD)/3_4_place.odb,$(FLOW_BUILD)/3_4_place.stamp))
-$(PLACE_REPORT): $(FLOW_BUILD)/3_5_report.stamp
-	@rm -f $@
-	$(call run_stage,report_fast,env REPORT_STAGE=3_4_place REPORT_CORNER=fast $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
-	$(call run_stage,report_slow,env REPORT_STAGE=3_4_place REPORT_CORNER=slow $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
-	@grep -h "^worst slack\|^tns" $(FLOW_BUILD)/logs/report_slow.log $(FLOW_BUILD)/logs/report_fast.log
-place: $(PLACE_REPORT)
+# Stage timing in both modes at both corners
+# $(1) stage
+define stage_report
+$(eval $(call content_stamp,$(FLOW_BUILD)/$(1)_report.stamp,$(FLOW_BLOCK)/report_timing.tcl $(FLOW_COMMON),$(FLOW_BUILD)/$(1).odb,$(FLOW_BUILD)/$(1).stamp))
+$(FLOW_BUILD)/reports/$(1)_func_slow.txt: $(FLOW_BUILD)/$(1)_report.stamp
+	@rm -f $$@
+	$$(call run_stage,report_$(1)_shift_fast,env REPORT_STAGE=$(1) REPORT_MODE=shift REPORT_CORNER=fast $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
+	$$(call run_stage,report_$(1)_shift_slow,env REPORT_STAGE=$(1) REPORT_MODE=shift REPORT_CORNER=slow $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
+	$$(call run_stage,report_$(1)_func_fast,env REPORT_STAGE=$(1) REPORT_MODE=func REPORT_CORNER=fast $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
+	$$(call run_stage,report_$(1)_func_slow,env REPORT_STAGE=$(1) REPORT_MODE=func REPORT_CORNER=slow $(OPENROAD) $(FLOW_BLOCK)/report_timing.tcl)
+	@grep -h "^report:\|^max\|^min" $(FLOW_BUILD)/logs/report_$(1)_*.log
+endef
+$(eval $(call stage_report,3_4_place))
+$(eval $(call stage_report,4_cts))
+$(eval $(call stage_report,5_1_grt))
+
+# Placement
+place: $(FLOW_BUILD)/reports/3_4_place_func_slow.txt
+
+# Clock tree, with skew and insertion against the targets
+cts: $(FLOW_BUILD)/reports/4_cts_func_slow.txt
+	$(call run_stage,clock_skew,$(OPENROAD) -db $(FLOW_BUILD)/4_cts.odb scripts/clock_skew.tcl)
+	@grep -h "^clock skew:" $(FLOW_BUILD)/logs/clock_skew.log
+
+# Global route, with the clock trunks held to the grade's rule
+grt: $(FLOW_BUILD)/reports/5_1_grt_func_slow.txt
+	$(call run_stage,clock_trunks,$(OPENROAD) -db $(FLOW_BUILD)/5_1_grt.odb scripts/clock_trunks.tcl)
+	@grep -h "^clock trunks: \(PASS\|FAIL\|note\|reading\)" $(FLOW_BUILD)/logs/clock_trunks.log
+
+# Detailed route
+drt: $(FLOW_BUILD)/5_2_drt.odb
+
+# Picture of the placed design
+picture: $(FLOW_BUILD)/3_4_place.odb
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/reports/placed.png
 
 # Landing checks through global placement
 # The checks fail on an unconstrained endpoint, an SDC name that matches nothing, a misplaced or overlapping

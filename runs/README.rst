@@ -39,3 +39,23 @@ corner; clocks are ideal before the clock tree.
      - 48,916 synthesized, 71,180 placed
      - 3,141,700
      - ``place-01.rst``
+   * - PEAKS 10, cost array and matcher reworked, setup repair
+     - detailed placement
+     - -0.40
+     - -3.25
+     - -0.20
+     - not routed
+     - not run
+     - 43,565 synthesized, 62,618 placed
+     - 2,961,700
+     - ``place-02.rst``
+   * - PEAKS 12, clock tree and global route trial
+     - global route
+     - -0.857
+     - -56.76
+     - -0.007
+     - 0
+     - not run
+     - 48,916 synthesized
+     - 3,141,700
+     - ``cts-grt-01.rst``

@@ -48,3 +48,50 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb
     puts "flow: wrote $build_dir/$name.odb"
 }
+
+# Free the scan controls for repair
+# The functional SDC holds scan_en and scan_mode low, and the resizer leaves constant nets alone, so they are freed
+# for repair: the enable to every scan flop then gets its buffer tree, and the shift paths get hold repair. Freed,
+# they would also be timed at the functional period, as would each reset port's scan bypass through its reset_sync
+# to every register. Those paths exist only in shift, where the budget is 20 ns, so their setup and recovery are
+# left to the shift report and only their hold is repaired here.
+proc free_scan_controls {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+    set bypassed {}
+    foreach cell [all_registers -cells] {
+        if {![string match u_reset_* [get_full_name $cell]]} { lappend bypassed $cell }
+    }
+    set_false_path -setup -from [get_ports {rst_core_n rst_pose_n}] -to $bypassed
+}
+
+# Remove chains of repair buffers
+# repair_timing can string dozens of rebuffer cells in series on one side path and then give up on it, so every
+# rebuffer cell that drives or is driven by another one is removed; the caller repairs again without buffering.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set neighbours {}
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend neighbours [$iterm getInst] }
+        }
+        set loads [[[$inst findITerm X] getNet] getITerms]
+        if {[llength $loads] == 2} {
+            foreach iterm $loads {
+                if {[$iterm isInputSignal]} { lappend neighbours [$iterm getInst] }
+            }
+        }
+        foreach neighbour $neighbours {
+            if {[string match rebuffer* [$neighbour getName]]} {
+                lappend chained [$inst getName]
+                break
+            }
+        }
+    }
+    puts "flow: [llength $chained] repair buffers stand in chains"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}

@@ -55,3 +55,22 @@ set macro_strap_pitch 12.0
 # Placement and repair
 set place_density 0.62
 set routing_layers Metal2-Metal5
+set hold_margin 0.03
+# Hold slack kept at the memories' address and data inputs at the fast corner, beyond the clock's own uncertainty.
+set memory_hold_margin 0.2
+
+# Clock tree
+set clock_layers Metal4-Metal5
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_buffer sg13g2_buf_4
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 300
+set clock_skew_limit 0.6
+set clock_insertion_limit 2.7
+set memory_clock_lead 0.15
+
+# Global route
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp

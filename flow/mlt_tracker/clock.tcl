@@ -1,0 +1,203 @@
+# Tracker clock tree
+source flow/mlt_tracker/setup.tcl
+source flow/lib/views.tcl
+source flow/lib/session.tcl
+source flow/lib/clock.tcl
+source flow/mlt_tracker/memory.tcl
+set_thread_count $threads
+
+# Open the placed database with both corners
+open_stage $build_dir/3_4_place.odb $corners
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the grade's clock rule
+source $grade_dir/clock_rule.tcl
+if {[join $clock_trunk_layers -] ne $clock_layers} { error "the grade puts clock trunks on $clock_trunk_layers, the flow on $clock_layers" }
+
+# Take the memory branches off the tree
+# The tree builder would put the memories on a macro tree of their own and scatter their capture flops over
+# several branches. Each memory and its capture flops get one branch of their own once the tree stands.
+foreach memory [memory_instances] {
+    [$memory findITerm A_CLK] disconnect
+    foreach flop [capture_flops $memory] {
+        [$flop findITerm CLK] disconnect
+    }
+}
+
+# Build the tree
+# Clusters of at most 8 sinks keep every leaf buffer within the kit's fanout limit. The grade's rule goes on
+# afterwards, on the nets above the leaf level only.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance -balance_levels -obstruction_aware -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Return the late rising clock arrival at a pin in ns
+proc clock_arrival {iterm} {
+    set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return "" }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { return "" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# Place a new clock buffer between two nets
+proc add_clock_buffer {name master input output x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Measure the register clocks the branches must meet
+set register_times {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL"} continue
+    set time [clock_arrival $clock_pin]
+    if {$time ne ""} { lappend register_times $time }
+}
+set register_times [lsort -real $register_times]
+set target [lindex $register_times [expr {[llength $register_times] / 2}]]
+puts [format "clock: register clocks arrive at %.3f to %.3f ns, median %.3f ns" [lindex $register_times 0] [lindex $register_times end] $target]
+
+# Find the tree's buffered nets with room for one more load
+set open_nets {}
+foreach net [clock_network clk_core] {
+    if {[llength [net_loads $net]] >= $grade_fanout} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend open_nets [list $net $iterm]
+        }
+    }
+}
+
+# Build one branch for each memory and its capture flops
+# The branch buffer hangs on the open tree net nearest in time to the median less two stages, and drives a leaf
+# buffer for each run of up to 8 capture flops along the channel and one for the memory alone. The memory's leaf
+# buffer has a single load, so its clock leads the flops' by a few tens of picoseconds.
+set stage_delay 0.17
+foreach memory [memory_instances] {
+    set memory_name [string map {.u_ram ""} [$memory getName]]
+    set flops {}
+    set sum_x 0
+    set sum_y 0
+    foreach flop [capture_flops $memory] {
+        lassign [$flop getLocation] x y
+        lappend flops [list $x $flop]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $flops]}]
+    set centre_y [expr {$sum_y / [llength $flops]}]
+    set best ""
+    set best_cost 1e9
+    foreach entry $open_nets {
+        lassign $entry net driver
+        if {[llength [net_loads $net]] >= $grade_fanout} continue
+        set time [clock_arrival $driver]
+        if {$time eq ""} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+        set cost [expr {abs($time + 2 * $stage_delay - $target) + $distance / 2000.0}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    if {$best eq ""} { error "no tree net has room for the branch of [$memory getName]" }
+    set branch [odb::dbNet_create $block clock_branch_$memory_name]
+    $branch setSigType CLOCK
+    add_clock_buffer clock_branch_buffer_$memory_name $clock_root_buffer $best $branch $centre_x $centre_y
+    set index 0
+    set run_list [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+    for {set first 0} {$first < [llength $run_list]} {incr first $grade_fanout} {
+        set members [lrange $run_list $first [expr {$first + $grade_fanout - 1}]]
+        set leaf [odb::dbNet_create $block clock_leaf_${memory_name}_$index]
+        $leaf setSigType CLOCK
+        lassign [[lindex $members [expr {[llength $members] / 2}]] getLocation] x y
+        add_clock_buffer clock_leaf_buffer_${memory_name}_$index $clock_leaf_buffer $branch $leaf $x $y
+        foreach flop $members {
+            [$flop findITerm CLK] connect $leaf
+        }
+        incr index
+    }
+    set memory_net [odb::dbNet_create $block clock_$memory_name]
+    $memory_net setSigType CLOCK
+    lassign [[$memory findITerm A_CLK] getAvgXY] found x y
+    add_clock_buffer clock_buffer_$memory_name $clock_leaf_buffer $branch $memory_net $x $y
+    [$memory findITerm A_CLK] connect $memory_net
+    puts "clock: [$memory getName] and its [llength $flops] capture flops hang on [$best getName] through $index leaf buffers"
+}
+
+# Give each clock gate one buffer
+# The gate alone would drive its registers too slowly for the clock transition limit.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads [net_loads $gated]
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} continue
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
+    puts "clock: buffered [$inst getName]"
+}
+
+# Mark the tree's nets as clock nets
+foreach port {clk_core clk_pose} {
+    foreach net [clock_network $port] {
+        $net setSigType CLOCK
+    }
+}
+
+# Read the constraints again
+# Port budgets follow the tree's mean arrival once it is built.
+set ::clock_tree_built 1
+read_constraints func slow
+free_scan_controls
+
+# Widen the hold window at the memory inputs
+set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_latency
+
+# Repair setup, then hold, at both corners
+# Repair buffer chains are left in place here: removing them after the tree cost 0.56 ns of setup slack.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Legalise
+detailed_placement
+check_placement -verbose
+report_design_area
+
+# Put the trunks on the grade's rule
+# Every clock net above the leaf level gets double width and spacing, and the router keeps it on Metal4 and Metal5.
+set trunks 0
+foreach port {clk_core clk_pose} {
+    foreach net [clock_network $port] {
+        if {[above_leaf_level $net]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunks
+        }
+    }
+}
+puts "clock: $trunks trunk nets on the rule clock_trunk"
+
+# Connect the supplies of new cells
+global_connect
+save_stage 4_cts

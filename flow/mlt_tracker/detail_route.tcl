@@ -1,0 +1,18 @@
+# Tracker detailed route
+source flow/mlt_tracker/setup.tcl
+source flow/lib/views.tcl
+source flow/lib/session.tcl
+set_thread_count $threads
+
+# Open the globally routed database
+read_db $build_dir/5_1_grt.odb
+
+# Route on the signal layers, following the guides
+file mkdir $build_dir/reports
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/reports/5_2_drt_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Connect the supplies and save
+global_connect
+save_stage 5_2_drt

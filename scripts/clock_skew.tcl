@@ -1,0 +1,84 @@
+# Clock skew and insertion check
+source flow/mlt_tracker/setup.tcl
+source flow/lib/views.tcl
+source flow/lib/session.tcl
+set failures 0
+
+proc failed {message} {
+    global failures
+    puts "clock skew: FAIL $message"
+    incr failures
+}
+
+# Take the database that openroad -db opened
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "clock skew: FAIL no database is open; run openroad -db DATABASE -exit scripts/clock_skew.tcl"
+    exit 1
+}
+
+# Time the tree at the slow corner with its grade
+set ::clock_tree_built 1
+read_corners slow
+read_constraints func slow
+set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Collect the late rising arrival at every register and macro clock pin
+set sinks [concat [all_registers -clock_pins] [get_pins *.u_ram/A_CLK]]
+foreach pin $sinks {
+    if {[info exists arrival([get_full_name $pin])]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        failed "no clock reaches [get_full_name $pin]"
+        continue
+    }
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set time [sta::time_sta_ui [$path arrival]]
+    dict lappend arrivals $clock $time
+    set arrival([get_full_name $pin]) $time
+}
+if {![info exists arrivals]} {
+    puts "clock skew: FAIL no clock pin was timed"
+    exit 1
+}
+
+# Compare skew and insertion with the targets
+dict for {clock times} $arrivals {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set skew [expr {$latest - $earliest}]
+    set line [format "%s: %d clock pins, insertion %.3f to %.3f ns, skew %.3f ns" $clock [llength $times] $earliest $latest $skew]
+    if {$earliest <= 0.0} {
+        failed "$line, which is no built tree"
+    } elseif {$skew > $clock_skew_limit || $latest > $clock_insertion_limit} {
+        failed "$line, over $clock_skew_limit ns skew or $clock_insertion_limit ns insertion"
+    } else {
+        puts "clock skew: ok $line"
+    }
+}
+
+# Check each memory clock leads its capture flops
+source flow/mlt_tracker/memory.tcl
+foreach memory [memory_instances] {
+    set memory_time $arrival([$memory getName]/A_CLK)
+    set flop_times {}
+    foreach flop [capture_flops $memory] {
+        lappend flop_times $arrival([string map {\\ ""} [$flop getName]]/CLK)
+    }
+    set lead_min [expr {[tcl::mathfunc::min {*}$flop_times] - $memory_time}]
+    set lead_max [expr {[tcl::mathfunc::max {*}$flop_times] - $memory_time}]
+    set line [format "[$memory getName] clock leads its %d capture flops by %.3f to %.3f ns" [llength $flop_times] $lead_min $lead_max]
+    if {$lead_min < 0.0 || $lead_max > $memory_clock_lead} {
+        failed "$line, outside 0 to $memory_clock_lead ns"
+    } else {
+        puts "clock skew: ok $line"
+    }
+}
+
+if {$failures} {
+    puts "clock skew: $failures failures"
+    exit 1
+}
+puts "clock skew: PASS"

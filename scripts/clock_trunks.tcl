@@ -1,0 +1,138 @@
+# Clock trunk check
+source flow/mlt_tracker/setup.tcl
+source flow/lib/clock.tcl
+set failures 0
+
+proc failed {message} {
+    global failures
+    puts "clock trunks: FAIL $message"
+    incr failures
+}
+
+# Take the database that openroad -db opened
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "clock trunks: FAIL no database is open; run openroad -db DATABASE -exit scripts/clock_trunks.tcl"
+    exit 1
+}
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_layers [split $clock_layers -]
+
+# Read the kit's minimum width and spacing of the trunk layers
+foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    set min_width($name) [$layer getWidth]
+    set min_spacing($name) [$layer getSpacing]
+}
+
+# Find the clock nets above the leaf level
+set trunks {}
+foreach port {clk_core clk_pose} {
+    foreach net [clock_network $port] {
+        if {[above_leaf_level $net]} { lappend trunks $net }
+    }
+}
+if {![llength $trunks]} {
+    puts "clock trunks: FAIL no clock net above the leaf level; the database has no clock tree"
+    exit 1
+}
+
+# Tell whether a box lies within a distance of one of a net's pins
+proc near_pin {net box reach} {
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        if {[$box xMin] <= [$pin xMax] + $reach && [$box xMax] >= [$pin xMin] - $reach &&
+            [$box yMin] <= [$pin yMax] + $reach && [$box yMax] >= [$pin yMin] - $reach} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+        set pin [$bterm getBBox]
+        if {[$box xMin] <= [$pin xMax] + $reach && [$box xMax] >= [$pin xMin] - $reach &&
+            [$box yMin] <= [$pin yMax] + $reach && [$box yMax] >= [$pin yMin] - $reach} { return 1 }
+    }
+    return 0
+}
+
+# Decide what the database holds
+set routed 0
+set guided 0
+foreach net $trunks {
+    if {[$net getWire] ne "NULL"} { set routed 1 }
+    if {[llength [$net getGuides]]} { set guided 1 }
+}
+if {$routed} {
+    puts "clock trunks: reading the routed wires of [llength $trunks] clock nets above the leaf level"
+    # A wire off the trunk layers may only be a pin-access stub of a few micrometres.
+    set reach [expr {round(5.0 * $dbu)}]
+} elseif {$guided} {
+    puts "clock trunks: reading the route guides and the non-default rule of [llength $trunks] clock nets above the leaf level"
+    puts "clock trunks: note before detailed routing the width and spacing are those of the assigned rule, and the layers those of the guides; drawn widths, spacings and pin-access jogs are judged only on a routed database"
+    # A guide off the trunk layers may only be the via stack in the routing cell of one of the net's pins.
+    set reach [expr {round(60.0 * $dbu)}]
+} else {
+    puts "clock trunks: FAIL the clock nets are neither routed nor globally routed"
+    exit 1
+}
+
+# List each trunk with its layers and width
+foreach net $trunks {
+    set name [$net getName]
+    set lengths [dict create]
+    set widths [dict create]
+    set strays {}
+    set shapes {}
+    if {$routed} {
+        foreach shape [odb::getWireShapes [$net getWire]] {
+            if {[$shape isVia]} continue
+            lappend shapes [list [[$shape getTechLayer] getName] [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+    } else {
+        foreach guide [$net getGuides] {
+            lappend shapes [list [[$guide getLayer] getName] [$guide getBox]]
+        }
+    }
+    foreach entry $shapes {
+        lassign $entry layer box
+        set length [expr {max([$box dx], [$box dy])}]
+        if {$layer ni $trunk_layers} {
+            if {$length > $reach || ![near_pin $net $box $reach]} { lappend strays $layer }
+            continue
+        }
+        dict incr lengths $layer $length
+        if {$routed} {
+            set width [expr {min([$box dx], [$box dy])}]
+            if {![dict exists $widths $layer] || $width < [dict get $widths $layer]} { dict set widths $layer $width }
+        }
+    }
+    set rule [$net getNonDefaultRule]
+    if {!$routed} {
+        foreach layer $trunk_layers {
+            if {$rule eq "NULL"} { dict set widths $layer 0; continue }
+            set layer_rule [$rule getLayerRule [$tech findLayer $layer]]
+            if {$layer_rule eq "NULL"} { dict set widths $layer 0; continue }
+            dict set widths $layer [$layer_rule getWidth]
+            if {[$layer_rule getSpacing] < 2 * $min_spacing($layer)} {
+                failed "$name rule spacing on $layer is [expr {double([$layer_rule getSpacing]) / $dbu}] um, below double"
+            }
+        }
+    }
+    set summary {}
+    foreach layer [dict keys $lengths] {
+        set width [dict get $widths $layer]
+        lappend summary [format "%s %.1f um at %.2f um" $layer [expr {double([dict get $lengths $layer]) / $dbu}] [expr {double($width) / $dbu}]]
+        if {$width < 2 * $min_width($layer)} {
+            failed "$name on $layer is [expr {double($width) / $dbu}] um wide, below double the kit's [expr {double($min_width($layer)) / $dbu}] um"
+        }
+    }
+    set rule_name [expr {$rule eq "NULL" ? "no rule" : "rule [$rule getName]"}]
+    puts "clock trunks: $name, $rule_name, [join $summary {, }]"
+    if {[llength $strays]} {
+        failed "$name runs on [lsort -unique $strays] away from its pins"
+    }
+}
+
+if {$failures} {
+    puts "clock trunks: $failures failures"
+    exit 1
+}
+puts "clock trunks: PASS, [llength $trunks] nets on $trunk_layers at double width or more"

@@ -4,24 +4,28 @@
 
 ![Placed design](runs/placed.png)
 
-The design is **not signed off**. It has reached detailed placement; the clock tree, routing and GDS are the next work, and the figures below say which run made them.
+The design is **not signed off**. It has reached detailed placement at the 136 MHz target; the clock tree, routing and GDS are the next work. Each figure below names the run that made it, and signoff/pending lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 31,000 | 48,916 synthesized (before the cost array rework) | `runs/place-01.rst` |
-| clk_core setup, slow corner, derated | 7.35 ns, slack >= 0 | -1.33 ns at placement, ideal clocks | `runs/place-01.rst` |
-| Hold, fast corner | slack >= 0 | -0.20 ns at placement, no hold repair yet | `runs/place-01.rst` |
-| clk_pose | 20 ns | not reported separately yet | |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | bench, `signoff --only bench` |
-| Row throughput | <= 332 cycles | 34 cycles (`bench_row_cycles`) | bench, `signoff --only bench` |
-| Outline | 1.5:1, 52% | 2170.08 x 1447.74 um core, 50.6% after detailed placement | `runs/place-01.rst` |
+| Standard cells | about 31,000 | 43,565 synthesized, 62,618 placed (buffers and tie cells included), at `PEAKS` = 10, the smallest allowed | `runs/place-02.rst` |
+| clk_core setup, slow corner, derated | 7.35 ns, slack >= 0 | -0.40 ns at placement, ideal clocks (matcher round) | `runs/place-02.rst` |
+| clk_pose setup | 20 ns, slack >= 0 | +17.6 ns at placement | `runs/place-02.rst` |
+| Hold, both corners | slack >= 0 | -0.20 ns at fast and -0.48 ns at slow, only on the point memories' data inputs, before hold repair | `runs/place-02.rst` |
+| Scan shift mode | 40 ns, both corners | setup met at placement; hold as in functional mode | `runs/place-02.rst` |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `make bench` |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `make bench` |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `make bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | `make bench` |
+| Outline | 1.5:1, 52% | core 2106.24 x 1406.16 um, 50% after detailed placement | `runs/place-02.rst` |
 | Port budgets, exceptions, constraints | per the limits | early sign-off passes its constraint checks | `make flow-ci` |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | not built | |
+| Scan chains | 7 on clk_core, 1 on clk_pose | 8 chains, 8,655 flops at `PEAKS` = 12, shift simulation passes | `make scan-shift` |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | no clock tree in a committed run yet | |
 | IR drop | 2.5% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| Clock trunks on Metal4/Metal5 at double width | all | not built | |
+| Clock trunks on Metal4/Metal5 at double width | all | not routed | |
 
 ## Using the repository
 
@@ -31,6 +35,7 @@ You need the machine's installed tools: `signoff` (the project's sign-off comman
 |---|---|
 | `make check` | The landing checks that CI runs: generated cases against the model, the bench and mutants through `signoff`, the unit benches, the four-state reset check, and the flow through global placement with the early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, scan, power grid and placement, with timing reports at both corners |
+| `make scan-shift` | Shift simulation through every chain of the stitched database |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The test command is `make check`.

@@ -4,6 +4,8 @@
 
 ![Placed design](runs/placed.png)
 
+The picture shows the PEAKS 12 trial after detailed placement (`runs/cts-grt-01.rst`), made by `scripts/layout_picture.py`: memories in dark blue at the north corners, units in colour.
+
 The design is **not signed off**. It has reached detailed placement at the 136 MHz target; the clock tree, routing and GDS are the next work. Each figure below names the run that made it, and signoff/pending lists every open item.
 
 ## Targets and results
@@ -22,10 +24,11 @@ The design is **not signed off**. It has reached detailed placement at the 136 M
 | Outline | 1.5:1, 52% | core 2106.24 x 1406.16 um, 50% after detailed placement | `runs/place-02.rst` |
 | Port budgets, exceptions, constraints | per the limits | early sign-off passes its constraint checks | `make flow-ci` |
 | Scan chains | 7 on clk_core, 1 on clk_pose | 8 chains, 8,655 flops at `PEAKS` = 12, shift simulation passes | `make scan-shift` |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | no clock tree in a committed run yet | |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.35 ns, 2.06 ns at the slow corner, on the PEAKS 12 trial | `runs/cts-grt-01.rst` |
 | IR drop | 2.5% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Clock trunks on Metal4/Metal5 at double width | all | not routed | |
+| DRC, LVS | clean | not run | |
+| Antennas | clean | none left after repair at global route, PEAKS 12 trial | `runs/cts-grt-01.rst` |
+| Clock trunks on Metal4/Metal5 at double width | all | 499 trunk nets pass at global route, PEAKS 12 trial; not detailed-routed | `runs/cts-grt-01.rst` |
 
 ## Using the repository
 

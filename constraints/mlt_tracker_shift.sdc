@@ -48,15 +48,15 @@ set_output_delay {*}$pose_arrival -min 0.0 $pose_outputs
 
 # Pose crossings
 # The request, the acknowledge and the held pose bank cross between the two tester clocks as they do in func. Shift
-# selects every flop's scan input, so these paths carry no data here, and each keeps the functional bound, at the
-# shift period, with no hold relation between the clocks.
+# selects every flop's scan input, so these paths carry no data here, and each keeps the functional bound of one
+# core period, which is also the longest bound the specification allows, with no hold relation between the clocks.
 set request_stage [get_cells {u_pose_sync.u_request_sync.first_stage*}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_pose] -to $request_stage
+set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk_pose] -to $request_stage
 set_false_path -hold -from [get_clocks clk_pose] -to $request_stage
 set acknowledge_stage [get_cells {u_pose_port.u_acknowledge_sync.first_stage*}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_stage
+set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_stage
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_stage
 set pose_bank [get_cells {pose_bank*}]
 set held_pose [get_cells {held_pose*}]
-set_max_delay 40.0 -ignore_clock_latency -from $pose_bank -to $held_pose
+set_max_delay 7.35 -ignore_clock_latency -from $pose_bank -to $held_pose
 set_false_path -hold -from $pose_bank -to $held_pose

@@ -12,7 +12,7 @@ GRADE_KIT := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*_1
              $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: grade synth floorplan place cts grt drt picture flow-reports flow-ci FORCE
+.PHONY: grade synth floorplan place cts grt drt finish gds views picture flow-reports flow-ci FORCE
 FORCE:
 
 # Content stamps
@@ -67,6 +67,13 @@ $(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb,$(FLOW_BL
 $(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
 $(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
+$(eval $(call openroad_stage,6_final,finish.tcl,5_2_drt.odb))
+
+# GDS
+$(eval $(call content_stamp,$(FLOW_BUILD)/6_gds.stamp,$(FLOW_BLOCK)/stream.sh,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.stamp))
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.stamp
+	@rm -f $@
+	$(call run_stage,6_gds,bash $(FLOW_BLOCK)/stream.sh)
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 
 # Stage timing in both modes at both corners
@@ -100,6 +107,23 @@ grt: $(FLOW_BUILD)/reports/5_1_grt_func_slow.txt
 
 # Detailed route
 drt: $(FLOW_BUILD)/5_2_drt.odb
+
+# Fill, final database and GDS
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+VIEW_BUILD := $(BUILD)/views
+export VIEW_BUILD
+$(eval $(call content_stamp,$(VIEW_BUILD)/views.stamp,$(FLOW_BLOCK)/views.tcl $(FLOW_COMMON),$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_gds.stamp))
+$(VIEW_BUILD)/mlt_tracker_fast.lib: $(VIEW_BUILD)/views.stamp
+	@rm -f $@
+	$(call run_stage,views_abstract,$(OPENROAD) $(FLOW_BLOCK)/views.tcl)
+	$(call run_stage,views_slow,env VIEW_CORNER=slow $(OPENROAD) $(FLOW_BLOCK)/views.tcl)
+	$(call run_stage,views_fast,env VIEW_CORNER=fast $(OPENROAD) $(FLOW_BLOCK)/views.tcl)
+	cp $(FLOW_BUILD)/6_final.gds $(VIEW_BUILD)/mlt_tracker.gds
+	@ls -l $(VIEW_BUILD)
+views: $(VIEW_BUILD)/mlt_tracker_fast.lib
 
 # Picture of the placed design
 picture: $(FLOW_BUILD)/3_4_place.odb

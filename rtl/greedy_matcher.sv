@@ -24,8 +24,10 @@ module greedy_matcher #(
   // Digits of the cost, from the top
   // A round resolves cost bits 12 to 10 in its first cycle, after the last
   // winner is decoded, bits 9 to 5 in its second and bits 4 to 0 in its
-  // third. The line selection of the last digit of a cycle is finished in the
-  // next cycle, so that it runs beside the next digit's peak selection.
+  // third. The line selection of the last digit of the first two cycles is
+  // finished in the next cycle, so that it runs beside the next digit's peak
+  // selection. The third cycle selects its lines by comparing each line's own
+  // least digits, so that line selection runs beside the peak selection.
   localparam int DIGITS = 8;
   localparam int DIGIT_LOW [DIGITS] = '{11, 10, 8, 6, 5, 3, 1, 0};
   localparam int DIGIT_WIDTH [DIGITS] = '{2, 1, 2, 2, 1, 2, 2, 1};
@@ -46,6 +48,7 @@ module greedy_matcher #(
   logic [LINES-1:0]             line_free;
   logic [PEAKS-1:0]             peak_free;
   logic [LINES-1:0]             tied_lines;
+  logic [LINES-1:0][PEAKS-1:0]  line_select;
   logic [PEAKS-1:0][LINES-1:0]  alive_first;
   logic [PEAKS-1:0][LINES-1:0]  alive_second;
   logic [LINES-1:0]             active_first;
@@ -64,14 +67,14 @@ module greedy_matcher #(
   logic [PEAKS-1:0][LINES-1:0]  candidate;
   logic [LINES-1:0]             line_bidding;
   logic                         any_candidate;
-  logic [COST_BITS-1:0]         digit_minimum;
+  logic [COST_BITS-1:SECOND_LOW]  digit_minimum;
   logic [PEAKS-1:0][LINES-1:0]  survivor;
-  logic [LINES-1:0]             active;
   logic [PEAKS-1:0][LINES-1:0]  first_survivor;
   logic [LINES-1:0][3:0]        first_rank;
+  logic [LINES-1:0]             least_lines;
   logic [LINES-1:0]             winner_line;
   logic [PEAKS-1:0]             winner_peak;
-  logic [COST_BITS-1:0]         round_cost;
+  logic [LINES-1:0][SECOND_LOW-1:0] line_minimum;
 
   // Find the thresholds that any active line reaches
   function automatic logic [LEVELS_MAX-1:0] reached(input logic [LINES-1:0] lines, input reaches_t reaches);
@@ -102,9 +105,9 @@ module greedy_matcher #(
 
   // Pick the last round's winner
   // The third cycle ends with the set of lines that tie at the least cost,
-  // and with each unmatched line's first surviving rank in line_peak. The
-  // lowest tied line and its rank are decoded here, in the next round's first
-  // cycle, because the third cycle has no time left for them.
+  // and with each line's first surviving peak as a one-hot. The lowest tied
+  // line and its peak are decoded here, in the next round's first cycle,
+  // because the third cycle has no time left for them.
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
       winner_line[l] = tied_lines[l];
@@ -115,7 +118,7 @@ module greedy_matcher #(
     for (int p = 0; p < PEAKS; p++) begin
       winner_peak[p] = 1'b0;
       for (int l = 0; l < LINES; l++) begin
-        winner_peak[p] = winner_peak[p] | (winner_line[l] & (line_peak[l] == 4'(p)));
+        winner_peak[p] = winner_peak[p] | (winner_line[l] & line_select[l][p]);
       end
     end
   end
@@ -155,28 +158,19 @@ module greedy_matcher #(
 
     logic [PEAKS-1:0][LINES-1:0]             alive_entry;
     logic [PEAKS-1:0][LINES-1:0]             alive_exit;
-    logic [LINES-1:0]                        active_entry;
-    logic [LINES-1:0]                        active_exit;
-    logic [LINES-1:0]                        update_active;
     reaches_t                                update_reaches;
     logic [LEVELS-1:0][PEAKS-1:0][LINES-1:0] at_most;
     reaches_t                                line_reaches;
-    logic [LEVELS_MAX-1:0]                   any_reaches;
-    logic [WIDTH-1:0]                        value;
 
     // Select the entry of this digit
     if (k == 0) begin : from_candidates
       assign alive_entry = candidate;
-      assign active_entry = line_bidding;
     end else if (k == FIRST_END + 1) begin : from_first
       assign alive_entry = alive_first;
-      assign active_entry = digit[k - 1].active_exit;
     end else if (k == SECOND_END + 1) begin : from_second
       assign alive_entry = alive_second;
-      assign active_entry = digit[k - 1].active_exit;
     end else begin : from_previous
       assign alive_entry = digit[k - 1].alive_exit;
-      assign active_entry = digit[k - 1].active_exit;
     end
 
     // Decode the thresholds of every cost
@@ -218,32 +212,81 @@ module greedy_matcher #(
 
     // Drop the beaten lines, a cycle late at the end of a cycle
     if (k == FIRST_END) begin : late_first
-      assign update_active = active_first;
       assign update_reaches = reaches_first;
     end else if (k == SECOND_END) begin : late_second
-      assign update_active = active_second;
       assign update_reaches = reaches_second;
     end else begin : in_time
-      assign update_active = active_entry;
       assign update_reaches = line_reaches;
     end
 
-    assign any_reaches = reached(update_active, update_reaches);
-    assign active_exit = keep_lines(update_active, update_reaches, any_reaches);
+    if (k <= SECOND_END) begin : lines
+      logic [LINES-1:0] active_entry;
 
-    // Count the thresholds that no line reaches
-    always_comb begin
-      value = '0;
-      for (int v = 0; v < LEVELS; v++) begin
-        value = value + WIDTH'(!any_reaches[v]);
+      if (k == 0) begin : from_candidates
+        assign active_entry = line_bidding;
+      end else begin : from_previous
+        assign active_entry = digit[k - 1].lines.select.active_exit;
+      end
+
+      if (k < SECOND_END) begin : select
+        logic [LINES-1:0]      update_active;
+        logic [LEVELS_MAX-1:0] any_reaches;
+        logic [LINES-1:0]      active_exit;
+
+        if (k == FIRST_END) begin : late_first
+          assign update_active = active_first;
+        end else begin : in_time
+          assign update_active = active_entry;
+        end
+
+        assign any_reaches = reached(update_active, update_reaches);
+        assign active_exit = keep_lines(update_active, update_reaches, any_reaches);
       end
     end
 
-    assign digit_minimum[LOW +: WIDTH] = value;
+    // Count the thresholds that no line reaches
+    if (k < SECOND_END) begin : round_digit
+      logic [WIDTH-1:0] value;
+
+      always_comb begin
+        value = '0;
+        for (int v = 0; v < LEVELS; v++) begin
+          value = value + WIDTH'(!lines.select.any_reaches[v]);
+        end
+      end
+
+      assign digit_minimum[LOW +: WIDTH] = value;
+    end
+
+    // Count the thresholds that each line misses
+    // The third cycle's digits are kept per line, so that the winner's cost needs no line selection.
+    if (k >= SECOND_END) begin : line_digit
+      always_comb begin
+        for (int l = 0; l < LINES; l++) begin
+          line_minimum[l][LOW +: WIDTH] = '0;
+          for (int v = 0; v < LEVELS; v++) begin
+            line_minimum[l][LOW +: WIDTH] = line_minimum[l][LOW +: WIDTH] + WIDTH'(!update_reaches[l][v]);
+          end
+        end
+      end
+    end
   end
 
   assign survivor = digit[DIGITS-1].alive_exit;
-  assign active = digit[DIGITS-1].active_exit;
+
+  // Find the lines that tie at the least cost
+  // The lines still tied after the second cycle are compared pairwise on
+  // their own least digits, and a line is kept when no other beats it.
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      least_lines[l] = active_second[l];
+      for (int m = 0; m < LINES; m++) begin
+        if (m != l) begin
+          least_lines[l] = least_lines[l] & ~(active_second[m] & (line_minimum[m] < line_minimum[l]));
+        end
+      end
+    end
+  end
 
   // Find each line's lowest surviving rank
   always_comb begin
@@ -259,9 +302,6 @@ module greedy_matcher #(
     end
   end
 
-  // Join the digits of the round's least cost
-  assign round_cost = {round_minimum, digit_minimum[SECOND_LOW-1:0]};
-
   // Stop at the first cycle with no free bid, or after the last line
   assign finishing = (first_cycle & ~any_candidate) | (third_cycle & (round == LAST_ROUND));
 
@@ -270,11 +310,16 @@ module greedy_matcher #(
   // only in the cycle right after the one that wrote it.
   always_ff @(posedge clk) begin
     alive_first <= digit[FIRST_END].alive_exit;
-    active_first <= digit[FIRST_END].active_entry;
+    active_first <= digit[FIRST_END].lines.active_entry;
     reaches_first <= digit[FIRST_END].line_reaches;
     alive_second <= digit[SECOND_END].alive_exit;
-    active_second <= digit[SECOND_END].active_entry;
+    active_second <= digit[SECOND_END].lines.active_entry;
     reaches_second <= digit[SECOND_END].line_reaches;
+    for (int l = 0; l < LINES; l++) begin
+      for (int p = 0; p < PEAKS; p++) begin
+        line_select[l][p] <= first_survivor[p][l];
+      end
+    end
   end
 
   // Hold the digits that earlier cycles found
@@ -326,7 +371,7 @@ module greedy_matcher #(
         line_free <= line_open;
         peak_free <= peak_open;
       end
-      tied_lines <= active & {LINES{third_cycle}};
+      tied_lines <= least_lines & {LINES{third_cycle}};
     end
   end
 
@@ -348,11 +393,13 @@ module greedy_matcher #(
   // Write every unmatched line each round
   // Only the winner's write is kept, because the line is matched from then
   // on, so the late winner one-hot stays off the enables of these registers.
+  // The winner's own least digits equal the round's, so the low bits come
+  // from each line's own minimum.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
       if (third_cycle & ~line_matched[l]) begin
         line_peak[l] <= first_rank[l];
-        line_cost[l] <= round_cost;
+        line_cost[l] <= {round_minimum, line_minimum[l]};
       end
     end
   end

@@ -9,9 +9,8 @@ read_db $build_dir/5_1_grt.odb
 
 # Route on the signal layers, following the guides
 file mkdir $build_dir/reports
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $build_dir/reports/5_2_drt_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $routing_layers -clock $clock_layers
+detailed_route -output_drc $build_dir/reports/5_2_drt_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Connect the supplies and save
 global_connect

@@ -23,16 +23,18 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 
 # Repair on the routed estimate
 # The routed estimate shows slew misses and about 0.5 ns more setup loss than placement, so the design is repaired
-# once more here, with the routes kept up to date incrementally.
+# once more here. The repaired placement is then routed again from scratch, because the incremental router does
+# not hold the clock nets to their layers.
 estimate_parasitics -global_routing
 free_scan_controls
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 

@@ -15,7 +15,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
 
-.PHONY: check bench mutants units xcheck scan-shift cases cases-check flow-ci signoff views clean
+.PHONY: check bench mutants units xcheck scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
 
 # Run the landing checks
 check: cases-check bench units xcheck flow-ci scan-shift
@@ -48,6 +48,36 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	diff -r -q tests/cases $(BUILD)/cases
 	@echo "cases-check: committed cases equal the model's"
+
+# Write the IR analysis feed points from the final database
+power-sources: $(FLOW_BUILD)/6_final.odb
+	$(OPENROAD) -db $(FLOW_BUILD)/6_final.odb scripts/power_sources.tcl
+
+# Run the project's own checks on the routed block
+# These cover the targets that the sign-off command does not measure. Every script runs, and the target fails
+# after the last one if any of them failed.
+FINAL_DB := $(FLOW_BUILD)/6_final.odb
+signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
+	@failed=""; \
+	run() { local name=$$1; shift; echo "signoff-scripts: running $$name"; \
+	        if "$$@" > $(FLOW_BUILD)/logs/final_$$name.log 2>&1; then :; else failed="$$failed $$name"; fi; \
+	        grep -v "^\[\|^ \|^$$" $(FLOW_BUILD)/logs/final_$$name.log | tail -12; }; \
+	run clock_skew $(OPENROAD) -db $(FINAL_DB) scripts/clock_skew.tcl; \
+	run clock_trunks $(OPENROAD) -db $(FINAL_DB) scripts/clock_trunks.tcl; \
+	run floorplan $(OPENROAD) -db $(FINAL_DB) scripts/check_floorplan.tcl; \
+	run scan_shift bash scripts/scan_shift/run.sh $(FINAL_DB); \
+	run xcheck bash scripts/xcheck/run.sh; \
+	run power_sources env POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml $(OPENROAD) -db $(FINAL_DB) scripts/power_sources.tcl; \
+	if ! diff -q signoff/mlt_tracker.power.toml $(FLOW_BUILD)/power_sources.toml; then failed="$$failed power_sources_committed"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: FAIL$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
+# Rebuild the block to GDS and sign it off
+# The sign-off command runs even when a script fails, so that every miss is seen in one pass.
+signoff: $(FLOW_BUILD)/6_final.gds views
+	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -72,10 +72,15 @@ Power
 The block has one supply, VDD and VSS, on TopMetal1 straps across the core.
 The memories' array supply is joined to VDD inside the block. Connect the
 chip's TopMetal2 straps to the block's TopMetal1 straps where they cross.
-TopMetal2 over the block is free for the chip. The block's static IR drop is
-held to a share of the 2.5% per rail that the chip allows; the share and the
-TopMetal2 pitch that it assumes will be given here once the drop has been
-analysed.
+TopMetal2 over the block is free for the chip.
+
+The block's IR analysis assumes that the chip runs horizontal TopMetal2
+straps over the block in VDD and VSS pairs at a pitch of 100 um, with the VDD
+strap 25 um and the VSS strap 75 um above the die's south edge and every
+100 um after that. The block is fed only at those crossings, and its own
+static drop must stay within its share of the 2.5% per rail that the chip
+allows. If your grid has a coarser pitch, the block's drop grows, so tell the
+block owner before you widen it.
 
 Scan
 ----

@@ -1,5 +1,5 @@
 # Sign-off configuration of the tracker
-include = "signoff/mlt_tracker.limits.toml"
+include = ["signoff/mlt_tracker.limits.toml", "signoff/mlt_tracker.power.toml"]
 design = "design.json"
 
 [files]

@@ -54,7 +54,8 @@ proc save_stage {name} {
 # for repair: the enable to every scan flop then gets its buffer tree, and the shift paths get hold repair. Freed,
 # they would also be timed at the functional period, as would each reset port's scan bypass through its reset_sync
 # to every register. Those paths exist only in shift, where the budget is 20 ns, so their setup and recovery are
-# left to the shift report and only their hold is repaired here.
+# left to the shift report and only their hold is repaired here. Shift times each reset port against its clock,
+# so the functional mode's hold exception on the reset ports is lifted too, and their removal checks are repaired.
 proc free_scan_controls {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_false_path -setup -from [get_ports {scan_en scan_mode}]
@@ -63,6 +64,8 @@ proc free_scan_controls {} {
         if {![string match u_reset_* [get_full_name $cell]]} { lappend bypassed $cell }
     }
     set_false_path -setup -from [get_ports {rst_core_n rst_pose_n}] -to $bypassed
+    unset_path_exceptions -hold -from [get_ports rst_core_n]
+    unset_path_exceptions -hold -from [get_ports rst_pose_n]
 }
 
 # Remove chains of repair buffers

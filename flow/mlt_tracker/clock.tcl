@@ -152,6 +152,49 @@ foreach inst [$block getInsts] {
     puts "clock: buffered [$inst getName]"
 }
 
+# Split clock nets over the fanout limit
+# The tree builder can leave a branch root with more loads than the kit's limit, so each such net gets one more
+# level of buffers, one for each run of up to 8 loads in the order of their position.
+foreach port {clk_core clk_pose} {
+    foreach net [clock_network $port] {
+        set loads [net_loads $net]
+        if {[llength $loads] <= $grade_fanout} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set entries {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend entries [list [expr {$x + $y}] $iterm $x $y]
+        }
+        set entries [lsort -integer -index 0 $entries]
+        set index 0
+        for {set first 0} {$first < [llength $entries]} {incr first $grade_fanout} {
+            set members [lrange $entries $first [expr {$first + $grade_fanout - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach entry $members {
+                incr sum_x [lindex $entry 2]
+                incr sum_y [lindex $entry 3]
+            }
+            set name [string map {\\ {} [ _ ] _} [$net getName]]_split_$index
+            set split_net [odb::dbNet_create $block $name]
+            $split_net setSigType CLOCK
+            add_clock_buffer ${name}_buffer [[$driver getMaster] getName] $net $split_net \
+                [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            foreach entry $members {
+                set iterm [lindex $entry 1]
+                $iterm disconnect
+                $iterm connect $split_net
+            }
+            incr index
+        }
+        puts "clock: split the [llength $loads] loads of [$net getName] over $index buffers"
+    }
+}
+
 # Mark the tree's nets as clock nets
 foreach port {clk_core clk_pose} {
     foreach net [clock_network $port] {

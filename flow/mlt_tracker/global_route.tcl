@@ -28,7 +28,7 @@ global_route -congestion_iterations 50 -congestion_report_file $congestion_repor
 estimate_parasitics -global_routing
 free_scan_controls
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -80,7 +80,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout at both corners
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 

@@ -56,6 +56,10 @@ set macro_strap_pitch 12.0
 set place_density 0.62
 set routing_layers Metal2-Metal5
 set hold_margin 0.03
+# Slew and capacitance are repaired with margin, because the extracted wires load the drivers more than the
+# estimates of placement and global route do.
+set slew_margin 30
+set cap_margin 20
 # Hold slack kept at the memories' address and data inputs at the fast corner, beyond the clock's own uncertainty.
 set memory_hold_margin 0.2
 

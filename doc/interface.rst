@@ -455,6 +455,41 @@ Resets
      - Both lengths
      - Both of the above.
 
+Each reset is released through a two-stage synchronizer in its own clock
+domain, and the port's ready output then rises a fixed number of edges later.
+Count the rising edges of the port's clock from the first one after the
+release. When the release meets the synchronizer's recovery and removal
+times, the ready output is low up to the edge in the table, is driven high
+by that edge, and the first transfer can take place on the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Output
+     - Clock
+     - Driven high by edge
+     - First transfer on edge
+   * - ``rst_core_n``
+     - ``peak_ready``
+     - ``clk_core``
+     - 259
+     - 260
+   * - ``rst_pose_n``
+     - ``pose_ready``
+     - ``clk_pose``
+     - 5
+     - 6
+
+The core count is made of the two synchronizer stages, the memory clear of
+256 cycles and the register that drives ``peak_ready``. The pose count is
+made of the two synchronizer stages, two cycles in which the acknowledge
+synchronizer refills and the register that drives ``pose_ready``. A release inside the
+recovery or removal window of an edge can be taken at that edge or at the
+next one, so the count then has one cycle of uncertainty. The pose count
+holds while ``clk_core`` runs or ``rst_core_n`` is asserted, because
+``pose_ready`` also waits for the core's acknowledge to read low.
+
 No port accepts a transfer while the logic behind it is in reset:
 ``peak_ready`` and ``label_valid`` are low while ``rst_core_n`` is asserted,
 and ``pose_ready`` is low while ``rst_pose_n`` is asserted. While

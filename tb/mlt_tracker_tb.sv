@@ -7,6 +7,8 @@ module mlt_tracker_tb;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int ROW_QUEUE = 64;
   localparam int READY_SETTLE = 64;
+  localparam int CORE_READY_EDGE = 259;
+  localparam int POSE_READY_EDGE = 5;
 
   // Design ports
   logic        clk_core;
@@ -386,6 +388,45 @@ module mlt_tracker_tb;
     pose_in_reset = 1'b0;
   endtask
 
+  // Reset-to-ready time
+  // Every release is placed between clock edges, so each count starts at the first edge after it.
+  int core_release_edges = -1;
+  int pose_release_edges = -1;
+
+  always @(negedge rst_core_n) core_release_edges = -1;
+  always @(posedge rst_core_n) if (checking) core_release_edges = 0;
+  always @(posedge clk_core) if (core_release_edges >= 0) core_release_edges = core_release_edges + 1;
+
+  always @(negedge clk_core) begin
+    if (core_release_edges > 0 && core_release_edges < CORE_READY_EDGE && peak_ready)
+      fail($sformatf("peak_ready rose at clk_core edge %0d after the release of rst_core_n, expected edge %0d",
+                     core_release_edges, CORE_READY_EDGE));
+    else if (core_release_edges == CORE_READY_EDGE) begin
+      if (!peak_ready)
+        fail($sformatf("peak_ready still low at clk_core edge %0d after the release of rst_core_n", CORE_READY_EDGE));
+      else
+        $display("bench: cycle %0d: peak_ready rose at clk_core edge %0d after the release", cycle, CORE_READY_EDGE);
+      core_release_edges = -1;
+    end
+  end
+
+  always @(negedge rst_pose_n) pose_release_edges = -1;
+  always @(posedge rst_pose_n) if (checking) pose_release_edges = 0;
+  always @(posedge clk_pose) if (pose_release_edges >= 0) pose_release_edges = pose_release_edges + 1;
+
+  always @(negedge clk_pose) begin
+    if (pose_release_edges > 0 && pose_release_edges < POSE_READY_EDGE && pose_ready)
+      fail($sformatf("pose_ready rose at clk_pose edge %0d after the release of rst_pose_n, expected edge %0d",
+                     pose_release_edges, POSE_READY_EDGE));
+    else if (pose_release_edges == POSE_READY_EDGE) begin
+      if (!pose_ready)
+        fail($sformatf("pose_ready still low at clk_pose edge %0d after the release of rst_pose_n", POSE_READY_EDGE));
+      else
+        $display("bench: cycle %0d: pose_ready rose at clk_pose edge %0d after the release", cycle, POSE_READY_EDGE);
+      pose_release_edges = -1;
+    end
+  end
+
   // Pose port checks
   always @(negedge clk_pose) begin
     if (checking && pose_in_reset && pose_ready)
@@ -611,12 +652,16 @@ module mlt_tracker_tb;
     repeat (2) @(posedge clk_pose);
     checking = 1'b1;
     repeat (4) @(posedge clk_pose);
+
+    // Release each reset just after an edge of its own clock
+    #0.5;
+    rst_pose_n = 1'b1;
+    pose_in_reset = 1'b0;
+    @(posedge clk_core);
     #0.5;
     rst_core_n = 1'b1;
-    rst_pose_n = 1'b1;
     @(negedge clk_core);
     core_in_reset = 1'b0;
-    pose_in_reset = 1'b0;
     $display("bench: cycle %0d: resets released", cycle);
 
     // Play the stimulus

@@ -20,7 +20,7 @@ The design is **not signed off**. It has reached detailed placement at the 136 M
 | Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `make bench` |
 | Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `make bench` |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 | `make bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make bench`, `runs/mutants-01.rst` |
 | Outline | 1.5:1, 52% | core 2106.24 x 1406.16 um, 50% after detailed placement | `runs/place-02.rst` |
 | Port budgets, exceptions, constraints | per the limits | early sign-off passes its constraint checks | `make flow-ci` |
 | Scan chains | 7 on clk_core, 1 on clk_pose | 8 chains, 8,655 flops at `PEAKS` = 12, shift simulation passes | `make scan-shift` |

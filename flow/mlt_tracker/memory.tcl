@@ -55,3 +55,67 @@ proc read_data_reach {pin} {
     }
     return $reach
 }
+
+# Give each memory channel its own driver of the shared memory inputs
+# A net into the memories of two channels would have to cross a macro, which blocks Metal1 to Metal4, or detour
+# along both channels. Each channel's pins of such a net get a buffer at the channel's mouth, so the net between
+# the buffers runs outside the stacks.
+proc split_memory_inputs {channel buffer_master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+    set reach [expr {round(15.0 * $dbu)}]
+    set half_channel [expr {round($channel * $dbu / 2)}]
+    set master [[ord::get_db] findMaster $buffer_master]
+
+    # Find each memory's channel from its orientation: the pins of an R0 memory face down, of an MX one up
+    foreach memory [memory_instances] {
+        set box [$memory getBBox]
+        if {[$memory getOrient] eq "R0"} {
+            set y [expr {[$box yMin] - $half_channel}]
+        } else {
+            set y [expr {[$box yMax] + $half_channel}]
+        }
+        if {[$box xMin] < $core_centre} {
+            set x [expr {[$box xMax] - $reach}]
+        } else {
+            set x [expr {[$box xMin] + $reach}]
+        }
+        set channel_of([$memory getName]) [list $x $y]
+    }
+
+    # Split every signal net that reaches memories in more than one channel
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set groups [dict create]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} { set driver $inst }
+            if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
+            dict lappend groups $channel_of([$inst getName]) $iterm
+        }
+        if {[dict size $groups] < 2 || $driver eq "" || [string match *tie* [[$driver getMaster] getName]]} continue
+        set index 0
+        dict for {place iterms} $groups {
+            lassign $place x y
+            set name [string map {\\ {} [ _ ] _ . _} [$net getName]]_channel_$index
+            set channel_net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $channel_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $channel_net
+            }
+            incr index
+        }
+        incr split
+    }
+    puts "memory: gave each channel its own driver on $split shared memory input nets"
+    return $split
+}

@@ -79,6 +79,10 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Give each memory channel its own driver
+split_memory_inputs $macro_channel sg13g2_buf_4
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout at both corners
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_check_types -max_slew -max_capacitance -max_fanout

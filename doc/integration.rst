@@ -77,10 +77,11 @@ TopMetal2 over the block is free for the chip.
 The block's IR analysis assumes that the chip runs horizontal TopMetal2
 straps over the block in VDD and VSS pairs at a pitch of 100 um, with the VDD
 strap 25 um and the VSS strap 75 um above the die's south edge and every
-100 um after that. The block is fed only at those crossings, and its own
-static drop must stay within its share of the 2.5% per rail that the chip
-allows. If your grid has a coarser pitch, the block's drop grows, so tell the
-block owner before you widen it.
+100 um after that. The block is fed only at those crossings. Of the 2.5% per
+rail that the chip allows, the block's own static drop takes at most 1.0%,
+which leaves 1.5% to the chip's grid above it. A coarser TopMetal2 pitch
+raises the block's drop, so it must be analysed again before the pitch is
+widened.
 
 Scan
 ----

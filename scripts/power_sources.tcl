@@ -4,6 +4,8 @@
 set pitch 100.0
 set offset(VDD) 25.0
 set offset(VSS) 75.0
+# Keep each point 5 um inside a strap's ends, since a point on the end itself can miss the wire.
+set end_clearance 5.0
 set output [expr {[info exists ::env(POWER_SOURCES)] ? $::env(POWER_SOURCES) : "signoff/mlt_tracker.power.toml"}]
 
 # Find the block's TopMetal1 straps
@@ -22,8 +24,8 @@ foreach name {VDD VSS} {
             if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
             incr straps
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set low [expr {double([$box yMin]) / $dbu}]
-            set high [expr {double([$box yMax]) / $dbu}]
+            set low [expr {double([$box yMin]) / $dbu + $end_clearance}]
+            set high [expr {double([$box yMax]) / $dbu - $end_clearance}]
             for {set y [expr {[$die yMin] / double($dbu) + $offset($name)}]} {$y <= [$die yMax] / double($dbu)} {set y [expr {$y + $pitch}]} {
                 if {$y >= $low && $y <= $high} {
                     lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]

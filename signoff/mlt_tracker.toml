@@ -54,3 +54,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched by location after global placement"
+
+# The block's own static drop takes 1.0% of the 2.5% per rail, and the chip's grid above it the rest.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0

@@ -377,12 +377,29 @@ module mlt_tracker_tb;
   endtask
 
   task automatic assert_pose_reset(input int cycles);
+    real start;
+    int  edges;
     rst_pose_n = 1'b0;
     pose_valid = 1'b0;
+    start = $realtime;
+    edges = 0;
+
+    // Count rising edges from the assertion itself. The assertion can fall anywhere in a clk_pose
+    // cycle, so a count of falling edges can cover one rising edge too few.
+    fork
+      begin
+        @(negedge clk_pose);
+        pose_in_reset = 1'b1;
+        $display("bench: cycle %0d: rst_pose_n asserted for %0d cycles", cycle, cycles);
+      end
+      while (edges < cycles) begin
+        @(posedge clk_pose);
+        if ($realtime > start) edges = edges + 1;
+      end
+    join
+
+    // Release 1 ns after the next falling edge
     @(negedge clk_pose);
-    pose_in_reset = 1'b1;
-    $display("bench: cycle %0d: rst_pose_n asserted for %0d cycles", cycle, cycles);
-    repeat (cycles - 1) @(negedge clk_pose);
     #1.0;
     rst_pose_n = 1'b1;
     pose_in_reset = 1'b0;

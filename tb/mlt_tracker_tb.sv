@@ -405,6 +405,72 @@ module mlt_tracker_tb;
     pose_in_reset = 1'b0;
   endtask
 
+  // Reset lengths
+  // Each pulse is counted in rising edges of its own clock from assertion to release. An edge in
+  // the same time step as the assertion is not counted, because the simulator may order it either way.
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int POSE_RESET_EDGES = 4;
+
+  bit  core_reset_held = 1'b0;
+  real core_reset_start = 0.0;
+  int  core_reset_edges = 0;
+  bit  pose_reset_held = 1'b0;
+  real pose_reset_start = 0.0;
+  int  pose_reset_edges = 0;
+
+  int  reset_pulses [0:1] = '{0, 0};
+  int  reset_fewest_edges [0:1] = '{0, 0};
+  int  reset_most_edges [0:1] = '{0, 0};
+  real reset_shortest_ns [0:1] = '{0.0, 0.0};
+  real reset_longest_ns [0:1] = '{0.0, 0.0};
+
+  task automatic measure_reset(input int index, input string name, input string clock, input int edges,
+                               input int minimum, input real start);
+    real length_ns;
+    length_ns = $realtime - start;
+    $display("bench: cycle %0d: %s held over %0d %s edges, %.3f ns", cycle, name, edges, clock, length_ns);
+    if (reset_pulses[index] == 0 || edges < reset_fewest_edges[index]) reset_fewest_edges[index] = edges;
+    if (reset_pulses[index] == 0 || edges > reset_most_edges[index]) reset_most_edges[index] = edges;
+    if (reset_pulses[index] == 0 || length_ns < reset_shortest_ns[index]) reset_shortest_ns[index] = length_ns;
+    if (reset_pulses[index] == 0 || length_ns > reset_longest_ns[index]) reset_longest_ns[index] = length_ns;
+    reset_pulses[index] = reset_pulses[index] + 1;
+    if (edges < minimum)
+      fail($sformatf("%s held over %0d rising edges of %s (%.3f ns), fewer than the minimum of %0d",
+                     name, edges, clock, length_ns, minimum));
+  endtask
+
+  always @(negedge rst_core_n) begin
+    core_reset_held = 1'b1;
+    core_reset_start = $realtime;
+    core_reset_edges = 0;
+  end
+  always @(posedge clk_core) begin
+    if (core_reset_held && !rst_core_n && $realtime > core_reset_start)
+      core_reset_edges = core_reset_edges + 1;
+  end
+  always @(posedge rst_core_n) begin
+    if (core_reset_held) begin
+      core_reset_held = 1'b0;
+      measure_reset(0, "rst_core_n", "clk_core", core_reset_edges, CORE_RESET_EDGES, core_reset_start);
+    end
+  end
+
+  always @(negedge rst_pose_n) begin
+    pose_reset_held = 1'b1;
+    pose_reset_start = $realtime;
+    pose_reset_edges = 0;
+  end
+  always @(posedge clk_pose) begin
+    if (pose_reset_held && !rst_pose_n && $realtime > pose_reset_start)
+      pose_reset_edges = pose_reset_edges + 1;
+  end
+  always @(posedge rst_pose_n) begin
+    if (pose_reset_held) begin
+      pose_reset_held = 1'b0;
+      measure_reset(1, "rst_pose_n", "clk_pose", pose_reset_edges, POSE_RESET_EDGES, pose_reset_start);
+    end
+  end
+
   // Reset-to-ready time
   // Every release is placed between clock edges, so each count starts at the first edge after it.
   int core_release_edges = -1;
@@ -822,6 +888,10 @@ module mlt_tracker_tb;
 
     // Report
     $display("bench: %0d label beats checked, %0d rows timed", labels_received, latency_rows);
+    $display("bench: reset lengths: rst_core_n %0d pulses over %0d to %0d clk_core edges (%.3f to %.3f ns)",
+             reset_pulses[0], reset_fewest_edges[0], reset_most_edges[0], reset_shortest_ns[0], reset_longest_ns[0]);
+    $display("bench: reset lengths: rst_pose_n %0d pulses over %0d to %0d clk_pose edges (%.3f to %.3f ns)",
+             reset_pulses[1], reset_fewest_edges[1], reset_most_edges[1], reset_shortest_ns[1], reset_longest_ns[1]);
     if (measured_rows > 0)
       $display("FIGURE row_cycles %0d", (measured_cycles + measured_rows / 2) / measured_rows);
     if (latency_rows > 0)

@@ -40,15 +40,13 @@ if {![llength $trunks]} {
 
 # Tell whether a box lies within a distance of one of a net's pins
 proc near_pin {net box reach} {
-    foreach iterm [$net getITerms] {
-        set pin [$iterm getBBox]
-        if {[$box xMin] <= [$pin xMax] + $reach && [$box xMax] >= [$pin xMin] - $reach &&
-            [$box yMin] <= [$pin yMax] + $reach && [$box yMax] >= [$pin yMin] - $reach} { return 1 }
-    }
-    foreach bterm [$net getBTerms] {
-        set pin [$bterm getBBox]
-        if {[$box xMin] <= [$pin xMax] + $reach && [$box xMax] >= [$pin xMin] - $reach &&
-            [$box yMin] <= [$pin yMax] + $reach && [$box yMax] >= [$pin yMin] - $reach} { return 1 }
+    lassign $box x_min y_min x_max y_max
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+    foreach pin $pins {
+        if {$x_min <= [$pin xMax] + $reach && $x_max >= [$pin xMin] - $reach &&
+            $y_min <= [$pin yMax] + $reach && $y_max >= [$pin yMin] - $reach} { return 1 }
     }
     return 0
 }
@@ -62,8 +60,9 @@ foreach net $trunks {
 }
 if {$routed} {
     puts "clock trunks: reading the routed wires of [llength $trunks] clock nets above the leaf level"
-    # A wire off the trunk layers may only be a pin-access stub of a few micrometres.
-    set reach [expr {round(5.0 * $dbu)}]
+    # A wire off the trunk layers may only be pin access: the router climbs from a Metal1 pin to the trunk within
+    # the pin's routing cell or the next one, so such a wire must lie within two cells (14.4 um) of a pin.
+    set reach [expr {round(14.4 * $dbu)}]
 } elseif {$guided} {
     puts "clock trunks: reading the route guides and the non-default rule of [llength $trunks] clock nets above the leaf level"
     puts "clock trunks: note before detailed routing the width and spacing are those of the assigned rule, and the layers those of the guides; drawn widths, spacings and pin-access jogs are judged only on a routed database"
@@ -74,6 +73,24 @@ if {$routed} {
     exit 1
 }
 
+# Return the layer and box of each segment of a routed wire, vias left out
+# The path iterator fills one shape object in place, so each segment is read before the next step.
+proc wire_segments {wire} {
+    set segments {}
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $segments
+}
+
 # List each trunk with its layers and width
 foreach net $trunks {
     set name [$net getName]
@@ -82,25 +99,26 @@ foreach net $trunks {
     set strays {}
     set shapes {}
     if {$routed} {
-        foreach shape [odb::getWireShapes [$net getWire]] {
-            if {[$shape isVia]} continue
-            lappend shapes [list [[$shape getTechLayer] getName] [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        foreach segment [wire_segments [$net getWire]] {
+            lappend shapes [list [lindex $segment 0] [lrange $segment 1 4]]
         }
     } else {
         foreach guide [$net getGuides] {
-            lappend shapes [list [[$guide getLayer] getName] [$guide getBox]]
+            set box [$guide getBox]
+            lappend shapes [list [[$guide getLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         }
     }
     foreach entry $shapes {
         lassign $entry layer box
-        set length [expr {max([$box dx], [$box dy])}]
+        lassign $box x_min y_min x_max y_max
+        set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
         if {$layer ni $trunk_layers} {
             if {$length > $reach || ![near_pin $net $box $reach]} { lappend strays $layer }
             continue
         }
         dict incr lengths $layer $length
         if {$routed} {
-            set width [expr {min([$box dx], [$box dy])}]
+            set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
             if {![dict exists $widths $layer] || $width < [dict get $widths $layer]} { dict set widths $layer $width }
         }
     }

@@ -152,6 +152,23 @@ foreach inst [$block getInsts] {
     puts "clock: buffered [$inst getName]"
 }
 
+# Feed each clock gate from a buffer beside it
+# The global router keeps to the clock layers only the clock nets that reach no register clock pin, and it
+# counts a clock gate's clock pin as one. With a buffer beside each gate, the tree net above it reaches buffers
+# only and stays on Metal4 and Metal5.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set tree_net [$clock_pin getNet]
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock
+    set gate_net [odb::dbNet_create $block $name]
+    $gate_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    add_clock_buffer ${name}_buffer $clock_leaf_buffer $tree_net $gate_net $x $y
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+}
+
 # Split clock nets over the fanout limit
 # The tree builder can leave a branch root with more loads than the kit's limit, so each such net gets one more
 # level of buffers, one for each run of up to 8 loads in the order of their position.

@@ -2,6 +2,7 @@
 source flow/mlt_tracker/setup.tcl
 source flow/lib/views.tcl
 source flow/lib/session.tcl
+source flow/mlt_tracker/memory.tcl
 set_thread_count $threads
 
 # Open the clock tree database with both corners
@@ -14,6 +15,20 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # routing short; Metal4 and Metal5 also carry the clock trunks and the memory straps.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Give the memory channels more of Metal3
+# Every net into a channel crosses its mouth on the horizontal layers, and the channel holds few cells, so Metal3
+# there needs less room for pin access than over the rows. With the rows' adjustment the lower gate channel's
+# mouth stayed a few tracks short. The region reaches 30 um past each end of the channel and one routing cell
+# above and below it.
+set channel_adjustment 0.2
+set mouth 30.0
+foreach channel [memory_channels] {
+    lassign $channel x_min y_min x_max y_max
+    set channel [list [expr {$x_min - $mouth}] [expr {$y_min - 8.0}] [expr {$x_max + $mouth}] [expr {$y_max + 8.0}]]
+    set_global_routing_region_adjustment $channel -layer Metal3 -adjustment $channel_adjustment
+    puts "flow: Metal3 adjustment $channel_adjustment in the memory channel $channel"
 }
 
 # Route

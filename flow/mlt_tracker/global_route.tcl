@@ -17,6 +17,25 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Return the channel between each pair of facing memories as {x_min y_min x_max y_max} in um
+proc memory_channels {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set channels {}
+    foreach upper [memory_instances] {
+        if {[$upper getOrient] ne "R0"} continue
+        set upper_box [$upper getBBox]
+        foreach lower [memory_instances] {
+            if {[$lower getOrient] ne "MX"} continue
+            set lower_box [$lower getBBox]
+            if {[$lower_box xMin] != [$upper_box xMin] || [$lower_box yMax] >= [$upper_box yMin]} continue
+            if {[$upper_box yMin] - [$lower_box yMax] > 200 * $dbu} continue
+            lappend channels [list [expr {double([$upper_box xMin]) / $dbu}] [expr {double([$lower_box yMax]) / $dbu}] \
+                [expr {double([$upper_box xMax]) / $dbu}] [expr {double([$upper_box yMin]) / $dbu}]]
+        }
+    }
+    return $channels
+}
+
 # Give the memory channels more of Metal3
 # Every net into a channel crosses its mouth on the horizontal layers, and the channel holds few cells, so Metal3
 # there needs less room for pin access than over the rows. With the rows' adjustment the lower gate channel's

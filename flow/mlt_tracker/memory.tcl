@@ -119,22 +119,3 @@ proc split_memory_inputs {channel buffer_master} {
     puts "memory: gave each channel its own driver on $split shared memory input nets"
     return $split
 }
-
-# Return the channel between each pair of facing memories as {x_min y_min x_max y_max} in um
-proc memory_channels {} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set channels {}
-    foreach upper [memory_instances] {
-        if {[$upper getOrient] ne "R0"} continue
-        set upper_box [$upper getBBox]
-        foreach lower [memory_instances] {
-            if {[$lower getOrient] ne "MX"} continue
-            set lower_box [$lower getBBox]
-            if {[$lower_box xMin] != [$upper_box xMin] || [$lower_box yMax] >= [$upper_box yMin]} continue
-            if {[$upper_box yMin] - [$lower_box yMax] > 200 * $dbu} continue
-            lappend channels [list [expr {double([$upper_box xMin]) / $dbu}] [expr {double([$lower_box yMax]) / $dbu}] \
-                [expr {double([$upper_box xMax]) / $dbu}] [expr {double([$upper_box yMin]) / $dbu}]]
-        }
-    }
-    return $channels
-}

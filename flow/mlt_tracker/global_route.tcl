@@ -43,9 +43,12 @@ proc memory_channels {} {
 # above and below it.
 set channel_adjustment 0.2
 set mouth 30.0
+set die [[ord::get_db_block] getDieArea]
+set die_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach channel [memory_channels] {
     lassign $channel x_min y_min x_max y_max
-    set channel [list [expr {$x_min - $mouth}] [expr {$y_min - 8.0}] [expr {$x_max + $mouth}] [expr {$y_max + 8.0}]]
+    set channel [list [expr {max($x_min - $mouth, double([$die xMin]) / $die_dbu)}] [expr {$y_min - 8.0}] \
+        [expr {min($x_max + $mouth, double([$die xMax]) / $die_dbu)}] [expr {$y_max + 8.0}]]
     set_global_routing_region_adjustment $channel -layer Metal3 -adjustment $channel_adjustment
     puts "flow: Metal3 adjustment $channel_adjustment in the memory channel $channel"
 }

@@ -312,7 +312,7 @@ measured cell area.
      - Content
    * - North-west
      - Point memories as two mirrored pairs (R0 above MX), each pair facing an
-       80 um channel that opens east; the DOUT capture flops and the address
+       100 um channel that opens east; the DOUT capture flops and the address
        registers are placed in the channel
    * - North-east
      - Gate memories, arranged alike, with channels opening west

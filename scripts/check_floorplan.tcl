@@ -32,8 +32,8 @@ set core_height [expr {double($core_y1 - $core_y0) / $dbu}]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 
 # Utilization of cells and macros over the core
-# The outline is sized from the synthesized cells at their scan size and the measured growth to placement, which
-# varies with the RTL and the repair, so a database after global placement is held within 3 points of the target.
+# The outline is fixed at RTL freeze so that the routed design meets the target. A routed database is held
+# within one point of it; an earlier one must have the frozen core exactly, and its utilization is only reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,10 +47,24 @@ foreach inst [$block getInsts] {
 }
 set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target [expr {100.0 * $utilization}]
-if {abs($used - $target) > 3.0} {
-    failed [format "utilization %.1f%% is not within 3 points of %.0f%%" $used $target]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    if {abs($used - $target) > 1.0} {
+        failed [format "utilization %.1f%% of the routed design is not within 1 point of %.0f%%" $used $target]
+    } else {
+        passed [format "utilization %.1f%% of the routed design (cells %.0f um2, macros %.0f um2)" $used $cell_area $macro_area]
+    }
 } else {
-    passed [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $used $cell_area $macro_area]
+    lassign $frozen_core frozen_width frozen_height
+    if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
+        failed [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+    } else {
+        passed [format "core is the frozen outline; utilization %.1f%% before routing (cells %.0f um2, macros %.0f um2)" \
+            $used $cell_area $macro_area]
+    }
 }
 
 # Aspect ratio of the core, long side horizontal

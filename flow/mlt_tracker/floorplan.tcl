@@ -43,11 +43,14 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d logic cells, %.0f um2 with scan flops, macros %.0f um2" $logic_cells $cell_area $macro_area]
 
 # Size the core
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
+# The core is the outline frozen at RTL freeze. The synthesized size is printed beside it for comparison.
+set core_area [expr {($cell_area * $route_growth + $macro_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+puts [format "floorplan: the synthesized cells give a core of %.2f x %.2f um" $core_width $core_height]
+lassign $frozen_core core_width core_height
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -56,16 +56,18 @@ proc read_data_reach {pin} {
     return $reach
 }
 
-# Give each memory channel its own driver of the shared memory inputs
-# A net into the memories of two channels would have to cross a macro, which blocks Metal1 to Metal4, or detour
-# along both channels. Each channel's pins of such a net get a buffer at the channel's mouth, so the net between
-# the buffers runs outside the stacks.
-proc split_memory_inputs {channel buffer_master} {
+# Drive each memory channel's inputs from its own mouth
+# A net into a channel from a driver outside it, or into two channels, crosses a macro when routed straight, and
+# the macros block Metal1 to Metal4. Global placement's buffers in front of the memories are taken out, since it
+# put some of them in the wrong channel. Then each channel that a net reaches from outside gets a buffer just
+# outside the stack at the channel's mouth, so that the net between the driver and the buffers stays off the
+# stacks and only the buffer's own net runs along the channel.
+proc split_memory_inputs {channel halo buffer_master} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
-    set reach [expr {round(15.0 * $dbu)}]
+    set clearance [expr {round(($halo + 5.0) * $dbu)}]
     set half_channel [expr {round($channel * $dbu / 2)}]
     set master [[ord::get_db] findMaster $buffer_master]
 
@@ -78,15 +80,34 @@ proc split_memory_inputs {channel buffer_master} {
             set y [expr {[$box yMax] + $half_channel}]
         }
         if {[$box xMin] < $core_centre} {
-            set x [expr {[$box xMax] - $reach}]
+            set x [expr {[$box xMax] + $clearance}]
         } else {
-            set x [expr {[$box xMin] + $reach}]
+            set x [expr {[$box xMin] - $clearance - [$master getWidth]}]
         }
-        set channel_of([$memory getName]) [list $x $y]
+        set channel_of([$memory getName]) [list $x $y [$box xMin] [$box xMax]]
     }
 
-    # Split every signal net that reaches memories in more than one channel
-    set split 0
+    # Take out global placement's buffers in front of the memories
+    set placed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set feeds_memory 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set feeds_memory 1 }
+        }
+        if {$feeds_memory && $driver ne "" && [string match place* [$driver getName]] &&
+            [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            lappend placed [$driver getName]
+        }
+    }
+    if {[llength $placed]} {
+        remove_buffers {*}$placed
+    }
+
+    # Buffer each channel that a net reaches from outside
+    set buffered 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} continue
         set groups [dict create]
@@ -97,10 +118,13 @@ proc split_memory_inputs {channel buffer_master} {
             if {![$iterm isInputSignal] || ![[$inst getMaster] isBlock]} continue
             dict lappend groups $channel_of([$inst getName]) $iterm
         }
-        if {[dict size $groups] < 2 || $driver eq "" || [string match *tie* [[$driver getMaster] getName]]} continue
+        if {[dict size $groups] == 0 || $driver eq "" || [string match *tie* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] driver_x driver_y
         set index 0
         dict for {place iterms} $groups {
-            lassign $place x y
+            lassign $place x y x_min x_max
+            if {[dict size $groups] == 1 && $driver_x >= $x_min && $driver_x <= $x_max &&
+                abs($driver_y - $y) <= $half_channel} continue
             set name [string map {\\ {} [ _ ] _ . _} [$net getName]]_channel_$index
             set channel_net [odb::dbNet_create $block $name]
             set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -113,9 +137,9 @@ proc split_memory_inputs {channel buffer_master} {
                 $iterm connect $channel_net
             }
             incr index
+            incr buffered
         }
-        incr split
     }
-    puts "memory: gave each channel its own driver on $split shared memory input nets"
-    return $split
+    puts "memory: took out [llength $placed] placement buffers and added $buffered channel buffers at the mouths"
+    return $buffered
 }

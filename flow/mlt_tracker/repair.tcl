@@ -79,8 +79,8 @@ estimate_parasitics -placement
 # Buffer the ports
 buffer_ports -inputs -outputs
 
-# Give each memory channel its own driver
-split_memory_inputs $macro_channel sg13g2_buf_4
+# Drive each memory channel from its mouth
+split_memory_inputs $macro_channel $macro_halo sg13g2_buf_4
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout at both corners

@@ -31,12 +31,15 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set utilization 0.52
-# Port buffers, tie cells and repair add this share to the synthesized cell area, as measured at placement.
-set placement_growth 1.21
+# Port buffers, tie cells, repair, the clock tree and hold buffers add this share to the synthesized cell area
+# with scan flops, as measured after the clock tree and allowing for the repairs of global route.
+set route_growth 1.28
+# Core outline frozen at RTL freeze, width and height in um: (885,396 um2 x 1.28 + 481,354 um2) / 0.52 at 1.5:1
+set frozen_core {2158.56 1440.18}
 set aspect_ratio 1.5
 set core_margin 10.0
 set site CoreSite
-set macro_channel 80.0
+set macro_channel 100.0
 set macro_halo 6.0
 set pin_layer_vertical Metal2
 set pin_order_file flow/mlt_tracker/pin_order.txt

@@ -65,7 +65,7 @@ $(eval $(call openroad_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_global_place.od
 $(eval $(call openroad_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
-$(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
 $(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
 $(eval $(call openroad_stage,6_final,finish.tcl,5_2_drt.odb))
 

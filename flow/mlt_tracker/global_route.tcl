@@ -2,7 +2,6 @@
 source flow/mlt_tracker/setup.tcl
 source flow/lib/views.tcl
 source flow/lib/session.tcl
-source flow/mlt_tracker/memory.tcl
 set_thread_count $threads
 
 # Open the clock tree database with both corners
@@ -15,42 +14,6 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # routing short; Metal4 and Metal5 also carry the clock trunks and the memory straps.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Return the channel between each pair of facing memories as {x_min y_min x_max y_max} in um
-proc memory_channels {} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set channels {}
-    foreach upper [memory_instances] {
-        if {[$upper getOrient] ne "R0"} continue
-        set upper_box [$upper getBBox]
-        foreach lower [memory_instances] {
-            if {[$lower getOrient] ne "MX"} continue
-            set lower_box [$lower getBBox]
-            if {[$lower_box xMin] != [$upper_box xMin] || [$lower_box yMax] >= [$upper_box yMin]} continue
-            if {[$upper_box yMin] - [$lower_box yMax] > 200 * $dbu} continue
-            lappend channels [list [expr {double([$upper_box xMin]) / $dbu}] [expr {double([$lower_box yMax]) / $dbu}] \
-                [expr {double([$upper_box xMax]) / $dbu}] [expr {double([$upper_box yMin]) / $dbu}]]
-        }
-    }
-    return $channels
-}
-
-# Give the memory channels more of Metal3
-# Every net into a channel crosses its mouth on the horizontal layers, and the channel holds few cells, so Metal3
-# there needs less room for pin access than over the rows. With the rows' adjustment the lower gate channel's
-# mouth stayed a few tracks short. The region reaches 30 um past each end of the channel and one routing cell
-# above and below it.
-set channel_adjustment 0.2
-set mouth 30.0
-set die [[ord::get_db_block] getDieArea]
-set die_dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach channel [memory_channels] {
-    lassign $channel x_min y_min x_max y_max
-    set channel [list [expr {max($x_min - $mouth, double([$die xMin]) / $die_dbu)}] [expr {$y_min - 8.0}] \
-        [expr {min($x_max + $mouth, double([$die xMax]) / $die_dbu)}] [expr {$y_max + 8.0}]]
-    set_global_routing_region_adjustment $channel -layer Metal3 -adjustment $channel_adjustment
-    puts "flow: Metal3 adjustment $channel_adjustment in the memory channel $channel"
 }
 
 # Route

@@ -52,6 +52,16 @@ proc block_mouth {x_edge y_low y_high} {
     $blockage setSoft
 }
 
+# Keep global placement out of a channel
+# The placer would fill a channel's rows with logic whose nets leave through the mouth, which then overflows. The
+# blockage is taken out after global placement, when the capture flops are moved to their memory's pins.
+proc block_channel {x_low x_high y_low y_high} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbBlockage_create $block [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+        [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+}
+
 # Point memories at the north-west, channels opening east
 set pair_gap [expr {2 * $macro_halo}]
 set point_names [find_macros RM_IHPSG13_1P_256x48_c2_bm_bist 4]
@@ -59,6 +69,7 @@ lassign [place_pairs $point_names $core_x0 $macro_channel $pair_gap] point_width
 set point_stack_east [expr {$core_x0 + $point_width}]
 foreach mouth $point_mouths {
     block_mouth $point_stack_east {*}$mouth
+    block_channel $core_x0 $point_stack_east {*}$mouth
 }
 
 # Gate memories at the north-east, channels opening west
@@ -68,5 +79,6 @@ set gate_stack_west [expr {floor(($core_x1 - double([$gate_master getWidth]) / $
 lassign [place_pairs $gate_names $gate_stack_west $macro_channel $pair_gap] gate_width gate_mouths
 foreach mouth $gate_mouths {
     block_mouth $gate_stack_west {*}$mouth
+    block_channel $gate_stack_west $core_x1 {*}$mouth
 }
 puts "floorplan: placed [llength $point_names] point and [llength $gate_names] gate memories"

@@ -40,6 +40,17 @@ if {[llength $read_buffers]} {
     remove_buffers {*}$read_buffers
 }
 
+# Open the channels
+# The hard blockages kept global placement out of the memory channels; the capture flops and repair buffers may
+# now be legalised there.
+set opened 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    odb::dbBlockage_destroy $blockage
+    incr opened
+}
+puts "repair: opened $opened memory channels"
+
 # Move each capture flop to its read data pin
 # The flop goes one halo beyond the memory's pin edge, at the pin's x; detailed placement legalises it there.
 set core [$block getCoreArea]

@@ -302,8 +302,16 @@ The core is a rectangle with a 1.5:1 aspect ratio, long side horizontal, at
 52% utilization: standard cells of the routed design, without fill, plus the
 macros, over the core area. The eight macros take 481,353 um2
 (4 x 596.48 x 118.78 plus 4 x 416.64 x 118.78), so the core area is
-(cells + 481,353) / 0.52. The outline is fixed at RTL freeze from the
-measured cell area.
+(cells + 481,353) / 0.52.
+
+The outline is fixed at RTL freeze from the measured cell area. The frozen
+RTL synthesizes to 885,396 um2 of cells with scan flops. Port buffers, tie
+cells, repair, the clock tree and hold buffers grow that by 1.28, as
+measured after the clock tree with the repairs of global route allowed for,
+to about 1,133,000 um2. The core area is then (1,133,307 + 481,353) / 0.52
+= 3,105,115 um2. At 1.5:1, rounded up to the 0.48 um site and the 3.78 um
+row, the core is 2158.56 x 1440.18 um, and with 10 um margins the die is
+2178.72 x 1462.86 um.
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +319,10 @@ measured cell area.
    * - Region
      - Content
    * - North-west
-     - Point memories as two mirrored pairs (R0 above MX), each pair facing an
-       100 um channel that opens east; the DOUT capture flops and the address
-       registers are placed in the channel
+     - Point memories as two mirrored pairs (R0 above MX), each pair facing a
+       100 um channel that opens east; the DOUT capture flops are placed in
+       the channel, and a buffer at the mouth drives each address and data
+       input from outside
    * - North-east
      - Gate memories, arranged alike, with channels opening west
    * - North centre
@@ -327,8 +336,12 @@ measured cell area.
 Every macro pin is on its bottom edge, so a macro placed R0 faces down and
 its MX partner faces up into the same channel. The macros are placed by
 script from their instance names, flush with the north edge, with a soft
-placement blockage over each channel mouth. Metal5 runs horizontally over the
-macros and carries the supply straps there, so no signal crosses a macro.
+placement blockage over each channel mouth. Global placement keeps out of
+the channels, so that no other logic routes through their mouths. Every
+memory input that comes from outside a channel is driven by a buffer just
+outside the stack at that channel's mouth, so no net crosses a macro to
+reach another channel. Metal5 runs horizontally over the macros and carries
+the supply straps there, so no signal crosses a macro.
 
 Both streams leave the south edge in the front end's pin order, which the
 pin-order file states once. The pose port, its clock and reset, and the scan

@@ -82,6 +82,37 @@ foreach memory [memory_instances] {
 }
 puts "repair: moved $moved capture flops to their memory pins"
 
+# Move each tie cell to its load
+# The tie cells were placed beside their loads at the floorplan, but global placement pushed those of the memory
+# pins out of the closed channels, and the capture flops have just moved. A tie cell with one load goes to that
+# load's pin; detailed placement legalises it there.
+set tied 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    }
+    if {[llength $loads] != 1} continue
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set load_inst [[lindex $loads 0] getInst]
+    if {[[$load_inst getMaster] isBlock]} {
+        set box [$load_inst getBBox]
+        if {$y < ([$box yMin] + [$box yMax]) / 2} {
+            set y [expr {[$box yMin] - $halo - $row_height}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr tied
+}
+puts "repair: moved $tied tie cells to their loads"
+
 # Keep the read data nets out of buffering
 set read_nets [get_nets -of_objects [get_pins *.u_ram/A_DOUT*]]
 set_dont_touch $read_nets

@@ -59,3 +59,53 @@ corner; clocks are ideal before the clock tree.
      - 48,916 synthesized
      - 3,141,700
      - ``cts-grt-01.rst``
+   * - PEAKS 10, matcher third cycle reworked
+     - detailed placement
+     - -0.090
+     - -0.21
+     - not repaired
+     - not routed
+     - not run
+     - 719,041 um2 synthesized
+     - 2,961,700
+     - ``place-03.rst``
+   * - PEAKS 10, old matcher, first routed trial with sign-off
+     - GDS
+     - -0.674 (sign-off)
+     - -10.35 (sign-off)
+     - +0.022 at global route
+     - 0
+     - clean
+     - 1,120,500 um2 routed
+     - 2,961,700
+     - ``route-01.rst``
+   * - PEAKS 10, reworked matcher
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not cleared after 174 iterations
+     - not run
+     - not read
+     - 2,961,700
+     - ``grt-02.rst``
+   * - PEAKS 10, memory inputs split by channel
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not cleared after 80 iterations
+     - not run
+     - 1,118,500 um2 after the clock tree
+     - 2,992,600
+     - ``grt-03.rst``
+   * - Frozen outline, channels closed to placement (two runs)
+     - global route, stopped
+     - -0.01 after the clock tree
+     - -0.01
+     - +0.03 after the clock tree
+     - not cleared after 100 and 143 iterations
+     - not run
+     - 1,131,900 um2 after the clock tree
+     - 3,108,700
+     - ``grt-04.rst``

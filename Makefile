@@ -73,10 +73,11 @@ signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
 	echo "signoff-scripts: all passed"
 
 # Rebuild the block to GDS and sign it off
-# The sign-off command runs even when a script fails, so that every miss is seen in one pass.
+# The sign-off command runs even when a script fails, so that every miss is seen in one pass. RECORD=1 writes the
+# run's figures to runs/signoff.csv.
 signoff: $(FLOW_BUILD)/6_final.gds views
 	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
 clean:

@@ -64,7 +64,8 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] ||
+                      [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }
@@ -73,7 +74,7 @@ proc scan_loads {net} {
 }
 
 # Return the scan chains as traced from each scan input, as lists of instance names
-# Repair may have buffered the shift nets, so buffers are followed.
+# Repair may have buffered the shift nets and hold repair delayed them, so buffers and delay cells are followed.
 proc trace_chains {count} {
     set block [ord::get_db_block]
     set chains {}

@@ -71,9 +71,34 @@ set register_times [lsort -real $register_times]
 set target [lindex $register_times [expr {[llength $register_times] / 2}]]
 puts [format "clock: register clocks arrive at %.3f to %.3f ns, median %.3f ns" [lindex $register_times 0] [lindex $register_times end] $target]
 
+# Return the tree nets that no clock gate drives, from the port down
+proc ungated_nets {port} {
+    set block [ord::get_db_block]
+    set nets {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_sink $inst] || ![clock_repeater $inst]} continue
+            if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
 # Find the tree's buffered nets with room for one more load
+# Only nets ahead of every clock gate qualify: a memory hung behind a gate would be clocked only while the gate
+# is open.
 set open_nets {}
-foreach net [clock_network clk_core] {
+foreach net [ungated_nets clk_core] {
     if {[llength [net_loads $net]] >= $grade_fanout} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {

@@ -109,3 +109,23 @@ corner; clocks are ideal before the clock tree.
      - 1,131,900 um2 after the clock tree
      - 3,108,700
      - ``grt-04.rst``
+   * - Frozen outline to GDS, full sign-off (memory clock behind a gate)
+     - GDS, sign-off
+     - met (sign-off)
+     - 0
+     - -0.009 (sign-off)
+     - 0
+     - clean
+     - 44,723 synthesized, 68,369 routed
+     - 3,108,700
+     - ``final-01.rst``
+   * - Memory clock fix, partial sign-off
+     - GDS, sign-off without drc
+     - +0.031 (sign-off)
+     - 0
+     - -0.0097 (sign-off)
+     - 0
+     - not run
+     - 44,715 synthesized, 68,369 routed
+     - 3,108,700
+     - ``final-02.rst``

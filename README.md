@@ -2,42 +2,51 @@
 
 `mlt_tracker` labels each ridge peak of a 1,280 x 1,024 sensor row with the laser line (0 to 7) that made it. It predicts each line's column from the previous frame's 3D points under the new inertial pose, gates the row's peaks against those predictions, resolves conflicts with a greedy matcher, and triangulates matched peaks on every eighth row for the next frame. It is one flat block in IHP SG13G2 at 136 MHz, with eight SRAM macros, built to long-life industrial grade (aging derates, tightened transition limits, a double-width clock trunk rule).
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture shows the PEAKS 12 trial after detailed placement (`runs/cts-grt-01.rst`), made by `scripts/layout_picture.py`: memories in dark blue at the north corners, units in colour.
+The picture shows the routed block of `runs/final-02.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
 
-The design is **not signed off**. It has reached detailed placement at the 136 MHz target; the clock tree, routing and GDS are the next work. Each figure below names the run that made it, and signoff/pending lists every open item.
+The design is **not signed off**. It is routed to GDS on the frozen outline, and setup is met in both modes at both corners, but the last full sign-off run (`runs/final-01.rst`) found a memory clock hung behind a clock gate, which has since been fixed, and the run after the fix (`runs/final-02.rst`) could only run part of the sign-off in this session. `make signoff` was run once, on the build of `runs/final-01.rst`, and its results are in that record. Each figure below names the run that made it, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 31,000 | 43,565 synthesized, 62,618 placed (buffers and tie cells included), at `PEAKS` = 10, the smallest allowed | `runs/place-02.rst` |
-| clk_core setup, slow corner, derated | 7.35 ns, slack >= 0 | -0.40 ns at placement, ideal clocks (matcher round) | `runs/place-02.rst` |
-| clk_pose setup | 20 ns, slack >= 0 | +17.6 ns at placement | `runs/place-02.rst` |
-| Hold, both corners | slack >= 0 | -0.20 ns at fast and -0.48 ns at slow, only on the point memories' data inputs, before hold repair | `runs/place-02.rst` |
-| Scan shift mode | 40 ns, both corners | setup met at placement; hold as in functional mode | `runs/place-02.rst` |
+| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them), 68,369 routed (buffers, tie cells and diodes included), at `PEAKS` = 10, the smallest allowed | `runs/final-01.rst`, `runs/final-02.rst` |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | met in func and shift at slow and fast, worst +0.031 ns | `runs/final-02.rst` |
+| Hold, both modes, both corners | slack >= 0 | -0.0097 ns at fast in func and shift, 4 scan endpoints into gated registers | `runs/final-02.rst` |
+| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-02.rst` |
 | Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `make bench` |
 | Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `make bench` |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `make bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make bench`, `runs/mutants-01.rst` |
-| Outline | 1.5:1, 52% | core 2106.24 x 1406.16 um, 50% after detailed placement | `runs/place-02.rst` |
-| Port budgets, exceptions, constraints | per the limits | early sign-off passes its constraint checks | `make flow-ci` |
-| Scan chains | 7 on clk_core, 1 on clk_pose | 8 chains, 8,655 flops at `PEAKS` = 12, shift simulation passes | `make scan-shift` |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.35 ns, 2.06 ns at the slow corner, on the PEAKS 12 trial | `runs/cts-grt-01.rst` |
-| IR drop | 2.5% per rail | not run | |
-| DRC, LVS | clean | not run | |
-| Antennas | clean | none left after repair at global route, PEAKS 12 trial | `runs/cts-grt-01.rst` |
-| Clock trunks on Metal4/Metal5 at double width | all | 499 trunk nets pass at global route, PEAKS 12 trial; not detailed-routed | `runs/cts-grt-01.rst` |
+| Skew, insertion delay (slow corner) | 0.6 ns, 2.7 ns | clk_core 0.418 ns, 1.756 to 2.174 ns; clk_pose 0.165 ns, 1.160 to 1.325 ns | `runs/final-02.rst` |
+| Clock trunks on Metal4 and Metal5 at double width | all | 9 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-02.rst` |
+| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-02.rst` |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | 6 pins over, worst 0.526 ns (configuration clock gates' enables) | `runs/final-02.rst` |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.09%, VSS 0.11% at 62.8 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-02.rst` |
+| DRC | clean | clean on the layout of `runs/final-01.rst`; not run on that of `runs/final-02.rst` | `runs/final-01.rst` |
+| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-02.rst` |
+| Antennas | clean | clean | `runs/final-02.rst` |
+| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-02.rst` |
+| No unknown control output after reset (Icarus) | pass | pass | `make xcheck` |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-02.rst` |
+
+## RTL freeze
+
+The RTL is frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."), the last commit that changed `rtl/`. The outline that 52% gives on the routed design is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
-You need the machine's installed tools: `signoff` (the project's sign-off command), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT` (default `/opt/pdk`). Make `build/` a link to a scratch folder if you like; everything under it is rebuilt.
+You need the machine's installed tools: `signoff` (the project's sign-off command), Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT` (default `/opt/pdk`). Make `build/` a link to a scratch folder if you like; everything under it is rebuilt.
 
 | Command | What it does |
 |---|---|
 | `make check` | The landing checks that CI runs: generated cases against the model, the bench and mutants through `signoff`, the unit benches, the four-state reset check, and the flow through global placement with the early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, scan, power grid and placement, with timing reports at both corners |
+| `make gds` | The flow to the routed, filled database and its GDS |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
+| `make signoff` | The flow to GDS, the views, the project's own checks on the final database, then `signoff`; `RECORD=1` writes `runs/signoff.csv` |
 | `make scan-shift` | Shift simulation through every chain of the stitched database |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 

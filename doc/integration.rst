@@ -89,3 +89,14 @@ Scan
 There are eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7
 holds ``clk_pose`` registers, so no chain crosses clocks and no lockup latch
 is needed. In shift mode set ``scan_en`` and ``scan_mode`` to 1.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views``: the GDS, a LEF abstract, Liberty timing models at the slow
+and fast corners, the netlist, the SPEF extracted with the platform's rules,
+and the functional SDC. Each Liberty model is written in a session with its
+own corner alone, so the fast model carries fast clock-to-output times. The
+outline is 2178.72 x 1462.86 um, with the supply pins on TopMetal1 and no
+shape on TopMetal2.

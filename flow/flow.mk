@@ -12,7 +12,7 @@ GRADE_KIT := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*_1
              $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: grade synth floorplan place cts grt drt finish gds views picture flow-reports flow-ci FORCE
+.PHONY: grade synth floorplan place cts grt drt eco finish gds views picture flow-reports flow-ci FORCE
 FORCE:
 
 # Content stamps
@@ -67,7 +67,8 @@ $(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb,$(FLOW_BL
 $(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
 $(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
-$(eval $(call openroad_stage,6_final,finish.tcl,5_2_drt.odb))
+$(eval $(call openroad_stage,5_3_eco,eco.tcl,5_2_drt.odb,$(FLOW_BLOCK)/extract.tcl))
+$(eval $(call openroad_stage,6_final,finish.tcl,5_3_eco.odb))
 
 # GDS
 $(eval $(call content_stamp,$(FLOW_BUILD)/6_gds.stamp,$(FLOW_BLOCK)/stream.sh,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.stamp))
@@ -107,6 +108,9 @@ grt: $(FLOW_BUILD)/reports/5_1_grt_func_slow.txt
 
 # Detailed route
 drt: $(FLOW_BUILD)/5_2_drt.odb
+
+# Slew and hold repair on the extracted routed design
+eco: $(FLOW_BUILD)/5_3_eco.odb
 
 # Fill, final database and GDS
 finish: $(FLOW_BUILD)/6_final.odb

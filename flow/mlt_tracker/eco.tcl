@@ -1,0 +1,169 @@
+# Tracker routed ECO
+source flow/mlt_tracker/setup.tcl
+source flow/lib/views.tcl
+source flow/lib/session.tcl
+source flow/lib/clock.tcl
+set_thread_count $threads
+
+# Open the routed database with both corners
+set ::clock_tree_built 1
+open_stage $build_dir/5_2_drt.odb $corners
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# Extract the routed wires
+# One extraction serves both corners, because the kit's rules hold one process corner.
+proc read_extracted {database name} {
+    global build_dir corners
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+    exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+read_extracted $build_dir/5_2_drt.odb 5_3_eco_before
+
+# Report the routed misses
+proc report_misses {label} {
+    puts "eco: $label"
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+free_scan_controls
+set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
+report_misses "before the ECO"
+
+# Note where every cell stands
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Return the next larger drive of a cell's function, or nothing
+proc larger_master {master} {
+    global dont_use_cells
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] whole base size]} { return "" }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] whole other other_size]} continue
+            if {$other ne $base || $other_size <= $size} continue
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern [$candidate getName]]} { set barred 1 }
+            }
+            if {$barred} continue
+            if {$best eq "" || $other_size < $best_size} {
+                set best $candidate
+                set best_size $other_size
+            }
+        }
+    }
+    return $best
+}
+
+# Upsize the drivers of slow transitions
+# Only the driver is changed, one drive step up, so that no net gains a buffer. The threshold lies below the
+# limit because signoff's extraction reads these slews about a tenth higher than this session does.
+proc upsize_slew_drivers {threshold} {
+    global build_dir
+    set block [ord::get_db_block]
+    set report $build_dir/reports/5_3_eco_slew.rpt
+    report_check_types -max_slew -max_count 500 -scenes slow > $report
+    set drivers [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} continue
+        lassign $line pin limit slew
+        if {$slew <= $threshold} continue
+        set slash [string last / $pin]
+        # The database keeps the brackets of flattened names escaped.
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+        }
+    }
+    close $channel
+    set upsized 0
+    dict for {name inst} $drivers {
+        set master [larger_master [$inst getMaster]]
+        if {$master eq ""} {
+            puts "eco: $name ([[$inst getMaster] getName]) has no larger drive"
+            continue
+        }
+        puts "eco: $name [[$inst getMaster] getName] -> [$master getName]"
+        $inst swapMaster $master
+        incr upsized
+    }
+    puts "eco: $upsized drivers upsized"
+}
+
+# Repair slew and hold on the extracted wires
+# A session with both corners carries the slow grade's derates, not the fast grade's, so hold is repaired to
+# the same margin as at global route.
+upsize_slew_drivers 0.40
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalise only the new and resized cells
+# Every other cell is locked while the placer runs, so that the new route stays close to the first.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that changed
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed $inst
+}
+puts "eco: [llength $changed] cells were added, resized or moved"
+
+# Route the whole design again
+# Detailed routing on a reloaded database moved 85 of the 568 clock nets above the leaf level onto Metal3
+# between nearby pins, against 9 in a first route, so the old wires are not patched. Every wire is removed and
+# the design is routed again from new guides, as in the route stages.
+if {[llength $changed]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt \
+        -allow_congestion -verbose
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![check_antennas]} break
+        repair_antennas $antenna_diode -ratio_margin 10
+        detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
+    global_connect
+}
+
+# Save, then report the misses that remain
+save_stage 5_3_eco
+read_extracted $build_dir/5_3_eco.odb 5_3_eco_after
+report_misses "after the ECO"
+report_design_area

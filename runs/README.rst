@@ -129,3 +129,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 68,369 routed
      - 3,108,700
      - ``final-02.rst``
+   * - Routed ECO trials on the database of ``final-02.rst`` (three trials)
+     - detailed route
+     - not read
+     - not read
+     - +0.01 (flow extraction)
+     - 0
+     - not run
+     - 46 to 283 cells changed
+     - 3,108,700
+     - ``eco-01.rst``

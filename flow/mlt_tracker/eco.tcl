@@ -23,7 +23,7 @@ proc read_extracted {database name} {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
-read_extracted $build_dir/5_2_drt.odb 5_3_eco_before
+read_extracted $build_dir/5_2_drt.odb 5_3_eco_round0
 
 # Report the routed misses
 proc report_misses {label} {
@@ -35,12 +35,6 @@ proc report_misses {label} {
 free_scan_controls
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
 report_misses "before the ECO"
-
-# Note where every cell stands
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 
 # Return the next larger drive of a cell's function, or nothing
 proc larger_master {master} {
@@ -67,12 +61,11 @@ proc larger_master {master} {
 }
 
 # Upsize the drivers of slow transitions
-# Only the driver is changed, one drive step up, so that no net gains a buffer. The threshold lies below the
-# limit because signoff's extraction reads these slews about a tenth higher than this session does.
-proc upsize_slew_drivers {threshold} {
-    global build_dir
+# Only the driver is changed, one drive step up, so that no net gains a buffer. The threshold lies well below
+# the limit, because signoff's extraction reads these slews about a tenth higher than this session does, and
+# the next route changes the wires again.
+proc upsize_slew_drivers {threshold report} {
     set block [ord::get_db_block]
-    set report $build_dir/reports/5_3_eco_slew.rpt
     report_check_types -max_slew -max_count 500 -scenes slow > $report
     set drivers [dict create]
     set channel [open $report]
@@ -104,44 +97,22 @@ proc upsize_slew_drivers {threshold} {
     puts "eco: $upsized drivers upsized"
 }
 
-# Repair slew and hold on the extracted wires
-# A session with both corners carries the slow grade's derates, not the fast grade's, so hold is repaired to
-# the same margin as at global route.
-upsize_slew_drivers 0.40
-repair_timing -hold -hold_margin $hold_margin
-
-# Legalise only the new and resized cells
-# Every other cell is locked while the placer runs, so that the new route stays close to the first.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Return each cell's location and master
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the cells that changed
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    lappend changed $inst
-}
-puts "eco: [llength $changed] cells were added, resized or moved"
 
 # Route the whole design again
 # Detailed routing on a reloaded database moved 85 of the 568 clock nets above the leaf level onto Metal3
 # between nearby pins, against 9 in a first route, so the old wires are not patched. Every wire is removed and
 # the design is routed again from new guides, as in the route stages.
-if {[llength $changed]} {
-    foreach net [$block getNets] {
+proc route_again {} {
+    global build_dir route_adjustments antenna_diode
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
@@ -162,8 +133,54 @@ if {[llength $changed]} {
     global_connect
 }
 
-# Save, then report the misses that remain
-save_stage 5_3_eco
-read_extracted $build_dir/5_3_eco.odb 5_3_eco_after
-report_misses "after the ECO"
+# Repair slew and hold on the extracted wires, then route again
+# Only new and resized cells are legalised, and every other cell is locked meanwhile, so that the new route
+# stays close to the old one. Returns the number of cells that changed.
+proc repair_round {round hold_margin} {
+    global build_dir
+    set before [cell_states]
+    upsize_slew_drivers 0.38 $build_dir/reports/5_3_eco_slew_round$round.rpt
+    repair_timing -hold -hold_margin $hold_margin
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set after [cell_states]
+    set changed 0
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr changed }
+    }
+    puts "eco: $changed cells were added, resized or moved"
+    if {$changed} {
+        route_again
+    }
+    return $changed
+}
+
+# Run two rounds
+# A session with both corners carries the slow grade's derates, not the fast grade's, so the first round
+# repairs hold to the margin of global route. The resizer sees no wire on the nets of its new hold buffers,
+# and some of them extracted above the slew limit after the first route, so a second round upsizes those
+# drivers and repairs only real hold misses, which adds few new nets.
+set saved 0
+foreach {round round_hold_margin} [list 1 $hold_margin 2 0.0] {
+    if {![repair_round $round $round_hold_margin]} break
+    save_stage 5_3_eco
+    set saved 1
+    read_extracted $build_dir/5_3_eco.odb 5_3_eco_round$round
+    report_misses "after round $round"
+}
+if {!$saved} {
+    save_stage 5_3_eco
+}
 report_design_area

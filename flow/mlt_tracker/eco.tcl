@@ -46,9 +46,12 @@ proc larger_master {master} {
         foreach candidate [$lib getMasters] {
             if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] whole other other_size]} continue
             if {$other ne $base || $other_size <= $size} continue
+            # A barred family is allowed only where the cell already belongs to it, as the scan flops do.
             set barred 0
             foreach pattern $dont_use_cells {
-                if {[string match $pattern [$candidate getName]]} { set barred 1 }
+                if {[string match $pattern [$candidate getName]] && ![string match $pattern [$master getName]]} {
+                    set barred 1
+                }
             }
             if {$barred} continue
             if {$best eq "" || $other_size < $best_size} {

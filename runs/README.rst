@@ -139,3 +139,13 @@ corner; clocks are ideal before the clock tree.
      - 46 to 283 cells changed
      - 3,108,700
      - ``eco-01.rst``
+   * - First ``make signoff`` with the routed ECO (one round)
+     - GDS, sign-off
+     - +0.071 (sign-off)
+     - 0
+     - +0.0125 (sign-off)
+     - 0
+     - clean
+     - 44,715 synthesized, 1,139,129 um2 routed
+     - 3,108,700
+     - ``final-03.rst``

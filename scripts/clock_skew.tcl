@@ -18,11 +18,29 @@ if {$block eq "NULL"} {
 }
 
 # Time the tree at the slow corner with its grade
+# A routed database is timed on its extracted wires, an earlier one on estimated Metal4 clock wires.
 set ::clock_tree_built 1
 read_corners slow
 read_constraints func slow
-set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
-estimate_parasitics -placement
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    file mkdir $build_dir
+    write_spef $build_dir/clock_skew.spef
+    read_spef $build_dir/clock_skew.spef
+    puts "clock skew: timing the extracted wires of the routed database"
+} else {
+    set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
+    estimate_parasitics -placement
+    puts "clock skew: timing estimated clock wires, because the database is not routed"
+}
 sta::worst_slack_cmd max
 
 # Collect the late rising arrival at every register and macro clock pin

@@ -6,31 +6,33 @@
 
 The picture shows the routed block of `runs/final-02.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
 
-The design is **not signed off**. It is routed to GDS on the frozen outline, and setup is met in both modes at both corners, but the last full sign-off run (`runs/final-01.rst`) found a memory clock hung behind a clock gate, which has since been fixed, and the run after the fix (`runs/final-02.rst`) could only run part of the sign-off in this session. `make signoff` was run once, on the build of `runs/final-01.rst`, and its results are in that record. Each figure below names the run that made it, and `signoff/pending` lists every open item.
+The design is **not signed off**. `make signoff` has been run from an empty build folder (`runs/final-03.rst`): setup and hold are met in both modes at both corners, DRC, LVS, antennas and IR drop pass, and the last misses are five pins over the slew limit and twelve clock nets that leave the trunk layers for short runs between nearby pins. Each figure below names the run that made it, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them), 68,369 routed (buffers, tie cells and diodes included), at `PEAKS` = 10, the smallest allowed | `runs/final-01.rst`, `runs/final-02.rst` |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | met in func and shift at slow and fast, worst +0.031 ns | `runs/final-02.rst` |
-| Hold, both modes, both corners | slack >= 0 | -0.0097 ns at fast in func and shift, 4 scan endpoints into gated registers | `runs/final-02.rst` |
-| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-02.rst` |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `make bench` |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `make bench` |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `make bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | `make bench`, `runs/mutants-01.rst` |
-| Skew, insertion delay (slow corner) | 0.6 ns, 2.7 ns | clk_core 0.418 ns, 1.756 to 2.174 ns; clk_pose 0.165 ns, 1.160 to 1.325 ns | `runs/final-02.rst` |
-| Clock trunks on Metal4 and Metal5 at double width | all | 9 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-02.rst` |
-| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-02.rst` |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | 6 pins over, worst 0.526 ns (configuration clock gates' enables) | `runs/final-02.rst` |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.09%, VSS 0.11% at 62.8 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-02.rst` |
-| DRC | clean | clean on the layout of `runs/final-01.rst`; not run on that of `runs/final-02.rst` | `runs/final-01.rst` |
-| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-02.rst` |
-| Antennas | clean | clean | `runs/final-02.rst` |
-| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-02.rst` |
-| No unknown control output after reset (Icarus) | pass | pass | `make xcheck` |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-02.rst` |
+| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them) at `PEAKS` = 10, the smallest allowed | `runs/final-03.rst` |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.071 ns, `config_address[0]` to `response_data[0]` | `runs/final-03.rst` |
+| Hold, both modes, both corners | slack >= 0 | +0.0125 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-03.rst` |
+| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-03.rst` |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-03.rst` |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-03.rst` |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-03.rst` |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-03.rst`, `runs/mutants-01.rst` |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.443 ns, 1.599 to 2.042 ns; clk_pose 0.157 ns, 1.107 to 1.265 ns | `runs/final-03.rst` |
+| Clock trunks on Metal4 and Metal5 at double width | all | 12 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-03.rst` |
+| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-03.rst` |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | 5 pins over at the slow corner, worst 0.497 ns | `runs/final-03.rst` |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.109% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-03.rst` |
+| DRC | clean | clean (862 rules) | `runs/final-03.rst` |
+| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-03.rst` |
+| Antennas | clean | clean | `runs/final-03.rst` |
+| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-03.rst` |
+| No unknown control output after reset (Icarus) | pass | pass | `runs/final-03.rst` |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-03.rst` |
+
+`runs/signoff.csv` holds the figures that `signoff --record` wrote in that run.
 
 ## RTL freeze
 
@@ -44,6 +46,7 @@ You need the machine's installed tools: `signoff` (the project's sign-off comman
 |---|---|
 | `make check` | The landing checks that CI runs: generated cases against the model, the bench and mutants through `signoff`, the unit benches, the four-state reset check, and the flow through global placement with the early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, scan, power grid and placement, with timing reports at both corners |
+| `make eco` | The routed ECO: extraction, slew and hold repair, and a new route |
 | `make gds` | The flow to the routed, filled database and its GDS |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
 | `make signoff` | The flow to GDS, the views, the project's own checks on the final database, then `signoff`; `RECORD=1` writes `runs/signoff.csv` |

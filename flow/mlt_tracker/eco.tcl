@@ -13,12 +13,15 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
 # Extract the routed wires
-# One extraction serves both corners, because the kit's rules hold one process corner.
+# One extraction serves both corners, because the kit's rules hold one process corner. Placement estimates
+# are made first, so that the resizer has wires for the nets of the cells that it adds, and its state agrees
+# with the annotation after a global route (EST-0104).
 proc read_extracted {database name} {
     global build_dir corners
     set ::env(EXTRACT_DB) $database
     set ::env(EXTRACT_SPEF) $build_dir/$name.spef
     exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
+    estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $build_dir/$name.spef
     }
@@ -172,9 +175,9 @@ proc repair_round {round hold_margin} {
 
 # Run two rounds
 # A session with both corners carries the slow grade's derates, not the fast grade's, so the first round
-# repairs hold to the margin of global route. The resizer sees no wire on the nets of its new hold buffers,
-# and some of them extracted above the slew limit after the first route, so a second round upsizes those
-# drivers and repairs only real hold misses, which adds few new nets.
+# repairs hold to the margin of global route. The nets of new hold buffers are only estimated, and some of
+# them extracted above the slew limit after the first route, so a second round upsizes those drivers and
+# repairs only real hold misses, which adds few new nets.
 set saved 0
 foreach {round round_hold_margin} [list 1 $hold_margin 2 0.0] {
     if {![repair_round $round $round_hold_margin]} break

@@ -5,28 +5,30 @@ source flow/lib/session.tcl
 source flow/lib/clock.tcl
 set_thread_count $threads
 
-# Open the routed database with both corners
+# Open the round's routed database with both corners
+# Each round runs in a process of its own, because repair_timing stops with EST-0104 in a session that has
+# run a global route and then read an extraction.
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "5_2_drt" : "5_3_eco_round[expr {$round - 1}]"}]
+set output [expr {$round == $::env(ECO_ROUNDS) ? "5_3_eco" : "5_3_eco_round$round"}]
 set ::clock_tree_built 1
-open_stage $build_dir/5_2_drt.odb $corners
+open_stage $build_dir/$input.odb $corners
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
 # Extract the routed wires
-# One extraction serves both corners, because the kit's rules hold one process corner. Placement estimates
-# are made first, so that the resizer has wires for the nets of the cells that it adds, and its state agrees
-# with the annotation after a global route (EST-0104).
+# One extraction serves both corners, because the kit's rules hold one process corner.
 proc read_extracted {database name} {
     global build_dir corners
     set ::env(EXTRACT_DB) $database
     set ::env(EXTRACT_SPEF) $build_dir/$name.spef
     exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
-    estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
-read_extracted $build_dir/5_2_drt.odb 5_3_eco_round0
+read_extracted $build_dir/$input.odb ${input}_extracted
 
 # Report the routed misses
 proc report_misses {label} {
@@ -37,7 +39,7 @@ proc report_misses {label} {
 }
 free_scan_controls
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
-report_misses "before the ECO"
+report_misses "before round $round"
 
 # Return the next larger drive of a cell's function, or nothing
 proc larger_master {master} {
@@ -173,20 +175,18 @@ proc repair_round {round hold_margin} {
     return $changed
 }
 
-# Run two rounds
+# Repair, then save
 # A session with both corners carries the slow grade's derates, not the fast grade's, so the first round
-# repairs hold to the margin of global route. The nets of new hold buffers are only estimated, and some of
-# them extracted above the slew limit after the first route, so a second round upsizes those drivers and
-# repairs only real hold misses, which adds few new nets.
-set saved 0
-foreach {round round_hold_margin} [list 1 $hold_margin 2 0.0] {
-    if {![repair_round $round $round_hold_margin]} break
-    save_stage 5_3_eco
-    set saved 1
-    read_extracted $build_dir/5_3_eco.odb 5_3_eco_round$round
+# repairs hold to the margin of global route. The resizer sees no wire on the nets of its new hold buffers,
+# and some of them extracted above the slew limit after the first route, so the second round upsizes those
+# drivers and repairs only real hold misses, which adds few new nets.
+set round_hold_margin [expr {$round == 1 ? $hold_margin : 0.0}]
+set changed [repair_round $round $round_hold_margin]
+save_stage $output
+report_design_area
+
+# Report the last round's result
+if {$output eq "5_3_eco" && $changed} {
+    read_extracted $build_dir/$output.odb ${output}_extracted
     report_misses "after round $round"
 }
-if {!$saved} {
-    save_stage 5_3_eco
-}
-report_design_area

@@ -71,7 +71,7 @@ proc larger_master {master} {
 # Upsize the drivers of slow transitions
 # Only the driver is changed, one drive step up, so that no net gains a buffer. The threshold lies well below
 # the limit, because signoff's extraction reads these slews about a tenth higher than this session does, and
-# the next route changes the wires again.
+# the next route changed single long nets by up to a third (0.33 to 0.47 ns at a pose clock gate's enable).
 proc upsize_slew_drivers {threshold report} {
     set block [ord::get_db_block]
     report_check_types -max_slew -max_count 500 -scenes slow > $report
@@ -147,7 +147,7 @@ proc route_again {} {
 proc repair_round {round hold_margin} {
     global build_dir
     set before [cell_states]
-    upsize_slew_drivers 0.38 $build_dir/reports/5_3_eco_slew_round$round.rpt
+    upsize_slew_drivers 0.30 $build_dir/reports/5_3_eco_slew_round$round.rpt
     repair_timing -hold -hold_margin $hold_margin
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -149,3 +149,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,139,129 um2 routed
      - 3,108,700
      - ``final-03.rst``
+   * - Routed ECO in two rounds
+     - GDS, sign-off
+     - +0.080 (sign-off)
+     - 0
+     - +0.0086 (sign-off)
+     - 0
+     - clean
+     - 44,715 synthesized, 1,139,215 um2 routed
+     - 3,108,700
+     - ``final-04.rst``

@@ -4,35 +4,35 @@
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-02.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
+The picture shows the routed block of `runs/final-04.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
 
-The design is **not signed off**. `make signoff` has been run from an empty build folder (`runs/final-03.rst`): setup and hold are met in both modes at both corners, DRC, LVS, antennas and IR drop pass, and the last misses are five pins over the slew limit and twelve clock nets that leave the trunk layers for short runs between nearby pins. Each figure below names the run that made it, and `signoff/pending` lists every open item.
+The design is **not signed off**. `make signoff` has been run from an empty build folder (`runs/final-03.rst`) and again with a two-round ECO (`runs/final-04.rst`): setup and hold are met in both modes at both corners, DRC, LVS, antennas and IR drop pass, and `signoff` reports OPEN on two pins over the slew limit. The project's trunk check fails on eleven clock nets that leave the trunk layers for short runs between nearby pins. Each figure below names the run that made it, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them) at `PEAKS` = 10, the smallest allowed | `runs/final-03.rst` |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.071 ns, `config_address[0]` to `response_data[0]` | `runs/final-03.rst` |
-| Hold, both modes, both corners | slack >= 0 | +0.0125 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-03.rst` |
-| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-03.rst` |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-03.rst` |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-03.rst` |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-03.rst` |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-03.rst`, `runs/mutants-01.rst` |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.443 ns, 1.599 to 2.042 ns; clk_pose 0.157 ns, 1.107 to 1.265 ns | `runs/final-03.rst` |
-| Clock trunks on Metal4 and Metal5 at double width | all | 12 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-03.rst` |
-| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-03.rst` |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | 5 pins over at the slow corner, worst 0.497 ns | `runs/final-03.rst` |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.109% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-03.rst` |
-| DRC | clean | clean (862 rules) | `runs/final-03.rst` |
-| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-03.rst` |
-| Antennas | clean | clean | `runs/final-03.rst` |
-| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-03.rst` |
-| No unknown control output after reset (Icarus) | pass | pass | `runs/final-03.rst` |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-03.rst` |
+| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them) at `PEAKS` = 10, the smallest allowed | `runs/final-04.rst` |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.080 ns, `config_address[0]` to `response_data[0]` | `runs/final-04.rst` |
+| Hold, both modes, both corners | slack >= 0 | +0.0086 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-04.rst` |
+| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-04.rst` |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-04.rst` |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-04.rst` |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-04.rst` |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-04.rst`, `runs/mutants-01.rst` |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.438 ns, 1.602 to 2.041 ns; clk_pose 0.156 ns, 1.108 to 1.264 ns | `runs/final-04.rst` |
+| Clock trunks on Metal4 and Metal5 at double width | all | 11 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-04.rst` |
+| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-04.rst` |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | 2 pins over at the slow corner, 0.4705 ns at a pose clock gate's enable | `runs/final-04.rst` |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.110% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-04.rst` |
+| DRC | clean | clean (862 rules) | `runs/final-04.rst` |
+| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-04.rst` |
+| Antennas | clean | clean | `runs/final-04.rst` |
+| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-04.rst` |
+| No unknown control output after reset (Icarus) | pass | pass | `runs/final-04.rst` |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-04.rst` |
 
-`runs/signoff.csv` holds the figures that `signoff --record` wrote in that run.
+`runs/signoff.csv` holds the figures that `signoff --record` wrote in the run of `runs/final-04.rst`.
 
 ## RTL freeze
 

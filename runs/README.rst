@@ -159,3 +159,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,139,215 um2 routed
      - 3,108,700
      - ``final-04.rst``
+   * - ECO upsizing from 0.30 ns
+     - GDS, sign-off
+     - +0.059 (sign-off)
+     - 0
+     - +0.0154 (sign-off)
+     - 0
+     - clean
+     - 44,715 synthesized, 1,139,507 um2 routed
+     - 3,108,700
+     - ``final-05.rst``

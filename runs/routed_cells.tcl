@@ -1,6 +1,6 @@
-read_db /var/cache/mlt4/build/flow/6_final.odb
+read_db /var/cache/mlt5/build/flow/6_final.odb
 set block [ord::get_db_block]
-set channel [open /work/main/runs/routed_cells.txt w]
+set channel [open runs/routed_cells.txt w]
 set die [$block getDieArea]
 puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {

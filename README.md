@@ -4,35 +4,35 @@
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-04.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
+The picture shows the routed block of `runs/final-05.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
 
-The design is **not signed off**. `make signoff` has been run from an empty build folder (`runs/final-03.rst`) and again with a two-round ECO (`runs/final-04.rst`): setup and hold are met in both modes at both corners, DRC, LVS, antennas and IR drop pass, and `signoff` reports OPEN on two pins over the slew limit. The project's trunk check fails on eleven clock nets that leave the trunk layers for short runs between nearby pins. Each figure below names the run that made it, and `signoff/pending` lists every open item.
+`signoff` gives **SIGNOFF PASS** on the block (`runs/final-05.rst`): setup and hold are met in both modes at both corners, and slew, DRC, LVS, antennas and IR drop pass. The design is still **not accepted**, because the project's trunk check fails on eleven clock nets that leave Metal4 and Metal5 for short runs between nearby pins, and the cell count is above the target. `make signoff` was run from an empty build folder in `runs/final-03.rst`; the later runs continued that build from its routed database, because only the ECO changed. Each figure below names the run that made it, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them) at `PEAKS` = 10, the smallest allowed | `runs/final-04.rst` |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.080 ns, `config_address[0]` to `response_data[0]` | `runs/final-04.rst` |
-| Hold, both modes, both corners | slack >= 0 | +0.0086 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-04.rst` |
-| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-04.rst` |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-04.rst` |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-04.rst` |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-04.rst` |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-04.rst`, `runs/mutants-01.rst` |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.438 ns, 1.602 to 2.041 ns; clk_pose 0.156 ns, 1.108 to 1.264 ns | `runs/final-04.rst` |
-| Clock trunks on Metal4 and Metal5 at double width | all | 11 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-04.rst` |
-| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-04.rst` |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | 2 pins over at the slow corner, 0.4705 ns at a pose clock gate's enable | `runs/final-04.rst` |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.110% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-04.rst` |
-| DRC | clean | clean (862 rules) | `runs/final-04.rst` |
-| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-04.rst` |
-| Antennas | clean | clean | `runs/final-04.rst` |
-| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-04.rst` |
-| No unknown control output after reset (Icarus) | pass | pass | `runs/final-04.rst` |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-04.rst` |
+| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them) at `PEAKS` = 10, the smallest allowed | `runs/final-05.rst` |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.059 ns, matcher round loop (`tied_lines[2]` to `round[1]`) | `runs/final-05.rst` |
+| Hold, both modes, both corners | slack >= 0 | +0.0154 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-05.rst` |
+| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-05.rst` |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-05.rst` |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-05.rst` |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-05.rst` |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-05.rst`, `runs/mutants-01.rst` |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.441 ns, 1.603 to 2.044 ns; clk_pose 0.157 ns, 1.106 to 1.263 ns | `runs/final-05.rst` |
+| Clock trunks on Metal4 and Metal5 at double width | all | 11 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-05.rst` |
+| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-05.rst` |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst 0.439 ns | `runs/final-05.rst` |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.110% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-05.rst` |
+| DRC | clean | clean (862 rules) | `runs/final-05.rst` |
+| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-05.rst` |
+| Antennas | clean | clean | `runs/final-05.rst` |
+| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-05.rst` |
+| No unknown control output after reset (Icarus) | pass | pass | `runs/final-05.rst` |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-05.rst` |
 
-`runs/signoff.csv` holds the figures that `signoff --record` wrote in the run of `runs/final-04.rst`.
+`runs/signoff.csv` holds the figures that `signoff --record` wrote in the run of `runs/final-05.rst`.
 
 ## RTL freeze
 

@@ -3,6 +3,7 @@ source flow/mlt_tracker/setup.tcl
 source flow/lib/views.tcl
 source flow/lib/session.tcl
 source flow/lib/clock.tcl
+source flow/mlt_tracker/trunks.tcl
 set_thread_count $threads
 
 # Open the round's routed database with both corners
@@ -116,10 +117,12 @@ proc cell_states {} {
 
 # Route the whole design again
 # Detailed routing on a reloaded database moved 85 of the 568 clock nets above the leaf level onto Metal3
-# between nearby pins, against 9 in a first route, so the old wires are not patched. Every wire is removed and
-# the design is routed again from new guides, as in the route stages.
+# between nearby pins, so the old signal wires are not patched. The clock trunks, which the repair leaves alone,
+# are held as they were routed, every other wire is removed, and the rest is routed again from new guides.
 proc route_again {} {
     global build_dir route_adjustments antenna_diode
+    set trunk_pins [trunk_pins]
+    set held [hold_trunks $trunk_pins]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
@@ -131,11 +134,15 @@ proc route_again {} {
         -allow_congestion -verbose
     repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
     global_connect
+    clear_pin_access
     detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    release_trunks $held
     for {set round 1} {$round <= 3} {incr round} {
         if {![check_antennas]} break
         repair_antennas $antenna_diode -ratio_margin 10
+        set held [hold_trunks $trunk_pins]
         detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        release_trunks $held
     }
     check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
     global_connect

@@ -7,7 +7,9 @@ source flow/mlt_tracker/trunks.tcl
 set_thread_count $threads
 
 # Open the database with the routed clock trunks
-read_db $build_dir/5_2_trunks.odb
+set input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "5_2_trunks"}]
+set output [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "5_2_drt"}]
+read_db $build_dir/$input.odb
 file mkdir $build_dir/reports
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set trunk_pins [trunk_pins]
@@ -16,9 +18,9 @@ clear_pin_access
 # Route the rest around the held trunks
 # The router reads the design once a session, at its first run, so every run here holds the same trunks.
 proc route_around_trunks {} {
-    global build_dir trunk_pins
+    global build_dir trunk_pins output
     set held [hold_trunks $trunk_pins]
-    detailed_route -output_drc $build_dir/reports/5_2_drt_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build_dir/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
     release_trunks $held
 }
 route_around_trunks
@@ -31,8 +33,8 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas $antenna_diode -ratio_margin 10
     route_around_trunks
 }
-check_antennas -report_file $build_dir/reports/5_2_drt_antenna.rpt
+check_antennas -report_file $build_dir/reports/${output}_antenna.rpt
 
 # Connect the supplies and save
 global_connect
-save_stage 5_2_drt
+save_stage $output

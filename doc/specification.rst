@@ -295,14 +295,6 @@ because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
 drives one buffer, which drives the gated registers, because the gate alone
 reaches 0.26 ns of transition at the slow corner with eight loads.
 
-The trunks are routed before any signal. They are routed alone, with Metal2
-and Metal3 barred except close round their pins, because a router that is
-free to choose joins two trunk pins a few tens of microns apart on Metal3,
-which needs fewer vias than the climb to Metal5. The trunks are then held as
-fixed shapes while the signals are routed, and again in every later repair.
-The held shapes are widened by the extra spacing of the trunk rule, so that
-signal wires keep double spacing from the trunks.
-
 Floorplan
 ---------
 

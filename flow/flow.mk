@@ -66,10 +66,9 @@ $(eval $(call openroad_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb,$(FLOW_BL
 $(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
-$(eval $(call openroad_stage,5_2_trunks,route_trunks.tcl,5_1_grt.odb,$(FLOW_BLOCK)/trunks.tcl $(FLOW_BLOCK)/routed.tcl))
-$(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_2_trunks.odb,$(FLOW_BLOCK)/trunks.tcl))
+$(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
 # Routed ECO, in two rounds of one process each
-$(eval $(call content_stamp,$(FLOW_BUILD)/5_3_eco.stamp,$(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/extract.tcl $(FLOW_BLOCK)/trunks.tcl $(FLOW_BLOCK)/route_trunks.tcl $(FLOW_BLOCK)/detail_route.tcl $(FLOW_BLOCK)/routed.tcl $(FLOW_COMMON),$(FLOW_BUILD)/5_2_drt.odb $(GRADE_BUILD)/mlt_tracker_grade.tcl,$(FLOW_BUILD)/5_2_drt.stamp $(GRADE_BUILD)/grade.stamp))
+$(eval $(call content_stamp,$(FLOW_BUILD)/5_3_eco.stamp,$(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/extract.tcl $(FLOW_COMMON),$(FLOW_BUILD)/5_2_drt.odb $(GRADE_BUILD)/mlt_tracker_grade.tcl,$(FLOW_BUILD)/5_2_drt.stamp $(GRADE_BUILD)/grade.stamp))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	@rm -f $@
 	$(call run_stage,5_3_eco_round1,env ECO_ROUND=1 ECO_ROUNDS=2 $(OPENROAD) $(FLOW_BLOCK)/eco.tcl)

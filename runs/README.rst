@@ -169,3 +169,23 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,139,507 um2 routed
      - 3,108,700
      - ``final-05.rst``
+   * - Trunk route trials on the database of ``final-05.rst`` (six trials)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 44,715 synthesized
+     - 3,108,700
+     - ``trunks-01.rst``
+   * - Trunks routed first and held, two-round ECO
+     - GDS, sign-off
+     - -0.053 (sign-off)
+     - -0.135
+     - +0.0047 (sign-off)
+     - 0
+     - 118 (shorts to held trunk vias)
+     - 44,715 synthesized, 1,139,122 um2 routed
+     - 3,108,700
+     - ``final-06.rst``

@@ -86,3 +86,17 @@ then gave::
 Eight antenna violations on signal nets were repaired in one more route
 (0 violations). The stages took 108 s and 949 s, against 964 s for the
 detailed route of ``final-05.rst``.
+
+The first ECO with these trunks held them as they were routed before the
+repair. Its round-1 route stopped improving at 11 to 22 violations (Metal2
+shorts and spacings, one Via1 cut spacing) for 40 iterations, beside cells
+that the repair had moved or added, and was stopped. Each ECO round now saves
+its repaired placement and runs a new global route with the trunks routed
+alone, then the signal route around them, each in a process of its own. The
+round-1 route of ``final-06.rst`` then gave 1541, 30 and 0 violations.
+
+The sign-off of that run (``final-06.rst``) found 33 shorts and 116 Metal2
+spacings between signal wires and the held trunks' via stacks, which the
+router had not seen. The route stages on the main line were therefore
+returned to the flow of ``final-05.rst``; the trunk stage and its fix are on
+the branch ``trunk-first``.

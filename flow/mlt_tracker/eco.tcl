@@ -116,23 +116,35 @@ proc cell_states {} {
 
 # Route the whole design again
 # Detailed routing on a reloaded database moved 85 of the 568 clock nets above the leaf level onto Metal3
-# between nearby pins, so old wires are not patched. The repaired placement is saved and routed as in the route
-# stages, each step in a process of its own: new guides and the clock trunks alone, then the rest around the
-# held trunks. Trunks held from before the repair left Metal2 shorts beside moved cells that the router could not
-# clear.
-proc route_again {output} {
-    global build_dir
-    save_stage ${output}_placed
-    exec env TRUNK_INPUT=${output}_placed TRUNK_OUTPUT=${output}_trunks TRUNK_GLOBAL_ROUTE=1 \
-        openroad -no_init -no_splash -exit flow/mlt_tracker/route_trunks.tcl >@ stdout 2>@ stderr
-    exec env ROUTE_INPUT=${output}_trunks ROUTE_OUTPUT=$output \
-        openroad -no_init -no_splash -exit flow/mlt_tracker/detail_route.tcl >@ stdout 2>@ stderr
+# between nearby pins, against 9 in a first route, so the old wires are not patched. Every wire is removed and
+# the design is routed again from new guides, as in the route stages.
+proc route_again {} {
+    global build_dir route_adjustments antenna_diode
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt \
+        -allow_congestion -verbose
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![check_antennas]} break
+        repair_antennas $antenna_diode -ratio_margin 10
+        detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
+    global_connect
 }
 
 # Repair slew and hold on the extracted wires, then route again
 # Only new and resized cells are legalised, and every other cell is locked meanwhile, so that the new route
 # stays close to the old one. Returns the number of cells that changed.
-proc repair_round {round hold_margin output} {
+proc repair_round {round hold_margin} {
     global build_dir
     set before [cell_states]
     upsize_slew_drivers 0.30 $build_dir/reports/5_3_eco_slew_round$round.rpt
@@ -158,9 +170,7 @@ proc repair_round {round hold_margin output} {
     }
     puts "eco: $changed cells were added, resized or moved"
     if {$changed} {
-        route_again $output
-    } else {
-        save_stage $output
+        route_again
     }
     return $changed
 }
@@ -169,8 +179,14 @@ proc repair_round {round hold_margin output} {
 # A session with both corners carries the slow grade's derates, not the fast grade's, so the first round
 # repairs hold to the margin of global route. The resizer sees no wire on the nets of its new hold buffers,
 # and some of them extracted above the slew limit after the first route, so the second round upsizes those
-# drivers and repairs only real hold misses, which adds few new nets. The routed result is read at the start
-# of the next round, and by the sign-off after the last.
+# drivers and repairs only real hold misses, which adds few new nets.
 set round_hold_margin [expr {$round == 1 ? $hold_margin : 0.0}]
-set changed [repair_round $round $round_hold_margin $output]
+set changed [repair_round $round $round_hold_margin]
+save_stage $output
 report_design_area
+
+# Report the last round's result
+if {$output eq "5_3_eco" && $changed} {
+    read_extracted $build_dir/$output.odb ${output}_extracted
+    report_misses "after round $round"
+}

@@ -6,7 +6,7 @@
 
 The picture shows the routed block of `runs/final-05.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
 
-`signoff` gives **SIGNOFF PASS** on the block (`runs/final-05.rst`): setup and hold are met in both modes at both corners, and slew, DRC, LVS, antennas and IR drop pass. The design is still **not accepted**, because the project's trunk check fails on eleven clock nets that leave Metal4 and Metal5 for short runs between nearby pins, and the cell count is above the target. `make signoff` was run from an empty build folder in `runs/final-03.rst`; the later runs continued that build from its routed database, because only the ECO changed. Each figure below names the run that made it, and `signoff/pending` lists every open item.
+`signoff` gives **SIGNOFF PASS** on the block (`runs/final-05.rst`): setup and hold are met in both modes at both corners, and slew, DRC, LVS, antennas and IR drop pass. The design is still **not accepted**, because the project's trunk check fails on eleven clock nets that leave Metal4 and Metal5 for short runs between nearby pins, and the cell count is above the target. `make signoff` was run from an empty build folder in `runs/final-03.rst`; the later runs continued that build from its routed database, because only the ECO changed. Routing the trunks alone before the signals, and holding them, passed the trunk check in `runs/final-06.rst`, but signal wires shorted to the held trunks' vias there, so that flow is kept off the main line (`runs/trunks-01.rst`). Each figure below names the run that made it, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ The picture shows the routed block of `runs/final-05.rst`, made by `scripts/layo
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-05.rst` |
 | Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-05.rst`, `runs/mutants-01.rst` |
 | Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.441 ns, 1.603 to 2.044 ns; clk_pose 0.157 ns, 1.106 to 1.263 ns | `runs/final-05.rst` |
-| Clock trunks on Metal4 and Metal5 at double width | all | 11 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access | `runs/final-05.rst` |
+| Clock trunks on Metal4 and Metal5 at double width | all | 11 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access; all 568 pass with the trunks routed first, which left 33 shorts | `runs/final-05.rst`, `runs/final-06.rst` |
 | Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-05.rst` |
 | Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst 0.439 ns | `runs/final-05.rst` |
 | IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.110% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-05.rst` |

@@ -80,3 +80,8 @@ max = 332
 [[goal]]
 figure = "bench_row_latency"
 max = 40
+
+# Outline frozen at RTL freeze: core 2158.56 x 1440.18 um at 52% utilization; die at 1.5:1 no larger than the frozen die
+[[goal]]
+figure = "die_area_um2"
+max = 3187200

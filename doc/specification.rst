@@ -310,8 +310,14 @@ cells, repair, the clock tree and hold buffers grow that by 1.28, as
 measured after the clock tree with the repairs of global route allowed for,
 to about 1,133,000 um2. The core area is then (1,133,307 + 481,353) / 0.52
 = 3,105,115 um2. At 1.5:1, rounded up to the 0.48 um site and the 3.78 um
-row, the core is 2158.56 x 1440.18 um, and with 10 um margins the die is
-2178.72 x 1462.86 um.
+row, the core is 2158.56 x 1440.18 um.
+
+The chip sees the die, which the LEF gives as the block's size, so the die
+itself is 1.5:1 at 2178.72 x 1452.48 um (3,164,547 um2), and the core keeps
+its frozen size inside it. The margins are 10.08 um (21 sites) at the west
+and east edges, two rows (7.56 um) at the south edge and 4.74 um at the
+north edge. The rows must start a whole number of rows from the die's
+origin, so the south and north margins cannot be equal.
 
 .. list-table::
    :header-rows: 1

@@ -75,6 +75,20 @@ if {abs($aspect - $aspect_ratio) > 0.01 * $aspect_ratio} {
     passed [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 }
 
+# Die at the frozen outline and at 1.5:1, as the chip sees it
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+lassign $frozen_die frozen_die_width frozen_die_height
+set die_aspect [expr {$die_width / $die_height}]
+if {abs($die_width - $frozen_die_width) > 0.01 || abs($die_height - $frozen_die_height) > 0.01} {
+    failed [format "die %.2f x %.2f um is not the frozen %.2f x %.2f um" $die_width $die_height $frozen_die_width $frozen_die_height]
+} elseif {abs($die_aspect - $aspect_ratio) > 0.001 * $aspect_ratio} {
+    failed [format "die aspect %.4f is not %.2f" $die_aspect $aspect_ratio]
+} else {
+    passed [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height $die_aspect]
+}
+
 # Return the bounding box of a macro's signal pins as placed
 proc pin_box {inst} {
     set box ""

@@ -51,10 +51,13 @@ set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $si
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 puts [format "floorplan: the synthesized cells give a core of %.2f x %.2f um" $core_width $core_height]
 lassign $frozen_core core_width core_height
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+lassign $frozen_die die_width die_height
+
+# Centre the core in the die on the row grid
+# The rows start on a whole row height from the die's origin, or the floorplan drops a row, so the south
+# margin is two rows (7.56 um) and the north margin the 4.74 um left.
+set margin_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+set margin_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

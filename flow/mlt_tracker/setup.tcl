@@ -37,7 +37,10 @@ set route_growth 1.28
 # Core outline frozen at RTL freeze, width and height in um: (885,396 um2 x 1.28 + 481,354 um2) / 0.52 at 1.5:1
 set frozen_core {2158.56 1440.18}
 set aspect_ratio 1.5
-set core_margin 10.0
+# Die frozen with the core, width and height in um
+# The chip sees the die, so the die itself is 1.5:1. The frozen core is kept, and the margins take up the rest:
+# 10.08 um (21 sites) at each side and 12.30 um in all between south and north.
+set frozen_die {2178.72 1452.48}
 set site CoreSite
 set macro_channel 100.0
 set macro_halo 6.0

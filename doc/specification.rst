@@ -289,8 +289,15 @@ bypassed, so that no scan chain can reset the core in the middle of a shift.
 The clock enters at the south edge centre. Clock nets above the leaf level
 run on Metal4 and Metal5 only, at double width and double spacing, north
 through the centre and into the memory channels from their open ends, so
-that no trunk crosses a macro. The tree targets are 0.6 ns of skew and 2.7 ns
-of insertion delay at the slow corner. Leaf clusters have at most eight sinks
+that no trunk crosses a macro. A trunk wire below Metal4 is accepted only as
+the access to one pin. It must join no other pin of the net, whatever its
+length, and it must stay within 3.0 um of the pin's box. A trunk 0.40 um wide
+at 0.42 um spacing needs a Metal4 track with both neighbouring 0.48 um tracks
+free, and a Metal3 jog over three taken tracks to such a track ends 2.55 um
+beyond the pin with its via landing. The 3.0 um is the Metal3 window of the
+trunk repair, so that access kept within a pin's own window passes. The tree
+targets are 0.6 ns of skew and 2.7 ns of insertion delay at the slow corner.
+Leaf clusters have at most eight sinks
 because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
 drives one buffer, which drives the gated registers, because the gate alone
 reaches 0.26 ns of transition at the slow corner with eight loads.

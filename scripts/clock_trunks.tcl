@@ -28,12 +28,7 @@ foreach name $trunk_layers {
 }
 
 # Find the clock nets above the leaf level
-set trunks {}
-foreach port {clk_core clk_pose} {
-    foreach net [clock_network $port] {
-        if {[above_leaf_level $net]} { lappend trunks $net }
-    }
-}
+set trunks [trunk_nets]
 if {![llength $trunks]} {
     puts "clock trunks: FAIL no clock net above the leaf level; the database has no clock tree"
     exit 1
@@ -61,9 +56,9 @@ foreach net $trunks {
 }
 if {$routed} {
     puts "clock trunks: reading the routed wires of [llength $trunks] clock nets above the leaf level"
-    # A wire off the trunk layers may only be pin access: the router climbs from a Metal1 pin to the trunk within
-    # the pin's routing cell or the next one, so such a wire must lie within two cells (14.4 um) of a pin.
-    set reach [expr {round(14.4 * $dbu)}]
+    # A wire below Metal4 may only be the access to one pin, within 3.0 um of the pin's box (trunk_access_reach).
+    # That covers the via stack and a Metal3 jog over three taken tracks, and it is the trunk repair's Metal3 window.
+    puts "clock trunks: wires below [lindex $trunk_layers 0] judged as pin access within $trunk_access_reach um of one pin"
 } elseif {$guided} {
     puts "clock trunks: reading the route guides and the non-default rule of [llength $trunks] clock nets above the leaf level"
     puts "clock trunks: note before detailed routing the width and spacing are those of the assigned rule, and the layers those of the guides; drawn widths, spacings and pin-access jogs are judged only on a routed database"
@@ -82,6 +77,10 @@ foreach net $trunks {
     set strays {}
     set shapes {}
     if {$routed} {
+        if {[$net getWire] eq "NULL"} {
+            failed "$name has no routed wire"
+            continue
+        }
         foreach segment [wire_segments [$net getWire]] {
             lappend shapes [list [lindex $segment 0] [lrange $segment 1 4]]
         }
@@ -96,7 +95,7 @@ foreach net $trunks {
         lassign $box x_min y_min x_max y_max
         set length [expr {max($x_max - $x_min, $y_max - $y_min)}]
         if {$layer ni $trunk_layers} {
-            if {$length > $reach || ![near_pin $net $box $reach]} { lappend strays $layer }
+            if {!$routed && ($length > $reach || ![near_pin $net $box $reach])} { lappend strays $layer }
             continue
         }
         dict incr lengths $layer $length
@@ -126,9 +125,19 @@ foreach net $trunks {
         }
     }
     set rule_name [expr {$rule eq "NULL" ? "no rule" : "rule [$rule getName]"}]
+    if {![llength $summary]} { set summary [list "nothing on $trunk_layers"] }
     puts "clock trunks: $name, $rule_name, [join $summary {, }]"
     if {[llength $strays]} {
         failed "$name runs on [lsort -unique $strays] away from its pins"
+    }
+
+    # Judge the wires below the trunk layers
+    if {$routed} {
+        if {[catch {trunk_faults $net} faults]} {
+            failed "$name could not be judged: $faults"
+            continue
+        }
+        foreach fault $faults { failed "$name $fault" }
     }
 }
 

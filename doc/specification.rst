@@ -377,7 +377,151 @@ Size
 the matcher and the register file grow with it. The plan allowed 10 to 16.
 The first synthesis at 12 gave 61,600 cells. After the geometry pipeline
 moved onto one multiplier and the cost array onto two passes, the block was
-still well above the target of about 31,000 cells, so ``PEAKS`` is set to 10,
-the lowest value allowed. A row of 12 peaks then loses its two weakest, and
-the workload still offers 12 a row. The measured counts are in the run
-records.
+still well above the estimate of about 31,000 cells, so ``PEAKS`` is set to
+10, the lowest value allowed. A row of 12 peaks then loses its two weakest,
+and the workload still offers 12 a row.
+
+The planned size is about 45,000 synthesized standard cells and about 68,000
+placed, with the eight macros. The estimate of about 31,000 standard cells as
+placed is not met. The synthesized netlist alone has 44,715 cells, 44% above
+it, and the routed design holds 68,386, more than twice the estimate. The
+cost array, the greedy matcher and the stream parser with its register file
+take 29,019 cells of the count by unit below, and because they grow with
+``PEAKS``, no allowed value brings them nearer. Placement then adds half
+again, mainly for the grade's transition and fanout limits, the reset pins
+of flops without reset, and the clock tree. No logic is added or removed to
+meet the estimate.
+
+Synthesized cells by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow synthesizes the block flat, so its netlist does not tell which unit
+a gate belongs to. The count by unit is made by ``runs/unit_cells.tcl``,
+which runs the same synthesis steps with the hierarchy kept
+(``runs/size-01.rst``). Clock gates and synchronizers are counted in the
+unit that instantiates them. Wrappers holds the memory wrappers and the two
+reset synchronizers, and the top level holds the select between markers and
+responses in front of the label output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Stream parser
+     - 7,282
+     - 753
+   * - Configuration
+     - 3,547
+     - 1,915
+   * - Pose port
+     - 531
+     - 425
+   * - Geometry pipeline
+     - 5,947
+     - 861
+   * - Sequencer
+     - 4,157
+     - 800
+   * - Gate interpolator
+     - 4,433
+     - 859
+   * - Cost array
+     - 13,508
+     - 1,533
+   * - Greedy matcher
+     - 8,229
+     - 456
+   * - Label output
+     - 1,366
+     - 299
+   * - Wrappers
+     - 366
+     - 324
+   * - Top level
+     - 195
+     - 0
+   * - Sum of the units
+     - 49,561
+     - 8,225
+   * - Removed by flat synthesis
+     - -4,846
+     - -8
+   * - Flat synthesis (``runs/final-05.rst``)
+     - 44,715
+     - 8,217
+
+Flat synthesis optimizes across the unit boundaries, which the count by unit
+cannot. When the same steps flatten the design just before logic mapping,
+the count falls to 45,078. That step removes 4,445 gates that each unit maps
+alone, 30 of the tie cells that every module gets for its own constants, and
+the 8 capture flops of the two zero bits of the window words. The remaining
+363 cells are logic that the flow, which flattens as it reads the RTL,
+optimizes across boundaries before mapping. The flat netlist names no unit
+on its gates, so the table gives each unit as synthesized alone, and the
+split of the flat count by unit is not measured.
+
+What placement adds
+~~~~~~~~~~~~~~~~~~~
+
+The final routed database of ``runs/final-05.rst`` holds 68,386 standard
+cells, as ``runs/placed_cells.tcl`` counts them (``runs/size-01.rst``). Of
+the 44,715 synthesized cells, 44,713 remain, because the floorplan replaces
+the two synthesized tie cells. Of those, 9,594 are resized or swapped to
+scan flops. Placement, the clock tree, routing and the ECO add 23,673 cells.
+The 140,072 fill cells are not counted as cells, and the database holds no
+decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Cause
+   * - Synthesized cells
+     - 44,713
+     - The netlist, less its two tie cells
+   * - Tie cells
+     - 6,474
+     - Every tied pin gets a tie cell of its own. Every flop of the kit has a
+       reset pin, so each of the 5,391 flops without reset has one on that
+       pin. The memory wrappers tie 744 BIST inputs and the 8 inputs of the
+       window words' zero bits low, and 320 bit-mask pins and 8 A_DLY pins
+       high. Three flop data inputs are constant.
+   * - Port buffers
+     - 173
+     - One buffer on each of 95 input and 78 output port bits
+   * - Repair buffers
+     - 13,225
+     - The 0.45 ns transition limit on data nets, repaired with a 30% margin,
+       and the fanout limit of 8. 9,587 come from timing-driven global
+       placement, whose first repair pass found 1,894 slew and 1,026 fanout
+       violations. The resizer's later repair of slew, capacitance, fanout
+       and long wires adds 3,532, and setup repair 106.
+   * - Memory channel buffers
+     - 212
+     - One buffer at a channel mouth for every memory input net that reaches
+       the channel from outside (Floorplan)
+   * - Clock tree
+     - 2,727
+     - The fanout limit of 8 over 8,225 clock pins (7,994 on ``clk_core``,
+       231 on ``clk_pose``) gives 1,933 tree buffers. The tree builder adds
+       675 balancing loads, each clock gate is fed by a buffer beside it (63),
+       and the memory branches take 56. The 63 clock gates themselves are
+       synthesized cells.
+   * - Hold cells
+     - 769
+     - 574 delay shift paths, which run from one flop's output straight to
+       the next flop's scan input. 174 reach memory address, data and enable
+       inputs, which need about 1.1 ns of hold at the slow corner (Design
+       review, DR-6), and to which the flow adds 0.2 ns of margin. 20 reach
+       flop data inputs and one a reset input. All but two are
+       sg13g2_dlygate4sd3_1.
+   * - Antenna diodes
+     - 93
+     - Antenna repair at global route, detailed route and the two routes of
+       the ECO
+   * - Placed total
+     - 68,386
+     -

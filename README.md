@@ -12,7 +12,7 @@ The picture shows the routed block of `runs/final-05.rst`, made by `scripts/layo
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 31,000 | 44,715 synthesized (as `signoff` counts them) at `PEAKS` = 10, the smallest allowed | `runs/final-05.rst` |
+| Standard cells | about 31,000 as placed | Not met: 44,715 synthesized and 68,386 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add 23,673 in placement (specification, Size) | `runs/final-05.rst`, `runs/size-01.rst` |
 | clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.059 ns, matcher round loop (`tied_lines[2]` to `round[1]`) | `runs/final-05.rst` |
 | Hold, both modes, both corners | slack >= 0 | +0.0154 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-05.rst` |
 | Port budgets, constraints, exceptions | per the limits | pass | `runs/final-05.rst` |

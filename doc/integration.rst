@@ -4,16 +4,77 @@ Integration notes
 The tracker is one flat hard block, ``mlt_tracker``, that you place between
 the front end, which abuts its south-west edge, and the point builder, which
 sits across a channel to the south-east. This page gives what the chip needs
-to place, feed and connect it. The ports and their protocols are in the
-interface description.
+to place, feed, clock, test and connect it. The ports and their protocols are
+in the interface description.
 
-Pins
-----
+Release 1.0 will be built from a final run that has not been made yet. Until
+then every figure on this page that is read from a build comes from the build
+of the run final-05, the first run that passed sign-off, and names it. The
+last section says how the figures are read again from the release run.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``, all
+from the final database of the same build. For release 1.0 that is the
+database of the final run. The file names are those that the views rule of
+the flow's make rules writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Corners and modes
+   * - GDS
+     - The routed and filled layout, a copy of the flow's own GDS
+     - Single
+   * - LEF abstract
+     - Outline, signal pins, supply pins and the obstructions of every layer
+       that the block uses
+     - Single
+   * - Liberty
+     - Timing model of the ports, with the clock tree inside
+     - Slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+   * - Netlist
+     - Gate netlist without supply pins, for timing and simulation
+     - Single
+   * - Netlist with supplies
+     - Every cell with its supply pins, for LVS
+     - Single
+   * - SPEF
+     - Parasitics extracted with the platform's rules
+     - Slow and fast
+   * - SDC
+     - The block's constraints as timed
+     - By mode (``func`` and ``shift``)
+
+Each Liberty model is written in a session with its own corner alone, so the
+fast model carries fast clock-to-output times. Note that the build of
+final-05 holds an earlier set, written before the views rule was extended:
+one SPEF, the functional SDC and no netlist with supplies, and its abstract
+leaves narrow strips at the west and east die edges unobstructed. Take the
+views of release 1.0 for the chip.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2178.72 x 1452.48 um, at 1.5:1, with its origin at
+the south-west corner. The die was frozen with the core at this size, and the
+LEF gives it as the block's size. The core of 2158.56 x 1440.18 um lies
+10.08 um inside the west and east edges, 7.56 um above the south edge and
+4.74 um below the north edge.
+
+Note that final-05 was built before the die was frozen at this height. Its die
+is 2178.72 x 1462.86 um, with the core 11.34 um above the south edge, so the
+y positions inside the core that this page gives from that build will change
+with the release run. The x positions and the die-relative positions of the
+pins and of the chip's straps do not depend on it.
 
 Both streams leave the south edge, the peak stream in the west half and the
 label stream in the east half, with ``clk_core`` and ``rst_core_n`` between
 them. The pose port, its clock and reset, and the scan ports are on the north
-edge between the two macro stacks. The pin order is stated once, in
+edge between the two memory stacks. The pin order is stated once, in
 ``flow/mlt_tracker/pin_order.txt``, from west to east on each edge, and the
 front end's pins must follow the same order.
 
@@ -31,13 +92,266 @@ front end's pins must follow the same order.
    * - North, centre
      - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``rst_pose_n``, ``clk_pose``, ``pose_valid``, ``pose_ready``, ``pose_data[0:15]``, ``scan_out[0:7]``
 
+Every signal pin is a Metal2 rectangle of 0.20 x 1.00 um at the die edge, on
+the 0.48 um grid. The stream pins are spread evenly at about 13.7 um.
+
+.. list-table:: Pin positions in final-05, from the west edge of the first pin to the east edge of the last
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - Peak stream, ``peak_valid`` to ``peak_data[63]``
+     - South
+     - 117.98 to 1049.38
+   * - ``clk_core``
+     - South
+     - 1079.42 to 1079.62
+   * - ``rst_core_n``
+     - South
+     - 1099.10 to 1099.30
+   * - Label stream, ``label_valid`` to ``label_data[63]``
+     - South
+     - 1129.34 to 2060.74
+   * - ``scan_en`` to ``scan_out[7]``
+     - North
+     - 1065.02 to 1293.22
+
+Keep-outs and layers
+--------------------
+
+The chip must not place or route anything over the block below TopMetal2.
+The abstract of release 1.0 obstructs every layer from Metal1 to TopMetal1
+over the whole die, except an opening of the layer's spacing round each pin.
+TopMetal2 is left to the chip, and the block holds no shape on it (final-05:
+no TopMetal2 shape, and no signal wire on TopMetal1 or TopMetal2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the block
+     - For the chip
+   * - Metal1 to Metal5
+     - Cells, signal and clock wires, Metal5 supply straps over the memories
+     - Reach the signal pins on Metal2 at the south and north edges only
+   * - TopMetal1
+     - Supply straps, which are the block's VDD and VSS pins
+     - Connect to the straps from above only
+   * - TopMetal2
+     - Nothing
+     - Free: the chip's supply straps and any wire
+
+Power
+-----
+
+The block has one supply, VDD and VSS. The memories' array supply is joined
+to VDD inside the block. The supply pins are the block's vertical TopMetal1
+straps, which run across the core.
+
+.. list-table:: Block grid in final-05
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Positions (um)
+   * - TopMetal1, vertical
+     - VDD
+     - 28
+     - 2.20
+     - 75.60
+     - x = 66.78 to 2107.98
+   * - TopMetal1, vertical
+     - VSS
+     - 29
+     - 2.20
+     - 75.60
+     - x = 28.98 to 2145.78
+   * - Metal5, horizontal, over the memories
+     - VDD and VSS
+     - 40 each
+     - 2.00
+     - 12.00 for each net
+     - Memory rows only
+   * - Metal1 rails, horizontal
+     - VDD and VSS
+     - 191 each
+     - 0.44
+     - 7.56 for each net
+     - Every row boundary, the nets alternating
+
+The block's IR analysis assumes that the chip runs horizontal TopMetal2
+straps across the whole die and joins them to every TopMetal1 strap of the
+same net that they cross. The block is fed only at those crossings.
+
+.. list-table:: The chip's TopMetal2 straps that the IR analysis assumes
+   :header-rows: 1
+
+   * - Net
+     - Direction
+     - Pitch (um)
+     - Centre above the die's south edge (um)
+     - Crossings fed
+   * - VDD
+     - Horizontal
+     - 100
+     - 25, 125, and every 100 up to 1425 (15 straps)
+     - 420 (15 x 28)
+   * - VSS
+     - Horizontal
+     - 100
+     - 75, 175, and every 100 up to 1375 (14 straps)
+     - 406 (14 x 29)
+
+The analysis takes each crossing as an ideal source, so it assumes no strap
+width and no resistance of the TopVia2 array at the crossing. Both belong to
+the chip. The positions are measured from the die's south edge, not from the
+core.
+
+Of the 2.5% static drop per rail that the chip allows, the block's own drop
+takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
+the drops of the two levels add. Sign-off holds the block to the 1.0%. In
+final-05 the block's drop was 0.091% on VDD (1.10 mV) and 0.110% on VSS
+(1.32 mV), at 1.20 V with the workload's power below. A coarser TopMetal2
+pitch raises the block's drop, so the block must be analysed again before the
+pitch is widened.
+
+The power at the workload's activity is sign-off's own figure for final-05.
+It was computed on the routed netlist with its extracted parasitics, at the
+typical corner (1.20 V, 25 C), with the activity of the bench's sustained
+workload test in functional mode. The activity comes from a simulation
+without cell delays, so glitch power is not included.
+
+.. list-table:: Power of final-05 at the workload's activity, typical corner
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Share
+   * - Clock tree: 2,790 buffers, clock gates and balancing loads
+     - 33.20
+     - 52.8%
+   * - Registers: 8,217 flops
+     - 25.19
+     - 40.1%
+   * - Logic
+     - 4.35
+     - 6.9%
+   * - Memories: eight SRAMs (estimate)
+     - 0.11
+     - 0.2%
+   * - Total
+     - 62.85
+     - 100%
+   * - Leakage, included in the groups above
+     - 0.018
+     -
+
+The memories' figure is an estimate, because it rests on the kit's Liberty
+model of the SRAM at the typical corner alone. Leakage was computed at 25 C
+only, and not at the slow corner's 125 C.
+
+Clocks
+------
+
+``clk_core`` runs at 136 MHz and ``clk_pose`` at 50 MHz, asynchronous to each
+other. In scan shift both run at 25 MHz. Each clock has its own tree inside
+the block, and the chip sees the insertion delay below from the clock pin to
+the block's registers and memory clock pins.
+
+.. list-table:: Insertion delay of final-05
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - With the grade (ns)
+     - Without the grade (ns)
+     - Skew with the grade (ns)
+     - Mean arrival (ns)
+   * - ``clk_core``
+     - Slow
+     - 1.603 to 2.044
+     - 1.457 to 1.854
+     - 0.441
+     - 1.677
+   * - ``clk_core``
+     - Fast
+     - 0.730 to 0.917
+     - 0.675 to 0.849
+     - 0.187
+     - 0.754
+   * - ``clk_pose``
+     - Slow
+     - 1.106 to 1.263
+     - 1.003 to 1.145
+     - 0.157
+     - 1.133
+   * - ``clk_pose``
+     - Fast
+     - 0.489 to 0.556
+     - 0.451 to 0.513
+     - 0.067
+     - 0.492
+
+The range is the earliest and the latest of the late rising arrivals over
+every clock pin (7,994 on ``clk_core``, 231 on ``clk_pose``), each corner
+timed in a session of its own on the extraction of the final database. With
+the grade, the derates of the grade set-up are applied: 5% on-chip variation
+on cells and wires, with the aging of 6% late on every cell at the slow
+corner and of 4% either way on clock cells at the fast corner. Without them,
+the figures are those that the Liberty models carry, since the models are
+built without derates. The mean arrival is the one that the port budgets
+count from, midway between the early and late arrival of each register. It
+is measured with the grade, which at the fast corner shifts early and late
+equally and leaves the mean unchanged. Sign-off scales the wire capacitance by
+1.12 at the slow corner and 0.88 at the fast corner, and its mean arrival of
+``clk_core`` is 1.717 ns and 0.736 ns, within 0.04 ns of the table.
+
+The grade limits the transition of every clock net to 0.25 ns, including the
+net from your clock driver to the block's first buffer. The block was signed
+off with sg13g2_buf_4 driving each clock pin, which gives 0.205 ns at the
+input of the ``clk_core`` root buffer and 0.142 ns at that of ``clk_pose`` at
+the slow corner. Inside the trees the slowest clock transition is 0.176 ns.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block through
+its own two-stage synchronizer, so you can drive it from any source. Its
+assertion is bounded to one ``clk_core`` period (7.35 ns) from the pin to
+the synchronizer, and its removal is not checked at the pin. The interface
+description, section "Resets", gives what each reset clears and when the
+ports are ready again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - In the functional mode
+   * - ``rst_core_n`` alone
+     - 4 ``clk_core`` cycles
+     - 29.4 ns
+   * - ``rst_pose_n`` alone
+     - 4 ``clk_pose`` cycles
+     - 80 ns
+   * - Both together
+     - Both lengths
+     - 80 ns
+
+The lengths count cycles of a running clock. Hold both resets high during
+scan shift.
+
 Port budgets
 ------------
 
 Every output is driven from a register and every data input is registered
 before any logic, so the budgets below leave the rest of each period to the
 wire and the neighbour. The budgets count from the mean clock arrival at the
-block's registers.
+block's registers, which the clock table gives for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -54,49 +368,98 @@ block's registers.
    * - Pose port (``pose_*``)
      - 10 ns in and out, on ``clk_pose``
      - sg13g2_buf_2, 20 fF
-   * - Scan and resets, and every port in scan shift
-     - half the period
+   * - Resets (``rst_core_n``, ``rst_pose_n``)
+     - 3.675 ns in, on ``clk_core``, half its period
+     - sg13g2_buf_4
+   * - Scan ports in the functional mode
+     - Half the period of the chain's clock: 3.675 ns on ``clk_core``, 10 ns
+       for ``scan_in[7]`` and ``scan_out[7]`` on ``clk_pose``
      - sg13g2_buf_4, 20 fF
-
-Clocks and resets
------------------
-
-``clk_core`` runs at 136 MHz and ``clk_pose`` at 50 MHz, asynchronous to each
-other. In scan shift both run at 25 MHz. Each reset is asserted
-asynchronously and released inside the block through its own synchronizer, so
-you can drive it from any source. Hold both resets high during scan shift.
-
-Power
------
-
-The block has one supply, VDD and VSS, on TopMetal1 straps across the core.
-The memories' array supply is joined to VDD inside the block. Connect the
-chip's TopMetal2 straps to the block's TopMetal1 straps where they cross.
-TopMetal2 over the block is free for the chip.
-
-The block's IR analysis assumes that the chip runs horizontal TopMetal2
-straps over the block in VDD and VSS pairs at a pitch of 100 um, with the VDD
-strap 25 um and the VSS strap 75 um above the die's south edge and every
-100 um after that. The block is fed only at those crossings. Of the 2.5% per
-rail that the chip allows, the block's own static drop takes at most 1.0%,
-which leaves 1.5% to the chip's grid above it. A coarser TopMetal2 pitch
-raises the block's drop, so it must be analysed again before the pitch is
-widened.
+   * - Every port in scan shift
+     - 20 ns in and out, half the 40 ns period
+     - sg13g2_buf_4, 20 fF
 
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 hold ``clk_core`` registers and chain 7
-holds ``clk_pose`` registers, so no chain crosses clocks and no lockup latch
-is needed. In shift mode set ``scan_en`` and ``scan_mode`` to 1.
+Every flop of the block is a scan flop on one of eight chains. No chain
+crosses clocks, so no lockup latch is needed. The scan shift simulation of
+final-05 traced no inversion between a chain's ports.
 
-Views
------
+.. list-table:: Scan chains in final-05
+   :header-rows: 1
 
-``make views`` writes the hand-off views of the routed block into
-``build/views``: the GDS, a LEF abstract, Liberty timing models at the slow
-and fast corners, the netlist, the SPEF extracted with the platform's rules,
-and the functional SDC. Each Liberty model is written in a session with its
-own corner alone, so the fast model carries fast clock-to-output times. The
-outline is 2178.72 x 1462.86 um, with the supply pins on TopMetal1 and no
-shape on TopMetal2.
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk_core``
+     - 1,140
+   * - 1 to 6
+     - ``clk_core``
+     - 1,141 each
+   * - 7
+     - ``clk_pose``
+     - 231
+   * - All
+     -
+     - 8,217
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
+
+1. Hold ``rst_core_n`` and ``rst_pose_n`` high and set ``scan_mode`` and
+   ``scan_en`` to 1. Every clock gate is then open, and each reset
+   synchronizer passes its pin straight to its domain.
+2. Run ``clk_core`` and ``clk_pose`` at 25 MHz (40 ns). They need no phase
+   relation to each other.
+3. Change each ``scan_in`` within 20 ns after the rising edge of its chain's
+   clock, for example on the falling edge. The next rising edge takes it.
+4. Sample each ``scan_out`` in the second half of the period, from 20 ns
+   after the rising edge up to the next one.
+5. Load or unload every chain in 1,141 cycles (45.64 us). Chains 0 and 7 are
+   shorter, so lead their patterns with 1 and 910 bits that are shifted out
+   again.
+
+The order of the flops in each chain is in the netlist. Only shift is a
+timed mode of the block. A capture with ``scan_en`` at 0 and ``scan_mode`` at
+1 is not constrained, so it is not covered by sign-off.
+
+Where the figures come from
+---------------------------
+
+``scripts/integration_figures.tcl`` prints every figure above that can be
+read from a build, and the memory positions, channels and clock tree cells
+that the specification gives as built. It reads the final database that ``openroad -db`` opens,
+extracts it once, times each corner in a process of its own, and reads the
+sign-off's report in the same build for power and IR drop::
+
+    FLOW_BUILD=build/flow GRADE_BUILD=build/grade THREADS=2 \
+        openroad -no_init -exit -db build/flow/6_final.odb scripts/integration_figures.tcl
+
+``FLOW_BUILD`` must be the folder of the database that ``-db`` opens. The
+extraction goes to ``FIGURES_WORK`` (default ``build/figures``). The
+sign-off's folder is taken next to the flow's (``FIGURES_SIGNOFF`` sets
+another), and the feed points come from ``signoff/mlt_tracker.power.toml``
+(``POWER_SOURCES`` sets another). The script took 90 s on two threads for
+final-05, and stops with a FAIL line if any input is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Source
+   * - Outline and margins, pin positions, memory positions and channels,
+       straps, TopMetal2 shapes, clock tree cells and levels, scan chains,
+       insertion delay, mean arrival and clock transition
+     - The script, from the database and its own extraction
+   * - Feed points of the IR analysis
+     - The script, from the power sources of the sign-off configuration
+   * - Power by group, the clock tree's cells, leakage, IR drop, wire by
+       layer
+     - The sign-off's own report and power table, which the script reads
+       and prints
+   * - Chain inversion
+     - The scan shift simulation's trace of the same build
+   * - Reset lengths, port budgets, clock frequencies
+     - The interface description and the specification's limits, not a
+       build

@@ -302,6 +302,55 @@ because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
 drives one buffer, which drives the gated registers, because the gate alone
 reaches 0.26 ns of transition at the slow corner with eight loads.
 
+The tree as built in the run final-05 is given below. A level is a buffer or
+clock gate between the clock pin and a register or memory clock pin. A
+balancing load is a cell that the tree builder hangs on a net to even out its
+delay, and it drives nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Clock pins
+     - Levels
+     - Buffers above the leaf level
+     - Leaf buffers
+     - Clock gates
+     - Balancing loads
+   * - ``clk_core``
+     - 7,994
+     - 8 to 12
+     - 415 sg13g2_buf_16, 51 sg13g2_buf_4
+     - 1,445 sg13g2_buf_16, 48 sg13g2_buf_4
+     - 51
+     - 672
+   * - ``clk_pose``
+     - 231
+     - 7 to 8
+     - 25 sg13g2_buf_16, 12 sg13g2_buf_4
+     - 56 sg13g2_buf_16
+     - 12
+     - 3
+
+Of the 2,052 buffers, 1,941 are sg13g2_buf_16. The 111 sg13g2_buf_4 are the
+flow's own: the buffer that feeds each clock gate and the leaves of the memory
+branches. At the slow corner the tree reaches 2.044 ns of insertion delay and
+0.441 ns of skew on ``clk_core``, and the slowest clock transition inside it
+is 0.176 ns. At the workload's activity the 2,019 sg13g2_buf_16 of the tree,
+counting the 78 among the balancing loads, take 31.11 mW of the block's
+62.85 mW (49.5%), and 21.01 mW of that is their own internal power. The
+whole tree takes 33.20 mW (integration notes, section "Power").
+
+The buffer size is the tree builder's choice. The flow names sg13g2_buf_16
+as the root buffer and no sink buffer, so the builder takes as its leaf buffer
+the smallest cell of its list whose capacitance limit, derated to 1%, covers a
+wire along the core's long side (2,158.56 um, about 0.37 pF in the platform's
+wire model). No cell of the list does, so it takes the one with the largest
+limit, sg13g2_buf_16 ("Sink buffer is sg13g2_buf_16" in the log of the
+clock tree stage), and builds the levels above from the same cell. The leaf
+clusters are at most 60 um across. A smaller leaf buffer has not been tried,
+and the tree is kept as built.
+
 Floorplan
 ---------
 
@@ -356,6 +405,42 @@ outside the stack at that channel's mouth, so no net crosses a macro to
 reach another channel. Metal5 runs horizontally over the macros and carries
 the supply straps there, so no signal crosses a macro.
 
+.. list-table:: Memories as built in final-05, lower-left corner from the core's lower-left corner
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Position (um)
+   * - ``u_point_sram_0``
+     - R0
+     - (0.00, 1321.40)
+   * - ``u_point_sram_1``
+     - MX
+     - (0.00, 1102.62)
+   * - ``u_point_sram_2``
+     - R0
+     - (0.00, 971.84)
+   * - ``u_point_sram_3``
+     - MX
+     - (0.00, 753.06)
+   * - ``u_gate_sram_0``
+     - R0
+     - (1741.92, 1321.40)
+   * - ``u_gate_sram_1``
+     - MX
+     - (1741.92, 1102.62)
+   * - ``u_gate_sram_2``
+     - R0
+     - (1741.92, 971.84)
+   * - ``u_gate_sram_3``
+     - MX
+     - (1741.92, 753.06)
+
+Both stacks are flush with the core's north edge, the point memories with its
+west edge and the gate memories with its east edge. Each of the four channels
+is 100.00 um wide, and the two pairs of a stack are 12.00 um apart, twice the
+6 um halo.
+
 Both streams leave the south edge in the front end's pin order, which the
 pin-order file states once. The pose port, its clock and reset, and the scan
 ports are on the north edge between the two macro stacks.
@@ -363,12 +448,44 @@ ports are on the north edge between the two macro stacks.
 Power
 -----
 
-Standard cells are fed by Metal1 rails. TopMetal1 straps run across the whole
-core, and Metal5 straps over the macros tie their Metal4 supply pins (VDD!,
-VDDARRAY! and VSS!). The block's supply pins are on TopMetal1, and TopMetal2
-is left to the chip. Static IR drop is held to 2.5% per rail, with the block
-fed only where the chip's TopMetal2 straps cross it, at the pitch that the
-integration notes give.
+Standard cells are fed by Metal1 rails 0.44 um wide on every row boundary.
+TopMetal1 straps 2.20 um wide run north to south across the whole core at a
+pitch of 75.6 um for each net, the first VSS strap 18.9 um from the core's
+west edge and each VDD strap 37.8 um east of a VSS strap. Metal5 straps
+2.0 um wide at a pitch of 12 um for each net, VSS 6 um below VDD, run east to
+west over the macros and tie their Metal4 supply pins (VDD!, VDDARRAY! and
+VSS!). In final-05 this gives 28 VDD and 29 VSS straps on TopMetal1 and 40 of
+each net on Metal5. The block's supply pins are on TopMetal1, and TopMetal2
+is left to the chip.
+
+Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
+because the chip's grid above it adds its own. The block is fed only where
+the chip's TopMetal2 straps cross it, at the pitch that the integration notes
+give. In final-05 the drop was 0.091% on VDD and 0.110% on VSS.
+
+Implementation flow
+-------------------
+
+After detailed routing, the routed ECO repairs what the extracted wires show,
+in two rounds that each run in a process of their own. A round extracts the
+routed database, upsizes by one drive step every driver of a pin above
+0.30 ns of transition at the slow corner, and repairs hold, in the first round
+to the 0.03 ns margin and in the second only where hold is missed. The
+threshold lies well below the 0.45 ns limit, because sign-off's extraction
+reads these slews about a tenth higher and the next route can change a single
+net by a third. Only new and changed cells are legalised, with every other
+cell locked, and the whole design is then routed again from new guides. In
+final-05 the first round upsized 50 drivers and added 40 hold buffers, and the
+second upsized 26 drivers and added none.
+
+The clock trunk repair runs after the ECO. It finds every clock net above the
+leaf level that breaks the trunk rule and routes those nets again alone, with
+every other net held and Metal2 and Metal3 barred outside a window round each
+of their pins (3.0 um on Metal3, 0.6 um on Metal2). It repeats this for up to
+four rounds on the trunks that still fail, routes the signals again round the
+held trunks where a trunk route leaves violations, and stops with an error if
+any trunk still breaks the rule. The run final-05 was built before this
+stage existed.
 
 Size
 ----

@@ -121,18 +121,34 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC by mode at both corners, then read back
 VIEW_BUILD := $(BUILD)/views
+VIEW_SCRIPT := $(FLOW_BLOCK)/views.tcl
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
 export VIEW_BUILD
-$(eval $(call content_stamp,$(VIEW_BUILD)/views.stamp,$(FLOW_BLOCK)/views.tcl $(FLOW_COMMON),$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_gds.stamp))
-$(VIEW_BUILD)/mlt_tracker_fast.lib: $(VIEW_BUILD)/views.stamp
+$(eval $(call content_stamp,$(VIEW_BUILD)/views.stamp,$(VIEW_SCRIPT) $(FLOW_COMMON) $(wildcard tests/cases/views/*),$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_gds.stamp))
+$(VIEW_BUILD)/views.done: $(VIEW_BUILD)/views.stamp
 	@rm -f $@
-	$(call run_stage,views_abstract,$(OPENROAD) $(FLOW_BLOCK)/views.tcl)
-	$(call run_stage,views_slow,env VIEW_CORNER=slow $(OPENROAD) $(FLOW_BLOCK)/views.tcl)
-	$(call run_stage,views_fast,env VIEW_CORNER=fast $(OPENROAD) $(FLOW_BLOCK)/views.tcl)
+	$(call run_stage,views_abstract,env VIEW_STEP=abstract $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_slow,env VIEW_STEP=corner VIEW_CORNER=slow $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_func_slow,env VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_shift_slow,env VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_liberty_slow,env VIEW_STEP=liberty VIEW_CORNER=slow $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_fast,env VIEW_STEP=corner VIEW_CORNER=fast $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_func_fast,env VIEW_STEP=constraints VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_shift_fast,env VIEW_STEP=constraints VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) $(VIEW_SCRIPT))
+	$(call run_stage,views_liberty_fast,env VIEW_STEP=liberty VIEW_CORNER=fast $(OPENROAD) $(VIEW_SCRIPT))
 	cp $(FLOW_BUILD)/6_final.gds $(VIEW_BUILD)/mlt_tracker.gds
-	@ls -l $(VIEW_BUILD)
-views: $(VIEW_BUILD)/mlt_tracker_fast.lib
+	cmp $(FLOW_BUILD)/6_final.gds $(VIEW_BUILD)/mlt_tracker.gds
+	$(call run_stage,views_read_func_slow,env VIEW_STEP=netlist VIEW_CORNER=slow VIEW_MODE=func $(STA) $(VIEW_SCRIPT))
+	$(call run_stage,views_read_shift_slow,env VIEW_STEP=netlist VIEW_CORNER=slow VIEW_MODE=shift $(STA) $(VIEW_SCRIPT))
+	$(call run_stage,views_read_func_fast,env VIEW_STEP=netlist VIEW_CORNER=fast VIEW_MODE=func $(STA) $(VIEW_SCRIPT))
+	$(call run_stage,views_read_shift_fast,env VIEW_STEP=netlist VIEW_CORNER=fast VIEW_MODE=shift $(STA) $(VIEW_SCRIPT))
+	$(call run_stage,views_model_slow,env VIEW_STEP=model VIEW_CORNER=slow $(STA) $(VIEW_SCRIPT))
+	$(call run_stage,views_model_fast,env VIEW_STEP=model VIEW_CORNER=fast $(STA) $(VIEW_SCRIPT))
+	$(call run_stage,views_wrapper,env VIEW_STEP=wrapper $(OPENROAD) $(VIEW_SCRIPT))
+	@touch $@
+views: $(VIEW_BUILD)/views.done
 
 # Picture of the placed design
 picture: $(FLOW_BUILD)/3_4_place.odb

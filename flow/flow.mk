@@ -12,7 +12,7 @@ GRADE_KIT := $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*_1
              $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: grade synth floorplan place cts grt drt eco finish gds views picture flow-reports flow-ci FORCE
+.PHONY: grade synth floorplan place cts grt drt eco trunks finish gds views picture flow-reports flow-ci FORCE
 FORCE:
 
 # Content stamps
@@ -73,7 +73,9 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	@rm -f $@
 	$(call run_stage,5_3_eco_round1,env ECO_ROUND=1 ECO_ROUNDS=2 $(OPENROAD) $(FLOW_BLOCK)/eco.tcl)
 	$(call run_stage,5_3_eco_round2,env ECO_ROUND=2 ECO_ROUNDS=2 $(OPENROAD) $(FLOW_BLOCK)/eco.tcl)
-$(eval $(call openroad_stage,6_final,finish.tcl,5_3_eco.odb))
+# Trunks that break the trunk rule, routed again alone
+$(eval $(call openroad_stage,5_4_trunks,trunk_repair.tcl,5_3_eco.odb,$(FLOW_BLOCK)/trunks.tcl $(FLOW_BLOCK)/routed.tcl))
+$(eval $(call openroad_stage,6_final,finish.tcl,5_4_trunks.odb))
 
 # GDS
 $(eval $(call content_stamp,$(FLOW_BUILD)/6_gds.stamp,$(FLOW_BLOCK)/stream.sh,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.stamp))
@@ -116,6 +118,9 @@ drt: $(FLOW_BUILD)/5_2_drt.odb
 
 # Slew and hold repair on the extracted routed design
 eco: $(FLOW_BUILD)/5_3_eco.odb
+
+# Clock trunk repair
+trunks: $(FLOW_BUILD)/5_4_trunks.odb
 
 # Fill, final database and GDS
 finish: $(FLOW_BUILD)/6_final.odb

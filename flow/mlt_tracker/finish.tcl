@@ -4,8 +4,8 @@ source flow/lib/views.tcl
 source flow/lib/session.tcl
 set_thread_count $threads
 
-# Open the repaired routed database
-read_db $build_dir/5_3_eco.odb
+# Open the routed database with its trunks repaired
+read_db $build_dir/5_4_trunks.odb
 
 # Fill the rows
 # Only filler cells are used, because the kit's decap cells break a Metal1 rule next to some cells.

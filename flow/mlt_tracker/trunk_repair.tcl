@@ -1,0 +1,133 @@
+# Tracker clock trunk repair
+source flow/mlt_tracker/setup.tcl
+source flow/lib/views.tcl
+source flow/lib/session.tcl
+source flow/lib/clock.tcl
+source flow/mlt_tracker/routed.tcl
+source flow/mlt_tracker/trunks.tcl
+set_thread_count $threads
+file mkdir $build_dir/reports
+
+# Return the trunks that break the trunk rule
+proc failing_trunks {} {
+    set failing {}
+    set trunks [trunk_nets]
+    foreach net $trunks {
+        set faults [trunk_faults $net]
+        if {![llength $faults]} continue
+        puts "trunks: [$net getName] [join $faults {, }]"
+        lappend failing $net
+    }
+    puts "trunks: [llength $failing] of [llength $trunks] clock nets above the leaf level break the trunk rule"
+    return $failing
+}
+
+# Route in a process of its own
+# The router reads the design once a session, so each route with a different set of held nets runs alone.
+# Returns the number of violations that the route left.
+proc route_step {step input output} {
+    global build_dir
+    set log $build_dir/logs/5_4_trunks_$output.log
+    puts "trunks: $step route of $input into $output, log $log"
+    exec env TRUNK_STEP=$step TRUNK_INPUT=$input TRUNK_OUTPUT=$output \
+        openroad -no_init -no_splash -exit flow/mlt_tracker/trunk_repair.tcl > $log 2>@ stderr
+    set lines [split [exec grep "^trunks: " $log] "\n"]
+    foreach line $lines { puts $line }
+    if {![regexp {trunks: route left (\d+) violations} [lindex $lines end] unused violations]} {
+        error "trunks: the $step route of $input did not finish, see $log"
+    }
+    return $violations
+}
+
+# Route the failing trunks alone
+# The full route joins nearby trunk pins on Metal2 or Metal3 and lets pin access wander, which costs it fewer
+# vias than the climb to Metal5. Only the trunks that break the rule are routed again, with every other net
+# held as it is and the lower layers barred outside their pins' windows.
+if {[info exists ::env(TRUNK_STEP)]} {
+    read_db $build_dir/$::env(TRUNK_INPUT).odb
+    set_routing_layers -signal $routing_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    if {$::env(TRUNK_STEP) eq "trunks"} {
+        set failing [failing_trunks]
+        if {![llength $failing]} {
+            save_stage $::env(TRUNK_OUTPUT)
+            puts "trunks: route left 0 violations"
+            exit
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set failing [separate_trunks $failing [expr {round(3.0 * $dbu)}] [expr {round(1.0 * $dbu)}]]
+        puts "trunks: [llength $failing] trunks with separate windows are routed in this round"
+        foreach net $failing { puts "trunks: routing [$net getName]" }
+        set others {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || $net in $failing} continue
+            lappend others $net
+        }
+        set held [hold_nets $others]
+        foreach net $failing {
+            odb::dbWire_destroy [$net getWire]
+        }
+        clear_pin_access
+        set obstructions [bar_lower_layers $failing]
+    } else {
+        set held [hold_nets [trunk_nets]]
+        clear_pin_access
+        set obstructions {}
+    }
+    # Stop the trunk route early
+    # Violations against held signal wires cannot be cleared while those wires are held, and they stay level
+    # after the first few iterations, so the trunk route stops at eight and leaves them to the signal route.
+    set iterations [expr {$::env(TRUNK_STEP) eq "trunks" ? 8 : 64}]
+    detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt -droute_end_iter $iterations \
+        -verbose 1
+    set violations [detailed_route_num_drvs]
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    release_nets $held
+    failing_trunks
+    save_stage $::env(TRUNK_OUTPUT)
+    puts "trunks: route left $violations violations"
+    exit
+}
+
+# Repair in rounds
+# Each round routes only the trunks that still fail, and of those only a set whose windows lie apart. Where a
+# trunk reaches a pin only through a held signal wire, the trunk route leaves violations against it. The
+# signals are then routed again round the held trunks, once, after the last round.
+# Rounds stop once every trunk passes, or after three rounds in a row that pass no more trunks.
+set input 5_3_eco
+set violations 0
+set best -1
+set idle 0
+for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
+    set output 5_4_trunks_round$round
+    set violations [expr {$violations + [route_step trunks $input $output]}]
+    set input $output
+    set lines [split [exec grep "^trunks: .* clock nets above the leaf level break" $build_dir/logs/5_4_trunks_$output.log] "\n"]
+    regexp {^trunks: (\d+) of} [lindex $lines end] unused count
+    if {$count == 0} break
+    if {$best < 0 || $count < $best} {
+        set best $count
+        set idle 0
+    } else {
+        incr idle
+    }
+}
+if {$violations} {
+    set output 5_4_trunks_signals
+    if {[route_step signals $input $output]} {
+        error "trunks: violations remain after the signal route round the held trunks"
+    }
+    set input $output
+}
+
+# Check and save
+read_db $build_dir/$input.odb
+# A trunk that still fails is left for the trunk check to report.
+set failing [failing_trunks]
+if {[llength $failing]} {
+    puts "trunks: WARNING [llength $failing] trunks still break the trunk rule after the repair rounds"
+}
+check_antennas -report_file $build_dir/reports/5_4_trunks_antenna.rpt
+save_stage 5_4_trunks

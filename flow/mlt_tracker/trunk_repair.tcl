@@ -58,12 +58,31 @@ if {[info exists ::env(TRUNK_STEP)]} {
         set failing [separate_trunks $failing [expr {round(3.0 * $dbu)}] [expr {round(1.0 * $dbu)}]]
         puts "trunks: [llength $failing] trunks with separate windows are routed in this round"
         foreach net $failing { puts "trunks: routing [$net getName]" }
-        set others {}
+        # Free the trunk layers above the pins
+        # Signal wires on Metal4 and Metal5 over a dense group of clock cells can leave a trunk no way up within
+        # its windows, so the signals' shapes on those layers near the routed trunks' pins are not held. The
+        # signal route after the last round moves them.
+        set free_boxes {}
+        set reach [expr {round(4.0 * $dbu)}]
+        foreach net $failing {
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                lappend free_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+        set trunks [trunk_nets]
+        set signals {}
+        set other_trunks {}
         foreach net [$block getNets] {
             if {[$net isSpecial] || $net in $failing} continue
-            lappend others $net
+            if {$net in $trunks} {
+                lappend other_trunks $net
+            } else {
+                lappend signals $net
+            }
         }
-        set held [hold_nets $others]
+        set held [concat [hold_nets $other_trunks] [hold_nets $signals {Metal4 Metal5} $free_boxes]]
         foreach net $failing {
             odb::dbWire_destroy [$net getWire]
         }
@@ -92,18 +111,21 @@ if {[info exists ::env(TRUNK_STEP)]} {
 }
 
 # Repair in rounds
-# Each round routes only the trunks that still fail, and of those only a set whose windows lie apart. Where a
-# trunk reaches a pin only through a held signal wire, the trunk route leaves violations against it. The
-# signals are then routed again round the held trunks, once, after the last round.
+# Each round routes only the trunks that still fail, and of those only a set whose windows lie apart. The
+# signals are then routed again round the held trunks, once, after the last round, to clear the violations
+# against signal wires that a trunk route met or did not see.
 # Rounds stop once every trunk passes, or after three rounds in a row that pass no more trunks.
 set input 5_3_eco
-set violations 0
+set rerouted 0
 set best -1
 set idle 0
 for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
     set output 5_4_trunks_round$round
-    set violations [expr {$violations + [route_step trunks $input $output]}]
+    route_step trunks $input $output
     set input $output
+    set log [read [set channel [open $build_dir/logs/5_4_trunks_$output.log]]]
+    close $channel
+    if {[string match "*routed in this round*" $log]} { set rerouted 1 }
     set lines [split [exec grep "^trunks: .* clock nets above the leaf level break" $build_dir/logs/5_4_trunks_$output.log] "\n"]
     regexp {^trunks: (\d+) of} [lindex $lines end] unused count
     if {$count == 0} break
@@ -114,7 +136,7 @@ for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
         incr idle
     }
 }
-if {$violations} {
+if {$rerouted} {
     set output 5_4_trunks_signals
     if {[route_step signals $input $output]} {
         error "trunks: violations remain after the signal route round the held trunks"

@@ -179,15 +179,27 @@ proc via_shapes {via} {
     return $via_shape_cache($name)
 }
 
+# Tell whether a box meets one of a list of boxes
+proc inside_any {boxes x_min y_min x_max y_max} {
+    foreach box $boxes {
+        lassign $box other_x_min other_y_min other_x_max other_y_max
+        if {$x_min < $other_x_max && $other_x_min < $x_max && $y_min < $other_y_max && $other_y_min < $y_max} { return 1 }
+    }
+    return 0
+}
+
 # Hold routed nets as fixed shapes
 # A held net becomes a special net whose shapes the router keeps clear of. Each via is held as a rectangle on
 # each of its layers, because the router reads a special net's via without its metal enclosures and lets other
 # wires cross them. A net with a non-default rule is widened on the rule's layers by the rule's extra spacing.
 # The routed wire and the guides are set aside meanwhile, because the router stops on a special net that keeps
-# its guides (DRT-0218). Returns the held nets with their wires and guides.
-proc hold_nets {nets} {
+# its guides (DRT-0218). Shapes on the given layers inside the given boxes are not held, so that a trunk can
+# climb through them, and the nets that own them are routed again later. Returns the held nets with their
+# wires and guides.
+proc hold_nets {nets {free_layers {}} {free_boxes {}}} {
     set held {}
     set shapes 0
+    set freed 0
     set iterator [odb::new_dbWirePathItr]
     set wire_path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
@@ -217,6 +229,10 @@ proc hold_nets {nets} {
                     }
                     foreach box $boxes {
                         lassign $box layer x_min y_min x_max y_max
+                        if {[$layer getName] in $free_layers && [inside_any $free_boxes $x_min $y_min $x_max $y_max]} {
+                            incr freed
+                            continue
+                        }
                         if {![dict exists $margins $layer]} {
                             set margin 0
                             if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
@@ -243,7 +259,7 @@ proc hold_nets {nets} {
         $net setSpecial
         lappend held [list $net $wire $guides]
     }
-    puts "trunks: [llength $held] nets held as $shapes fixed shapes"
+    puts "trunks: [llength $held] nets held as $shapes fixed shapes, $freed shapes on [join $free_layers { and }] left free"
     return $held
 }
 

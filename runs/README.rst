@@ -189,3 +189,43 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,139,122 um2 routed
      - 3,108,700
      - ``final-06.rst``
+   * - Synthesis by unit, and placed cells by kind on the database of ``final-05.rst``
+     - synthesis
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - 49,561 by unit, 44,715 flat, 68,386 placed
+     - 3,108,700
+     - ``size-01.rst``
+   * - Trunk check with the 3.0 um rule on the databases of ``final-05.rst`` and ``final-06.rst``
+     - check only
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 44,715 synthesized
+     - 3,108,700
+     - ``trunks-02.rst``
+   * - Trunk repair trials on the database of ``final-05.rst`` after its ECO (five trials)
+     - detailed route, then routing, LVS and DRC of trial 1
+     - not read
+     - not read
+     - not read
+     - 0
+     - clean (trial 1)
+     - 44,715 synthesized
+     - 3,108,700
+     - ``trunks-03.rst``
+   * - Hand-off views of the database of ``final-05.rst``
+     - views
+     - +0.0411 (views' own parasitics)
+     - not read
+     - +0.0155
+     - 0
+     - not run
+     - 44,715 synthesized
+     - 3,108,700
+     - ``views-01.rst``

@@ -479,13 +479,19 @@ final-05 the first round upsized 50 drivers and added 40 hold buffers, and the
 second upsized 26 drivers and added none.
 
 The clock trunk repair runs after the ECO. It finds every clock net above the
-leaf level that breaks the trunk rule and routes those nets again alone, with
-every other net held and Metal2 and Metal3 barred outside a window round each
-of their pins (3.0 um on Metal3, 0.6 um on Metal2). It repeats this for up to
-four rounds on the trunks that still fail, routes the signals again round the
-held trunks where a trunk route leaves violations, and stops with an error if
-any trunk still breaks the rule. The run final-05 was built before this
-stage existed.
+leaf level that breaks the trunk rule, with the trunk check's own rule, and
+routes those nets again alone. Every other net is held as it was routed, and
+Metal2 and Metal3 are barred outside a window round each pin of the routed
+trunks (3.0 um on Metal3, 1.2 um on Metal2). Where the windows of two pins of
+one net would meet, each stops short of the line halfway between them, so the
+router cannot join the two pins below Metal4. Each round routes only trunks
+whose windows lie at least 1 um apart, and signal shapes on Metal4 and Metal5
+near their pins are not held, so that a trunk can always climb. After the last
+round the signals are routed again round the held trunks, which clears every
+violation that the trunk rounds left. The rounds stop when no trunk fails, or
+after three rounds that pass no more trunks, and the trunk check then reports
+any trunk that still fails. The run final-05 was built before this stage
+existed.
 
 Size
 ----

@@ -25,11 +25,11 @@ proc failing_trunks {} {
 # Route in a process of its own
 # The router reads the design once a session, so each route with a different set of held nets runs alone.
 # Returns the number of violations that the route left.
-proc route_step {step input output} {
+proc route_step {step input output {stubborn {}}} {
     global build_dir
     set log $build_dir/logs/5_4_trunks_$output.log
     puts "trunks: $step route of $input into $output, log $log"
-    exec env TRUNK_STEP=$step TRUNK_INPUT=$input TRUNK_OUTPUT=$output \
+    exec env TRUNK_STEP=$step TRUNK_INPUT=$input TRUNK_OUTPUT=$output TRUNK_STUBBORN=$stubborn \
         openroad -no_init -no_splash -exit flow/mlt_tracker/trunk_repair.tcl > $log 2>@ stderr
     set lines [split [exec grep "^trunks: " $log] "\n"]
     foreach line $lines { puts $line }
@@ -60,17 +60,24 @@ if {[info exists ::env(TRUNK_STEP)]} {
         foreach net $failing { puts "trunks: routing [$net getName]" }
         # Free the trunk layers above the pins
         # Signal wires on Metal4 and Metal5 over a dense group of clock cells can leave a trunk no way up within
-        # its windows, so the signals' shapes on those layers near the routed trunks' pins are not held. The
-        # signal route after the last round moves them.
-        set free_boxes {}
+        # its windows, so the signals' shapes on those layers near the routed trunks' pins are not held. A trunk
+        # that failed again after such a round, hemmed in below Metal4 as well, gets every layer freed near its
+        # pins. The signal route after the last round moves the signals.
+        set stubborn [expr {[info exists ::env(TRUNK_STUBBORN)] ? $::env(TRUNK_STUBBORN) : {}}]
         set reach [expr {round(4.0 * $dbu)}]
+        set upper_boxes {}
+        set all_boxes {}
         foreach net $failing {
             foreach iterm [$net getITerms] {
                 set box [$iterm getBBox]
-                lappend free_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                set free_box [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
                     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+                lappend upper_boxes $free_box
+                if {[$net getName] in $stubborn} { lappend all_boxes $free_box }
             }
         }
+        set free_regions [list [list {Metal4 Via4 Metal5} $upper_boxes] \
+            [list {Metal2 Via2 Metal3 Via3 Metal4} $all_boxes]]
         set trunks [trunk_nets]
         set signals {}
         set other_trunks {}
@@ -82,7 +89,7 @@ if {[info exists ::env(TRUNK_STEP)]} {
                 lappend signals $net
             }
         }
-        set held [concat [hold_nets $other_trunks] [hold_nets $signals {Metal4 Metal5} $free_boxes]]
+        set held [concat [hold_nets $other_trunks] [hold_nets $signals $free_regions]]
         foreach net $failing {
             odb::dbWire_destroy [$net getWire]
         }
@@ -117,15 +124,28 @@ if {[info exists ::env(TRUNK_STEP)]} {
 # Rounds stop once every trunk passes, or after three rounds in a row that pass no more trunks.
 set input 5_3_eco
 set rerouted 0
+set stubborn {}
 set best -1
 set idle 0
 for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
     set output 5_4_trunks_round$round
-    route_step trunks $input $output
+    route_step trunks $input $output $stubborn
     set input $output
     set log [read [set channel [open $build_dir/logs/5_4_trunks_$output.log]]]
     close $channel
     if {[string match "*routed in this round*" $log]} { set rerouted 1 }
+
+    # Find the trunks that were routed in this round and still fail
+    set routed {}
+    set stubborn {}
+    set released 0
+    foreach line [split $log "\n"] {
+        if {[regexp {^trunks: routing (\S+)$} $line unused name]} { lappend routed $name }
+        if {[string match "trunks: * nets released" $line]} { set released 1 }
+        if {$released && [regexp {^trunks: (\S+) (joins|reaches|runs)} $line unused name]} {
+            if {$name in $routed} { lappend stubborn $name }
+        }
+    }
     set lines [split [exec grep "^trunks: .* clock nets above the leaf level break" $build_dir/logs/5_4_trunks_$output.log] "\n"]
     regexp {^trunks: (\d+) of} [lindex $lines end] unused count
     if {$count == 0} break

@@ -193,10 +193,10 @@ proc inside_any {boxes x_min y_min x_max y_max} {
 # each of its layers, because the router reads a special net's via without its metal enclosures and lets other
 # wires cross them. A net with a non-default rule is widened on the rule's layers by the rule's extra spacing.
 # The routed wire and the guides are set aside meanwhile, because the router stops on a special net that keeps
-# its guides (DRT-0218). Shapes on the given layers inside the given boxes are not held, so that a trunk can
-# climb through them, and the nets that own them are routed again later. Returns the held nets with their
-# wires and guides.
-proc hold_nets {nets {free_layers {}} {free_boxes {}}} {
+# its guides (DRT-0218). Shapes inside a free region, on that region's layers, are not held, so that a trunk
+# can climb through them, and the nets that own them are routed again later. Each free region is a list of
+# layer names and a list of boxes. Returns the held nets with their wires and guides.
+proc hold_nets {nets {free_regions {}}} {
     set held {}
     set shapes 0
     set freed 0
@@ -229,7 +229,15 @@ proc hold_nets {nets {free_layers {}} {free_boxes {}}} {
                     }
                     foreach box $boxes {
                         lassign $box layer x_min y_min x_max y_max
-                        if {[$layer getName] in $free_layers && [inside_any $free_boxes $x_min $y_min $x_max $y_max]} {
+                        set free 0
+                        foreach region $free_regions {
+                            lassign $region free_layers free_boxes
+                            if {[$layer getName] in $free_layers && [inside_any $free_boxes $x_min $y_min $x_max $y_max]} {
+                                set free 1
+                                break
+                            }
+                        }
+                        if {$free} {
                             incr freed
                             continue
                         }
@@ -247,6 +255,11 @@ proc hold_nets {nets {free_layers {}} {free_boxes {}}} {
                     }
                 }
             }
+            foreach patch [wire_patches $wire] {
+                lassign $patch layer x_min y_min x_max y_max
+                odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+                incr shapes
+            }
             $wire detach
         }
         set guides {}
@@ -259,7 +272,7 @@ proc hold_nets {nets {free_layers {}} {free_boxes {}}} {
         $net setSpecial
         lappend held [list $net $wire $guides]
     }
-    puts "trunks: [llength $held] nets held as $shapes fixed shapes, $freed shapes on [join $free_layers { and }] left free"
+    puts "trunks: [llength $held] nets held as $shapes fixed shapes, $freed shapes left free"
     return $held
 }
 

@@ -110,15 +110,6 @@ proc trunk_lower_shapes {net top} {
         odb::delete_dbWirePathItr $iterator
         odb::delete_dbWirePath $path
         odb::delete_dbWirePathShape $path_shape
-
-        # Add the router's patches, which the path iterator leaves out (wire_patches in the routed wire queries)
-        foreach patch [wire_patches $wire] {
-            lassign $patch layer x_min y_min x_max y_max
-            set level [$layer getRoutingLevel]
-            if {$level < $top} {
-                lappend shapes [list 0 [list [list $level $x_min $y_min $x_max $y_max]]]
-            }
-        }
     }
 
     # Read the special wires

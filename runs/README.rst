@@ -229,3 +229,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized
      - 3,108,700
      - ``views-01.rst``
+   * - Clean build, 1.5:1 die, trunk rule of ``trunks-02.rst`` and trunk repair
+     - GDS, sign-off
+     - +0.0198 (sign-off)
+     - 0
+     - +0.0209 (sign-off)
+     - 0
+     - 3 (Metal2 spacing beside held patches)
+     - 44,715 synthesized, 1,134,820 um2 routed
+     - 3,108,700
+     - ``final-07.rst``

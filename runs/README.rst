@@ -239,3 +239,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,134,820 um2 routed
      - 3,108,700
      - ``final-07.rst``
+   * - Trunk repair with held patches, continued from the ECO database of ``final-07.rst``
+     - GDS, sign-off
+     - +0.0199 (sign-off)
+     - 0
+     - +0.0212 (sign-off)
+     - 0
+     - 1 (Metal2 notch inside a trunk)
+     - 44,715 synthesized, 1,134,820 um2 routed
+     - 3,108,700
+     - ``final-08.rst``

@@ -4,35 +4,35 @@
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-05.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
+The picture shows the routed block of `runs/final-08.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
 
-`signoff` gives **SIGNOFF PASS** on the block (`runs/final-05.rst`): setup and hold are met in both modes at both corners, and slew, DRC, LVS, antennas and IR drop pass. The design is still **not accepted**, because the project's trunk check fails on eleven clock nets that leave Metal4 and Metal5 for short runs between nearby pins, and the cell count is above the target. `make signoff` was run from an empty build folder in `runs/final-03.rst`; the later runs continued that build from its routed database, because only the ECO changed. Routing the trunks alone before the signals, and holding them, passed the trunk check in `runs/final-06.rst`, but signal wires shorted to the held trunks' vias there, so that flow is kept off the main line (`runs/trunks-01.rst`). Each figure below names the run that made it, and `signoff/pending` lists every open item.
+The block is **not signed off**. The latest run (`runs/final-08.rst`, commit 059f8ed) gives SIGNOFF FAIL on two small misses: one 0.04 um Metal2 notch inside a clock trunk, which fails routing and DRC, and three pins 0.1 to 0.3 ps over the 0.45 ns slew limit. Setup and hold are met in both modes at both corners, and LVS, antennas and IR drop pass. On the same database the trunk check passes: all 574 clock nets above the leaf level run on Metal4 and Metal5 at double width, with wires below Metal4 only as the access to one pin within 3.0 um. The trunk repair stage after the ECO made that (`runs/trunks-03.rst`). `runs/final-07.rst` is the clean build of commit 13fc455 from an empty build folder; `runs/final-08.rst` continued it from its ECO database after the trunk repair changed, so no clean build of the current flow has been run yet. `runs/final-05.rst` gave SIGNOFF PASS on the earlier die of 2178.72 x 1462.86 um, with 325 trunk nets failing today's trunk rule. Release 1.0 has not been made. Each figure below names the run that made it, and `signoff/pending` lists every open item.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Standard cells | about 31,000 as placed | Not met: 44,715 synthesized and 68,386 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add 23,673 in placement (specification, Size) | `runs/final-05.rst`, `runs/size-01.rst` |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.059 ns, matcher round loop (`tied_lines[2]` to `round[1]`) | `runs/final-05.rst` |
-| Hold, both modes, both corners | slack >= 0 | +0.0154 ns, `ky[13]` to a configuration shadow register's scan input | `runs/final-05.rst` |
-| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-05.rst` |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-05.rst` |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-05.rst` |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0199 ns, geometry pipeline (`recoded_b[8]` to `coordinate[12]`); the matcher round loop meets it | `runs/final-08.rst` |
+| Hold, both modes, both corners | slack >= 0 | +0.0212 ns, `u_cost_array.rest_column[33]` to a register file entry's scan input | `runs/final-08.rst` |
+| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-08.rst` |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-08.rst` |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-08.rst` |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-05.rst` |
 | Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-05.rst`, `runs/mutants-01.rst` |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.441 ns, 1.603 to 2.044 ns; clk_pose 0.157 ns, 1.106 to 1.263 ns | `runs/final-05.rst` |
-| Clock trunks on Metal4 and Metal5 at double width | all | 11 of 568 trunk nets have a Metal2 or Metal3 segment longer than the 14.4 um allowed for pin access; all 568 pass with the trunks routed first, which left 33 shorts | `runs/final-05.rst`, `runs/final-06.rst` |
-| Utilization, outline | 52%, 1.5:1 | 52.1% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1462.86 um | `runs/final-05.rst` |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst 0.439 ns | `runs/final-05.rst` |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.091%, VSS 0.110% at 62.85 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-05.rst` |
-| DRC | clean | clean (862 rules) | `runs/final-05.rst` |
-| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-05.rst` |
-| Antennas | clean | clean | `runs/final-05.rst` |
-| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-05.rst` |
-| No unknown control output after reset (Icarus) | pass | pass | `runs/final-05.rst` |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-05.rst` |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.516 ns, 1.505 to 2.021 ns; clk_pose 0.146 ns, 1.107 to 1.253 ns | `runs/final-08.rst` |
+| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um | `runs/final-08.rst` |
+| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | `runs/final-08.rst` |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | **not met**: 3 pins over, worst 0.4503 ns; capacitance and fanout pass | `runs/final-08.rst` |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.41 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-08.rst` |
+| DRC | clean | **not met**: 1 M2.b notch at (612.60, 712.54) um | `runs/final-08.rst` |
+| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-08.rst` |
+| Antennas | clean | clean | `runs/final-08.rst` |
+| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-08.rst` |
+| No unknown control output after reset (Icarus) | pass | pass | `runs/final-08.rst` |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-08.rst` |
 
-`runs/signoff.csv` holds the figures that `signoff --record` wrote in the run of `runs/final-05.rst`.
+`runs/signoff.csv` holds the figures that `signoff --record` wrote in the run of `runs/final-08.rst`. Coverage and mutants passed again in that run; their figures above are those of `runs/final-05.rst`, which were not read again.
 
 ## RTL freeze
 

@@ -68,13 +68,13 @@ $(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.
 $(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
 $(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
 # Routed ECO, in two rounds of one process each
-$(eval $(call content_stamp,$(FLOW_BUILD)/5_3_eco.stamp,$(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/extract.tcl $(FLOW_COMMON),$(FLOW_BUILD)/5_2_drt.odb $(GRADE_BUILD)/mlt_tracker_grade.tcl,$(FLOW_BUILD)/5_2_drt.stamp $(GRADE_BUILD)/grade.stamp))
+$(eval $(call content_stamp,$(FLOW_BUILD)/5_3_eco.stamp,$(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/extract.tcl $(FLOW_BLOCK)/resize.tcl $(FLOW_COMMON),$(FLOW_BUILD)/5_2_drt.odb $(GRADE_BUILD)/mlt_tracker_grade.tcl,$(FLOW_BUILD)/5_2_drt.stamp $(GRADE_BUILD)/grade.stamp))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	@rm -f $@
 	$(call run_stage,5_3_eco_round1,env ECO_ROUND=1 ECO_ROUNDS=2 $(OPENROAD) $(FLOW_BLOCK)/eco.tcl)
 	$(call run_stage,5_3_eco_round2,env ECO_ROUND=2 ECO_ROUNDS=2 $(OPENROAD) $(FLOW_BLOCK)/eco.tcl)
 # Trunks that break the trunk rule, routed again alone
-$(eval $(call openroad_stage,5_4_trunks,trunk_repair.tcl,5_3_eco.odb,$(FLOW_BLOCK)/trunks.tcl $(FLOW_BLOCK)/routed.tcl))
+$(eval $(call openroad_stage,5_4_trunks,trunk_repair.tcl,5_3_eco.odb,$(FLOW_BLOCK)/trunks.tcl $(FLOW_BLOCK)/routed.tcl $(FLOW_BLOCK)/resize.tcl $(FLOW_BLOCK)/extract.tcl))
 $(eval $(call openroad_stage,6_final,finish.tcl,5_4_trunks.odb))
 
 # GDS

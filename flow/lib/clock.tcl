@@ -78,7 +78,33 @@ proc trunk_via_boxes {via} {
     return $trunk_via_cache($via)
 }
 
-# Return the shapes of a net below a routing level, from its routed wire and its special wires
+# Return the patches of a routed wire, each as a layer and a box
+# The path iterator leaves out the small rectangles that the router adds for minimum area, so a held net
+# without them let other wires come too close. They are read from the wire's own encoding: a rectangle holds
+# its four offsets from the current point in the data of its opcode and the three after it.
+proc wire_patches {wire} {
+    set patches {}
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set point {0 0}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set index [$decoder getJunctionId]
+            lassign $point x y
+            lappend patches [list [$decoder getLayer] [expr {$x + [$wire getData $index]}] \
+                [expr {$y + [$wire getData [expr {$index + 1}]]}] [expr {$x + [$wire getData [expr {$index + 2}]]}] \
+                [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $patches
+}
+
+# Return the shapes of a net below a routing level, from its routed wire, its patches and its special wires
 # Each shape is a flag, set for a via that climbs to that level, and a list of boxes, each as a routing level
 # and a box.
 proc trunk_lower_shapes {net top} {
@@ -110,6 +136,15 @@ proc trunk_lower_shapes {net top} {
         odb::delete_dbWirePathItr $iterator
         odb::delete_dbWirePath $path
         odb::delete_dbWirePathShape $path_shape
+
+        # Read the patches, which the path iterator leaves out
+        foreach patch [wire_patches $wire] {
+            lassign $patch layer x_min y_min x_max y_max
+            set level [$layer getRoutingLevel]
+            if {$level > 0 && $level < $top} {
+                lappend shapes [list 0 [list [list $level $x_min $y_min $x_max $y_max]]]
+            }
+        }
     }
 
     # Read the special wires

@@ -3,6 +3,7 @@ source flow/mlt_tracker/setup.tcl
 source flow/lib/views.tcl
 source flow/lib/session.tcl
 source flow/lib/clock.tcl
+source flow/mlt_tracker/resize.tcl
 set_thread_count $threads
 
 # Open the round's routed database with both corners
@@ -41,79 +42,6 @@ free_scan_controls
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
 report_misses "before round $round"
 
-# Return the next larger drive of a cell's function, or nothing
-proc larger_master {master} {
-    global dont_use_cells
-    if {![regexp {^(.*)_([0-9]+)$} [$master getName] whole base size]} { return "" }
-    set best ""
-    set best_size 0
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] whole other other_size]} continue
-            if {$other ne $base || $other_size <= $size} continue
-            # A barred family is allowed only where the cell already belongs to it, as the scan flops do.
-            set barred 0
-            foreach pattern $dont_use_cells {
-                if {[string match $pattern [$candidate getName]] && ![string match $pattern [$master getName]]} {
-                    set barred 1
-                }
-            }
-            if {$barred} continue
-            if {$best eq "" || $other_size < $best_size} {
-                set best $candidate
-                set best_size $other_size
-            }
-        }
-    }
-    return $best
-}
-
-# Upsize the drivers of slow transitions
-# Only the driver is changed, one drive step up, so that no net gains a buffer. The threshold lies well below
-# the limit, because signoff's extraction reads these slews about a tenth higher than this session does, and
-# the next route changed single long nets by up to a third (0.33 to 0.47 ns at a pose clock gate's enable).
-proc upsize_slew_drivers {threshold report} {
-    set block [ord::get_db_block]
-    report_check_types -max_slew -max_count 500 -scenes slow > $report
-    set drivers [dict create]
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} continue
-        lassign $line pin limit slew
-        if {$slew <= $threshold} continue
-        set slash [string last / $pin]
-        # The database keeps the brackets of flattened names escaped.
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-        if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
-        }
-    }
-    close $channel
-    set upsized 0
-    dict for {name inst} $drivers {
-        set master [larger_master [$inst getMaster]]
-        if {$master eq ""} {
-            puts "eco: $name ([[$inst getMaster] getName]) has no larger drive"
-            continue
-        }
-        puts "eco: $name [[$inst getMaster] getName] -> [$master getName]"
-        $inst swapMaster $master
-        incr upsized
-    }
-    puts "eco: $upsized drivers upsized"
-}
-
-# Return each cell's location and master
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $states
-}
-
 # Route the whole design again
 # Detailed routing on a reloaded database moved 85 of the 568 clock nets above the leaf level onto Metal3
 # between nearby pins, against 9 in a first route, so the old wires are not patched. Every wire is removed and
@@ -142,32 +70,14 @@ proc route_again {} {
 }
 
 # Repair slew and hold on the extracted wires, then route again
-# Only new and resized cells are legalised, and every other cell is locked meanwhile, so that the new route
-# stays close to the old one. Returns the number of cells that changed.
+# Only new and resized cells are legalised, so that the new route stays close to the old one. Returns the number
+# of cells that changed.
 proc repair_round {round hold_margin} {
     global build_dir
     set before [cell_states]
     upsize_slew_drivers 0.30 $build_dir/reports/5_3_eco_slew_round$round.rpt
     repair_timing -hold -hold_margin $hold_margin
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    set after [cell_states]
-    set changed 0
-    dict for {name state} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $state} { incr changed }
-    }
+    set changed [llength [place_changed_cells $before]]
     puts "eco: $changed cells were added, resized or moved"
     if {$changed} {
         route_again

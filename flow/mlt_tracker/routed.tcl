@@ -17,29 +17,3 @@ proc wire_segments {wire} {
     }
     return $segments
 }
-
-# Return the patches of a routed wire, each as a layer and a box
-# The path iterator leaves out the small rectangles that the router adds for minimum area, so a held net
-# without them let other wires come too close. They are read from the wire's own encoding: a rectangle holds
-# its four offsets from the current point in the data of its opcode and the three after it.
-proc wire_patches {wire} {
-    set patches {}
-    set decoder [odb::new_dbWireDecoder]
-    $decoder begin $wire
-    set point {0 0}
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            set index [$decoder getJunctionId]
-            lassign $point x y
-            lappend patches [list [$decoder getLayer] [expr {$x + [$wire getData $index]}] \
-                [expr {$y + [$wire getData [expr {$index + 1}]]}] [expr {$x + [$wire getData [expr {$index + 2}]]}] \
-                [expr {$y + [$wire getData [expr {$index + 3}]]}]]
-        }
-    }
-    odb::delete_dbWireDecoder $decoder
-    return $patches
-}

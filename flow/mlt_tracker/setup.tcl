@@ -81,6 +81,12 @@ set clock_skew_limit 0.6
 set clock_insertion_limit 2.7
 set memory_clock_lead 0.15
 
+# Extraction
+# The platform's rules hold one typical corner. The kit's max and min rule sets for LibreLane, extracted on this
+# layout, give these ratios to their nominal set, and they scale the typical extraction at each corner.
+set rc_scale(slow) {-res_factor 1.03 -cc_factor 1.11 -gndc_factor 1.14}
+set rc_scale(fast) {-res_factor 0.97 -cc_factor 0.89 -gndc_factor 0.87}
+
 # Global route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp

@@ -5,8 +5,43 @@ source flow/lib/session.tcl
 source flow/lib/clock.tcl
 source flow/mlt_tracker/routed.tcl
 source flow/mlt_tracker/trunks.tcl
+source flow/mlt_tracker/resize.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
+
+# Return the trunks whose own shapes break a routing rule in a route's violation report
+# The signal route holds the trunks as fixed shapes, so it can clear a violation between a trunk and a signal
+# but never one within a trunk, such as a notch between its via landing and its own jog, or one between a
+# trunk and a supply strap. A violation whose only nets are routed trunks and supplies is therefore the trunk's
+# own. One against an obstruction is left to the trunk rule and to the final checks, because the barred areas,
+# which are removed after the route, are obstructions too.
+proc own_violations {report routed} {
+    set block [ord::get_db_block]
+    set owners [dict create]
+    set channel [open $report]
+    set type ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line unused type]} continue
+        if {![regexp {^\s*srcs: (.*)$} $line unused sources]} continue
+        set trunks {}
+        set others 0
+        foreach source [split $sources " "] {
+            if {[string match obstruction* $source]} { incr others }
+            if {![regexp {^net:(.+)$} $source unused name]} continue
+            if {$name in $routed} {
+                lappend trunks $name
+                continue
+            }
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+            incr others
+        }
+        if {$others || ![llength $trunks]} continue
+        foreach name $trunks { dict lappend owners $name $type }
+    }
+    close $channel
+    return $owners
+}
 
 # Return the trunks that break the trunk rule
 proc failing_trunks {} {
@@ -25,11 +60,11 @@ proc failing_trunks {} {
 # Route in a process of its own
 # The router reads the design once a session, so each route with a different set of held nets runs alone.
 # Returns the number of violations that the route left.
-proc route_step {step input output {stubborn {}}} {
+proc route_step {step input output {stubborn {}} {redo {}}} {
     global build_dir
     set log $build_dir/logs/5_4_trunks_$output.log
     puts "trunks: $step route of $input into $output, log $log"
-    exec env TRUNK_STEP=$step TRUNK_INPUT=$input TRUNK_OUTPUT=$output TRUNK_STUBBORN=$stubborn \
+    exec env TRUNK_STEP=$step TRUNK_INPUT=$input TRUNK_OUTPUT=$output TRUNK_STUBBORN=$stubborn TRUNK_REDO=$redo \
         openroad -no_init -no_splash -exit flow/mlt_tracker/trunk_repair.tcl > $log 2>@ stderr
     set lines [split [exec grep "^trunks: " $log] "\n"]
     foreach line $lines { puts $line }
@@ -44,11 +79,17 @@ proc route_step {step input output {stubborn {}}} {
 # vias than the climb to Metal5. Only the trunks that break the rule are routed again, with every other net
 # held as it is and the lower layers barred outside their pins' windows.
 if {[info exists ::env(TRUNK_STEP)]} {
+    if {$::env(TRUNK_STEP) eq "signals"} { read_corners slow }
     read_db $build_dir/$::env(TRUNK_INPUT).odb
     set_routing_layers -signal $routing_layers -clock $clock_layers
     set block [ord::get_db_block]
     if {$::env(TRUNK_STEP) eq "trunks"} {
         set failing [failing_trunks]
+        foreach name $::env(TRUNK_REDO) {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "trunks: no net $name to route again" }
+            if {$net ni $failing} { lappend failing $net }
+        }
         if {![llength $failing]} {
             save_stage $::env(TRUNK_OUTPUT)
             puts "trunks: route left 0 violations"
@@ -96,7 +137,42 @@ if {[info exists ::env(TRUNK_STEP)]} {
         clear_pin_access
         set obstructions [bar_lower_layers $failing]
     } else {
-        set held [hold_nets [trunk_nets]]
+        # Upsize the drivers of slow transitions on the slow corner's extraction
+        # The last full route came after the ECO read its slews, and it lengthened some nets, so their drivers are
+        # read again here, on the extraction scaled to the slow corner, which reads within 2 ps of signoff's.
+        # The threshold leaves 50 ps for the signal route that follows. Cells on the trunks keep their place,
+        # because the trunks are held as they are.
+        set ::clock_tree_built 1
+        read_constraints func slow
+        set ::env(EXTRACT_DB) $build_dir/$::env(TRUNK_INPUT).odb
+        set ::env(EXTRACT_SPEF) $build_dir/$::env(TRUNK_INPUT)_slow.spef
+        set ::env(EXTRACT_CORNER) slow
+        exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
+        read_spef $::env(EXTRACT_SPEF)
+        set trunks [trunk_nets]
+        set keep [dict create]
+        foreach net $trunks {
+            foreach iterm [$net getITerms] { dict set keep [[$iterm getInst] getName] 1 }
+        }
+        set before [cell_states]
+        set slew_threshold 0.40
+        upsize_slew_drivers $slew_threshold $build_dir/reports/5_4_trunks_slew.rpt $keep
+        set changed [place_changed_cells $before]
+        global_connect
+
+        # Route the changed cells' nets again
+        set rerouted 0
+        foreach name $changed {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                if {$net in $trunks} { error "trunks: the changed cell $name is on the trunk [$net getName]" }
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        puts "trunks: [llength $changed] cells upsized or moved, $rerouted of their nets to route again"
+        set held [hold_nets $trunks]
         clear_pin_access
         set obstructions {}
     }
@@ -107,6 +183,12 @@ if {[info exists ::env(TRUNK_STEP)]} {
     detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt -droute_end_iter $iterations \
         -verbose 1
     set violations [detailed_route_num_drvs]
+    if {$::env(TRUNK_STEP) eq "trunks"} {
+        set routed [lmap net $failing { $net getName }]
+        dict for {name types} [own_violations $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt $routed] {
+            puts "trunks: $name has violations of its own: [join [lsort -unique $types] {, }]"
+        }
+    }
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
@@ -118,36 +200,47 @@ if {[info exists ::env(TRUNK_STEP)]} {
 }
 
 # Repair in rounds
-# Each round routes only the trunks that still fail, and of those only a set whose windows lie apart. The
-# signals are then routed again round the held trunks, once, after the last round, to clear the violations
-# against signal wires that a trunk route met or did not see.
+# Each round routes only the trunks that still fail or that kept violations of their own, and of those only a
+# set whose windows lie apart. The signals are then routed again round the held trunks, once, after the last
+# round and after the drivers of slow transitions are upsized, to clear the violations against signal wires that
+# a trunk route met or did not see.
 # Rounds stop once every trunk passes, or after three rounds in a row that pass no more trunks.
 set input 5_3_eco
-set rerouted 0
 set stubborn {}
+set redo {}
 set best -1
 set idle 0
 for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
     set output 5_4_trunks_round$round
-    route_step trunks $input $output $stubborn
+    route_step trunks $input $output $stubborn $redo
     set input $output
     set log [read [set channel [open $build_dir/logs/5_4_trunks_$output.log]]]
     close $channel
-    if {[string match "*routed in this round*" $log]} { set rerouted 1 }
 
-    # Find the trunks that were routed in this round and still fail
+    # Find the trunks that were routed in this round and still fail, and those with violations of their own
     set routed {}
     set stubborn {}
+    set redo {}
+    set failing_names {}
     set released 0
     foreach line [split $log "\n"] {
         if {[regexp {^trunks: routing (\S+)$} $line unused name]} { lappend routed $name }
+        if {[regexp {^trunks: (\S+) has violations of its own} $line unused name]} { lappend redo $name }
         if {[string match "trunks: * nets released" $line]} { set released 1 }
         if {$released && [regexp {^trunks: (\S+) (joins|reaches|runs)} $line unused name]} {
-            if {$name in $routed} { lappend stubborn $name }
+            lappend failing_names $name
+            if {$name in $routed && $name ni $stubborn} { lappend stubborn $name }
         }
+    }
+    foreach name $redo {
+        if {$name ni $stubborn} { lappend stubborn $name }
     }
     set lines [split [exec grep "^trunks: .* clock nets above the leaf level break" $build_dir/logs/5_4_trunks_$output.log] "\n"]
     regexp {^trunks: (\d+) of} [lindex $lines end] unused count
+    foreach name $redo {
+        if {$name ni $failing_names} { incr count }
+    }
+    puts "trunks: $count trunks to route again after round $round"
     if {$count == 0} break
     if {$best < 0 || $count < $best} {
         set best $count
@@ -156,20 +249,32 @@ for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
         incr idle
     }
 }
-if {$rerouted} {
-    set output 5_4_trunks_signals
-    if {[route_step signals $input $output]} {
-        error "trunks: violations remain after the signal route round the held trunks"
-    }
-    set input $output
+set output 5_4_trunks_signals
+if {[route_step signals $input $output]} {
+    error "trunks: violations remain after the signal route round the held trunks"
 }
+set input $output
 
 # Check and save
+# A trunk that still fails, or one with a violation of its own, is left for the trunk check and signoff to report.
+read_corners slow
 read_db $build_dir/$input.odb
-# A trunk that still fails is left for the trunk check to report.
 set failing [failing_trunks]
 if {[llength $failing]} {
     puts "trunks: WARNING [llength $failing] trunks still break the trunk rule after the repair rounds"
 }
+if {[llength $redo]} {
+    puts "trunks: WARNING [llength $redo] trunks kept violations of their own: [join $redo {, }]"
+}
+
+# Report the slews on the slow corner's extraction
+set ::clock_tree_built 1
+read_constraints func slow
+set ::env(EXTRACT_DB) $build_dir/$input.odb
+set ::env(EXTRACT_SPEF) $build_dir/${input}_slow.spef
+set ::env(EXTRACT_CORNER) slow
+exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
+read_spef $::env(EXTRACT_SPEF)
+report_check_types -max_slew -max_count 10 -digits 4
 check_antennas -report_file $build_dir/reports/5_4_trunks_antenna.rpt
 save_stage 5_4_trunks

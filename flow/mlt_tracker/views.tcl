@@ -216,10 +216,6 @@ switch $step {
         read_db $build_dir/6_final.odb
 
         # Extract the corner's parasitics
-        # The platform's rules hold one typical corner. The kit's max and min rule sets for LibreLane, extracted on
-        # this layout, give these ratios to their nominal set, and they scale the typical extraction.
-        set rc_scale(slow) {-res_factor 1.03 -cc_factor 1.11 -gndc_factor 1.14}
-        set rc_scale(fast) {-res_factor 0.97 -cc_factor 0.89 -gndc_factor 0.87}
         define_process_corner -ext_model_index 0 typical
         extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
         adjust_rc {*}$rc_scale($corner)

@@ -486,12 +486,26 @@ trunks (3.0 um on Metal3, 1.2 um on Metal2). Where the windows of two pins of
 one net would meet, each stops short of the line halfway between them, so the
 router cannot join the two pins below Metal4. Each round routes only trunks
 whose windows lie at least 1 um apart, and signal shapes on Metal4 and Metal5
-near their pins are not held, so that a trunk can always climb. After the last
-round the signals are routed again round the held trunks, which clears every
-violation that the trunk rounds left. The rounds stop when no trunk fails, or
-after three rounds that pass no more trunks, and the trunk check then reports
-any trunk that still fails. The run final-05 was built before this stage
-existed.
+near their pins are not held, so that a trunk can always climb. A trunk whose
+route leaves a violation among its own shapes, or against a supply strap, is
+routed again in the next round with every layer freed near its pins, because
+the later signal route holds it and cannot repair it. One such notch, 0.04 um
+between a via landing and the trunk's own Metal2 jog, reached sign-off in
+final-07 and final-08. The rounds stop when no trunk fails, or after three
+rounds that pass no more trunks, and the trunk check then reports any trunk
+that still fails.
+
+After the last round the slews are read again, because the ECO read them
+before its last full route, which lengthened some nets. The extraction is
+scaled to the slow corner with the ratios that the kit's maximum rule set
+gives (1.03 on resistance, 1.11 on coupling and 1.14 on ground capacitance),
+and then reads within 2 ps of sign-off's, against about a tenth lower
+unscaled. Every driver of a pin above 0.40 ns is upsized by one drive step,
+which leaves 50 ps for the route that follows, and cells on the trunks are
+left as they are. Only the changed cells are legalised, and their nets are
+routed again with the signals, round the held trunks, which also clears every
+violation that the trunk rounds left. The run final-05 was built before this
+stage existed.
 
 Size
 ----

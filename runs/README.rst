@@ -249,3 +249,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,134,820 um2 routed
      - 3,108,700
      - ``final-08.rst``
+   * - Trunk repair with own violations and a last slew repair, continued from the ECO database of ``final-07.rst``
+     - trunk repair, GDS; routing, electrical and timing of sign-off
+     - +0.0199 (sign-off)
+     - 0
+     - +0.0212 (sign-off)
+     - 0
+     - 0 (sign-off routing; DRC deck not run)
+     - 44,715 synthesized
+     - 3,108,700
+     - ``trunks-04.rst``

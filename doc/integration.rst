@@ -43,14 +43,30 @@ the flow's make rules writes.
      - Every cell with its supply pins, for LVS
      - Single
    * - SPEF
-     - Parasitics extracted with the platform's rules
+     - Parasitics extracted with the platform's rules, scaled to each corner
      - Slow and fast
    * - SDC
-     - The block's constraints as timed
-     - By mode (``func`` and ``shift``)
+     - The block's constraints as timed, with the grade of the corner
+     - By mode (``func`` and ``shift``) and corner
 
 Each Liberty model is written in a session with its own corner alone, so the
-fast model carries fast clock-to-output times. Note that the build of
+fast model carries fast clock-to-output times.
+
+Time the block at the chip with propagated clocks. The models hold the
+block's clock tree as a clock path, and with ideal clocks the port slacks
+move by the tree's delay (1.26 to 1.67 ns at the slow corner in the run
+views-01, on the views of final-05). The models carry no grade derates, because the
+model builder sets derates aside while it times the block. Apply the derates
+of the hand-off SDC of the same corner to the model's arcs, which brings the
+outputs within 23 ps of the graded block, and add the block's input setup and
+hold figures of that run (at most 0.333 ns and 0.192 ns at the slow
+corner) to the chip's own budget at those pins, since a derate does not act
+on a check. The resets and the scan controls have no comparable arc. The
+resets are bounded inside the block by a maximum delay without a hold check,
+while the models give each a setup arc from its recovery checks, and
+``scan_en`` and ``scan_mode`` are held by case analysis in the functional
+mode, so its models have no arc for them. Time those four ports at the chip
+with the block's netlist, SPEF and SDC. Note that the build of
 final-05 holds an earlier set, written before the views rule was extended:
 one SPEF, the functional SDC and no netlist with supplies, and its abstract
 leaves narrow strips at the west and east die edges unobstructed. Take the

@@ -87,5 +87,7 @@ Sign-off's own lines, with the pending rows of the two misses still listed::
         fail pending/rules/Metal_Spacing/Metal2: nothing fails under the pending row ...: remove the row
 
 The worst slew left is on a cell with no larger drive, 7 ps under the limit
-on the scaled extraction. Not run on this database: ``drc``, LVS and the rest
-of sign-off, and a clean build.
+on the scaled extraction. A ``drc`` run on two threads, started beside the
+clean build, was stopped by its own time-out of 4,000 s without a verdict.
+Not run on this database: a finished ``drc``, LVS and the rest of sign-off,
+and a clean build.

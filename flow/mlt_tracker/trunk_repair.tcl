@@ -183,6 +183,21 @@ if {[info exists ::env(TRUNK_STEP)]} {
     detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt -droute_end_iter $iterations \
         -verbose 1
     set violations [detailed_route_num_drvs]
+
+    # Repair antennas on the signals
+    # The signals that the trunk rounds freed and this route moved can break the antenna rule again (a scan
+    # enable at 214 against 200 at a clock gate in a clean build), so diodes are added as in the ECO's route.
+    # The held trunks are special nets, which the checker skips.
+    if {$::env(TRUNK_STEP) eq "signals"} {
+        for {set round 1} {$round <= 3} {incr round} {
+            if {![check_antennas]} break
+            repair_antennas $antenna_diode -ratio_margin 10
+            global_connect
+            detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt \
+                -droute_end_iter $iterations -verbose 1
+            set violations [detailed_route_num_drvs]
+        }
+    }
     if {$::env(TRUNK_STEP) eq "trunks"} {
         set routed [lmap net $failing { $net getName }]
         dict for {name types} [own_violations $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt $routed] {

@@ -259,3 +259,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized
      - 3,108,700
      - ``trunks-04.rst``
+   * - Clean build of 7d9862b, trunk stage with own-violation rounds and a last slew repair
+     - GDS, sign-off
+     - +0.0230 (sign-off)
+     - 0
+     - +0.0089 (sign-off)
+     - 0
+     - 1 (M2.b inside a signal net); 1 antenna
+     - 44,715 synthesized, 1,134,893 um2 routed
+     - 3,108,700
+     - ``final-09.rst``

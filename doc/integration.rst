@@ -8,9 +8,11 @@ to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
 Release 1.0 will be built from a final run that has not been made yet. Until
-then every figure on this page that is read from a build comes from the build
-of the run final-05, the first run that passed sign-off, and names it. The
-last section says how the figures are read again from the release run.
+then every figure on this page that is read from a build comes from the run
+final-09, a clean build from an empty build folder, and names it. The block is
+not signed off yet, because sign-off of final-09 found one net above the
+antenna ratio and one Metal2 spacing error. The last section says how the
+figures are read again from the release run.
 
 Hand-off views
 --------------
@@ -18,7 +20,8 @@ Hand-off views
 ``make views`` writes the views of the routed block into ``build/views``, all
 from the final database of the same build. For release 1.0 that is the
 database of the final run. The file names are those that the views rule of
-the flow's make rules writes.
+the flow's make rules writes. The build of final-09 holds every view in the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +69,8 @@ resets are bounded inside the block by a maximum delay without a hold check,
 while the models give each a setup arc from its recovery checks, and
 ``scan_en`` and ``scan_mode`` are held by case analysis in the functional
 mode, so its models have no arc for them. Time those four ports at the chip
-with the block's netlist, SPEF and SDC. Note that the build of
-final-05 holds an earlier set, written before the views rule was extended:
-one SPEF, the functional SDC and no netlist with supplies, and its abstract
-leaves narrow strips at the west and east die edges unobstructed. Take the
-views of release 1.0 for the chip.
+with the block's netlist, SPEF and SDC. Take the views of release 1.0 for
+the chip.
 
 Outline and pins
 ----------------
@@ -79,13 +79,7 @@ The block is a rectangle of 2178.72 x 1452.48 um, at 1.5:1, with its origin at
 the south-west corner. The die was frozen with the core at this size, and the
 LEF gives it as the block's size. The core of 2158.56 x 1440.18 um lies
 10.08 um inside the west and east edges, 7.56 um above the south edge and
-4.74 um below the north edge.
-
-Note that final-05 was built before the die was frozen at this height. Its die
-is 2178.72 x 1462.86 um, with the core 11.34 um above the south edge, so the
-y positions inside the core that this page gives from that build will change
-with the release run. The x positions and the die-relative positions of the
-pins and of the chip's straps do not depend on it.
+4.74 um below the north edge. The run final-09 was built on this outline.
 
 Both streams leave the south edge, the peak stream in the west half and the
 label stream in the east half, with ``clk_core`` and ``rst_core_n`` between
@@ -111,7 +105,7 @@ front end's pins must follow the same order.
 Every signal pin is a Metal2 rectangle of 0.20 x 1.00 um at the die edge, on
 the 0.48 um grid. The stream pins are spread evenly at about 13.7 um.
 
-.. list-table:: Pin positions in final-05, from the west edge of the first pin to the east edge of the last
+.. list-table:: Pin positions in final-09, from the west edge of the first pin to the east edge of the last
    :header-rows: 1
 
    * - Pins
@@ -139,8 +133,8 @@ Keep-outs and layers
 The chip must not place or route anything over the block below TopMetal2.
 The abstract of release 1.0 obstructs every layer from Metal1 to TopMetal1
 over the whole die, except an opening of the layer's spacing round each pin.
-TopMetal2 is left to the chip, and the block holds no shape on it (final-05:
-no TopMetal2 shape, and no signal wire on TopMetal1 or TopMetal2).
+TopMetal2 is left to the chip. In final-09 the block holds no shape on
+TopMetal2 and no signal wire on TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +159,7 @@ The block has one supply, VDD and VSS. The memories' array supply is joined
 to VDD inside the block. The supply pins are the block's vertical TopMetal1
 straps, which run across the core.
 
-.. list-table:: Block grid in final-05
+.. list-table:: Block grid in final-09
    :header-rows: 1
 
    * - Layer
@@ -230,40 +224,40 @@ core.
 Of the 2.5% static drop per rail that the chip allows, the block's own drop
 takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
 the drops of the two levels add. Sign-off holds the block to the 1.0%. In
-final-05 the block's drop was 0.091% on VDD (1.10 mV) and 0.110% on VSS
-(1.32 mV), at 1.20 V with the workload's power below. A coarser TopMetal2
+final-09 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
+(1.36 mV), at 1.20 V with the workload's power below. A coarser TopMetal2
 pitch raises the block's drop, so the block must be analysed again before the
 pitch is widened.
 
-The power at the workload's activity is sign-off's own figure for final-05.
+The power at the workload's activity is sign-off's own figure for final-09.
 It was computed on the routed netlist with its extracted parasitics, at the
 typical corner (1.20 V, 25 C), with the activity of the bench's sustained
 workload test in functional mode. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
-.. list-table:: Power of final-05 at the workload's activity, typical corner
+.. list-table:: Power of final-09 at the workload's activity, typical corner
    :header-rows: 1
 
    * - Group
      - Power (mW)
      - Share
-   * - Clock tree: 2,790 buffers, clock gates and balancing loads
-     - 33.20
-     - 52.8%
+   * - Clock tree: 2,784 buffers, clock gates and balancing loads
+     - 32.71
+     - 52.4%
    * - Registers: 8,217 flops
      - 25.19
-     - 40.1%
+     - 40.4%
    * - Logic
-     - 4.35
-     - 6.9%
+     - 4.41
+     - 7.1%
    * - Memories: eight SRAMs (estimate)
      - 0.11
      - 0.2%
    * - Total
-     - 62.85
+     - 62.42
      - 100%
    * - Leakage, included in the groups above
-     - 0.018
+     - 0.017
      -
 
 The memories' figure is an estimate, because it rests on the kit's Liberty
@@ -278,7 +272,7 @@ other. In scan shift both run at 25 MHz. Each clock has its own tree inside
 the block, and the chip sees the insertion delay below from the clock pin to
 the block's registers and memory clock pins.
 
-.. list-table:: Insertion delay of final-05
+.. list-table:: Insertion delay of final-09
    :header-rows: 1
 
    * - Clock
@@ -289,28 +283,28 @@ the block's registers and memory clock pins.
      - Mean arrival (ns)
    * - ``clk_core``
      - Slow
-     - 1.603 to 2.044
-     - 1.457 to 1.854
-     - 0.441
-     - 1.677
+     - 1.502 to 2.022
+     - 1.366 to 1.834
+     - 0.520
+     - 1.613
    * - ``clk_core``
      - Fast
-     - 0.730 to 0.917
-     - 0.675 to 0.849
-     - 0.187
-     - 0.754
+     - 0.684 to 0.895
+     - 0.633 to 0.826
+     - 0.211
+     - 0.727
    * - ``clk_pose``
      - Slow
-     - 1.106 to 1.263
-     - 1.003 to 1.145
-     - 0.157
-     - 1.133
+     - 1.108 to 1.254
+     - 1.005 to 1.138
+     - 0.146
+     - 1.132
    * - ``clk_pose``
      - Fast
-     - 0.489 to 0.556
-     - 0.451 to 0.513
+     - 0.486 to 0.553
+     - 0.448 to 0.511
      - 0.067
-     - 0.492
+     - 0.493
 
 The range is the earliest and the latest of the late rising arrivals over
 every clock pin (7,994 on ``clk_core``, 231 on ``clk_pose``), each corner
@@ -323,14 +317,16 @@ built without derates. The mean arrival is the one that the port budgets
 count from, midway between the early and late arrival of each register. It
 is measured with the grade, which at the fast corner shifts early and late
 equally and leaves the mean unchanged. Sign-off scales the wire capacitance by
-1.12 at the slow corner and 0.88 at the fast corner, and its mean arrival of
-``clk_core`` is 1.717 ns and 0.736 ns, within 0.04 ns of the table.
+1.12 at the slow corner and 0.88 at the fast corner. Its mean arrival of
+``clk_core`` in final-09 is 1.653 ns at the slow corner, 0.04 ns above the
+table, and 0.709 ns at the fast corner, 0.02 ns below it.
 
 The grade limits the transition of every clock net to 0.25 ns, including the
-net from your clock driver to the block's first buffer. The block was signed
-off with sg13g2_buf_4 driving each clock pin, which gives 0.205 ns at the
-input of the ``clk_core`` root buffer and 0.142 ns at that of ``clk_pose`` at
-the slow corner. Inside the trees the slowest clock transition is 0.176 ns.
+net from your clock driver to the block's first buffer. The block's
+constraints assume sg13g2_buf_4 driving each clock pin. In final-09 that gives
+0.219 ns at the input of the ``clk_core`` root buffer and 0.144 ns at that of
+``clk_pose`` at the slow corner, and the slowest clock transition inside the
+trees is 0.169 ns.
 
 Resets
 ------
@@ -400,9 +396,9 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. No chain
 crosses clocks, so no lockup latch is needed. The scan shift simulation of
-final-05 traced no inversion between a chain's ports.
+final-09 traced no inversion between a chain's ports.
 
-.. list-table:: Scan chains in final-05
+.. list-table:: Scan chains in final-09
    :header-rows: 1
 
    * - Chain

@@ -302,7 +302,7 @@ because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
 drives one buffer, which drives the gated registers, because the gate alone
 reaches 0.26 ns of transition at the slow corner with eight loads.
 
-The tree as built in the run final-05 is given below. A level is a buffer or
+The tree as built in the run final-09 is given below. A level is a buffer or
 clock gate between the clock pin and a register or memory clock pin. A
 balancing load is a cell that the tree builder hangs on a net to even out its
 delay, and it drives nothing.
@@ -320,26 +320,26 @@ delay, and it drives nothing.
    * - ``clk_core``
      - 7,994
      - 8 to 12
-     - 415 sg13g2_buf_16, 51 sg13g2_buf_4
-     - 1,445 sg13g2_buf_16, 48 sg13g2_buf_4
+     - 421 sg13g2_buf_16, 51 sg13g2_buf_4
+     - 1,443 sg13g2_buf_16, 48 sg13g2_buf_4
      - 51
-     - 672
+     - 659
    * - ``clk_pose``
      - 231
      - 7 to 8
      - 25 sg13g2_buf_16, 12 sg13g2_buf_4
      - 56 sg13g2_buf_16
      - 12
-     - 3
+     - 6
 
-Of the 2,052 buffers, 1,941 are sg13g2_buf_16. The 111 sg13g2_buf_4 are the
+Of the 2,056 buffers, 1,945 are sg13g2_buf_16. The 111 sg13g2_buf_4 are the
 flow's own: the buffer that feeds each clock gate and the leaves of the memory
-branches. At the slow corner the tree reaches 2.044 ns of insertion delay and
-0.441 ns of skew on ``clk_core``, and the slowest clock transition inside it
-is 0.176 ns. At the workload's activity the 2,019 sg13g2_buf_16 of the tree,
-counting the 78 among the balancing loads, take 31.11 mW of the block's
-62.85 mW (49.5%), and 21.01 mW of that is their own internal power. The
-whole tree takes 33.20 mW (integration notes, section "Power").
+branches. At the slow corner the tree reaches 2.022 ns of insertion delay and
+0.520 ns of skew on ``clk_core``, and the slowest clock transition inside it
+is 0.169 ns. At the workload's activity the 2,003 sg13g2_buf_16 of the tree,
+counting the 58 among the balancing loads, take 30.64 mW of the block's
+62.42 mW (49.1%), and 20.56 mW of that is their own internal power. The
+whole tree takes 32.71 mW (integration notes, section "Power").
 
 The buffer size is the tree builder's choice. The flow names sg13g2_buf_16
 as the root buffer and no sink buffer, so the builder takes as its leaf buffer
@@ -405,7 +405,7 @@ outside the stack at that channel's mouth, so no net crosses a macro to
 reach another channel. Metal5 runs horizontally over the macros and carries
 the supply straps there, so no signal crosses a macro.
 
-.. list-table:: Memories as built in final-05, lower-left corner from the core's lower-left corner
+.. list-table:: Memories as built in final-09, lower-left corner from the core's lower-left corner
    :header-rows: 1
 
    * - Instance
@@ -454,14 +454,14 @@ pitch of 75.6 um for each net, the first VSS strap 18.9 um from the core's
 west edge and each VDD strap 37.8 um east of a VSS strap. Metal5 straps
 2.0 um wide at a pitch of 12 um for each net, VSS 6 um below VDD, run east to
 west over the macros and tie their Metal4 supply pins (VDD!, VDDARRAY! and
-VSS!). In final-05 this gives 28 VDD and 29 VSS straps on TopMetal1 and 40 of
+VSS!). In final-09 this gives 28 VDD and 29 VSS straps on TopMetal1 and 40 of
 each net on Metal5. The block's supply pins are on TopMetal1, and TopMetal2
 is left to the chip.
 
 Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
 because the chip's grid above it adds its own. The block is fed only where
 the chip's TopMetal2 straps cross it, at the pitch that the integration notes
-give. In final-05 the drop was 0.091% on VDD and 0.110% on VSS.
+give. In final-09 the drop was 0.082% on VDD and 0.113% on VSS.
 
 Implementation flow
 -------------------
@@ -475,8 +475,8 @@ threshold lies well below the 0.45 ns limit, because sign-off's extraction
 reads these slews about a tenth higher and the next route can change a single
 net by a third. Only new and changed cells are legalised, with every other
 cell locked, and the whole design is then routed again from new guides. In
-final-05 the first round upsized 50 drivers and added 40 hold buffers, and the
-second upsized 26 drivers and added none.
+final-09 the first round upsized 54 drivers and added 17 hold buffers, and the
+second upsized 32 drivers and added none.
 
 The clock trunk repair runs after the ECO. It finds every clock net above the
 leaf level that breaks the trunk rule, with the trunk check's own rule, and
@@ -504,8 +504,8 @@ unscaled. Every driver of a pin above 0.40 ns is upsized by one drive step,
 which leaves 50 ps for the route that follows, and cells on the trunks are
 left as they are. Only the changed cells are legalised, and their nets are
 routed again with the signals, round the held trunks, which also clears every
-violation that the trunk rounds left. The run final-05 was built before this
-stage existed.
+violation that the trunk rounds left. In final-09 this repair upsized one
+driver.
 
 Size
 ----
@@ -521,11 +521,11 @@ and the workload still offers 12 a row.
 The planned size is about 45,000 synthesized standard cells and about 68,000
 placed, with the eight macros. The estimate of about 31,000 standard cells as
 placed is not met. The synthesized netlist alone has 44,715 cells, 44% above
-it, and the routed design holds 68,386, more than twice the estimate. The
-cost array, the greedy matcher and the stream parser with its register file
-take 29,019 cells of the count by unit below, and because they grow with
-``PEAKS``, no allowed value brings them nearer. Placement then adds half
-again, mainly for the grade's transition and fanout limits, the reset pins
+it, and the routed design of final-09 holds 68,148, more than twice the
+estimate. The cost array, the greedy matcher and the stream parser with its
+register file take 29,019 cells of the count by unit below, and because they
+grow with ``PEAKS``, no allowed value brings them nearer. Placement then adds
+half again, mainly for the grade's transition and fanout limits, the reset pins
 of flops without reset, and the clock tree. No logic is added or removed to
 meet the estimate.
 
@@ -608,7 +608,8 @@ the 44,715 synthesized cells, 44,713 remain, because the floorplan replaces
 the two synthesized tie cells. Of those, 9,594 are resized or swapped to
 scan flops. Placement, the clock tree, routing and the ECO add 23,673 cells.
 The 140,072 fill cells are not counted as cells, and the database holds no
-decap cells.
+decap cells. In final-09 sign-off counts 68,148 placed cells in the same way,
+and that database has not been split by kind.
 
 .. list-table::
    :header-rows: 1

@@ -505,7 +505,10 @@ which leaves 50 ps for the route that follows, and cells on the trunks are
 left as they are. Only the changed cells are legalised, and their nets are
 routed again with the signals, round the held trunks, which also clears every
 violation that the trunk rounds left. In final-09 this repair upsized one
-driver.
+driver. That route moves signals that the trunk rounds freed, and in final-09
+it left one scan enable net at an antenna ratio of 214 against 200, so it now
+repairs antennas with diodes as the ECO's route does, in up to three rounds
+of repair and route.
 
 Size
 ----

@@ -269,3 +269,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,134,893 um2 routed
      - 3,108,700
      - ``final-09.rst``
+   * - Antenna repair in the trunk stage, continued from the ECO database of ``final-09.rst``
+     - GDS, sign-off
+     - +0.0230 (sign-off)
+     - 0
+     - +0.0089 (sign-off)
+     - 0
+     - 1 (M2.b inside a signal net)
+     - 44,715 synthesized, 1,134,898 um2 routed
+     - 3,108,700
+     - ``final-10.rst``

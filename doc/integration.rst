@@ -10,9 +10,13 @@ in the interface description.
 Release 1.0 will be built from a final run that has not been made yet. Until
 then every figure on this page that is read from a build comes from the run
 final-09, a clean build from an empty build folder, and names it. The block is
-not signed off yet, because sign-off of final-09 found one net above the
-antenna ratio and one Metal2 spacing error. The last section says how the
-figures are read again from the release run.
+not signed off yet. Sign-off of final-09 found one net above the antenna
+ratio and one Metal2 spacing error. The run final-10 continued that build
+after the trunk stage gained antenna repair, and its sign-off fails only on
+the Metal2 spacing error, inside one signal net. Its database differs from
+that of final-09 only by the trunk stage's last route and one antenna diode,
+and its power, IR drop and slack equal those of final-09. The last section
+says how the figures are read again from the release run.
 
 Hand-off views
 --------------

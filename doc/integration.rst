@@ -456,8 +456,8 @@ sign-off's report in the same build for power and IR drop::
 extraction goes to ``FIGURES_WORK`` (default ``build/figures``). The
 sign-off's folder is taken next to the flow's (``FIGURES_SIGNOFF`` sets
 another), and the feed points come from ``signoff/mlt_tracker.power.toml``
-(``POWER_SOURCES`` sets another). The script took 90 s on two threads for
-final-05, and stops with a FAIL line if any input is missing.
+(``POWER_SOURCES`` sets another). The script took 97 s on two threads for
+final-09, and stops with a FAIL line if any input is missing.
 
 .. list-table::
    :header-rows: 1

@@ -47,8 +47,17 @@ The project's scripts on the final database all passed::
 The Metal2 notch inside ``net30481`` that ``final-09.rst`` describes is
 unchanged, because that net's wire comes from the ECO's route and the trunk
 stage did not move it (its 0.005 um jog at (1536.955, 280.56) um is still in
-the final DEF). A fix must change that one route on the routed database, or
-fill the notch there, and be read with the kit's deck. It is left open.
+the final DEF). It is left open.
+
+A trial after the run shows a fill that clears it. A 10 x 10 um clip of the
+Metal2 drawing layer (10/0) round the spot, cut from this run's GDS with
+KLayout, was checked with the kit's M2.b rule alone (``space(0.21.um,
+euclidian)``), which reported the same pair. Each of four Metal2 fills of the
+net then cleared it, the smallest being 0.010 x 0.045 um at x 1537.055 to
+1537.065 and y 280.37 to 280.415 um, which straightens the wire's east edge
+up to the Via2 landing. The fill was not made in the database, and the full
+deck was not run on it. A scripted stage that fills such same-net pairs on
+the routed database, judged by the kit's deck, is the next step.
 
 .. list-table::
    :header-rows: 1

@@ -75,7 +75,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.stamp
 	$(call run_stage,5_3_eco_round2,env ECO_ROUND=2 ECO_ROUNDS=2 $(OPENROAD) $(FLOW_BLOCK)/eco.tcl)
 # Trunks that break the trunk rule, routed again alone
 $(eval $(call openroad_stage,5_4_trunks,trunk_repair.tcl,5_3_eco.odb,$(FLOW_BLOCK)/trunks.tcl $(FLOW_BLOCK)/routed.tcl $(FLOW_BLOCK)/resize.tcl $(FLOW_BLOCK)/extract.tcl))
-$(eval $(call openroad_stage,6_final,finish.tcl,5_4_trunks.odb))
+$(eval $(call openroad_stage,6_final,finish.tcl,5_4_trunks.odb,$(FLOW_BLOCK)/notch.tcl $(FLOW_BLOCK)/notch_fill.py))
 
 # GDS
 $(eval $(call content_stamp,$(FLOW_BUILD)/6_gds.stamp,$(FLOW_BLOCK)/stream.sh,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.stamp))

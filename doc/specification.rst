@@ -510,6 +510,19 @@ it left one scan enable net at an antenna ratio of 214 against 200, so it now
 repairs antennas with diodes as the ECO's route does, in up to three rounds
 of repair and route.
 
+The finish stage fills the rows and then closes same-net notches on Metal2 to
+Metal5. The kit's deck measures spacing corner to corner inside one net, and
+the router does not. In final-09 and final-10 an ECO route left a 0.005 um
+Metal2 jog beside an off-centre via landing in net30481, and the corner of
+that jog stood 0.2099 um from a corner across the wire, against 0.21 um. The
+stage writes every net's shapes on those layers, finds each notch narrower
+than the layer's spacing on the merged layer, and closes it with the smallest
+box, within 0.02 um of the notch on each side, that leaves its net without a
+notch, narrows it nowhere, and keeps the layer's spacing to every other net
+and to every cell that has shapes above Metal1. Each box is added to its net's
+wire as a patch, and the layers are read again. Metal1 is left out, because
+the cells' own shapes there are not in the nets' wires.
+
 Size
 ----
 

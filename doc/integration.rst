@@ -7,25 +7,18 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.0 will be built from a final run that has not been made yet. Until
-then every figure on this page that is read from a build comes from the run
-final-09, a clean build from an empty build folder, and names it. The block is
-not signed off yet. Sign-off of final-09 found one net above the antenna
-ratio and one Metal2 spacing error. The run final-10 continued that build
-after the trunk stage gained antenna repair, and its sign-off fails only on
-the Metal2 spacing error, inside one signal net. Its database differs from
-that of final-09 only by the trunk stage's last route and one antenna diode,
-and its power, IR drop and slack equal those of final-09. The last section
-says how the figures are read again from the release run.
+Release 1.0 was built in the run final-11, a clean build from an empty build
+folder, and every figure on this page that is read from a build comes from
+that run and names it. Sign-off passes on that build, also under the release
+bars. The last section says how the figures are read again from a build.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
 from the final database of the same build. For release 1.0 that is the
-database of the final run. The file names are those that the views rule of
-the flow's make rules writes. The build of final-09 holds every view in the
-table below.
+database of final-11, which holds every view in the table below. The file
+names are those that the views rule of the flow's make rules writes.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +76,7 @@ The block is a rectangle of 2178.72 x 1452.48 um, at 1.5:1, with its origin at
 the south-west corner. The die was frozen with the core at this size, and the
 LEF gives it as the block's size. The core of 2158.56 x 1440.18 um lies
 10.08 um inside the west and east edges, 7.56 um above the south edge and
-4.74 um below the north edge. The run final-09 was built on this outline.
+4.74 um below the north edge. The run final-11 was built on this outline.
 
 Both streams leave the south edge, the peak stream in the west half and the
 label stream in the east half, with ``clk_core`` and ``rst_core_n`` between
@@ -109,7 +102,7 @@ front end's pins must follow the same order.
 Every signal pin is a Metal2 rectangle of 0.20 x 1.00 um at the die edge, on
 the 0.48 um grid. The stream pins are spread evenly at about 13.7 um.
 
-.. list-table:: Pin positions in final-09, from the west edge of the first pin to the east edge of the last
+.. list-table:: Pin positions in final-11, from the west edge of the first pin to the east edge of the last
    :header-rows: 1
 
    * - Pins
@@ -137,7 +130,7 @@ Keep-outs and layers
 The chip must not place or route anything over the block below TopMetal2.
 The abstract of release 1.0 obstructs every layer from Metal1 to TopMetal1
 over the whole die, except an opening of the layer's spacing round each pin.
-TopMetal2 is left to the chip. In final-09 the block holds no shape on
+TopMetal2 is left to the chip. In final-11 the block holds no shape on
 TopMetal2 and no signal wire on TopMetal1.
 
 .. list-table::
@@ -163,7 +156,7 @@ The block has one supply, VDD and VSS. The memories' array supply is joined
 to VDD inside the block. The supply pins are the block's vertical TopMetal1
 straps, which run across the core.
 
-.. list-table:: Block grid in final-09
+.. list-table:: Block grid in final-11
    :header-rows: 1
 
    * - Layer
@@ -228,18 +221,18 @@ core.
 Of the 2.5% static drop per rail that the chip allows, the block's own drop
 takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
 the drops of the two levels add. Sign-off holds the block to the 1.0%. In
-final-09 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
+final-11 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
 (1.36 mV), at 1.20 V with the workload's power below. A coarser TopMetal2
 pitch raises the block's drop, so the block must be analysed again before the
 pitch is widened.
 
-The power at the workload's activity is sign-off's own figure for final-09.
+The power at the workload's activity is sign-off's own figure for final-11.
 It was computed on the routed netlist with its extracted parasitics, at the
 typical corner (1.20 V, 25 C), with the activity of the bench's sustained
 workload test in functional mode. The activity comes from a simulation
 without cell delays, so glitch power is not included.
 
-.. list-table:: Power of final-09 at the workload's activity, typical corner
+.. list-table:: Power of final-11 at the workload's activity, typical corner
    :header-rows: 1
 
    * - Group
@@ -276,7 +269,7 @@ other. In scan shift both run at 25 MHz. Each clock has its own tree inside
 the block, and the chip sees the insertion delay below from the clock pin to
 the block's registers and memory clock pins.
 
-.. list-table:: Insertion delay of final-09
+.. list-table:: Insertion delay of final-11
    :header-rows: 1
 
    * - Clock
@@ -299,14 +292,14 @@ the block's registers and memory clock pins.
      - 0.727
    * - ``clk_pose``
      - Slow
-     - 1.108 to 1.254
-     - 1.005 to 1.138
+     - 1.107 to 1.254
+     - 1.004 to 1.137
      - 0.146
      - 1.132
    * - ``clk_pose``
      - Fast
      - 0.486 to 0.553
-     - 0.448 to 0.511
+     - 0.448 to 0.510
      - 0.067
      - 0.493
 
@@ -322,13 +315,13 @@ count from, midway between the early and late arrival of each register. It
 is measured with the grade, which at the fast corner shifts early and late
 equally and leaves the mean unchanged. Sign-off scales the wire capacitance by
 1.12 at the slow corner and 0.88 at the fast corner. Its mean arrival of
-``clk_core`` in final-09 is 1.653 ns at the slow corner, 0.04 ns above the
+``clk_core`` in final-11 is 1.653 ns at the slow corner, 0.04 ns above the
 table, and 0.709 ns at the fast corner, 0.02 ns below it.
 
 The grade limits the transition of every clock net to 0.25 ns, including the
 net from your clock driver to the block's first buffer. The block's
-constraints assume sg13g2_buf_4 driving each clock pin. In final-09 that gives
-0.219 ns at the input of the ``clk_core`` root buffer and 0.144 ns at that of
+constraints assume sg13g2_buf_4 driving each clock pin. In final-11 that gives
+0.219 ns at the input of the ``clk_core`` root buffer and 0.143 ns at that of
 ``clk_pose`` at the slow corner, and the slowest clock transition inside the
 trees is 0.169 ns.
 
@@ -400,9 +393,9 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. No chain
 crosses clocks, so no lockup latch is needed. The scan shift simulation of
-final-09 traced no inversion between a chain's ports.
+final-11 traced no inversion between a chain's ports.
 
-.. list-table:: Scan chains in final-09
+.. list-table:: Scan chains in final-11
    :header-rows: 1
 
    * - Chain
@@ -456,8 +449,8 @@ sign-off's report in the same build for power and IR drop::
 extraction goes to ``FIGURES_WORK`` (default ``build/figures``). The
 sign-off's folder is taken next to the flow's (``FIGURES_SIGNOFF`` sets
 another), and the feed points come from ``signoff/mlt_tracker.power.toml``
-(``POWER_SOURCES`` sets another). The script took 97 s on two threads for
-final-09, and stops with a FAIL line if any input is missing.
+(``POWER_SOURCES`` sets another). The script took 97 s on one thread for
+final-11, and stops with a FAIL line if any input is missing.
 
 .. list-table::
    :header-rows: 1

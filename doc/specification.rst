@@ -302,7 +302,7 @@ because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
 drives one buffer, which drives the gated registers, because the gate alone
 reaches 0.26 ns of transition at the slow corner with eight loads.
 
-The tree as built in the run final-09 is given below. A level is a buffer or
+The tree as built in the run final-11 is given below. A level is a buffer or
 clock gate between the clock pin and a register or memory clock pin. A
 balancing load is a cell that the tree builder hangs on a net to even out its
 delay, and it drives nothing.
@@ -405,7 +405,7 @@ outside the stack at that channel's mouth, so no net crosses a macro to
 reach another channel. Metal5 runs horizontally over the macros and carries
 the supply straps there, so no signal crosses a macro.
 
-.. list-table:: Memories as built in final-09, lower-left corner from the core's lower-left corner
+.. list-table:: Memories as built in final-11, lower-left corner from the core's lower-left corner
    :header-rows: 1
 
    * - Instance
@@ -454,14 +454,14 @@ pitch of 75.6 um for each net, the first VSS strap 18.9 um from the core's
 west edge and each VDD strap 37.8 um east of a VSS strap. Metal5 straps
 2.0 um wide at a pitch of 12 um for each net, VSS 6 um below VDD, run east to
 west over the macros and tie their Metal4 supply pins (VDD!, VDDARRAY! and
-VSS!). In final-09 this gives 28 VDD and 29 VSS straps on TopMetal1 and 40 of
+VSS!). In final-11 this gives 28 VDD and 29 VSS straps on TopMetal1 and 40 of
 each net on Metal5. The block's supply pins are on TopMetal1, and TopMetal2
 is left to the chip.
 
 Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
 because the chip's grid above it adds its own. The block is fed only where
 the chip's TopMetal2 straps cross it, at the pitch that the integration notes
-give. In final-09 the drop was 0.082% on VDD and 0.113% on VSS.
+give. In final-11 the drop was 0.082% on VDD and 0.113% on VSS.
 
 Implementation flow
 -------------------
@@ -475,7 +475,7 @@ threshold lies well below the 0.45 ns limit, because sign-off's extraction
 reads these slews about a tenth higher and the next route can change a single
 net by a third. Only new and changed cells are legalised, with every other
 cell locked, and the whole design is then routed again from new guides. In
-final-09 the first round upsized 54 drivers and added 17 hold buffers, and the
+final-09 and final-11 the first round upsized 54 drivers and added 17 hold buffers, and the
 second upsized 32 drivers and added none.
 
 The clock trunk repair runs after the ECO. It finds every clock net above the
@@ -504,15 +504,16 @@ unscaled. Every driver of a pin above 0.40 ns is upsized by one drive step,
 which leaves 50 ps for the route that follows, and cells on the trunks are
 left as they are. Only the changed cells are legalised, and their nets are
 routed again with the signals, round the held trunks, which also clears every
-violation that the trunk rounds left. In final-09 this repair upsized one
-driver. That route moves signals that the trunk rounds freed, and in final-09
+violation that the trunk rounds left. In final-09 and final-11 this repair
+upsized one driver. That route moves signals that the trunk rounds freed, and in final-09
 it left one scan enable net at an antenna ratio of 214 against 200, so it now
 repairs antennas with diodes as the ECO's route does, in up to three rounds
-of repair and route.
+of repair and route. In final-11 the same net was found, one diode was
+inserted, and the route that followed left no antenna violation.
 
 The finish stage fills the rows and then closes same-net notches on Metal2 to
 Metal5. The kit's deck measures spacing corner to corner inside one net, and
-the router does not. In final-09 and final-10 an ECO route left a 0.005 um
+the router does not. In final-09 to final-11 an ECO route left a 0.005 um
 Metal2 jog beside an off-centre via landing in net30481, and the corner of
 that jog stood 0.2099 um from a corner across the wire, against 0.21 um. The
 stage writes every net's shapes on those layers, finds each notch narrower
@@ -521,7 +522,10 @@ box, within 0.02 um of the notch on each side, that leaves its net without a
 notch, narrows it nowhere, and keeps the layer's spacing to every other net
 and to every cell that has shapes above Metal1. Each box is added to its net's
 wire as a patch, and the layers are read again. Metal1 is left out, because
-the cells' own shapes there are not in the nets' wires.
+the cells' own shapes there are not in the nets' wires. In final-11 the stage
+found that notch alone, closed it with a 0.010 x 0.045 um box of the net, and
+found no notch on Metal2 to Metal5 when it read the layers again, and the
+kit's deck reported no violation.
 
 Size
 ----
@@ -537,7 +541,7 @@ and the workload still offers 12 a row.
 The planned size is about 45,000 synthesized standard cells and about 68,000
 placed, with the eight macros. The estimate of about 31,000 standard cells as
 placed is not met. The synthesized netlist alone has 44,715 cells, 44% above
-it, and the routed design of final-09 holds 68,148, more than twice the
+it, and the routed design of final-11 holds 68,149, more than twice the
 estimate. The cost array, the greedy matcher and the stream parser with its
 register file take 29,019 cells of the count by unit below, and because they
 grow with ``PEAKS``, no allowed value brings them nearer. Placement then adds
@@ -624,7 +628,7 @@ the 44,715 synthesized cells, 44,713 remain, because the floorplan replaces
 the two synthesized tie cells. Of those, 9,594 are resized or swapped to
 scan flops. Placement, the clock tree, routing and the ECO add 23,673 cells.
 The 140,072 fill cells are not counted as cells, and the database holds no
-decap cells. In final-09 sign-off counts 68,148 placed cells in the same way,
+decap cells. In final-11 sign-off counts 68,149 placed cells in the same way,
 and that database has not been split by kind.
 
 .. list-table::

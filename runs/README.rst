@@ -279,3 +279,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 1,134,898 um2 routed
      - 3,108,700
      - ``final-10.rst``
+   * - Clean build of 15a627e, notch fill in the finish stage; release run of 1.0 (sign-off at c5f87a0)
+     - GDS, views, sign-off, sign-off with ``--release``
+     - +0.0230 (sign-off)
+     - 0
+     - +0.0089 (sign-off)
+     - 0
+     - 0
+     - 44,715 synthesized, 68,149 placed, 1,134,898 um2 routed
+     - 3,108,700
+     - ``final-11.rst``

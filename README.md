@@ -4,39 +4,50 @@
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-10.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, and the units in colour.
-
-The block is **not signed off**, and release 1.0 has not been made. The latest run (`runs/final-10.rst`, commit 50c26ca) gives SIGNOFF FAIL on one item: a single Metal2 space or notch of 0.2099 um against 0.21 um (M2.b), inside one signal net at a stacked via, which the kit's deck sees and the router's own check does not. Every other check of `signoff` passes, among them setup and hold in both modes at both corners, electrical limits, routing, antennas, LVS and IR drop, and the project's own scripts pass on the same database. The trunk check passes there too: all 574 clock nets above the leaf level run on Metal4 and Metal5 at double width, with wires below Metal4 only as the access to one pin within 3.0 um. `runs/final-09.rst` is the clean build of commit 7d9862b from an empty build folder, which left that notch and one antenna violation. `runs/final-10.rst` continued that build from its ECO database after the trunk stage gained antenna repair, so no clean build of the latest flow has been run. Each figure below names the run that made it, and `signoff/pending` lists every open item.
+The picture shows the routed block of the release run, `runs/final-11.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Standard cells | about 31,000 as placed | Not met: 44,715 synthesized and 68,148 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size) | `runs/final-09.rst`, `runs/size-01.rst` |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`); the matcher round loop meets it | `runs/final-10.rst` |
-| Hold, both modes, both corners | slack >= 0 | +0.0089 ns at the fast corner, `plane_nz[13]` to a configuration shadow flop's scan input | `runs/final-10.rst` |
-| Port budgets, constraints, exceptions | per the limits | pass | `runs/final-10.rst` |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | `runs/final-10.rst` |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | `runs/final-10.rst` |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | `runs/final-05.rst` |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 | `runs/final-05.rst`, `runs/mutants-01.rst` |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | `runs/final-10.rst` |
-| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | `runs/final-10.rst` |
-| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | `runs/final-10.rst` |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass | `runs/final-10.rst` |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW, fed at the TopMetal2 crossings of the integration notes | `runs/final-10.rst` |
-| DRC | clean | **not met**: 1 M2.b at (1536.96, 280.39) um inside `net30481` | `runs/final-10.rst` |
-| LVS | clean | clean (memories as the kit's black boxes) | `runs/final-10.rst` |
-| Antennas | clean | clean | `runs/final-10.rst` |
-| Scan shift through all 8 chains | pass | pass on the final database | `runs/final-10.rst` |
-| No unknown control output after reset (Icarus) | pass | pass | `runs/final-10.rst` |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | `runs/final-10.rst` |
+Every measured figure comes from the release run, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0 (section Release). `runs/signoff.csv` holds the figures that `signoff --record` wrote in that run.
 
-`runs/signoff.csv` holds the figures that `signoff --record` wrote in the run of `runs/final-10.rst`. Coverage and mutants passed again in that run; their figures above are those of `runs/final-05.rst`, which were not read again.
+| Target | Required | Measured |
+|---|---|---|
+| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`); the matcher round loop meets it |
+| Hold, both modes, both corners | slack >= 0 | +0.0089 ns at the fast corner, `plane_nz[13]` to a configuration shadow flop's scan input |
+| Port budgets, constraints, exceptions | per the limits | pass |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 (survivors in `runs/mutants-01.rst`) |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns |
+| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted |
+| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW, fed at the TopMetal2 crossings of the integration notes |
+| DRC | clean | clean (the kit's deck, 862 rules) |
+| LVS | clean | clean (memories as the kit's black boxes) |
+| Antennas | clean | clean |
+| Scan shift through all 8 chains | pass | pass on the final database |
+| No unknown control output after reset (Icarus) | pass | pass |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist |
+| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under |
+
+## Closed and open
+
+Closed: `signoff` gives SIGNOFF PASS on the release run, and SIGNOFF PASS again under the release bars. On the same routed database the trunk check reports all 574 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the floorplan, skew, scan shift, four-state and feed point scripts pass. The Metal2 notch that ended `runs/final-09.rst` and `runs/final-10.rst` is closed by the finish stage's notch fill (specification, Implementation flow).
+
+Open:
+
+- `matcher_margin`, the one row of `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `tied_lines` at 1.176 ns, while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
+- The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
+- Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw, in `runs/final-11.rst`). The check passes at 26 of 30 against its bar of 85%, but no survivor has a better test yet.
+
+Because these items stay open, the block is not signed off in full: sign-off passes, and each open item is listed above with its figure.
 
 ## Release
 
-Release 1.0 has not been made, because no run has signed off. `signoff run signoff/mlt_tracker.toml --release` was not run, since it requires every item to be closed and `signoff/pending` still lists the DRC miss, the missing clean build of commit 50c26ca and `matcher_margin`. The hand-off views of `make views` were written and read back in the run of `runs/final-10.rst`, and the integration notes give figures from `runs/final-09.rst`, whose database differs from that of `runs/final-10.rst` only by the trunk stage's last route and one antenna diode.
+Release 1.0 is commit c5f87a0. Its flow inputs equal those of commit 15a627e, which a clean checkout built from an empty build folder with `make signoff THREADS=12 RECORD=1` (`runs/final-11.rst`). That run's sign-off failed only because the notch row in `signoff/pending` had nothing left under it. Commit c5f87a0 removed that row and changed nothing that a flow stage reads. At c5f87a0, on the same build, `make signoff THREADS=8 RECORD=1` rebuilt no stage and gave SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` gave SIGNOFF PASS. Under the release bars the command left the kit's extra DRC rules out, as its note says, and the full deck ran in the sign-off of `make signoff`. The hand-off views are those that `make views` wrote from that build. The integration notes give what each view is, with figures read from the same build. `matcher_margin` stays open at this release, as listed above.
 
 ## RTL freeze
 

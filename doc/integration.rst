@@ -58,10 +58,13 @@ move by the tree's delay (1.26 to 1.67 ns at the slow corner in the run
 views-01, on the views of final-05). The models carry no grade derates, because the
 model builder sets derates aside while it times the block. Apply the derates
 of the hand-off SDC of the same corner to the model's arcs, which brings the
-outputs within 23 ps of the graded block, and add the block's input setup and
-hold figures of that run (at most 0.333 ns and 0.192 ns at the slow
-corner) to the chip's own budget at those pins, since a derate does not act
-on a check. The resets and the scan controls have no comparable arc. The
+outputs within 22 ps of the graded block in final-11. Add the block's input
+setup and hold figures to the chip's own budget at those pins, because a
+derate does not act on a check. In final-11 they are at most 0.345 ns of
+setup (``label_ready``) and 0.188 ns of hold (``peak_data[36]``) at the slow
+corner, and 0.100 ns and 0.071 ns at the fast corner, read per port as the
+graded block less the model in ``build/views/check/model_slow.txt`` and
+``model_fast.txt``. The resets and the scan controls have no comparable arc. The
 resets are bounded inside the block by a maximum delay without a hold check,
 while the models give each a setup arc from its recovery checks, and
 ``scan_en`` and ``scan_mode`` are held by case analysis in the functional

@@ -113,6 +113,12 @@ within the script's 0.005 ns, the largest difference being 1.1 ps at the
 slow corner and 1.0 ps at the fast corner, both on ``label_data[25]``. The
 resets, ``scan_en`` and ``scan_mode`` are set apart, as the integration notes
 explain (``build/views/check/model_slow.txt`` and ``model_fast.txt``).
+Read per port from the same files, the model is optimistic against the
+graded block by at most 0.345 ns of input setup (``label_ready``) and
+0.188 ns of input hold (``peak_data[36]``) at the slow corner, and 0.100 ns
+and 0.071 ns at the fast corner. With the hand-off SDC's derates on the
+model's arcs the outputs come within 22 ps of the graded block at the fast
+corner and 2 ps on the pessimistic side at the slow corner.
 OpenROAD read the abstract and both models on the same wrapper and found the
 abstract's size equal to the die and its 178 signal pins in both models. The abstract
 obstructs TopMetal1 in 172 rectangles over 85.74% of the die and holds nothing

@@ -15,7 +15,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
 
-.PHONY: check bench mutants units xcheck scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
+.PHONY: check bench mutants mutant-proofs units xcheck scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
 
 # Run the landing checks
 check: cases-check bench units xcheck flow-ci scan-shift
@@ -24,6 +24,11 @@ check: cases-check bench units xcheck flow-ci scan-shift
 # Run the bench, coverage and mutants on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# Prove that the surviving mutants change no output, and that each proof fails on a changed design
+# These take several minutes, so CI does not run them.
+mutant-proofs:
+	bash tests/mutants/run.sh --controls
 
 # Run the unit benches
 units:

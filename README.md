@@ -19,7 +19,7 @@ Every measured figure comes from the release run, `runs/final-11.rst`: the clean
 | Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) |
 | Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20 (survivors in `runs/mutants-01.rst`) |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) |
 | Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns |
 | Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted |
 | Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) |
@@ -41,7 +41,7 @@ Open:
 
 - `matcher_margin`, the one row of `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `tied_lines` at 1.176 ns, while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
-- Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw, in `runs/final-11.rst`). The check passes at 26 of 30 against its bar of 85%, but no survivor has a better test yet.
+- Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw). The check passes at 26 of 30 against its bar of 85%. `make mutant-proofs` proves that 17, 21 and 25 change no output, so no test at the ports can catch them (`runs/mutants-02.rst`). Survivor 22, the triangulation hold on a sample row's load, has only a written argument and a simulation probe, because two proof runs ended at their time limits without a result.
 
 Because these items stay open, the block is not signed off in full: sign-off passes, and each open item is listed above with its figure.
 
@@ -67,6 +67,7 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make signoff` | The flow to GDS, the views, the project's own checks on the final database, then `signoff`; `RECORD=1` writes `runs/signoff.csv` |
 | `make scan-shift` | Shift simulation through every chain of the stitched database |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make mutant-proofs` | Proofs that three of the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
 
 The test command is `make check`.
 
@@ -77,7 +78,7 @@ The test command is `make check`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Top-level testbench |
 | `model/` | Bit-exact reference model and the case generator |
-| `tests/cases/` | Generated bench cases; `tests/unit/` unit benches |
+| `tests/cases/` | Generated bench cases; `tests/unit/` unit benches; `tests/mutants/` proofs of the surviving mutants |
 | `constraints/` | SDC by mode and the grade derates |
 | `flow/` | The flow's Tcl library, per-stage scripts, grade set-up, make rules |
 | `scripts/` | The project's own checks |

@@ -3,18 +3,21 @@ Proofs of the four surviving mutants
 
 The mutant check catches 26 of the 30 mutants drawn over all modules, with
 the default seed, and 20 of the 20 in control logic. The four survivors are
-the ones described in ``mutants-01.rst``. Each was worked through again from
-the interface to find a case at the ports that tells it apart. None exists,
-so three of them now have a proof that runs from ``make mutant-proofs``, and
-the fourth keeps a written argument with a simulation probe. The bench is
-unchanged, so the check's figures are the same before and after.
+the ones described in the record "Mutants after the reset-to-ready check".
+Each was worked through again from the interface to find a case at the
+ports that tells it apart. For three of them a proof now shows that there is
+none, and it runs from ``make mutant-proofs``. The fourth keeps a written
+argument with a simulation probe. The bench is unchanged, so the check's
+figures are the same before and after.
 
-Lines from the mutant check (``signoff run signoff/mlt_tracker.toml --only
-lock,design,bench,coverage,mutants -j 3``), the same in both runs::
+The mutant check (``signoff run signoff/mlt_tracker.toml --only
+lock,design,bench,coverage,mutants -j 3``) was run before the proofs were
+added and again after, with the same figures and the same four survivors.
+Lines from the second run::
 
-    PASS  bench        16 of 16 items passed, 52 s
-    PASS  coverage     3 of 3 items passed, 59 s
-    PASS  mutants      2 of 2 items passed, 254 s
+    PASS  bench        16 of 16 items passed, 49 s
+    PASS  coverage     3 of 3 items passed, 53 s
+    PASS  mutants      2 of 2 items passed, 236 s
             all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
             control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
             note: survivor 17 (all): rtl/sync_cell.sv:12: u_pose_sync.u_request_sync.q is never reset
@@ -102,21 +105,22 @@ was always 0.
 
 A PDR run on the parser, the sequencer and the geometry pipeline, with every
 other unit left free, stopped after 600 s at frame 76 without a proof or a
-counterexample. The invariant needs the relation between the row counters
-and the operations in flight in the pipeline, which PDR did not find in that
-time. That proof is not kept.
+counterexample. Most likely an inductive invariant has to relate the row
+counters of the parser and the sequencer to the operations in flight in the
+pipeline, and PDR found none in that time. That attempt is not kept.
 
 A probe on a copy of the RTL counted, in each of the twelve bench runs, the
-cycles in which the triangulation hold alone kept ``peak_ready`` low, and the
-cycles in which a sample row could have left the matcher while the
-triangulation was busy:
+cycles in which only the triangulation term of ``pace_hold`` was active, that
+is a sample row waiting for the previous one's triangulation, and the cycles
+in which a sample row could have left the matcher while the triangulation
+was busy:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Runs
-   * - Cycles held by the triangulation hold alone
+   * - Cycles with only the triangulation term of ``pace_hold``
      - 169 to 48,523 in every run
    * - Cycles in which ``row_load`` needed its own hold
      - 0 in every run
@@ -149,5 +153,7 @@ Not checked
 The proof of mutant 25 starts from all zeros, as the check's own proofs do.
 The registers without a reset in ``gate_interp`` are written by every load
 before any line is computed, so another start should not matter, but no run
-covers it. Mutant 17 is proved from any start. The proof of mutant 22 did
-not finish, as described above. No gate-level run was made.
+covers it. Mutant 17 is proved from any start inside a reset. The proof of
+mutant 22 did not finish, as described above. No gate-level run was made.
+``make check`` was not run in full. Of its parts, ``make cases-check`` and
+the sign-off bench, coverage and mutants were run, and pass.

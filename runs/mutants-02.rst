@@ -107,7 +107,10 @@ A PDR run on the parser, the sequencer and the geometry pipeline, with every
 other unit left free, stopped after 600 s at frame 76 without a proof or a
 counterexample. Most likely an inductive invariant has to relate the row
 counters of the parser and the sequencer to the operations in flight in the
-pipeline, and PDR found none in that time. That attempt is not kept.
+pipeline, and PDR found none in that time. A second run, with six more
+assertions that tie the row being filled, the pending row and the matched
+row together, also stopped at its limit of 720 s without either result.
+Neither attempt is kept.
 
 A probe on a copy of the RTL counted, in each of the twelve bench runs, the
 cycles in which only the triangulation term of ``pace_hold`` was active, that

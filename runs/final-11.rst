@@ -96,8 +96,10 @@ Figures of the run, from sign-off's report::
     bench_row_cycles 36 (at most 332), bench_row_latency 38 (at most 40)
 
 The mutant check passed at 26 of 30, against its bar of 85%, and 20 of 20 in
-control logic. Four mutants of the default draw survived the bench. No
-earlier record names them, and none has a better test yet::
+control logic. Four mutants of the default draw survived the bench.
+``mutants-02.rst`` proves that three of them change no output, so that no
+test at the ports can catch them, and gives a written argument for the
+fourth::
 
     note: survivor 17 (all): rtl/sync_cell.sv:12: u_pose_sync.u_request_sync.q is never reset
     note: survivor 21 (all): rtl/geometry_pipe.sv:367: u_geometry_pipe.recoded_b[4] stuck at 0 in 'digit[1] && digit[0]', in the logic of u_geometry_pipe.row_negative

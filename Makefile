@@ -70,6 +70,8 @@ signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
 	        grep -v "^\[\|^ \|^$$" $(FLOW_BUILD)/logs/final_$$name.log | tail -12; }; \
 	run clock_skew $(OPENROAD) -db $(FINAL_DB) scripts/clock_skew.tcl; \
 	run clock_trunks $(OPENROAD) -db $(FINAL_DB) scripts/clock_trunks.tcl; \
+	run clock_tree_typical env CLOCK_TREE_CORNER=typical $(OPENROAD) -db $(FINAL_DB) scripts/clock_tree.tcl; \
+	run clock_tree_slow env CLOCK_TREE_CORNER=slow $(OPENROAD) -db $(FINAL_DB) scripts/clock_tree.tcl; \
 	run floorplan $(OPENROAD) -db $(FINAL_DB) scripts/check_floorplan.tcl; \
 	run scan_shift bash scripts/scan_shift/run.sh $(FINAL_DB); \
 	run xcheck bash scripts/xcheck/run.sh; \

@@ -64,7 +64,9 @@ $(eval $(call openroad_stage,3_1_global_place,global_place.tcl,2_3_pdn.odb))
 $(eval $(call openroad_stage,3_2_scan_stitch,scan_stitch.tcl,3_1_global_place.odb))
 $(eval $(call openroad_stage,3_3_repair,repair.tcl,3_2_scan_stitch.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,3_4_place,detail_place.tcl,3_3_repair.odb,$(FLOW_BLOCK)/memory.tcl))
-$(eval $(call openroad_stage,4_cts,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,4_1_tree,clock.tcl,3_4_place.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,4_2_size,clock_size.tcl,4_1_tree.odb,$(FLOW_BLOCK)/memory.tcl))
+$(eval $(call openroad_stage,4_cts,clock_repair.tcl,4_2_size.odb,$(FLOW_BLOCK)/memory.tcl))
 $(eval $(call openroad_stage,5_1_grt,global_route.tcl,4_cts.odb))
 $(eval $(call openroad_stage,5_2_drt,detail_route.tcl,5_1_grt.odb))
 # Routed ECO, in two rounds of one process each
@@ -103,10 +105,15 @@ $(eval $(call stage_report,5_1_grt))
 # Placement
 place: $(FLOW_BUILD)/reports/3_4_place_func_slow.txt
 
-# Clock tree, with skew and insertion against the targets
+# Clock tree, with skew and insertion against the targets and each level's transitions against its sizing targets
+# CLOCK_ACTIVITY may name a sign-off run's activity file, which gives the tree's power estimate the clock gates'
+# activity in the workload.
 cts: $(FLOW_BUILD)/reports/4_cts_func_slow.txt
 	$(call run_stage,clock_skew,$(OPENROAD) -db $(FLOW_BUILD)/4_cts.odb scripts/clock_skew.tcl)
 	@grep -h "^clock skew:" $(FLOW_BUILD)/logs/clock_skew.log
+	$(call run_stage,clock_tree_typical,env CLOCK_TREE_CORNER=typical $(OPENROAD) -db $(FLOW_BUILD)/4_cts.odb scripts/clock_tree.tcl)
+	$(call run_stage,clock_tree_slow,env CLOCK_TREE_CORNER=slow $(OPENROAD) -db $(FLOW_BUILD)/4_cts.odb scripts/clock_tree.tcl)
+	@grep -h "^clock tree: \(cells\|power\|worst\|PASS\)" $(FLOW_BUILD)/logs/clock_tree_*.log
 
 # Global route, with the clock trunks held to the grade's rule
 grt: $(FLOW_BUILD)/reports/5_1_grt_func_slow.txt

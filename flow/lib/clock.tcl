@@ -38,6 +38,38 @@ proc clock_network {port} {
     return $nets
 }
 
+# Return the late rising clock arrival at a pin in ns
+proc clock_arrival {iterm} {
+    set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return "" }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { return "" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# Return the tree nets that no clock gate drives, from the port down
+proc ungated_nets {port} {
+    set block [ord::get_db_block]
+    set nets {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net in $nets} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_sink $inst] || ![clock_repeater $inst]} continue
+            if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
 # Tell whether a clock net lies above the leaf level, reaching no register, latch or macro
 proc above_leaf_level {net} {
     foreach iterm [$net getITerms] {

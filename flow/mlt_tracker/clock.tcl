@@ -31,21 +31,13 @@ foreach memory [memory_instances] {
 # Build the tree
 # Clusters of at most 8 sinks keep every leaf buffer within the kit's fanout limit. The grade's rule goes on
 # afterwards, on the nets above the leaf level only.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+set balancing [expr {$clock_balancing_loads ? {} : {-dont_use_dummy_load}}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -tree_buf $clock_tree_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -balance_levels -obstruction_aware -apply_ndr none
+    -sink_clustering_buffer $clock_sink_buffer -distance_between_buffers $clock_buffer_distance {*}$balancing -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-
-# Return the late rising clock arrival at a pin in ns
-proc clock_arrival {iterm} {
-    set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} { return "" }
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} { return "" }
-    return [sta::time_sta_ui [$path arrival]]
-}
 
 # Place a new clock buffer between two nets
 proc add_clock_buffer {name master input output x y} {
@@ -71,29 +63,6 @@ set register_times [lsort -real $register_times]
 set target [lindex $register_times [expr {[llength $register_times] / 2}]]
 puts [format "clock: register clocks arrive at %.3f to %.3f ns, median %.3f ns" [lindex $register_times 0] [lindex $register_times end] $target]
 
-# Return the tree nets that no clock gate drives, from the port down
-proc ungated_nets {port} {
-    set block [ord::get_db_block]
-    set nets {}
-    set queue [list [[$block findBTerm $port] getNet]]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || $net in $nets} continue
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[clock_sink $inst] || ![clock_repeater $inst]} continue
-            if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
-            }
-        }
-    }
-    return $nets
-}
-
 # Find the tree's buffered nets with room for one more load
 # Only nets ahead of every clock gate qualify: a memory hung behind a gate would be clocked only while the gate
 # is open.
@@ -111,7 +80,9 @@ foreach net [ungated_nets clk_core] {
 # The branch buffer hangs on the open tree net nearest in time to the median less two stages, and drives a leaf
 # buffer for each run of up to 8 capture flops along the channel and one for the memory alone. The memory's leaf
 # buffer has a single load, so its clock leads the flops' by a few tens of picoseconds.
-set stage_delay 0.17
+# The stage delay is half the branch's delay from its buffer's input to its capture flops' clock pins at the slow
+# corner, 0.22 to 0.26 ns on the sized tree.
+set stage_delay 0.24
 foreach memory [memory_instances] {
     set memory_name [string map {.u_ram ""} [$memory getName]]
     set flops {}
@@ -143,7 +114,7 @@ foreach memory [memory_instances] {
     if {$best eq ""} { error "no tree net has room for the branch of [$memory getName]" }
     set branch [odb::dbNet_create $block clock_branch_$memory_name]
     $branch setSigType CLOCK
-    add_clock_buffer clock_branch_buffer_$memory_name $clock_root_buffer $best $branch $centre_x $centre_y
+    add_clock_buffer clock_branch_buffer_$memory_name $clock_leaf_buffer $best $branch $centre_x $centre_y
     set index 0
     set run_list [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
     for {set first 0} {$first < [llength $run_list]} {incr first $grade_fanout} {
@@ -244,45 +215,6 @@ foreach port {clk_core clk_pose} {
     }
 }
 
-# Read the constraints again
-# Port budgets follow the tree's mean arrival once it is built.
-set ::clock_tree_built 1
-read_constraints func slow
-free_scan_controls
-
-# Widen the hold window at the memory inputs
-set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] [get_pins *.u_ram/A_CLK]
-estimate_parasitics -placement
-report_clock_skew -setup
-report_clock_latency
-
-# Repair setup, then hold, at both corners
-# Repair buffer chains are left in place here: removing them after the tree cost 0.56 ns of setup slack.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-# Legalise
-detailed_placement
-check_placement -verbose
-report_design_area
-
-# Put the trunks on the grade's rule
-# Every clock net above the leaf level gets double width and spacing, and the router keeps it on Metal4 and Metal5.
-set trunks 0
-foreach port {clk_core clk_pose} {
-    foreach net [clock_network $port] {
-        if {[above_leaf_level $net]} {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-            incr trunks
-        }
-    }
-}
-puts "clock: $trunks trunk nets on the rule clock_trunk"
-
 # Connect the supplies of new cells
 global_connect
-save_stage 4_cts
+save_stage 4_1_tree

@@ -70,16 +70,31 @@ set cap_margin 20
 set memory_hold_margin 0.2
 
 # Clock tree
+# The tree builder takes sg13g2_buf_4 as its leaf buffer: eight register clock pins and a 60 um cluster load it
+# with about 35 fF, which it drives within the typical transition target below, and its 3.7 fF input is a fifth
+# of sg13g2_buf_16's. The levels above use sg13g2_buf_8, also at the branch points and the root, because each
+# drives a few leaf inputs and at most 300 um of wire. The flow's own buffers start at sg13g2_buf_4. The sizing
+# stage then enlarges any buffer whose loads miss the transition targets, and no level is made smaller than the
+# builder built it, which would undo its balance. The builder adds no balancing loads: the skew limit is met
+# without them once the clock gates are balanced.
 set clock_layers Metal4-Metal5
-set clock_root_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_buffer sg13g2_buf_8
+set clock_sink_buffer sg13g2_buf_4
 set clock_leaf_buffer sg13g2_buf_4
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_balancing_loads 0
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 300
 set clock_skew_limit 0.6
 set clock_insertion_limit 2.7
 set memory_clock_lead 0.15
+# Sizing targets at every clock pin: the grade's 0.25 ns at the slow corner and sign-off's 150 ps at the typical
+# one, each less the flow's 30% margin for the extracted wires
+set clock_slew_target(slow) 0.175
+set clock_slew_target(typical) 0.105
 
 # Extraction
 # The platform's rules hold one typical corner. The kit's max and min rule sets for LibreLane, extracted on this

@@ -96,7 +96,17 @@ if {[info exists ::env(TRUNK_STEP)]} {
             exit
         }
         set dbu [$block getDbUnitsPerMicron]
-        set failing [separate_trunks $failing [expr {round(3.0 * $dbu)}] [expr {round(1.0 * $dbu)}]]
+        set stubborn [expr {[info exists ::env(TRUNK_STUBBORN)] ? $::env(TRUNK_STUBBORN) : {}}]
+
+        # Take the trunks that failed again last
+        # Of trunks whose windows meet, only the first is routed in a round, so a trunk that keeps failing
+        # would otherwise take every round from its neighbours.
+        set fresh {}
+        set again {}
+        foreach net $failing {
+            if {[$net getName] in $stubborn} { lappend again $net } else { lappend fresh $net }
+        }
+        set failing [separate_trunks [concat $fresh $again] [expr {round(3.0 * $dbu)}] [expr {round(1.0 * $dbu)}]]
         puts "trunks: [llength $failing] trunks with separate windows are routed in this round"
         foreach net $failing { puts "trunks: routing [$net getName]" }
         # Free the trunk layers above the pins
@@ -104,7 +114,6 @@ if {[info exists ::env(TRUNK_STEP)]} {
         # its windows, so the signals' shapes on those layers near the routed trunks' pins are not held. A trunk
         # that failed again after such a round, hemmed in below Metal4 as well, gets every layer freed near its
         # pins. The signal route after the last round moves the signals.
-        set stubborn [expr {[info exists ::env(TRUNK_STUBBORN)] ? $::env(TRUNK_STUBBORN) : {}}]
         set reach [expr {round(4.0 * $dbu)}]
         set upper_boxes {}
         set all_boxes {}
@@ -135,7 +144,11 @@ if {[info exists ::env(TRUNK_STEP)]} {
             odb::dbWire_destroy [$net getWire]
         }
         clear_pin_access
-        set obstructions [bar_lower_layers $failing]
+        set narrow {}
+        foreach net $failing {
+            if {[$net getName] in $stubborn} { lappend narrow $net }
+        }
+        set obstructions [bar_lower_layers $failing $narrow]
     } else {
         # Upsize the drivers of slow transitions on the slow corner's extraction
         # The last full route came after the ECO read its slews, and it lengthened some nets, so their drivers are
@@ -157,6 +170,30 @@ if {[info exists ::env(TRUNK_STEP)]} {
         set before [cell_states]
         set slew_threshold 0.40
         upsize_slew_drivers $slew_threshold $build_dir/reports/5_4_trunks_slew.rpt $keep
+
+        # Buffer the nets over the grade's limit whose drivers have no larger drive
+        # A buffer beside the driver takes every load, so that the driver sees only the buffer's input.
+        set dbu [$block getDbUnitsPerMicron]
+        set buffered 0
+        set channel [open $build_dir/reports/5_4_trunks_slew.rpt]
+        while {[gets $channel line] >= 0} {
+            if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} continue
+            lassign $line pin limit slew
+            if {$slew <= $grade_data_transition} continue
+            set slash [string last / $pin]
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+            if {$inst eq "NULL"} { error "trunks: no instance for $pin" }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {![$iterm isOutputSignal] || [dict exists $keep [$inst getName]]} continue
+            if {[larger_master [$inst getMaster]] ne ""} continue
+            lassign [$inst getLocation] x y
+            set net [sta::find_net [string map {\\ {}} [[$iterm getNet] getName]]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] \
+                [expr {double($y) / $dbu}]] -buffer_name trunk_slew_buffer_$buffered
+            puts "trunks: buffered the net of $pin at [format %.4f $slew] ns"
+            incr buffered
+        }
+        close $channel
         set changed [place_changed_cells $before]
         global_connect
 

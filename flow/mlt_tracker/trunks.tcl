@@ -95,17 +95,25 @@ proc separate_trunks {trunks reach gap} {
 # allowance. On Metal2 it reaches 1.2 um, enough for the via landing, a jog to the next Metal3 track and the
 # spacing to the barred area, because a trunk's Metal2 wire over a neighbouring pin could take that pin's
 # access from a signal that is routed again later. The barred area is cut into strips at every window edge, so
-# that no window opens more than its own box. Returns the obstructions.
-proc bar_lower_layers {trunks} {
+# that no window opens more than its own box. A trunk that failed again after a round gets Metal3 windows of
+# 1.5 um only, because within 3.0 um the router also jogs it between Metal4 tracks on Metal3, away from the pin.
+# Returns the obstructions.
+proc bar_lower_layers {trunks {narrow {}}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
     set gap [expr {round(0.3 * $dbu)}]
     set die [$block getDieArea]
     set obstructions {}
-    foreach {layer_name reach_um} {Metal2 1.2 Metal3 3.0} {
+    set wide {}
+    foreach net $trunks {
+        if {$net ni $narrow} { lappend wide $net }
+    }
+    foreach {layer_name reach_um narrow_um} {Metal2 1.2 1.2 Metal3 3.0 1.5} {
         set layer [$tech findLayer $layer_name]
-        set windows [pin_windows $trunks [expr {round($reach_um * $dbu)}] $gap]
+        set windows [concat [pin_windows $wide [expr {round($reach_um * $dbu)}] $gap] \
+            [pin_windows $narrow [expr {round($narrow_um * $dbu)}] $gap]]
+        set windows [lsort -integer -index 1 $windows]
         set edges [list [$die yMin] [$die yMax]]
         foreach window $windows {
             lassign $window x_min y_min x_max y_max

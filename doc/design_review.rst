@@ -122,3 +122,45 @@ and in the run records, which say what was run.
      - serious
      - A sample row's beats are held at the input while the previous sample row still triangulates.
      - Bench run ``latency_tail``
+
+Release 1.1
+-----------
+
+The plan for release 1.1, which designs the clock tree for power and leaves
+the RTL frozen, was read in the same way against the requirements and the
+design as released at 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-12
+     - With every leaf of the tree on sg13g2_buf_4 in place of sg13g2_buf_16, about 44,500 um2 of cells go, and the routed utilization of the frozen core falls to about 50.6%, below the floorplan check's band of 51 to 53%.
+     - serious
+     - The outline and the check stay as frozen. A miss is listed with its figure and cause, and nothing is added to fill the core.
+     - Floorplan check on the routed 1.1 database
+   * - DR-13
+     - A release run without ``RECORD=1``, or at a commit that still holds 1.0's recorded figures, fails the ``record`` check, because the power and cell area move by more than 2%.
+     - serious
+     - The clean build records its figures, a commit that changes no flow input carries them and the documents, and sign-off and the release run follow at that commit without a rebuilt stage.
+     - Release run with ``record`` passing
+   * - DR-14
+     - An sg13g2_buf_2 leaf sized to 0.25 ns at the slow corner reaches about 0.16 ns at the typical corner, over sign-off's 150 ps at the clock pins, and no later stage repairs a clock pin between 0.25 and 0.30 ns.
+     - serious
+     - Every level is sized to 0.175 ns slow and 0.105 ns typical on the clock tree stage's database, 30% inside both limits, and both are read again on the routed, extracted database.
+     - ``scripts/clock_tree.tcl`` at both corners on the clock tree and final databases
+   * - DR-15
+     - A power baseline of 1.0 taken at an unpinned thread count, or from a sign-off configuration whose power window is moved to the sensor rate, would also move the IR analysis and the recorded power to the lighter activity.
+     - serious
+     - 1.0 is measured on a clean build of its flow inputs at 12 threads whose ``record`` check passes, and the sensor-rate window is read from a second configuration, run with ``--only power``, never recorded.
+     - Window power of 1.0 and 1.1 from ``signoff/mlt_tracker.window.toml``
+   * - DR-16
+     - Passing the flow's leaf buffer setting to the tree builder would also resize the flow's own 111 buffers (clock gate feeds, memory branch leaves) and move the memory clock lead.
+     - moderate
+     - The builder gets a sink buffer setting of its own; the flow's buffers are sized from their own loads; the memory branch's stage delay is measured again on the sized tree; the memory lead stays within 0 to 0.15 ns.
+     - Clock skew script's memory lead check on the 1.1 database

@@ -289,3 +289,23 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 68,149 placed, 1,134,898 um2 routed
      - 3,108,700
      - ``final-11.rst``
+   * - Clock tree trials on final-11's placement, committed plan (trial m, commit 53879a0)
+     - clock tree, global route
+     - -0.02 (tree), -0.59 (global route)
+     - -0.02 (tree), -11.61 (global route)
+     - +0.03
+     - 0
+     - not routed
+     - 2,117 tree cells (2,784 in 1.0)
+     - 3,108,700
+     - ``cts-power-01.rst``
+   * - Clean build of 53879a0, the designed clock tree
+     - GDS, views, sign-off (FAIL: two data pins' slew; trunk and floorplan scripts)
+     - +0.0602 (sign-off)
+     - 0
+     - +0.0048 (sign-off)
+     - 0
+     - 0
+     - 44,715 synthesized, 67,410 placed, 1,073,891 um2 routed
+     - 3,108,700
+     - ``final-12.rst``

@@ -168,6 +168,12 @@ if {[info exists ::env(TRUNK_STEP)]} {
             foreach iterm [$net getITerms] { dict set keep [[$iterm getInst] getName] 1 }
         }
         set before [cell_states]
+
+        # Start an incremental global route, so that the nets of new buffers get guides
+        foreach {layer adjustment} $route_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -start_incremental
         set slew_threshold 0.40
         upsize_slew_drivers $slew_threshold $build_dir/reports/5_4_trunks_slew.rpt $keep
 
@@ -208,6 +214,7 @@ if {[info exists ::env(TRUNK_STEP)]} {
                 incr rerouted
             }
         }
+        global_route -end_incremental
         puts "trunks: [llength $changed] cells upsized or moved, $rerouted of their nets to route again"
         set held [hold_nets $trunks]
         clear_pin_access

@@ -10,7 +10,10 @@ in the interface description.
 Release 1.0 was built in the run final-11, a clean build from an empty build
 folder, and every figure on this page that is read from a build comes from
 that run and names it. Sign-off passes on that build, also under the release
-bars. The last section says how the figures are read again from a build.
+bars. The clock tree designed for the next release was built in final-12, a
+clean build that does not yet sign off. Where its power and clock figures
+differ from 1.0's, they are given beside them and name that run. The last
+section says how the figures are read again from a build.
 
 Hand-off views
 --------------
@@ -225,40 +228,66 @@ Of the 2.5% static drop per rail that the chip allows, the block's own drop
 takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
 the drops of the two levels add. Sign-off holds the block to the 1.0%. In
 final-11 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
-(1.36 mV), at 1.20 V with the workload's power below. A coarser TopMetal2
+(1.36 mV), at 1.20 V with the workload's power below. In final-12 it was
+0.054% on VDD (0.65 mV) and 0.059% on VSS (0.71 mV). A coarser TopMetal2
 pitch raises the block's drop, so the block must be analysed again before the
 pitch is widened.
 
-The power at the workload's activity is sign-off's own figure for final-11.
-It was computed on the routed netlist with its extracted parasitics, at the
-typical corner (1.20 V, 25 C), with the activity of the bench's sustained
-workload test in functional mode. The activity comes from a simulation
-without cell delays, so glitch power is not included.
+The power at the workload's activity is sign-off's own figure. It was
+computed on the routed netlist with its extracted parasitics, at the typical
+corner (1.20 V, 25 C), with the activity of the bench's sustained workload
+test in functional mode, once over the whole run and once over the bench's
+window of 64 rows at the sensor rate of 332 cycles a row. In the whole run
+1,984 of the 2,048 rows come back to back, 36 cycles apart, so its data
+activity is about nine times the sensor rate's, while the clock runs every
+cycle in both. The activity comes from a simulation without cell delays, so
+glitch power is not included. The sign-off configuration, and so the IR
+analysis, uses the whole run. The window is read with ``signoff run
+signoff/mlt_tracker.window.toml --only power``.
 
-.. list-table:: Power of final-11 at the workload's activity, typical corner
+.. list-table:: Power at the typical corner (mW)
    :header-rows: 1
 
    * - Group
-     - Power (mW)
-     - Share
-   * - Clock tree: 2,784 buffers, clock gates and balancing loads
+     - final-11, whole run
+     - final-11, sensor rate
+     - final-12, whole run
+     - final-12, sensor rate
+   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-12)
      - 32.71
-     - 52.4%
+     - 32.25
+     - 14.32
+     - 14.11
    * - Registers: 8,217 flops
      - 25.19
-     - 40.4%
+     - 24.70
+     - 25.01
+     - 24.51
    * - Logic
      - 4.41
-     - 7.1%
+     - 0.78
+     - 4.42
+     - 0.79
    * - Memories: eight SRAMs (estimate)
      - 0.11
-     - 0.2%
+     - 0.02
+     - 0.11
+     - 0.02
    * - Total
      - 62.42
-     - 100%
+     - 57.75
+     - 43.86
+     - 39.42
    * - Leakage, included in the groups above
      - 0.017
-     -
+     - 0.017
+     - 0.015
+     - 0.015
+
+At the sensor rate the block's power hardly follows its data. The clock tree
+and the registers take 98.6% of it in final-11 and 98.0% in final-12, and the
+registers' own power barely moves between the two activities (24.70 against
+25.19 mW in final-11), because most of it is their clock pins'.
 
 The memories' figure is an estimate, because it rests on the kit's Liberty
 model of the SRAM at the typical corner alone. Leakage was computed at 25 C
@@ -306,6 +335,48 @@ the block's registers and memory clock pins.
      - 0.067
      - 0.493
 
+.. list-table:: Insertion delay of final-12, the designed tree
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - With the grade (ns)
+     - Without the grade (ns)
+     - Skew with the grade (ns)
+     - Mean arrival (ns)
+   * - ``clk_core``
+     - Slow
+     - 1.653 to 2.124
+     - 1.499 to 1.924
+     - 0.472
+     - 1.791
+   * - ``clk_core``
+     - Fast
+     - 0.707 to 0.916
+     - 0.653 to 0.846
+     - 0.209
+     - 0.759
+   * - ``clk_pose``
+     - Slow
+     - 1.182 to 1.278
+     - 1.070 to 1.157
+     - 0.095
+     - 1.151
+   * - ``clk_pose``
+     - Fast
+     - 0.504 to 0.543
+     - 0.464 to 0.500
+     - 0.039
+     - 0.484
+
+The designed tree changes what the chip must balance for. Its ``clk_core``
+arrives 0.151 ns later at its earliest and 0.102 ns later at its latest pin
+at the slow corner than release 1.0's, and its mean arrival moves from 1.613
+to 1.791 ns at the slow corner and from 0.727 to 0.759 ns at the fast one.
+``clk_pose`` moves less, its mean from 1.132 to 1.151 ns at the slow corner
+and from 0.493 to 0.484 ns at the fast one. A chip that balances its clock
+tree to this block must take the figures of the release that it integrates.
+
 The range is the earliest and the latest of the late rising arrivals over
 every clock pin (7,994 on ``clk_core``, 231 on ``clk_pose``), each corner
 timed in a session of its own on the extraction of the final database. With
@@ -326,7 +397,9 @@ net from your clock driver to the block's first buffer. The block's
 constraints assume sg13g2_buf_4 driving each clock pin. In final-11 that gives
 0.219 ns at the input of the ``clk_core`` root buffer and 0.143 ns at that of
 ``clk_pose`` at the slow corner, and the slowest clock transition inside the
-trees is 0.169 ns.
+trees is 0.169 ns. In final-12, whose root buffers are sg13g2_buf_8, the same
+inputs reach 0.181 ns and 0.115 ns, and the slowest clock transition inside
+the trees is 0.146 ns.
 
 Resets
 ------

@@ -302,10 +302,57 @@ because of the library's fanout limit of 8. A clock gate (sg13g2_slgcp_1)
 drives one buffer, which drives the gated registers, because the gate alone
 reaches 0.26 ns of transition at the slow corner with eight loads.
 
-The tree as built in the run final-11 is given below. A level is a buffer or
-clock gate between the clock pin and a register or memory clock pin. A
-balancing load is a cell that the tree builder hangs on a net to even out its
-delay, and it drives nothing.
+The tree is designed for power, because it runs every cycle while the
+registers behind the clock gates are idle most of the time. The tree builder
+builds it from the cells below, and a sizing stage then enlarges any buffer
+whose loads miss the transition targets and balances the clock gates. Each
+size is chosen from the load that the cell drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell
+     - Load
+     - Reason
+   * - Leaf buffer (the builder's sink buffer)
+     - sg13g2_buf_4
+     - Up to eight register clock pins in a cluster at most 60 um across, about 35 fF
+     - Meets 0.105 ns at the typical corner with room, and its input is 3.7 fF, where sg13g2_buf_16's is 17.0 fF. An sg13g2_buf_2 leaf reaches the typical target at about 49 fF, and the leaves below it slow the tree unevenly.
+   * - Levels above the leaves, branch points and root
+     - sg13g2_buf_8
+     - A few leaf inputs and up to 300 um of Metal4 or Metal5 wire
+     - Smaller cells here moved the free registers' tree past the 0.6 ns skew and the 2.7 ns insertion delay in trial.
+   * - Clock gate feed, clock gate output, memory branch and leaf buffers
+     - sg13g2_buf_4, enlarged where the load needs it
+     - One clock gate pin, a gated tree's root, or a memory branch of up to seven leaves
+     - The flow's own buffers start at the leaf size. The memory's own leaf buffer takes the largest size of its capture flops' leaves, so that its single load keeps the memory clock ahead of theirs.
+   * - Any buffer of the tree
+     - The next size up, repeated
+     - Its own net, on estimated wires
+     - The sizing stage enlarges a buffer until the transition at every pin that it drives is within 0.175 ns at the slow corner and 0.105 ns at the typical one, and a further 5% inside both. These targets are the grade's 0.25 ns and sign-off's 150 ps less 30% for the extracted wires. No buffer is made smaller than the builder built it, because that undoes the builder's balance.
+
+The builder balances the 51 clock gates of ``clk_core`` against its own
+estimate of the register tree, through chains of delay buffers, and the
+sizing moves that estimate. The sizing stage therefore hangs each gate's
+feed buffer again on the free tree net nearest in time to where the gate's
+registers meet the middle of the free registers' arrival window, and removes
+the buffers left driving nothing. No balancing load is used: the skew limit
+is met without them, and in trial they cost 2.4 mW and balanced nothing.
+
+The tree takes three stages of the flow, each with its own database. The
+first builds it: the builder's tree, then a branch for each memory and its
+capture flops, hung on the free tree net nearest in time to the registers'
+median less two stages of 0.24 ns (half the branch's measured delay at the
+slow corner), and the buffers round each clock gate. The second sizes and
+balances it, in a session of its own, because the session that built the tree
+estimated no wire on some of the builder's nets. The third repairs setup and
+hold at both corners and legalises. On the routed, extracted database of
+final-12 each memory's clock leads its capture flops' by 0.030 to 0.065 ns
+at the slow corner, within the 0 to 0.15 ns that the read path allows.
+
+The tree as built in the run final-12 is given below. A level is a buffer or
+clock gate between the clock pin and a register or memory clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -320,36 +367,28 @@ delay, and it drives nothing.
    * - ``clk_core``
      - 7,994
      - 8 to 12
-     - 421 sg13g2_buf_16, 51 sg13g2_buf_4
-     - 1,443 sg13g2_buf_16, 48 sg13g2_buf_4
+     - 383 sg13g2_buf_8, 62 sg13g2_buf_4, 24 sg13g2_buf_16
+     - 1,023 sg13g2_buf_4, 463 sg13g2_buf_8, 5 sg13g2_buf_16
      - 51
-     - 659
+     - 0
    * - ``clk_pose``
      - 231
-     - 7 to 8
-     - 25 sg13g2_buf_16, 12 sg13g2_buf_4
-     - 56 sg13g2_buf_16
+     - 7 to 9
+     - 23 sg13g2_buf_8, 15 sg13g2_buf_4
+     - 56 sg13g2_buf_8
      - 12
-     - 6
+     - 0
 
-Of the 2,056 buffers, 1,945 are sg13g2_buf_16. The 111 sg13g2_buf_4 are the
-flow's own: the buffer that feeds each clock gate and the leaves of the memory
-branches. At the slow corner the tree reaches 2.022 ns of insertion delay and
-0.520 ns of skew on ``clk_core``, and the slowest clock transition inside it
-is 0.169 ns. At the workload's activity the 2,003 sg13g2_buf_16 of the tree,
-counting the 58 among the balancing loads, take 30.64 mW of the block's
-62.42 mW (49.1%), and 20.56 mW of that is their own internal power. The
-whole tree takes 32.71 mW (integration notes, section "Power").
-
-The buffer size is the tree builder's choice. The flow names sg13g2_buf_16
-as the root buffer and no sink buffer, so the builder takes as its leaf buffer
-the smallest cell of its list whose capacitance limit, derated to 1%, covers a
-wire along the core's long side (2,158.56 um, about 0.37 pF in the platform's
-wire model). No cell of the list does, so it takes the one with the largest
-limit, sg13g2_buf_16 ("Sink buffer is sg13g2_buf_16" in the log of the
-clock tree stage), and builds the levels above from the same cell. The leaf
-clusters are at most 60 um across. A smaller leaf buffer has not been tried,
-and the tree is kept as built.
+Of the 2,054 buffers, 1,100 are sg13g2_buf_4, 925 sg13g2_buf_8 and 29
+sg13g2_buf_16, which the sizing stage enlarged, 27 of them on gated branches.
+On the routed, extracted database of final-12 the tree reaches 1.653 to
+2.124 ns of insertion delay and 0.472 ns of skew on ``clk_core`` at the slow
+corner, and its worst clock pin transition is 0.148 ns at the slow corner and
+0.091 ns at the typical one. At the workload's activity it takes 14.32 mW of
+the block's 43.86 mW, where release 1.0's tree took 32.71 mW of 62.42 mW
+(integration notes, section "Power"). The smaller tree also moved the
+registers' clocks: final-12 needed 444 hold buffers, where final-11 needed
+535.
 
 Floorplan
 ---------
@@ -493,7 +532,11 @@ the later signal route holds it and cannot repair it. One such notch, 0.04 um
 between a via landing and the trunk's own Metal2 jog, reached sign-off in
 final-07 and final-08. The rounds stop when no trunk fails, or after three
 rounds that pass no more trunks, and the trunk check then reports any trunk
-that still fails.
+that still fails. A trunk that was routed and failed again is taken last in
+the next round, so that it cannot keep a neighbour whose windows meet its own
+from being routed, and its Metal3 windows shrink to 1.5 um, because within
+3.0 um the router also jogged it between Metal4 tracks on Metal3 beside a pin
+(final-12).
 
 After the last round the slews are read again, because the ECO read them
 before its last full route, which lengthened some nets. The extraction is
@@ -505,7 +548,11 @@ which leaves 50 ps for the route that follows, and cells on the trunks are
 left as they are. Only the changed cells are legalised, and their nets are
 routed again with the signals, round the held trunks, which also clears every
 violation that the trunk rounds left. In final-09 and final-11 this repair
-upsized one driver. That route moves signals that the trunk rounds freed, and in final-09
+upsized one driver. A driver that is already its family's largest cell and
+whose pin is over 0.45 ns gets an sg13g2_buf_4 beside it that takes all of
+its loads, and an incremental global route gives the new nets their guides.
+In final-12 a sg13g2_nor2_2 driving a clock gate's enable over 305 um reached
+0.507 ns there and had no larger cell. That route moves signals that the trunk rounds freed, and in final-09
 it left one scan enable net at an antenna ratio of 214 against 200, so it now
 repairs antennas with diodes as the ECO's route does, in up to three rounds
 of repair and route. In final-11 the same net was found, one diode was

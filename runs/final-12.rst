@@ -99,13 +99,23 @@ said it would (design review, DR-12). This miss stays.
 Fix
 ---
 
-Commit f6516fc changed the trunk stage only. Trunks that were routed and
+Commits f6516fc and 4ec3f74 changed the trunk stage only. Trunks that were routed and
 failed again are taken last, so a neighbour whose windows meet theirs gets
 its round. A trunk that failed again gets Metal3 windows of 1.5 um, not
 3.0 um, so that it cannot jog on Metal3 beside a pin. After its upsizing, the
 stage buffers each net still over 0.45 ns whose driver has no larger cell,
 with an sg13g2_buf_4 beside the driver. On final-12's round 9 database, the
 reordered round passed shadow 8, and the narrow windows then passed shadow
-9. The signal route with the new buffer on ``_71414_`` left no violation.
-``final-13.rst`` continues this build from its ECO database with that
-commit.
+9. The first signal route with the new buffer on ``_71414_`` left no
+violation, but also no wire on the net from the driver to the buffer: the
+detailed router routes only nets with guides, and the new net had none. The
+first build with f6516fc, continued from final-12's ECO database, stopped
+there in its views, whose read-back found the driver unannotated::
+
+    views: FAIL slow parasitics leave loaded drivers unannotated, see build/views/check/annotation_slow.txt
+     _71414_/Y
+
+Commit 4ec3f74 wraps the stage's edits in an incremental global route. The
+signal route on the same database then left every net with a wire and no
+violation, and the trunk stage was built again from final-12's ECO database
+with that commit.

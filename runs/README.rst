@@ -309,3 +309,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 67,410 placed, 1,073,891 um2 routed
      - 3,108,700
      - ``final-12.rst``
+   * - final-12 continued from its ECO database at 4ec3f74 (trunk stage's fix)
+     - GDS, views, sign-off (FAIL only on ``record``, which holds 1.0's figures)
+     - +0.0601 (sign-off)
+     - 0
+     - +0.0048 (sign-off)
+     - 0
+     - 0
+     - 44,715 synthesized, 67,411 placed, 1,073,905 um2 routed
+     - 3,108,700
+     - ``final-13.rst``

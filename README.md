@@ -50,7 +50,7 @@ The designed clock tree meets its power target in final-12, with 2,117 tree cell
 
 Open:
 
-- final-12 does not sign off. One data net, the enable of a configuration shadow's clock gate, reached 0.507 ns after the trunk stage's signal route, whose repair could only upsize a driver that was already the largest of its family. Two gated trunks kept Metal3 at a pin through every repair round. Commits f6516fc and 4ec3f74 changed the trunk stage: it buffers such a net and gives the new nets guides by an incremental global route, takes the trunks that failed again last, and narrows their Metal3 windows. On final-12's own trunk databases the two trunks then passed, and the signal route with the new buffer left every net routed and no violation, but no build of the whole flow with these changes has given sign-off yet (`runs/final-12.rst`).
+- final-12 does not sign off. One data net, the enable of a configuration shadow's clock gate, reached 0.507 ns after the trunk stage's signal route, whose repair could only upsize a driver that was already the largest of its family. Two gated trunks kept Metal3 at a pin through every repair round. Commits f6516fc and 4ec3f74 changed the trunk stage: it buffers such a net and gives the new nets guides by an incremental global route, takes the trunks that failed again last, and narrows their Metal3 windows. Built again from final-12's ECO database at 4ec3f74 (`runs/final-13.rst`), the trunk stage passed all 572 trunks, the worst data slew fell to 0.4396 ns, and sign-off passed every check but `record`, which still holds 1.0's figures. That run is not a clean build, so release 1.1 still needs one.
 - `floorplan_utilization` in `signoff/pending`: the routed utilization is 50.0%, outside the floorplan check's band of 51 to 53%. The outline stays as frozen at RTL freeze and the check stays as it is.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `tied_lines` at 1.176 ns, while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.

@@ -10,7 +10,7 @@ if [ "${1:-}" = "--controls" ]; then
   controls=1
   shift
 fi
-proofs="${*:-request_sync booth_digit low_centre}"
+proofs="${*:-request_sync booth_digit low_centre triangulation_hold}"
 
 # Check the tools
 for tool in yosys sby yosys-abc python3; do
@@ -132,6 +132,25 @@ low_centre() {
   echo "run: lower centre, $label"
   abc_prove low_centre.ys
   verdict "low_centre_$label" "$expected"
+}
+
+# Mutant 22: the triangulation term of row_load stuck at 0
+# The mutant run proves on the unchanged RTL that the term is 0 whenever the rest of row_load is 1,
+# which holds whichever uses of row_load the mutant reaches.
+triangulation_hold() {
+  local label=$1
+  local expected=$2
+  prepare "triangulation_hold_$label" reciprocal geometry_pipe peak_parser track_sequencer
+  cp "$here/triangulation_hold.ys" "$here/triangulation_hold_proof.sv" "$here/clock_gate_open.sv" "$work/"
+  # Let a sample row fill while the one before it still triangulates
+  if [ "$label" = control ]; then
+    edit "$work/track_sequencer.sv" \
+      $'  assign pace_hold = (match_busy & (pace_count != 6\'d0))\n                   | ((window_row[2:0] == 3\'d0) & triangulation_busy);' \
+      $'  assign pace_hold = match_busy & (pace_count != 6\'d0);'
+  fi
+  echo "run: triangulation hold, $label"
+  abc_prove triangulation_hold.ys
+  verdict "triangulation_hold_$label" "$expected"
 }
 
 # Prove each survivor, and show that each proof fails on a changed design

@@ -25,7 +25,7 @@ The 1.0 column comes from release 1.0's release run, `runs/final-11.rst`: the cl
 | Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles |
 | Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is now proved too (`runs/mutants-03.rst`) |
 | Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns |
 | Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps |
 | Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | **Fail**: 2 of 572 nets, gated configuration trunks with Metal3 at a pin (fixed in the flow since, section Closed and open) |
@@ -54,7 +54,7 @@ Open:
 - `floorplan_utilization` in `signoff/pending`: the routed utilization is 50.0%, outside the floorplan check's band of 51 to 53%. The outline stays as frozen at RTL freeze and the check stays as it is.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `tied_lines` at 1.176 ns, while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
-- Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw). The check passes at 26 of 30 against its bar of 85%. `make mutant-proofs` proves that 17, 21 and 25 change no output, so no test at the ports can catch them (`runs/mutants-02.rst`). Survivor 22, the triangulation hold on a sample row's load, has only a written argument and a simulation probe, because two proof runs ended at their time limits without a result.
+- Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw). The check passes at 26 of 30 against its bar of 85%. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-02.rst`, and `runs/mutants-03.rst` for survivor 22, the triangulation hold on a sample row's load).
 
 Because these items stay open, the block is not signed off in full.
 
@@ -91,7 +91,7 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make scan-shift` | Shift simulation through every chain of the stitched database |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/mlt_tracker.window.toml --only power --out build/signoff/window` | Power at the sensor rate on a built block, between the bench's two power figures; never recorded |
-| `make mutant-proofs` | Proofs that three of the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
+| `make mutant-proofs` | Proofs that the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
 
 The test command is `make check`.
 

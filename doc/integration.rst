@@ -7,20 +7,20 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.0 was built in the run final-11, a clean build from an empty build
-folder, and every figure on this page that is read from a build comes from
-that run and names it. Sign-off passes on that build, also under the release
-bars. The clock tree designed for the next release was built in final-12, a
-clean build that does not yet sign off. Where its power and clock figures
-differ from 1.0's, they are given beside them and name that run. The last
-section says how the figures are read again from a build.
+Release 1.1 was built in the run final-14, a clean build from an empty build
+folder, and sign-off passes on that build. It differs from release 1.0,
+built in final-11, only in its clock tree and in the stages after it. The
+outline, pins, memories, grid and scan chains read the same in both builds,
+so the sections that give them hold for either release. Where the power,
+clock and timing figures differ, 1.1's are given beside 1.0's, each naming
+its run. The last section says how the figures are read again from a build.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
-from the final database of the same build. For release 1.0 that is the
-database of final-11, which holds every view in the table below. The file
+from the final database of the same build. For release 1.1 that is the
+database of final-14, which holds every view in the table below. The file
 names are those that the views rule of the flow's make rules writes.
 
 .. list-table::
@@ -61,19 +61,22 @@ move by the tree's delay (1.26 to 1.67 ns at the slow corner in the run
 views-01, on the views of final-05). The models carry no grade derates, because the
 model builder sets derates aside while it times the block. Apply the derates
 of the hand-off SDC of the same corner to the model's arcs, which brings the
-outputs within 22 ps of the graded block in final-11. Add the block's input
-setup and hold figures to the chip's own budget at those pins, because a
-derate does not act on a check. In final-11 they are at most 0.345 ns of
-setup (``label_ready``) and 0.188 ns of hold (``peak_data[36]``) at the slow
-corner, and 0.100 ns and 0.071 ns at the fast corner, read per port as the
-graded block less the model in ``build/views/check/model_slow.txt`` and
+outputs within 26 ps of the graded block in final-14 (22 ps in final-11),
+the largest difference at the fast corner on the optimistic side. Add the
+block's input setup and hold figures to the chip's own budget at those pins,
+because a derate does not act on a check. In final-14 they are at most
+0.355 ns of setup (``label_ready``) and 0.217 ns of hold (``peak_data[58]``)
+at the slow corner, and 0.105 ns and 0.074 ns at the fast corner (0.345,
+0.188, 0.100 and 0.071 ns in final-11), read per port as the graded block
+less the model in ``build/views/check/model_slow.txt`` and
 ``model_fast.txt``. The resets and the scan controls have no comparable arc. The
 resets are bounded inside the block by a maximum delay without a hold check,
 while the models give each a setup arc from its recovery checks, and
 ``scan_en`` and ``scan_mode`` are held by case analysis in the functional
 mode, so its models have no arc for them. Time those four ports at the chip
-with the block's netlist, SPEF and SDC. Take the views of release 1.0 for
-the chip.
+with the block's netlist, SPEF and SDC. Take the views of the release that
+the chip integrates, because the clock tree and so every arc moved between
+1.0 and 1.1 (section Clocks).
 
 Outline and pins
 ----------------
@@ -82,7 +85,7 @@ The block is a rectangle of 2178.72 x 1452.48 um, at 1.5:1, with its origin at
 the south-west corner. The die was frozen with the core at this size, and the
 LEF gives it as the block's size. The core of 2158.56 x 1440.18 um lies
 10.08 um inside the west and east edges, 7.56 um above the south edge and
-4.74 um below the north edge. The run final-11 was built on this outline.
+4.74 um below the north edge. Both releases were built on this outline.
 
 Both streams leave the south edge, the peak stream in the west half and the
 label stream in the east half, with ``clk_core`` and ``rst_core_n`` between
@@ -108,7 +111,7 @@ front end's pins must follow the same order.
 Every signal pin is a Metal2 rectangle of 0.20 x 1.00 um at the die edge, on
 the 0.48 um grid. The stream pins are spread evenly at about 13.7 um.
 
-.. list-table:: Pin positions in final-11, from the west edge of the first pin to the east edge of the last
+.. list-table:: Pin positions in final-11 and final-14, from the west edge of the first pin to the east edge of the last
    :header-rows: 1
 
    * - Pins
@@ -134,9 +137,9 @@ Keep-outs and layers
 --------------------
 
 The chip must not place or route anything over the block below TopMetal2.
-The abstract of release 1.0 obstructs every layer from Metal1 to TopMetal1
+The abstract of either release obstructs every layer from Metal1 to TopMetal1
 over the whole die, except an opening of the layer's spacing round each pin.
-TopMetal2 is left to the chip. In final-11 the block holds no shape on
+TopMetal2 is left to the chip. In final-11 and final-14 the block holds no shape on
 TopMetal2 and no signal wire on TopMetal1.
 
 .. list-table::
@@ -162,7 +165,7 @@ The block has one supply, VDD and VSS. The memories' array supply is joined
 to VDD inside the block. The supply pins are the block's vertical TopMetal1
 straps, which run across the core.
 
-.. list-table:: Block grid in final-11
+.. list-table:: Block grid in final-11 and final-14
    :header-rows: 1
 
    * - Layer
@@ -228,7 +231,7 @@ Of the 2.5% static drop per rail that the chip allows, the block's own drop
 takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
 the drops of the two levels add. Sign-off holds the block to the 1.0%. In
 final-11 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
-(1.36 mV), at 1.20 V with the workload's power below. In final-12 it was
+(1.36 mV), at 1.20 V with the workload's power below. In final-14 it was
 0.054% on VDD (0.65 mV) and 0.059% on VSS (0.71 mV). A coarser TopMetal2
 pitch raises the block's drop, so the block must be analysed again before the
 pitch is widened.
@@ -251,9 +254,9 @@ signoff/mlt_tracker.window.toml --only power``.
    * - Group
      - final-11, whole run
      - final-11, sensor rate
-     - final-12, whole run
-     - final-12, sensor rate
-   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-12)
+     - final-14, whole run
+     - final-14, sensor rate
+   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-14)
      - 32.71
      - 32.25
      - 14.32
@@ -285,7 +288,7 @@ signoff/mlt_tracker.window.toml --only power``.
      - 0.015
 
 At the sensor rate the block's power hardly follows its data. The clock tree
-and the registers take 98.6% of it in final-11 and 98.0% in final-12, and the
+and the registers take 98.6% of it in final-11 and 98.0% in final-14, and the
 registers' own power barely moves between the two activities (24.70 against
 25.19 mW in final-11), because most of it is their clock pins'.
 
@@ -301,7 +304,7 @@ other. In scan shift both run at 25 MHz. Each clock has its own tree inside
 the block, and the chip sees the insertion delay below from the clock pin to
 the block's registers and memory clock pins.
 
-.. list-table:: Insertion delay of final-11
+.. list-table:: Insertion delay of final-11, release 1.0
    :header-rows: 1
 
    * - Clock
@@ -335,7 +338,7 @@ the block's registers and memory clock pins.
      - 0.067
      - 0.493
 
-.. list-table:: Insertion delay of final-12, the designed tree
+.. list-table:: Insertion delay of final-14, release 1.1, the designed tree
    :header-rows: 1
 
    * - Clock
@@ -389,15 +392,17 @@ count from, midway between the early and late arrival of each register. It
 is measured with the grade, which at the fast corner shifts early and late
 equally and leaves the mean unchanged. Sign-off scales the wire capacitance by
 1.12 at the slow corner and 0.88 at the fast corner. Its mean arrival of
-``clk_core`` in final-11 is 1.653 ns at the slow corner, 0.04 ns above the
-table, and 0.709 ns at the fast corner, 0.02 ns below it.
+``clk_core`` over the 295 port registers is 1.653 ns at the slow corner in
+final-11, 0.04 ns above the table, and 0.709 ns at the fast corner, 0.02 ns
+below it. In final-14 it is 1.850 ns and 0.735 ns, 0.06 ns above and
+0.02 ns below the table.
 
 The grade limits the transition of every clock net to 0.25 ns, including the
 net from your clock driver to the block's first buffer. The block's
 constraints assume sg13g2_buf_4 driving each clock pin. In final-11 that gives
 0.219 ns at the input of the ``clk_core`` root buffer and 0.143 ns at that of
 ``clk_pose`` at the slow corner, and the slowest clock transition inside the
-trees is 0.169 ns. In final-12, whose root buffers are sg13g2_buf_8, the same
+trees is 0.169 ns. In final-14, whose root buffers are sg13g2_buf_8, the same
 inputs reach 0.181 ns and 0.115 ns, and the slowest clock transition inside
 the trees is 0.146 ns.
 
@@ -469,9 +474,10 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. No chain
 crosses clocks, so no lockup latch is needed. The scan shift simulation of
-final-11 traced no inversion between a chain's ports.
+final-11 traced no inversion between a chain's ports, and that of final-14
+passed the same patterns.
 
-.. list-table:: Scan chains in final-11
+.. list-table:: Scan chains in final-11 and final-14
    :header-rows: 1
 
    * - Chain
@@ -526,7 +532,8 @@ extraction goes to ``FIGURES_WORK`` (default ``build/figures``). The
 sign-off's folder is taken next to the flow's (``FIGURES_SIGNOFF`` sets
 another), and the feed points come from ``signoff/mlt_tracker.power.toml``
 (``POWER_SOURCES`` sets another). The script took 97 s on one thread for
-final-11, and stops with a FAIL line if any input is missing.
+final-11 and 71 s on four threads for final-14, and stops with a FAIL line if
+any input is missing.
 
 .. list-table::
    :header-rows: 1

@@ -348,10 +348,10 @@ slow corner), and the buffers round each clock gate. The second sizes and
 balances it, in a session of its own, because the session that built the tree
 estimated no wire on some of the builder's nets. The third repairs setup and
 hold at both corners and legalises. On the routed, extracted database of
-final-12 each memory's clock leads its capture flops' by 0.030 to 0.065 ns
+final-14, the build of release 1.1, each memory's clock leads its capture flops' by 0.030 to 0.065 ns
 at the slow corner, within the 0 to 0.15 ns that the read path allows.
 
-The tree as built in the run final-12 is given below. A level is a buffer or
+The tree as built in release 1.1 (the run final-14) is given below. A level is a buffer or
 clock gate between the clock pin and a register or memory clock pin.
 
 .. list-table::
@@ -381,14 +381,14 @@ clock gate between the clock pin and a register or memory clock pin.
 
 Of the 2,054 buffers, 1,100 are sg13g2_buf_4, 925 sg13g2_buf_8 and 29
 sg13g2_buf_16, which the sizing stage enlarged, 27 of them on gated branches.
-On the routed, extracted database of final-12 the tree reaches 1.653 to
+On the routed, extracted database of final-14 the tree reaches 1.653 to
 2.124 ns of insertion delay and 0.472 ns of skew on ``clk_core`` at the slow
 corner, and its worst clock pin transition is 0.148 ns at the slow corner and
 0.091 ns at the typical one. At the workload's activity it takes 14.32 mW of
 the block's 43.86 mW, where release 1.0's tree took 32.71 mW of 62.42 mW
 (integration notes, section "Power"). The smaller tree also moved the
-registers' clocks: final-12 needed 444 hold buffers, where final-11 needed
-535.
+registers' clocks: final-14 needed 444 hold buffers, where final-11, the
+build of release 1.0, needed 535.
 
 Floorplan
 ---------
@@ -500,7 +500,8 @@ is left to the chip.
 Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
 because the chip's grid above it adds its own. The block is fed only where
 the chip's TopMetal2 straps cross it, at the pitch that the integration notes
-give. In final-11 the drop was 0.082% on VDD and 0.113% on VSS.
+give. In final-11 the drop was 0.082% on VDD and 0.113% on VSS, and in
+final-14, with the designed clock tree, 0.054% and 0.059%.
 
 Implementation flow
 -------------------
@@ -588,8 +589,8 @@ and the workload still offers 12 a row.
 The planned size is about 45,000 synthesized standard cells and about 68,000
 placed, with the eight macros. The estimate of about 31,000 standard cells as
 placed is not met. The synthesized netlist alone has 44,715 cells, 44% above
-it, and the routed design of final-11 holds 68,149, more than twice the
-estimate. The cost array, the greedy matcher and the stream parser with its
+it, and the routed design of final-11 holds 68,149 (67,411 in final-14),
+more than twice the estimate. The cost array, the greedy matcher and the stream parser with its
 register file take 29,019 cells of the count by unit below, and because they
 grow with ``PEAKS``, no allowed value brings them nearer. Placement then adds
 half again, mainly for the grade's transition and fanout limits, the reset pins

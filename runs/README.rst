@@ -319,3 +319,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 67,411 placed, 1,073,905 um2 routed
      - 3,108,700
      - ``final-13.rst``
+   * - Clean build of 4b31b6c (flow inputs of 4ec3f74), release 1.1
+     - GDS, views, sign-off (PASS; floorplan script FAIL on utilization, listed)
+     - +0.0601 (sign-off)
+     - 0
+     - +0.0048 (sign-off)
+     - 0
+     - 0
+     - 44,715 synthesized, 67,411 placed, 1,073,905 um2 routed
+     - 3,108,700
+     - ``final-14.rst``

@@ -2,35 +2,35 @@
 
 `mlt_tracker` labels each ridge peak of a 1,280 x 1,024 sensor row with the laser line (0 to 7) that made it. It predicts each line's column from the previous frame's 3D points under the new inertial pose, gates the row's peaks against those predictions, resolves conflicts with a greedy matcher, and triangulates matched peaks on every eighth row for the next frame. It is one flat block in IHP SG13G2 at 136 MHz, with eight SRAM macros, built to long-life industrial grade (aging derates, tightened transition limits, a double-width clock trunk rule).
 
-Release 1.0 is signed off. The next release designs the clock tree for power, with the RTL frozen: the tree's power at the workload falls from 32.71 to 14.32 mW in its clean build, `runs/final-12.rst`, but that build does not yet sign off, so release 1.1 has not been cut (section Releases).
+Release 1.1 designs the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload falls from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW. Its clean build, `runs/final-14.rst`, gives SIGNOFF PASS. The floorplan check fails on the routed utilization, which the smaller tree lowered to 50.0% on the frozen outline (section Closed and open).
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-12.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
+The picture shows the routed block of `runs/final-14.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
 
 ## Targets and results
 
-The 1.0 column comes from release 1.0's release run, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. `runs/signoff.csv` holds the figures that `signoff --record` wrote in that run. The 1.1 column comes from `runs/final-12.rst`, the clean build of commit 53879a0 with the designed clock tree, which is not a release.
+The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. `runs/signoff.csv` holds the figures that `signoff --record` wrote in that run.
 
-| Target | Required | 1.0 (final-11) | Designed tree (final-12) |
+| Target | Required | 1.0 (final-11) | 1.1 (final-14) |
 |---|---|---|---|
 | Clock tree power at the sustained workload | at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW |
 | Block power at the sustained workload | (recorded) | 62.42 mW | 43.86 mW |
 | Block power at the sensor rate, 64 rows at 332 cycles | (reported) | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW |
-| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,410 placed |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0602 ns, label output (`remaining[6]` to `label_data[47]`) |
+| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) |
 | Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage |
 | Hold buffers in the final database | (reported) | 535 | 444 |
 | Port budgets, constraints, exceptions | per the limits | pass | pass |
 | Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles |
 | Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is now proved too (`runs/mutants-03.rst`) |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) |
 | Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns |
 | Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps |
-| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | **Fail**: 2 of 572 nets, gated configuration trunks with Metal3 at a pin (fixed in the flow since, section Closed and open) |
+| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets |
 | Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | **Fail**: one data net at 0.507 ns (fixed in the flow since) |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns |
 | IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW |
 | DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) |
 | LVS | clean | clean (memories as the kit's black boxes) | clean |
@@ -40,36 +40,36 @@ The 1.0 column comes from release 1.0's release run, `runs/final-11.rst`: the cl
 | Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass |
 | Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL |
 
-The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`.
+The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`, and for 1.1 on final-14.
 
 ## Closed and open
 
 Closed at release 1.0: `signoff` gives SIGNOFF PASS on its release run, and SIGNOFF PASS again under the release bars. On the same routed database the trunk check reports all 574 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the floorplan, skew, scan shift, four-state and feed point scripts pass.
 
-The designed clock tree meets its power target in final-12, with 2,117 tree cells in place of 2,784, and every other target of 1.0 holds except those below. How the tree was designed, and the plans that failed on the way, are in the specification (Clocking and resets) and `runs/cts-power-01.rst`.
+Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst`. On the same routed database the trunk check reports all 572 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, scan shift, four-state and feed point scripts pass. The designed clock tree meets its power target with 2,117 tree cells in place of 2,784, and every other target of 1.0 holds except those below. How the tree was designed, and the plans that failed on the way, are in the specification (Clocking and resets), `runs/cts-power-01.rst`, `runs/final-12.rst` and `runs/final-13.rst`.
 
 Open:
 
-- final-12 does not sign off. One data net, the enable of a configuration shadow's clock gate, reached 0.507 ns after the trunk stage's signal route, whose repair could only upsize a driver that was already the largest of its family. Two gated trunks kept Metal3 at a pin through every repair round. Commits f6516fc and 4ec3f74 changed the trunk stage: it buffers such a net and gives the new nets guides by an incremental global route, takes the trunks that failed again last, and narrows their Metal3 windows. Built again from final-12's ECO database at 4ec3f74 (`runs/final-13.rst`), the trunk stage passed all 572 trunks, the worst data slew fell to 0.4396 ns, and sign-off passed every check but `record`, which still holds 1.0's figures. That run is not a clean build, so release 1.1 still needs one.
-- `floorplan_utilization` in `signoff/pending`: the routed utilization is 50.0%, outside the floorplan check's band of 51 to 53%. The outline stays as frozen at RTL freeze and the check stays as it is.
+- `floorplan_utilization` in `signoff/pending`: the floorplan check fails on a routed utilization of 50.0%, outside its band of 51 to 53%, because the designed tree's cells take 58,700 um2 less than 1.0's. The outline stays as frozen at RTL freeze and the check stays as it is, and nothing is added to fill the core.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `tied_lines` at 1.176 ns, while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
-- Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw). The check passes at 26 of 30 against its bar of 85%. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-02.rst`, and `runs/mutants-03.rst` for survivor 22, the triangulation hold on a sample row's load).
 
 Because these items stay open, the block is not signed off in full.
+
+Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw), and the check passes at 26 of 30 against its bar of 85%. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-02.rst`, and `runs/mutants-03.rst` for survivor 22, the triangulation hold on a sample row's load).
 
 ## Releases
 
 | Release | Commit | Built by | Content |
 |---|---|---|---|
 | 1.0 | c5f87a0 | `runs/final-11.rst`, a clean build of the same flow inputs (commit 15a627e) | The first signed-off block |
-| 1.1 | not cut | | The clock tree designed for power |
+| 1.1 | the commit that records final-14 | `runs/final-14.rst`, a clean build of the same flow inputs (commit 4b31b6c) | The clock tree designed for power |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
 Release 1.0's clean build failed only on the notch row in `signoff/pending`, which had nothing left under it. Commit c5f87a0 removed that row and changed nothing that a flow stage reads. At c5f87a0, on the same build, `make signoff THREADS=8 RECORD=1` rebuilt no stage and gave SIGNOFF PASS, and the release run gave SIGNOFF PASS. Under the release bars the command left the kit's extra DRC rules out, as its note says, and the full deck ran in the sign-off of `make signoff`. The hand-off views of 1.0 are those that `make views` wrote from that build.
 
-Release 1.1 waits for a clean build of the flow inputs of 4ec3f74 or later to pass sign-off. `runs/signoff.csv` stays 1.0's until then.
+Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. The commit that records it changes no flow input, and the two release steps follow at that commit on the same build.
 
 ## RTL freeze
 

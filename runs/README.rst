@@ -329,3 +329,13 @@ corner; clocks are ideal before the clock tree.
      - 44,715 synthesized, 67,411 placed, 1,073,905 um2 routed
      - 3,108,700
      - ``final-14.rst``
+   * - Release steps at ad54aed on final-14's build (``make signoff``, ``--release``)
+     - sign-off only, no stage rebuilt (PASS twice, ``record`` passing; floorplan script FAIL, listed)
+     - +0.0601 (sign-off)
+     - 0
+     - +0.0048 (sign-off)
+     - 0
+     - 0
+     - as final-14
+     - 3,108,700
+     - ``final-14.rst``

@@ -46,7 +46,7 @@ The sensor-rate figures are sign-off's power analysis on each routed, extracted 
 
 Closed at release 1.0: `signoff` gives SIGNOFF PASS on its release run, and SIGNOFF PASS again under the release bars. On the same routed database the trunk check reports all 574 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the floorplan, skew, scan shift, four-state and feed point scripts pass.
 
-Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst`. On the same routed database the trunk check reports all 572 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, scan shift, four-state and feed point scripts pass. The designed clock tree meets its power target with 2,117 tree cells in place of 2,784, and every other target of 1.0 holds except those below. How the tree was designed, and the plans that failed on the way, are in the specification (Clocking and resets), `runs/cts-power-01.rst`, `runs/final-12.rst` and `runs/final-13.rst`.
+Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst`, and on its release run under the release bars. On the same routed database the trunk check reports all 572 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, scan shift, four-state and feed point scripts pass. The designed clock tree meets its power target with 2,117 tree cells in place of 2,784, and every other target of 1.0 holds except those below. How the tree was designed, and the plans that failed on the way, are in the specification (Clocking and resets), `runs/cts-power-01.rst`, `runs/final-12.rst` and `runs/final-13.rst`.
 
 Open:
 
@@ -63,13 +63,13 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench (survivo
 | Release | Commit | Built by | Content |
 |---|---|---|---|
 | 1.0 | c5f87a0 | `runs/final-11.rst`, a clean build of the same flow inputs (commit 15a627e) | The first signed-off block |
-| 1.1 | the commit that records final-14 | `runs/final-14.rst`, a clean build of the same flow inputs (commit 4b31b6c) | The clock tree designed for power |
+| 1.1 | ad54aed | `runs/final-14.rst`, a clean build of the same flow inputs (commit 4b31b6c) | The clock tree designed for power |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
 Release 1.0's clean build failed only on the notch row in `signoff/pending`, which had nothing left under it. Commit c5f87a0 removed that row and changed nothing that a flow stage reads. At c5f87a0, on the same build, `make signoff THREADS=8 RECORD=1` rebuilt no stage and gave SIGNOFF PASS, and the release run gave SIGNOFF PASS. Under the release bars the command left the kit's extra DRC rules out, as its note says, and the full deck ran in the sign-off of `make signoff`. The hand-off views of 1.0 are those that `make views` wrote from that build.
 
-Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. The commit that records it changes no flow input, and the two release steps follow at that commit on the same build.
+Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit ad54aed recorded its figures and documents and changed nothing that a flow stage reads. At ad54aed, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing, with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed). Under the release bars the command left the kit's extra DRC rules out, as it did for 1.0, and the full deck ran in the sign-off of `make signoff`. The hand-off views of 1.1 are those that `make views` wrote from that build.
 
 ## RTL freeze
 

@@ -15,10 +15,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
 
-.PHONY: check bench mutants mutant-proofs units xcheck scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
+.PHONY: check bench mutants mutant-proofs units xcheck gate-activity port-trace scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
 
 # Run the landing checks
-check: cases-check bench units xcheck flow-ci scan-shift
+check: cases-check bench units xcheck gate-activity flow-ci scan-shift
 	@echo "check: all landing checks passed"
 
 # Run the bench, coverage and mutants on the RTL
@@ -38,6 +38,15 @@ units:
 # Check that no control output is unknown after reset
 xcheck:
 	bash scripts/xcheck/run.sh
+
+# Hold each clock gate's enable activity in the workload window to its committed bound
+gate-activity:
+	BUILD=$(BUILD)/activity bash scripts/activity/run.sh --check scripts/activity/gate_bounds.tsv
+
+# Compare the ports with release 1.1's RTL in every bench run, cycle by cycle
+# The gating of release 1.2 changes no port in any cycle. This needs the repository's history, so CI does not run it.
+port-trace:
+	BUILD=$(BUILD)/port_trace bash scripts/port_trace/run.sh ad54aed
 
 # Shift patterns through every scan chain of the stitched database
 scan-shift: $(FLOW_BUILD)/3_2_scan_stitch.odb

@@ -164,3 +164,45 @@ design as released at 1.0.
      - moderate
      - The builder gets a sink buffer setting of its own; the flow's buffers are sized from their own loads; the memory branch's stage delay is measured again on the sized tree; the memory lead stays within 0 to 0.15 ns.
      - Clock skew script's memory lead check on the 1.1 database
+
+Release 1.2
+-----------
+
+The plan for release 1.2, which gates the registers by the activity of the
+row, was read in the same way against the requirements and the design as
+released at 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-17
+     - The 312 memory capture flops load in every cycle, but their DOUT changes only after a read, so an activity count rates them low and they would be gated. The clock stage takes every flop on a DOUT net off its clock and onto the memory's branch ahead of every gate, which leaves the new gate with no load, and the step that gives each gate one buffer stops on an empty load list. The power bound would also count about 1.6 mW as saved that cannot be.
+     - serious
+     - The memory clocks and their capture flops stay ungated on their own branches ahead of every gate, and the power bound leaves them out.
+     - Clock stage log naming all eight branches with their flops; memory lead check of ``scripts/clock_skew.tcl`` (0 to 0.15 ns); equivalence
+   * - DR-18
+     - The mutant check passes at 26 of 30, exactly its bar. A gate enable that is wider than its group's load condition and is held at 1 by a mutant changes no output, and sign-off's own proof gives up after about a minute, as it did for survivors 21, 22 and 25, so the check falls to 25 of 30 and the release fails.
+     - serious
+     - Each enable is its group's own load condition, and a gated register loses its hold mux. The bench, coverage and mutant checks run on the gated RTL before any build. A new survivor is read: an enable wider than its load condition is a design fault and is corrected, and one that changes no output is proved in ``make mutant-proofs``. A survivor that takes the check under its bar is listed, and neither the design nor the draw is changed to remove it.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the gated RTL; CI
+   * - DR-19
+     - ``label_data`` loads on ``~label_valid | label_ready``. With ``label_ready`` kept out of every gate enable and the hold mux removed, a beat offered while ``label_ready`` is low is overwritten by the next line's beat, and registering ``label_ready`` repeats or loses a beat.
+     - moderate
+     - The output stage stays on the free clock. A register further in is gated on an enable from flops only where every extra load writes the value that it then keeps.
+     - Bench runs ``backpressure`` and ``review`` on the RTL and both netlists
+   * - DR-20
+     - A gated register's clock passes three more cells than a free one's. Balancing the gated majority to its own centre leaves the free port registers and the memory branches outside the window (a 1.1 trial reached 0.684 ns against 0.6 ns).
+     - moderate
+     - One arrival window is taken over every register, gated and free. Each gate's feed is hung to its middle, and the memory branches are hung again against it.
+     - ``scripts/clock_skew.tcl`` on the sized and final databases; sign-off's clock check on the port registers
+   * - DR-21
+     - The bound clocks each group only in its load cycles, but each gate's clock pin and feed buffer switch in every cycle. About 150 gates add about 2.5 mW, an eighth of the 19.7 mW target, so a bound without them can read under the target when no gated design can reach it.
+     - moderate
+     - The bound prices each gate's clock pin and feed buffer from the window's instance power, and the smallest group that pays for a gate follows from that price.
+     - The bound against the window power of the first gated build

@@ -157,10 +157,17 @@ module config_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      response_data <= {request_write, error, 14'd0, request_address, 8'd0, result};
-    end
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= {request_write, error, 14'd0, request_address, 8'd0, result};
   end
 
   // Unpack the active set

@@ -95,19 +95,43 @@ module gate_interp (
     end
   end
 
-  // Capture windows as they return
-  always_ff @(posedge clk) begin
-    if (capture_valid[1]) begin
+  // Capture windows as they return, one gated clock per slot
+  // Slots 0 and 1 hold the lower sample row and slots 2 and 3 the upper one, and the slot's low bit is the
+  // line's parity, so macro m returns line 2m or 2m+1.
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic             slot_clk;
+    logic [3:0]       returned_valid;
+    logic [3:0]       stored_valid;
+    logic [3:0][12:0] stored_half;
+    logic [3:0][15:0] stored_centre;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_valid[1] && capture_slot[1] == 2'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       for (int m = 0; m < 4; m++) begin
-        if (!capture_slot[1][1]) begin
-          low_valid[2 * m + capture_slot[1][0]] <= read_data[m][29];
-          low_half[2 * m + capture_slot[1][0]] <= read_data[m][28:16];
-          low_centre[2 * m + capture_slot[1][0]] <= read_data[m][15:0];
-        end else begin
-          high_valid[2 * m + capture_slot[1][0]] <= read_data[m][29] & (band != LastBand);
-          high_half[2 * m + capture_slot[1][0]] <= read_data[m][28:16];
-          high_centre[2 * m + capture_slot[1][0]] <= read_data[m][15:0];
-        end
+        stored_valid[m] <= returned_valid[m];
+        stored_half[m] <= read_data[m][28:16];
+        stored_centre[m] <= read_data[m][15:0];
+      end
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      if (s < 2) begin : g_low
+        assign returned_valid[m] = read_data[m][29];
+        assign low_valid[2 * m + s] = stored_valid[m];
+        assign low_half[2 * m + s] = stored_half[m];
+        assign low_centre[2 * m + s] = stored_centre[m];
+      end else begin : g_high
+        // Drop the upper sample row of the last band
+        assign returned_valid[m] = read_data[m][29] & (band != LastBand);
+        assign high_valid[2 * m + s - 2] = stored_valid[m];
+        assign high_half[2 * m + s - 2] = stored_half[m];
+        assign high_centre[2 * m + s - 2] = stored_centre[m];
       end
     end
   end
@@ -151,7 +175,17 @@ module gate_interp (
   end
 
   // Scale the window differences by the row step
-  always_ff @(posedge clk) begin
+  // Load the step only while computing, because only the line stores read it, one cycle later.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (computing),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     logic signed [16:0] centre_difference;
     logic signed [13:0] half_difference;
     logic signed [20:0] centre_product;

@@ -3,6 +3,7 @@
 module geometry_pipe (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              op_valid,
   output logic              op_ready,     // every second cycle from 16 cycles after an accept, 62 after a compose
   input  logic [1:0]        op_code,      // 0 compose, 1 project, 2 triangulate, 3 ignored
@@ -198,19 +199,38 @@ module geometry_pipe (
   end
 
   // Hold the operands
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      operand <= op_operand[8:0];
-      tag_hold <= op_tag;
-      front_code <= op_code;
-    end
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand <= op_operand[8:0];
+    tag_hold <= op_tag;
+    front_code <= op_code;
   end
 
   // Turn the rings
   // Words 9 to 23 turn by one place a cycle, so each ring offers its words at position 0 in the order that
   // the compose reads them at its odd steps: to and tn in k order from steps 1 and 7, the columns of Ro from
   // step 25. The other readers take the place where their word is at that step.
-  always_ff @(posedge clk) begin
+  // The rings turn only from an accept to the last front step. Every read falls on a front step (T0 and T2
+  // through base_1 at steps 2 and 8, the middle registers at step 16), and the ring has turned in every cycle
+  // since the accept, so each word is found at the same place as on a free clock.
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (accept || front_step != 6'd0),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
     if (accept) begin
       tn_ring[0] <= op_operand[9];
       tn_ring[1] <= op_operand[11];
@@ -332,10 +352,24 @@ module geometry_pipe (
     endcase
   end
 
+  // Clock the multiplier while an operation is in flight
+  // An issue loads the operand registers in its own cycle and the product in the next, and the product is
+  // used in the cycle after that (by the sum, as scaled at back stage 2, as the coordinate at back stages 4, 6
+  // and 8). Front issues fall on steps 1 to 59 and back issues from inverse_done to back stage 6, so both
+  // loads of every issue fall inside this window and the two stages can share the gate.
+  logic multiply_clk;
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (front_step != 6'd0 || back_stage[7:1] != 7'd0 || inverse_done),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
   // Recode the second operand on its way in
   // Inverting every recoded bit negates every Booth digit, which gives the negated product at no cost in the
   // multiply cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     multiplier_a <= issue_a;
     recoded_b <= {issue_b[16], issue_b, 1'b0} ^ {19{micro.negate}};
     base_1 <= micro.base;
@@ -389,7 +423,7 @@ module geometry_pipe (
     {carry_save[16], carry_save[17]} = compress(carry_save[13], carry_save[14], carry_save[15]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiply_clk) begin
     product <= $signed(carry_save[16] + carry_save[17]);
   end
 
@@ -404,10 +438,17 @@ module geometry_pipe (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accumulate_2) begin
-      sum <= product;
-    end
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (accumulate_2),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= product;
   end
 
   // Scale the sum
@@ -417,19 +458,39 @@ module geometry_pipe (
   assign dot_word = dot_fits ? dot_wide[15:0] : {dot_wide[19], {15{!dot_wide[19]}}};
 
   // Keep Xp, the rays and T0
+  logic front_x_load;
+  logic front_x_clk;
+  logic front_y_clk;
+
+  assign front_x_load = (front_step == 6'd8 && front_code == OP_PROJECT)
+                     || (front_step == 6'd6 && front_code == OP_TRIANGULATE)
+                     || (front_step == 6'd14 && front_code == OP_COMPOSE);
+
+  clock_gate u_front_x_gate (
+    .clk         (clk),
+    .enable      (front_x_load),
+    .test_enable (scan_en),
+    .gated_clk   (front_x_clk)
+  );
+
+  always_ff @(posedge front_x_clk) begin
+    front_x <= dot_word;
+  end
+
+  clock_gate u_front_y_gate (
+    .clk         (clk),
+    .enable      (front_step == 6'd10 && front_code == OP_TRIANGULATE),
+    .test_enable (scan_en),
+    .gated_clk   (front_y_clk)
+  );
+
+  always_ff @(posedge front_y_clk) begin
+    front_y <= dot_word;
+  end
+
   always_ff @(posedge clk) begin
     if (front_step == 6'd8 && front_code == OP_PROJECT) begin
-      front_x <= dot_word;
       front_fault <= !dot_fits || operand[2] == 16'd0;
-    end
-    if (ray_step && front_step == 6'd6) begin
-      front_x <= dot_word;
-    end
-    if (ray_step && front_step == 6'd10) begin
-      front_y <= dot_word;
-    end
-    if (front_step == 6'd14 && front_code == OP_COMPOSE) begin
-      front_x <= dot_word;
     end
   end
 
@@ -452,6 +513,7 @@ module geometry_pipe (
   reciprocal u_reciprocal (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (divide_start),
     .divisor  (magnitude),
     .done     (inverse_done),
@@ -461,23 +523,30 @@ module geometry_pipe (
   // Hand the operation to the back
   // A projection carries Xp, fx and cx, a triangulation d, rx and ry. The operands stay held until step 16,
   // the earliest next accept, where the rings hold d at tn place 0, cx at tn place 1 and fx at Ro place 0.
-  always_ff @(posedge clk) begin
-    if (front_step == 6'd16 && (front_code == OP_PROJECT || front_code == OP_TRIANGULATE)) begin
-      middle_triangulate <= front_code == OP_TRIANGULATE;
-      middle_tag <= tag_hold;
-      middle_shift <= 4'd9 - lead;
-      middle_negative <= dot_word[15];
-      if (front_code == OP_TRIANGULATE) begin
-        middle_a <= tn_ring[0];
-        middle_b <= front_x;
-        middle_c <= front_y;
-        middle_fault <= plane_fault;
-      end else begin
-        middle_a <= front_x;
-        middle_b <= ro_ring[0];
-        middle_c <= tn_ring[1];
-        middle_fault <= front_fault || depth_fault;
-      end
+  logic middle_clk;
+
+  clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (front_step == 6'd16 && (front_code == OP_PROJECT || front_code == OP_TRIANGULATE)),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_triangulate <= front_code == OP_TRIANGULATE;
+    middle_tag <= tag_hold;
+    middle_shift <= 4'd9 - lead;
+    middle_negative <= dot_word[15];
+    if (front_code == OP_TRIANGULATE) begin
+      middle_a <= tn_ring[0];
+      middle_b <= front_x;
+      middle_c <= front_y;
+      middle_fault <= plane_fault;
+    end else begin
+      middle_a <= front_x;
+      middle_b <= ro_ring[0];
+      middle_c <= tn_ring[1];
+      middle_fault <= front_fault || depth_fault;
     end
   end
 
@@ -505,14 +574,28 @@ module geometry_pipe (
     end
   end
 
+  // Hold the operation for the back products
+  logic back_clk;
+
+  clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (back_stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_triangulate <= middle_triangulate;
+    back_negative <= middle_negative;
+    back_tag <= middle_tag;
+    back_c <= middle_c;
+    scaled_hold <= scaled[15:0];
+  end
+
+  // Collect the faults
   always_ff @(posedge clk) begin
     if (back_stage[2]) begin
-      back_triangulate <= middle_triangulate;
-      back_negative <= middle_negative;
-      back_tag <= middle_tag;
-      back_c <= middle_c;
       back_fault <= middle_fault || scaled_bad;
-      scaled_hold <= scaled[15:0];
     end else if ((back_stage[4] || back_stage[6]) && back_triangulate) begin
       back_fault <= back_fault || coordinate_bad;
     end
@@ -528,52 +611,86 @@ module geometry_pipe (
   // Write the result words
   // A compose writes T0 and T2 at step 26, after the result of the operation before it has left, then each
   // row of M as it completes.
-  always_ff @(posedge clk) begin
-    if (front_code == OP_COMPOSE) begin
-      case (front_step)
-        6'd26: begin
-          res_word[6] <= front_x;
-          res_word[7] <= dot_word;
-          res_tag <= tag_hold;
-          res_code <= OP_COMPOSE;
-        end
-        6'd32:   res_word[0] <= dot_word;
-        6'd38:   res_word[1] <= dot_word;
-        6'd44:   res_word[2] <= dot_word;
-        6'd50:   res_word[3] <= dot_word;
-        6'd56:   res_word[4] <= dot_word;
-        6'd62:   res_word[5] <= dot_word;
-        default: ;
-      endcase
-    end
+  logic             project_write;
+  logic             triangulate_write;
+  logic [5:0]       word_load;
+  logic [5:0][15:0] word_next;
+  logic [1:0][15:0] translation;
+  logic             result_clk;
 
-    if (back_stage[4] && !back_triangulate) begin
-      res_word <= '0;
-      res_word[0] <= project_fault ? 16'd0 : coordinate[15:0];
-      res_word[1] <= {15'd0, !project_fault};
-      res_tag <= back_tag;
-      res_code <= OP_PROJECT;
-    end
+  assign project_write = back_stage[4] && !back_triangulate;
+  assign triangulate_write = back_stage[8] && back_triangulate;
 
-    if (back_stage[4] && back_triangulate) begin
-      res_word[0] <= coordinate[15:0];
-    end
+  // Decode the word loads
+  // A good triangulation keeps words 0 and 1 from back stages 4 and 6, so its end loads them only on a fault.
+  always_comb begin
+    word_load[0] = (front_code == OP_COMPOSE && front_step == 6'd32) || project_write
+                || (back_stage[4] && back_triangulate) || (triangulate_write && triangulate_fault);
+    word_load[1] = (front_code == OP_COMPOSE && front_step == 6'd38) || project_write
+                || (back_stage[6] && back_triangulate) || (triangulate_write && triangulate_fault);
+    word_load[2] = (front_code == OP_COMPOSE && front_step == 6'd44) || project_write || triangulate_write;
+    word_load[3] = (front_code == OP_COMPOSE && front_step == 6'd50) || project_write || triangulate_write;
+    word_load[4] = (front_code == OP_COMPOSE && front_step == 6'd56) || project_write || triangulate_write;
+    word_load[5] = (front_code == OP_COMPOSE && front_step == 6'd62) || project_write || triangulate_write;
+  end
 
-    if (back_stage[6] && back_triangulate) begin
-      res_word[1] <= coordinate[15:0];
-    end
-
-    if (back_stage[8] && back_triangulate) begin
-      res_word <= '0;
-      if (!triangulate_fault) begin
-        res_word[0] <= res_word[0];
-        res_word[1] <= res_word[1];
-        res_word[2] <= coordinate[15:0];
-      end
-      res_tag <= back_tag;
-      res_code <= OP_TRIANGULATE;
+  // Select the word values
+  always_comb begin
+    word_next = '0;
+    if (triangulate_write) begin
+      word_next[2] = triangulate_fault ? 16'd0 : coordinate[15:0];
+    end else if (back_triangulate && (back_stage[4] || back_stage[6])) begin
+      word_next[0] = coordinate[15:0];
+      word_next[1] = coordinate[15:0];
+    end else if (project_write) begin
+      word_next[0] = project_fault ? 16'd0 : coordinate[15:0];
+      word_next[1] = {15'd0, !project_fault};
+    end else begin
+      word_next = {6{dot_word}};
     end
   end
+
+  for (genvar w = 0; w < 6; w++) begin : g_word
+    logic        word_clk;
+    logic [15:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load[w]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored <= word_next[w];
+    end
+
+    assign res_word[w] = stored;
+  end
+
+  // Write T0, T2, the tag and the code
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      ((front_code == OP_COMPOSE && front_step == 6'd26) || project_write || triangulate_write),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (project_write || triangulate_write) begin
+      translation <= '0;
+      res_tag <= back_tag;
+      res_code <= triangulate_write ? OP_TRIANGULATE : OP_PROJECT;
+    end else begin
+      translation[0] <= front_x;
+      translation[1] <= dot_word;
+      res_tag <= tag_hold;
+      res_code <= OP_COMPOSE;
+    end
+  end
+
+  assign res_word[6] = translation[0];
+  assign res_word[7] = translation[1];
 
   // Signal the result
   always_ff @(posedge clk or negedge rst_n) begin

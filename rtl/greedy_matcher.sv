@@ -5,6 +5,7 @@ module greedy_matcher #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        start,
   input  logic [PEAKS-1:0][7:0]       bid,
   input  logic [PEAKS-1:0][7:0][12:0] cost,
@@ -57,6 +58,7 @@ module greedy_matcher #(
   reaches_t                     reaches_second;
   logic [COST_BITS-1:SECOND_LOW]  round_minimum;
 
+  logic                         carry_clk;
   logic                         working;
   logic                         first_cycle;
   logic                         second_cycle;
@@ -306,9 +308,18 @@ module greedy_matcher #(
   assign finishing = (first_cycle & ~any_candidate) | (third_cycle & (round == LAST_ROUND));
 
   // Carry a round between its cycles
-  // These registers load every cycle without an enable, because each is read
-  // only in the cycle right after the one that wrote it.
-  always_ff @(posedge clk) begin
+  // Each carry is read only in the cycle right after the one that wrote it,
+  // and only busy cycles use what they read, so the carries load while the
+  // matcher works. The late line selection of a round's first cycle reads
+  // older carries, but no kept result depends on it.
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (working),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
     alive_first <= digit[FIRST_END].alive_exit;
     active_first <= digit[FIRST_END].lines.active_entry;
     reaches_first <= digit[FIRST_END].line_reaches;
@@ -395,13 +406,25 @@ module greedy_matcher #(
   // on, so the late winner one-hot stays off the enables of these registers.
   // The winner's own least digits equal the round's, so the low bits come
   // from each line's own minimum.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LINES; l++) begin
-      if (third_cycle & ~line_matched[l]) begin
-        line_peak[l] <= first_rank[l];
-        line_cost[l] <= {round_minimum, line_minimum[l]};
-      end
+  for (genvar l = 0; l < LINES; l++) begin : g_line
+    logic                 line_clk;
+    logic [3:0]           stored_peak;
+    logic [COST_BITS-1:0] stored_cost;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (third_cycle & ~line_matched[l]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      stored_peak <= first_rank[l];
+      stored_cost <= {round_minimum, line_minimum[l]};
     end
+
+    assign line_peak[l] = stored_peak;
+    assign line_cost[l] = stored_cost;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module label_output (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 row_load,
   input  logic [9:0]           row_number,
   input  logic [7:0]           row_tracked,
@@ -20,6 +21,7 @@ module label_output (
   input  logic [63:0]          packet_data,
   output logic                 packet_space,
   output logic                 emit_label,
+  output logic [7:0]           emit_select,
   output logic [2:0]           emit_line,
   output logic [15:0]          emit_column,
   output logic                 row_done,
@@ -66,6 +68,7 @@ module label_output (
   assign read_bank = held_row_bank;
   assign read_rank = held_rank[line];
   assign emit_label = row_active & advance & (remaining != 8'd0);
+  assign emit_select = lowest;
   assign emit_line = line;
   assign emit_column = read_peak[31:16];
   assign row_done = row_active & advance & (remaining_after == 8'd0);
@@ -86,14 +89,21 @@ module label_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_load) begin
-      held_row <= row_number;
-      held_tracked <= row_tracked;
-      held_row_bank <= row_bank;
-      held_rank <= line_peak;
-      held_cost <= line_cost;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_row <= row_number;
+    held_tracked <= row_tracked;
+    held_row_bank <= row_bank;
+    held_rank <= line_peak;
+    held_cost <= line_cost;
   end
 
   // Queue one marker or configuration response
@@ -107,10 +117,17 @@ module label_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_push) begin
-      queue_entry <= {packet_tag, packet_data};
-    end
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (packet_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_entry <= {packet_tag, packet_data};
   end
 
   // Load the output register

@@ -209,6 +209,7 @@ module mlt_tracker #(
   geometry_pipe u_geometry_pipe (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .op_valid   (op_valid),
     .op_ready   (op_ready),
     .op_code    (op_code),
@@ -265,6 +266,7 @@ module mlt_tracker #(
   ) u_cost_array (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (cost_start),
     .peak_valid  (match_valid),
     .peak_column (match_column),
@@ -281,6 +283,7 @@ module mlt_tracker #(
   ) u_greedy_matcher (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (cost_valid),
     .bid          (bid),
     .cost         (cost),
@@ -302,6 +305,7 @@ module mlt_tracker #(
   logic [63:0]            marker_data;
   logic                   packet_space;
   logic                   emit_label;
+  logic [7:0]             emit_select;
   logic [2:0]             emit_line;
   logic [15:0]            emit_column;
   logic                   row_done;
@@ -309,6 +313,7 @@ module mlt_tracker #(
   label_output u_label_output (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .row_load     (row_load),
     .row_number   (load_row),
     .row_tracked  (load_tracked),
@@ -326,6 +331,7 @@ module mlt_tracker #(
     .packet_data  (marker_push ? marker_data : response_data),
     .packet_space (packet_space),
     .emit_label   (emit_label),
+    .emit_select  (emit_select),
     .emit_line    (emit_line),
     .emit_column  (emit_column),
     .row_done     (row_done),
@@ -380,6 +386,7 @@ module mlt_tracker #(
     .label_row_active  (label_row_active),
     .label_read_bank   (read_bank),
     .emit_label        (emit_label),
+    .emit_select       (emit_select),
     .emit_line         (emit_line),
     .emit_column       (emit_column),
     .row_done          (row_done),

@@ -3,6 +3,7 @@
 module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] divisor,    // any nonzero value, taken with start
   output logic        done,       // 16 cycles after start, while the quotient is valid
@@ -47,14 +48,38 @@ module reciprocal (
   assign trial = {remainder, 1'b0} - {1'b0, divisor_hold};
   assign fits = !trial[16];
 
+  // Hold the divisor
+  logic divisor_clk;
+
+  clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_hold <= divisor;
+  end
+
   // Take one quotient bit a cycle
   // Dividing 2^31 by the normalized divisor starts from the remainder 2^15. Scaling the divisor and that
   // remainder down together leaves every comparison unchanged, so the remainder starts at the divisor's
   // leading one and no shifter is needed. A normalized divisor of 32768 keeps the remainder equal to the
   // divisor, so every bit comes out 1 and the quotient saturates at 65535 as it must.
-  always_ff @(posedge clk) begin
+  // The remainder and the quotient bits are clocked only from start to done. The quotient is read only at
+  // done, and each of its bits was taken in one of those cycles.
+  logic divide_clk;
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
-      divisor_hold <= divisor;
       remainder <= leading_one;
     end else begin
       remainder <= fits ? trial[15:0] : {remainder[14:0], 1'b0};

@@ -36,6 +36,7 @@ module track_sequencer #(
   input  logic              label_row_active,
   input  logic              label_read_bank,
   input  logic              emit_label,
+  input  logic [7:0]        emit_select,
   input  logic [2:0]        emit_line,
   input  logic [15:0]       emit_column,
   input  logic              row_done,
@@ -371,10 +372,18 @@ module track_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_state == 2'd2) begin
-      operand_point <= point_read_data[read_line[2:1]];
-    end
+  // Capture the point from its wrapper register
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (read_state == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_point <= point_read_data[read_line[2:1]];
   end
 
   // Triangulation of a matched sample row
@@ -433,10 +442,27 @@ module track_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (triangulation_collect && emit_label) begin
-      triangulation_column[emit_line] <= emit_column;
+  // Keep each line's column as its label leaves
+  // The gate opens while line l is the next to leave, whether or not label_ready takes it. The row's bank
+  // and ranks are held while it is active and the bank lock stops inserts into it, so every extra load
+  // writes the column that the load at the accepted beat writes.
+  for (genvar l = 0; l < 8; l++) begin : g_column
+    logic column_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (triangulation_collect & emit_select[l]),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    logic [15:0] stored_column;
+
+    always_ff @(posedge column_clk) begin
+      stored_column <= emit_column;
     end
+
+    assign triangulation_column[l] = stored_column;
   end
 
   // Choose the next geometry operation and keep it until taken
@@ -527,10 +553,17 @@ module track_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      result_word <= res_word[2:0];
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_word <= res_word[2:0];
   end
 
   // Point memory port

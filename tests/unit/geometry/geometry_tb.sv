@@ -57,6 +57,7 @@ module geometry_tb;
   geometry_pipe dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .op_valid   (op_valid),
     .op_ready   (op_ready),
     .op_code    (op_code),

@@ -23,6 +23,7 @@ module reciprocal_tb;
   reciprocal dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .start    (start),
     .divisor  (divisor),
     .done     (done),

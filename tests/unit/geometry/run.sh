@@ -16,9 +16,19 @@ done
 mkdir -p "$build"
 cd "$root"
 
+# Model the clock-gate cell, because Verilator cannot read the kit's primitives
+cat > "$build/sg13g2_slgcp_1.v" <<'MODEL'
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+MODEL
+gating=("$build/sg13g2_slgcp_1.v" rtl/clock_gate.sv)
+
 # Lint the RTL
 echo "run: linting reciprocal and geometry_pipe"
-verilator --lint-only -Wall --top-module geometry_pipe rtl/reciprocal.sv rtl/geometry_pipe.sv
+verilator --lint-only -Wall --top-module geometry_pipe "${gating[@]}" rtl/reciprocal.sv rtl/geometry_pipe.sv
 
 # Write the vectors
 echo "run: writing $count operations per op code"
@@ -57,10 +67,10 @@ run_bench() {
 passed=0
 failed=0
 
-build_bench reciprocal_tb rtl/reciprocal.sv "$here/reciprocal_tb.sv"
+build_bench reciprocal_tb "${gating[@]}" rtl/reciprocal.sv "$here/reciprocal_tb.sv"
 run_bench reciprocal_tb reciprocal
 
-build_bench geometry_tb rtl/reciprocal.sv rtl/geometry_pipe.sv "$here/geometry_tb.sv"
+build_bench geometry_tb "${gating[@]}" rtl/reciprocal.sv rtl/geometry_pipe.sv "$here/geometry_tb.sv"
 run_bench geometry_tb geometry "+vectors=$build/operations.hex" "+count=$operations"
 
 echo "$passed passed, $failed failed"

@@ -22,7 +22,7 @@ mkdir -p "$build"
 echo "timing: synthesizing geometry_pipe"
 cat > "$build/synth.ys" <<YOSYS
 read_liberty -lib $liberty
-read_slang $root/rtl/reciprocal.sv $root/rtl/geometry_pipe.sv --top geometry_pipe
+read_slang $root/rtl/clock_gate.sv $root/rtl/reciprocal.sv $root/rtl/geometry_pipe.sv --top geometry_pipe
 hierarchy -check -top geometry_pipe
 synth -top geometry_pipe -flatten -noabc
 opt -purge

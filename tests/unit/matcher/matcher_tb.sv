@@ -42,11 +42,14 @@ module matcher_tb #(
   logic [7:0]                  line_matched;
   logic [7:0][3:0]             line_peak;
   logic [7:0][12:0]            line_cost;
+  logic                        scan_en;
+
+  assign scan_en = 1'b0;
 
   cost_array #(.PEAKS(PEAKS)) costs (.*);
 
   greedy_matcher #(.PEAKS(PEAKS)) matcher (
-    .clk, .rst_n, .start(cost_valid), .bid, .cost,
+    .clk, .rst_n, .scan_en, .start(cost_valid), .bid, .cost,
     .busy, .done, .line_matched, .line_peak, .line_cost
   );
 

@@ -4,7 +4,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="$root/build/unit_matcher"
-sources=("$root/rtl/cost_array.sv" "$root/rtl/greedy_matcher.sv" "$root/tests/unit/matcher/matcher_tb.sv")
+sources=("$root/tests/unit/top_smoke/sg13g2_slgcp_1.v" "$root/rtl/clock_gate.sv"
+         "$root/rtl/cost_array.sv" "$root/rtl/greedy_matcher.sv" "$root/tests/unit/matcher/matcher_tb.sv")
 variants=(12 10 16)
 declare -A rows=([12]=100000 [10]=20000 [16]=10000)
 declare -A unroll=([12]=64 [10]=64 [16]=8)

@@ -37,11 +37,14 @@ module matcher_timing_top #(
   logic                        cost_valid;
   logic [PEAKS-1:0][7:0]       bid;
   logic [PEAKS-1:0][7:0][12:0] cost;
+  logic                        scan_en;
+
+  assign scan_en = 1'b0;
 
   cost_array #(.PEAKS(PEAKS)) costs (.*);
 
   greedy_matcher #(.PEAKS(PEAKS)) matcher (
-    .clk, .rst_n, .start(cost_valid), .bid, .cost,
+    .clk, .rst_n, .scan_en, .start(cost_valid), .bid, .cost,
     .busy, .done, .line_matched, .line_peak, .line_cost
   );
 endmodule
@@ -58,7 +61,8 @@ CONSTR
 # abc knows no derate.
 echo "timing: synthesizing cost_array and greedy_matcher at PEAKS=$peaks"
 cat > "$build/synth.ys" <<YOSYS
-read_slang $root/rtl/cost_array.sv $root/rtl/greedy_matcher.sv $build/matcher_timing_top.sv --top matcher_timing_top
+read_liberty -lib $liberty
+read_slang $root/rtl/clock_gate.sv $root/rtl/cost_array.sv $root/rtl/greedy_matcher.sv $build/matcher_timing_top.sv --top matcher_timing_top
 hierarchy -top matcher_timing_top
 synth -flatten -top matcher_timing_top
 rename -wire -suffix _reg t:\$_*DFF*
@@ -76,7 +80,8 @@ grep -q "Chip area" "$build/synth.log" || { echo "FAIL: synthesis gave no statis
 # Count the cost array alone with the same mapping
 echo "timing: counting cost_array alone"
 cat > "$build/count.ys" <<YOSYS
-read_slang $root/rtl/cost_array.sv --top cost_array -G PEAKS=$peaks
+read_liberty -lib $liberty
+read_slang $root/rtl/clock_gate.sv $root/rtl/cost_array.sv --top cost_array -G PEAKS=$peaks
 synth -flatten -top cost_array
 dfflibmap -liberty $liberty -dont_use sg13g2_dfrbp_2
 abc -D 6600 -constr $build/abc.constr -liberty $liberty

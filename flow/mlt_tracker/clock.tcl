@@ -151,7 +151,9 @@ foreach inst [$block getInsts] {
 # Feed each clock gate from a buffer beside it
 # The global router keeps to the clock layers only the clock nets that reach no register clock pin, and it
 # counts a clock gate's clock pin as one. With a buffer beside each gate, the tree net above it reaches buffers
-# only and stays on Metal4 and Metal5.
+# only and stays on Metal4 and Metal5. The feed switches in every cycle and drives one gate pin, so it starts
+# at the smallest size and the sizing stage enlarges it only where its load needs it.
+set feed_buffer [lindex $clock_sizes 0]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -160,7 +162,7 @@ foreach inst [$block getInsts] {
     set gate_net [odb::dbNet_create $block $name]
     $gate_net setSigType CLOCK
     lassign [$inst getLocation] x y
-    add_clock_buffer ${name}_buffer $clock_leaf_buffer $tree_net $gate_net $x $y
+    add_clock_buffer ${name}_buffer $feed_buffer $tree_net $gate_net $x $y
     $clock_pin disconnect
     $clock_pin connect $gate_net
 }

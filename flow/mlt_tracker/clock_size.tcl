@@ -117,16 +117,48 @@ proc register_gate {iterm} {
     return ""
 }
 
-# Balance each clock gate's registers against the free ones
-# The tree builder balances the clock gates against its own estimate of the register tree, which the sizing
-# above has changed, and it delays some gates through chains of its delay buffers. Each gate's feed buffer is
-# therefore hung again on the free tree net nearest in time to where the gate's registers meet the middle of the
-# free registers' window, weighing 2,000 um of wire as 1 ns. A gate within 0.05 ns of that stays where it is. The
-# registers and the free nets are timed once, before any gate moves, because one more small load hardly moves them.
-sta::worst_slack_cmd max
-foreach port {clk_core clk_pose} {
+# Hang a feed buffer's input again on the open tree net nearest in time
+# The buffer's loads should arrive the given error earlier. A net within 0.05 ns of that, or none closer than
+# where the buffer hangs now, leaves it in place. Distance counts 2,000 um of wire as 1 ns.
+proc move_feed {feed_buffer error open_nets label} {
+    global dbu grade_fanout
+    if {abs($error) <= 0.05} { return 0 }
+    set input [$feed_buffer findITerm A]
+    set input_time [clock_arrival $input]
+    if {$input_time eq ""} { error "no clock reaches [$feed_buffer getName]" }
+    set wanted [expr {$input_time - $error}]
+    lassign [$feed_buffer getLocation] feed_x feed_y
+    set best ""
+    set best_cost [expr {abs($error)}]
+    set own [[$feed_buffer findITerm X] getNet]
+    foreach entry $open_nets {
+        lassign $entry net time x y
+        if {$net eq $own || [llength [net_loads $net]] >= $grade_fanout} continue
+        set distance [expr {double(abs($x - $feed_x) + abs($y - $feed_y)) / $dbu}]
+        set cost [expr {abs($time - $wanted) + $distance / 2000.0}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    if {$best eq "" || $best eq [$input getNet]} { return 0 }
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    estimate_pin_nets $feed_buffer
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} { estimate_pin_nets [$iterm getInst] }
+    }
+    puts [format "clock: moved the feed of %s (%.3f ns from the centre) from %s to %s" $label $error [$old getName] [$best getName]]
+    return 1
+}
+
+# Return the arrivals of a port's registers: free ones as a list, gated ones by gate
+proc register_arrivals {port} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
     set free {}
-    set gated {}
+    set gated [dict create]
     set port_nets {}
     foreach net [clock_network $port] { dict set port_nets $net 1 }
     foreach inst [$block getInsts] {
@@ -143,12 +175,13 @@ foreach port {clk_core clk_pose} {
             dict lappend gated [$gate getName] $time
         }
     }
-    set free [lsort -real $free]
-    set centre [expr {([lindex $free 0] + [lindex $free end]) / 2.0}]
-    puts [format "clock: free registers of %s arrive at %.3f to %.3f ns" $port [lindex $free 0] [lindex $free end]]
+    return [list $free $gated]
+}
 
-    # List the free nets with room for one more load
-    # A net that feeds a clock gate is left out, so that no feed can come to hang on another gate's feed
+# Return the free tree nets of a port with room for one more load, with their driver's arrival and place
+# A net that feeds a clock gate is left out, so that no feed can come to hang on another gate's feed.
+proc open_tree_nets {port} {
+    global grade_fanout
     set open_nets {}
     foreach net [ungated_nets $port] {
         if {[llength [net_loads $net]] >= $grade_fanout} continue
@@ -165,46 +198,75 @@ foreach port {clk_core clk_pose} {
             }
         }
     }
+    return $open_nets
+}
 
+# Return the middle of the window over every register, free and gated
+proc window_centre {free gated} {
+    set times $free
+    dict for {name group} $gated { lappend times {*}$group }
+    set times [lsort -real $times]
+    return [list [lindex $times 0] [lindex $times end] [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]]
+}
+
+# Print the window of the free registers and of each gated group's mean
+proc report_window {port free gated when} {
+    set free [lsort -real $free]
+    set means {}
+    dict for {name group} $gated {
+        lappend means [expr {[tcl::mathop::+ {*}$group] / double([llength $group])}]
+    }
+    set means [lsort -real $means]
+    lassign [window_centre $free $gated] earliest latest centre
+    puts [format "clock: %s registers of %s arrive at %.3f to %.3f ns: %d free at %.3f to %.3f, %d gates with means at %.3f to %.3f" \
+        $when $port $earliest $latest [llength $free] [lindex $free 0] [lindex $free end] [llength $means] [lindex $means 0] [lindex $means end]]
+}
+
+# Balance every register group in one window
+# Most registers sit behind clock gates, and a gated register's clock passes the gate's feed buffer, the gate
+# and its buffer more than a free one's. The tree builder balances the gates against its own estimate of the
+# register tree, which the sizing above has changed. One window is therefore taken over every register, gated
+# and free, and each gate's feed buffer is hung again on the free tree net nearest in time to where the gate's
+# registers meet the middle of that window. The memory branches are then hung again against the same window,
+# so that the port registers, the capture flops and the gated groups share it. The registers and the free nets
+# are timed once before each of the two steps, because one more small load hardly moves them.
+sta::worst_slack_cmd max
+foreach port {clk_core clk_pose} {
+    lassign [register_arrivals $port] free gated
+    lassign [window_centre $free $gated] earliest latest centre
+    report_window $port $free $gated "before balancing,"
+    set open_nets [open_tree_nets $port]
     dict for {name times} $gated {
         set gate [$block findInst $name]
         set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-        set error [expr {$mean - $centre}]
-        if {abs($error) <= 0.05} continue
-        set feed [[[$gate findITerm CLK] getNet] getITerms]
         set feed_buffer ""
-        foreach iterm $feed {
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set feed_buffer [$iterm getInst] }
         }
         if {$feed_buffer eq "" || ![string match sg13g2_buf_* [[$feed_buffer getMaster] getName]]} continue
-        set input [$feed_buffer findITerm A]
-        set input_time [clock_arrival $input]
-        if {$input_time eq ""} { error "no clock reaches [$feed_buffer getName]" }
-        set wanted [expr {$input_time - $error}]
-        lassign [$feed_buffer getLocation] feed_x feed_y
-        set best ""
-        set best_cost [expr {abs($error)}]
-        set own [[$feed_buffer findITerm X] getNet]
-        foreach entry $open_nets {
-            lassign $entry net time x y
-            if {$net eq $own || [llength [net_loads $net]] >= $grade_fanout} continue
-            set distance [expr {double(abs($x - $feed_x) + abs($y - $feed_y)) / $dbu}]
-            set cost [expr {abs($time - $wanted) + $distance / 2000.0}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $net
-            }
-        }
-        if {$best eq "" || $best eq [$input getNet]} continue
-        set old [$input getNet]
-        $input disconnect
-        $input connect $best
-        estimate_pin_nets $feed_buffer
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal]} { estimate_pin_nets [$iterm getInst] }
-        }
-        puts [format "clock: moved the feed of %s (%.3f ns from the centre) from %s to %s" $name $error [$old getName] [$best getName]]
+        move_feed $feed_buffer [expr {$mean - $centre}] $open_nets $name
     }
+}
+
+# Hang each memory branch again in the new window
+foreach memory [memory_instances] {
+    set memory_name [string map {.u_ram ""} [$memory getName]]
+    set branch_buffer [$block findInst clock_branch_buffer_$memory_name]
+    if {$branch_buffer eq "NULL"} { error "no branch buffer for [$memory getName]" }
+    lassign [register_arrivals clk_core] free gated
+    lassign [window_centre $free $gated] earliest latest centre
+    set times {}
+    foreach flop [capture_flops $memory] {
+        set time [clock_arrival [$flop findITerm CLK]]
+        if {$time eq ""} { error "no clock reaches [$flop getName]" }
+        lappend times $time
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    move_feed $branch_buffer [expr {$mean - $centre}] [open_tree_nets clk_core] [$memory getName]
+}
+foreach port {clk_core clk_pose} {
+    lassign [register_arrivals $port] free gated
+    report_window $port $free $gated "after balancing,"
 }
 
 # Remove the buffers left driving nothing

@@ -81,6 +81,8 @@ signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
 	run clock_trunks $(OPENROAD) -db $(FINAL_DB) scripts/clock_trunks.tcl; \
 	run clock_tree_typical env CLOCK_TREE_CORNER=typical $(OPENROAD) -db $(FINAL_DB) scripts/clock_tree.tcl; \
 	run clock_tree_slow env CLOCK_TREE_CORNER=slow $(OPENROAD) -db $(FINAL_DB) scripts/clock_tree.tcl; \
+	run gate_timing_fast env GATE_TIMING_CORNER=fast $(OPENROAD) -db $(FINAL_DB) scripts/gate_timing.tcl; \
+	run gate_timing_slow env GATE_TIMING_CORNER=slow $(OPENROAD) -db $(FINAL_DB) scripts/gate_timing.tcl; \
 	run floorplan $(OPENROAD) -db $(FINAL_DB) scripts/check_floorplan.tcl; \
 	run scan_shift bash scripts/scan_shift/run.sh $(FINAL_DB); \
 	run xcheck bash scripts/xcheck/run.sh; \

@@ -10,7 +10,7 @@ if [ "${1:-}" = "--controls" ]; then
   controls=1
   shift
 fi
-proofs="${*:-request_sync booth_digit low_centre triangulation_hold}"
+proofs="${*:-request_sync booth_digit triangulation_hold word_load}"
 
 # Check the tools
 for tool in yosys sby yosys-abc python3; do
@@ -41,6 +41,15 @@ prepare() {
   done
 }
 
+# Write every clock gate in the copies as the load enable that it implements
+# The rewritten copies load as the gated RTL does with scan_en low, so they model the functional mode only.
+enables() {
+  local file
+  for file in "$@"; do
+    python3 "$here/gates_as_enables.py" "$work/$file.sv" || return 1
+  done
+}
+
 # Build the model and prove it with ABC, after signal correspondence has merged the registers that both copies share
 abc_prove() {
   local script=$1
@@ -60,10 +69,10 @@ verdict() {
   local name=$1
   local expected=$2
   if [ "$got" = "$expected" ]; then
-    echo "proof $name: $got as expected"
+    echo "proof $name: $got as expected, $((SECONDS - started)) s"
     passed=$((passed + 1))
   else
-    echo "proof $name: $got, expected $expected, see $work"
+    echo "proof $name: $got, expected $expected, $((SECONDS - started)) s, see $work"
     failed=$((failed + 1))
   fi
 }
@@ -92,11 +101,14 @@ request_sync() {
   verdict "request_sync_$label" "$expected"
 }
 
-# Mutant 21: Booth digit 111 marked negative in the third multiplier row
+# Mutant 23: Booth digit 111 marked negative in the third multiplier row
+# The registers are cut, so the gates only set which register inputs are compared. Written as load
+# enables, each compared input is the register's next state.
 booth_digit() {
   local label=$1
   local expected=$2
   prepare "booth_digit_$label" reciprocal geometry_pipe
+  enables reciprocal geometry_pipe
   cp "$here/booth_digit.ys" "$here/booth_prepare.ys" "$work/"
   cp "$work/geometry_pipe.sv" "$work/geometry_pipe_mutant.sv"
   local change="(digit[0] && i != 2)"
@@ -111,53 +123,86 @@ booth_digit() {
   verdict "booth_digit_$label" "$expected"
 }
 
-# Mutant 25: bit 1 of line 6's lower centre inverted at each upper capture
-low_centre() {
-  local label=$1
-  local expected=$2
-  prepare "low_centre_$label" gate_interp
-  cp "$here/low_centre.ys" "$here/low_centre_proof.sv" "$here/clock_gate_open.sv" "$work/"
-  sed -e 's/^module gate_interp (/module gate_interp_mutant (/' "$work/gate_interp.sv" > "$work/gate_interp_mutant.sv"
-  local condition="capture_slot[1][1]"
-  [ "$label" = control ] && condition="capture_slot[1] == 2'd2"
-  edit "$work/gate_interp_mutant.sv" \
-    $'          high_centre[2 * m + capture_slot[1][0]] <= read_data[m][15:0];\n        end\n      end\n' \
-    $'          high_centre[2 * m + capture_slot[1][0]] <= read_data[m][15:0];\n        end\n      end\n'"      if ($condition) begin"$'\n        low_centre[6][1] <= ~low_centre[6][1];\n      end\n'
-  # Write the line registers' clock gate as the load enable that it implements, in both copies.
-  # The model then has one clock, and an open gate would compare windows in cycles that never load.
-  for file in gate_interp.sv gate_interp_mutant.sv; do
-    edit "$work/$file" "    always_ff @(posedge line_clk) begin" \
-      "    always_ff @(posedge clk) if (step_valid && step_line == 3'(l)) begin"
-  done
-  echo "run: lower centre, $label"
-  abc_prove low_centre.ys
-  verdict "low_centre_$label" "$expected"
-}
-
-# Mutant 22: the triangulation term of row_load stuck at 0
+# Mutant 24: the triangulation term of row_load stuck at 0
 # The mutant run proves on the unchanged RTL that the term is 0 whenever the rest of row_load is 1,
 # which holds whichever uses of row_load the mutant reaches.
 triangulation_hold() {
   local label=$1
   local expected=$2
   prepare "triangulation_hold_$label" reciprocal geometry_pipe peak_parser track_sequencer
-  cp "$here/triangulation_hold.ys" "$here/triangulation_hold_proof.sv" "$here/clock_gate_open.sv" "$work/"
+  cp "$here/triangulation_hold.ys" "$here/triangulation_hold_proof.sv" "$work/"
   # Let a sample row fill while the one before it still triangulates
   if [ "$label" = control ]; then
     edit "$work/track_sequencer.sv" \
       $'  assign pace_hold = (match_busy & (pace_count != 6\'d0))\n                   | ((window_row[2:0] == 3\'d0) & triangulation_busy);' \
       $'  assign pace_hold = match_busy & (pace_count != 6\'d0);'
   fi
+  enables reciprocal geometry_pipe track_sequencer
   echo "run: triangulation hold, $label"
   abc_prove triangulation_hold.ys
   verdict "triangulation_hold_$label" "$expected"
 }
 
-# Prove each survivor, and show that each proof fails on a changed design
+# Mutant 28: the compose test of result word 1's load stuck at 1
+# The mutant run proves on the unchanged RTL that front step 38 is reached by a compose only, so the
+# mutant's word_load[1] equals the design's in every cycle.
+word_load() {
+  local label=$1
+  local expected=$2
+  prepare "word_load_$label" reciprocal geometry_pipe
+  cp "$here/word_load.ys" "$here/word_load_proof.sv" "$work/"
+  # Let every operation count to step 62
+  if [ "$label" = control ]; then
+    edit "$work/geometry_pipe.sv" \
+      "  assign front_last = (front_code == OP_COMPOSE) ? 6'd62 : 6'd16;" \
+      "  assign front_last = 6'd62;"
+  fi
+  enables reciprocal geometry_pipe
+  echo "run: word 1 load, $label"
+  abc_prove word_load.ys
+  verdict "word_load_$label" "$expected"
+}
+
+# Rewrite every RTL file and elaborate the whole block from the copies
+# The clock gate and the kit's SRAM models are left out, so a gate that the rewrite missed stops the
+# elaboration. The macros are declared as black boxes with the kit's port lists.
+rewrite_check() {
+  prepare rewrite_check $(cd "$root/rtl" && ls *.sv | sed -e 's/\.sv$//' | grep -v '^clock_gate$')
+  enables $(cd "$work" && ls *.sv | sed -e 's/\.sv$//')
+  cat > "$work/macros.sv" <<'MACROS'
+(* blackbox *)
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [7:0] A_ADDR, input [47:0] A_DIN, input A_DLY,
+  output [47:0] A_DOUT, input [47:0] A_BM, input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN,
+  input A_BIST_WEN, input A_BIST_REN, input [7:0] A_BIST_ADDR, input [47:0] A_BIST_DIN, input [47:0] A_BIST_BM);
+endmodule
+
+(* blackbox *)
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [7:0] A_ADDR, input [31:0] A_DIN, input A_DLY,
+  output [31:0] A_DOUT, input [31:0] A_BM, input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN,
+  input A_BIST_WEN, input A_BIST_REN, input [7:0] A_BIST_ADDR, input [31:0] A_BIST_DIN, input [31:0] A_BIST_BM);
+endmodule
+MACROS
+  echo "run: gates as enables on every RTL file"
+  if (cd "$work" && yosys -q -l yosys.log -p "read_slang --top mlt_tracker $(ls *.sv | tr '\n' ' ');
+      hierarchy -check -top mlt_tracker" > /dev/null 2>&1); then
+    echo "check rewrite: PASS, the rewritten block elaborates"
+    passed=$((passed + 1))
+  else
+    echo "check rewrite: FAIL, see $work/yosys.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Check the rewrite, prove each survivor, and show that each proof fails on a changed design
 mkdir -p "$build"
+rewrite_check
 for proof in $proofs; do
+  started=$SECONDS
   "$proof" mutant PASS
   if [ "$controls" -eq 1 ]; then
+    started=$SECONDS
     "$proof" control FAIL
   fi
 done

@@ -1,8 +1,7 @@
 # Triangulation hold proof
 
-# Read the proof with open clock gates
-# The gates clock only the sequencer's pose and motion registers, which hold operands that reach no assertion.
-read_slang clock_gate_open.sv reciprocal.sv geometry_pipe.sv peak_parser.sv track_sequencer.sv triangulation_hold_proof.sv --top triangulation_hold_proof
+# Read the proof, with every clock gate written as its load enable
+read_slang reciprocal.sv geometry_pipe.sv peak_parser.sv track_sequencer.sv triangulation_hold_proof.sv --top triangulation_hold_proof
 prep -top triangulation_hold_proof
 
 # Cut the memory clear and the marker's busy flag

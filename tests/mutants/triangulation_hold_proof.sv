@@ -17,6 +17,7 @@ module triangulation_hold_proof (
   input logic              label_row_active,
   input logic              label_read_bank,
   input logic              emit_label,
+  input logic [7:0]        emit_select,
   input logic [2:0]        emit_line,
   input logic [15:0]       emit_column,
   input logic              row_done,
@@ -118,6 +119,7 @@ module triangulation_hold_proof (
   geometry_pipe u_geometry_pipe (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .op_valid   (op_valid),
     .op_ready   (op_ready),
     .op_code    (op_code),
@@ -162,6 +164,7 @@ module triangulation_hold_proof (
     .label_row_active  (label_row_active),
     .label_read_bank   (label_read_bank),
     .emit_label        (emit_label),
+    .emit_select       (emit_select),
     .emit_line         (emit_line),
     .emit_column       (emit_column),
     .row_done          (row_done),
@@ -238,7 +241,7 @@ module triangulation_hold_proof (
                                   + 4'(triangulate_result) + 4'(triangulate_written);
 
   always_comb begin
-    // Check the term that mutant 22 removes
+    // Check the term that mutant 24 removes
     // The mutant changes nothing while the term is 0 whenever the rest of row_load is 1.
     assert (!(u_track_sequencer.match_busy & (u_track_sequencer.match_finished | matcher_done) & row_free
               & (u_track_sequencer.match_row[2:0] == 3'd0) & u_track_sequencer.triangulation_busy));

@@ -56,7 +56,7 @@ Open:
 
 Because these items stay open, the block is not signed off in full.
 
-Four of the 30 mutants of the sign-off's mutant check survive the bench (survivors 17, 21, 22 and 25 of the default draw), and the check passes at 26 of 30 against its bar of 85%. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-02.rst`, and `runs/mutants-03.rst` for survivor 22, the triangulation hold on a sample row's load).
+Four of the 30 mutants of the sign-off's mutant check survive the bench, and the check passes at 26 of 30 against its bar of 85%. On the gated RTL of release 1.2 they are survivors 17, 23, 24 and 28 of the default draw: three are release 1.1's survivors 17, 21 and 22 under new numbers, and survivor 28, the compose test in the load enable of a geometry result word held at 1, is new. Release 1.1's survivor 25 is no longer drawn, because the hold mux that it inverted is gone. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-04.rst`, which follows `runs/mutants-02.rst` and `runs/mutants-03.rst`).
 
 ## Releases
 
@@ -73,7 +73,7 @@ Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing scr
 
 ## RTL freeze
 
-The RTL is frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."), the last commit that changed `rtl/`. The outline that 52% gives on the routed design is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. A later RTL change needs a reason from a report, a review or a failing test.
+Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Release 1.2 is built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. The outline that 52% gives on the routed design is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`, unchanged since the first freeze. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 

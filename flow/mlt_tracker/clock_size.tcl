@@ -141,7 +141,10 @@ proc move_feed {feed_buffer error open_nets label} {
             set best $net
         }
     }
-    if {$best eq "" || $best eq [$input getNet]} { return 0 }
+    if {$best eq "" || $best eq [$input getNet]} {
+        if {abs($error) > 0.1} { puts [format "clock: left the feed of %s %.3f ns from the centre, with no nearer net" $label $error] }
+        return 0
+    }
     set old [$input getNet]
     $input disconnect
     $input connect $best
@@ -209,42 +212,81 @@ proc window_centre {free gated} {
     return [list [lindex $times 0] [lindex $times end] [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]]
 }
 
-# Print the window of the free registers and of each gated group's mean
+# Return the middle of a group's arrivals, halfway between its earliest and latest
+proc midrange {times} {
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Print the window of the free registers and of each gated group's middle
 proc report_window {port free gated when} {
     set free [lsort -real $free]
-    set means {}
+    set middles {}
     dict for {name group} $gated {
-        lappend means [expr {[tcl::mathop::+ {*}$group] / double([llength $group])}]
+        lappend middles [midrange $group]
     }
-    set means [lsort -real $means]
+    set middles [lsort -real $middles]
     lassign [window_centre $free $gated] earliest latest centre
-    puts [format "clock: %s registers of %s arrive at %.3f to %.3f ns: %d free at %.3f to %.3f, %d gates with means at %.3f to %.3f" \
-        $when $port $earliest $latest [llength $free] [lindex $free 0] [lindex $free end] [llength $means] [lindex $means 0] [lindex $means end]]
+    puts [format "clock: %s registers of %s arrive at %.3f to %.3f ns: %d free at %.3f to %.3f, %d gates with middles at %.3f to %.3f" \
+        $when $port $earliest $latest [llength $free] [lindex $free 0] [lindex $free end] [llength $middles] [lindex $middles 0] [lindex $middles end]]
+}
+
+# Shorten the delay chain in front of each register tree
+# The builder delays the tree of the free registers to the latency that it expects behind the clock gates, in a
+# chain of delay buffers in front of the tree's root. The gates are hung to the window's middle below, so the
+# chain only moves the whole window later. It is cut back one buffer at a time while the latest free register
+# arrives later than the insertion target less 10%, which leaves the routed tree room under the target.
+sta::worst_slack_cmd max
+foreach port {clk_core clk_pose} {
+    set root [$block findInst clkbuf_regs_0_$port]
+    if {$root eq "NULL"} continue
+    set removed 0
+    while 1 {
+        lassign [register_arrivals $port] free gated
+        set latest [tcl::mathfunc::max {*}$free]
+        if {$latest <= 0.9 * $clock_insertion_limit} break
+        set input [[$root findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength [net_loads $input]] != 1} break
+        set upstream [[$driver findITerm A] getNet]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $upstream
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $input
+        estimate_pin_nets $root
+        incr removed
+    }
+    puts [format "clock: took %d delay buffers out of the chain in front of %s's register tree, latest free register %.3f ns" $removed $port $latest]
 }
 
 # Balance every register group in one window
 # Most registers sit behind clock gates, and a gated register's clock passes the gate's feed buffer, the gate
 # and its buffer more than a free one's. The tree builder balances the gates against its own estimate of the
 # register tree, which the sizing above has changed. One window is therefore taken over every register, gated
-# and free, and each gate's feed buffer is hung again on the free tree net nearest in time to where the gate's
-# registers meet the middle of that window. The memory branches are then hung again against the same window,
-# so that the port registers, the capture flops and the gated groups share it. The registers and the free nets
-# are timed once before each of the two steps, because one more small load hardly moves them.
+# and free, and each gate's feed buffer is hung again on the free tree net nearest in time to where the middle
+# of the gate's registers, halfway between the earliest and the latest, meets the middle of that window. A large
+# group spreads over a few tenths of a nanosecond, so its middle, not its mean, keeps both its ends inside. The
+# window shrinks as the gates move, so the step is taken twice. The memory branches are then hung again against
+# the same window, so that the port registers, the capture flops and the gated groups share it. The registers
+# and the free nets are timed once before each pass, because one more small load hardly moves them.
 sta::worst_slack_cmd max
 foreach port {clk_core clk_pose} {
-    lassign [register_arrivals $port] free gated
-    lassign [window_centre $free $gated] earliest latest centre
-    report_window $port $free $gated "before balancing,"
-    set open_nets [open_tree_nets $port]
-    dict for {name times} $gated {
-        set gate [$block findInst $name]
-        set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-        set feed_buffer ""
-        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set feed_buffer [$iterm getInst] }
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        lassign [register_arrivals $port] free gated
+        lassign [window_centre $free $gated] earliest latest centre
+        report_window $port $free $gated "before balancing pass $pass,"
+        set open_nets [open_tree_nets $port]
+        dict for {name times} $gated {
+            set gate [$block findInst $name]
+            set feed_buffer ""
+            foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set feed_buffer [$iterm getInst] }
+            }
+            if {$feed_buffer eq "" || ![string match sg13g2_buf_* [[$feed_buffer getMaster] getName]]} continue
+            move_feed $feed_buffer [expr {[midrange $times] - $centre}] $open_nets $name
         }
-        if {$feed_buffer eq "" || ![string match sg13g2_buf_* [[$feed_buffer getMaster] getName]]} continue
-        move_feed $feed_buffer [expr {$mean - $centre}] $open_nets $name
     }
 }
 
@@ -261,8 +303,7 @@ foreach memory [memory_instances] {
         if {$time eq ""} { error "no clock reaches [$flop getName]" }
         lappend times $time
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-    move_feed $branch_buffer [expr {$mean - $centre}] [open_tree_nets clk_core] [$memory getName]
+    move_feed $branch_buffer [expr {[midrange $times] - $centre}] [open_tree_nets clk_core] [$memory getName]
 }
 foreach port {clk_core clk_pose} {
     lassign [register_arrivals $port] free gated

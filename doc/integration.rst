@@ -406,6 +406,79 @@ trees is 0.169 ns. In final-14, whose root buffers are sg13g2_buf_8, the same
 inputs reach 0.181 ns and 0.115 ns, and the slowest clock transition inside
 the trees is 0.146 ns.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 clocks most registers through clock gates, so that the block's
+power follows its rows. The gates are sg13g2_slgcp_1 cells inside the block,
+each with its test enable on ``scan_en``, so every chain shifts through them.
+Their clock gating checks come from the kit's Liberty
+(``latch_posedge_precontrol``), and neither the block's constraints nor the
+hand-off SDC disable or change them. No input port reaches a gate's enable,
+so the timing models carry no clock gating arc at a port.
+
+.. list-table:: Clock gates of release 1.2 (instance paths below ``mlt_tracker``)
+   :header-rows: 1
+
+   * - Gates
+     - Enable
+     - Registers
+   * - ``u_config_regs.g_shadow[r].u_gate``, r = 0 to 35
+     - A configuration write to register r
+     - The shadow configuration word r
+   * - ``u_config_regs.u_active_gate``
+     - The frame marker
+     - The active configuration
+   * - ``u_config_regs.u_response_gate``
+     - A configuration packet
+     - The response
+   * - ``u_pose_port.g_word[w].u_gate``, w = 0 to 11 (``clk_pose``)
+     - Pose word w taken
+     - Pose word w of the bank
+   * - ``u_pose_sync.u_held_gate``
+     - The pose request seen
+     - The held pose
+   * - ``u_peak_regfile.g_bank[b].u_gate``, b = 0, 1
+     - A peak beat inserted into bank b
+     - The peaks of bank b
+   * - ``u_track_sequencer.u_reference_gate``, ``u_held_motion_gate``, ``u_frame_motion_gate``
+     - A frame marker with a pose; a compose result; a frame marker
+     - The reference pose; the composed motion; the frame's motion
+   * - ``u_track_sequencer.u_result_gate``, ``u_operand_gate``
+     - A geometry result; a point read back
+     - The result for the memory write; the point for projection
+   * - ``u_track_sequencer.g_column[l].u_gate``, l = 0 to 7
+     - Line l the next to leave while a sample row is collected
+     - Line l's triangulation column
+   * - ``u_gate_interp.g_slot[s].u_gate``, s = 0 to 3
+     - A window read returned for slot s
+     - Four lines' windows of one sample row
+   * - ``u_gate_interp.u_step_gate``
+     - The lines being worked through
+     - The interpolation step
+   * - ``u_gate_interp.g_line[l].u_gate``, l = 0 to 7
+     - Line l's step done
+     - Line l's window for the next row
+   * - ``u_cost_array.u_capture_gate``, ``u_pass_gate``, ``u_first_gate``, ``u_second_gate``
+     - A row's start; the start and first pass; the first pass; the second pass
+     - The windows and the rest of the peaks; the pass's peaks; the first half of the bids and costs; the second half
+   * - ``u_greedy_matcher.u_carry_gate``
+     - The matcher working
+     - The carries between a round's cycles
+   * - ``u_greedy_matcher.g_line[l].u_gate``, l = 0 to 7
+     - A round's third cycle with line l unmatched
+     - Line l's peak and cost
+   * - ``u_geometry_pipe``: ``u_operand_gate``, ``u_ring_gate``, ``u_multiply_gate``, ``u_sum_gate``, ``u_front_x_gate``, ``u_front_y_gate``, ``u_middle_gate``, ``u_back_gate``, ``g_word[w].u_gate`` (w = 0 to 5), ``u_result_gate``, ``u_reciprocal.u_divisor_gate``, ``u_reciprocal.u_divide_gate``
+     - The step of an operation that loads each group
+     - Operands, rings, multiplier, sum, projection and ray registers, the middle and back stages, result words, and the divider
+   * - ``u_label_output.u_held_gate``, ``u_queue_gate``
+     - A matched row taken; a marker or response queued
+     - The matched row; the queued packet
+
+The gates of the configuration, pose port, pose crossing, register file,
+reference and motion, and the eight window gates of the interpolator, were
+in release 1.1. The RTL states each enable beside its gate.
+
 Resets
 ------
 

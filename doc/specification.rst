@@ -286,6 +286,75 @@ Each reset is asserted asynchronously and released through a two-flop
 ``reset_sync`` in its own domain. In scan test mode the synchronizer is
 bypassed, so that no scan chain can reset the core in the middle of a shift.
 
+Clock gating
+~~~~~~~~~~~~
+
+A row's work takes 36 of its 332 cycles, so most registers hold their value
+in most cycles. Each register group that loads in a few cycles of a row is
+therefore clocked only in those cycles, through a ``clock_gate``
+(sg13g2_slgcp_1) whose enable is the group's own load condition. The gated
+registers have no hold mux. The gate's test enable is ``scan_en``, so every
+scan chain shifts through the gates. Release 1.1 gated the configuration,
+pose, reference, motion and peak registers with 63 gates. Release 1.2 adds
+48 gates for the registers that work on each row, so that 111 gates (99 on
+``clk_core``, 12 on ``clk_pose``) clock 7,895 of the RTL's 8,714 register
+bits.
+
+Every enable comes from flops through a few gates, because the gate's clock
+arrives ahead of its registers' clocks and leaves the enable less of the
+cycle than a register's data. No input port reaches an enable in the same
+cycle. A register that loaded in every cycle but is read only while its unit
+works is gated on the cycles in which the unit works, and the reason is
+stated in the RTL beside the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates and enables
+     - Registers
+     - Why the gate is there
+   * - Cost array
+     - ``start``; ``start | first_pass``; ``first_pass``; ``second_pass``
+     - The row's windows and the rest of the peaks (325 bits), the pass's peaks (85), the bids and costs of the first and the second pass (560 each)
+     - The cells' inputs change only at a start, and each half of the costs loads once a row. The second half reloaded in every cycle in release 1.1, and no reader sees the cycle that the gate drops.
+   * - Greedy matcher
+     - ``working``; ``third_cycle & ~line_matched[l]`` for each line
+     - The carries between a round's cycles (304 bits); each line's peak and cost (17 bits a line)
+     - The carries are read only in the cycle after a working cycle.
+   * - Geometry pipeline
+     - ``accept``; ``accept || front_step != 0``; the front and back steps with ``inverse_done``; ``accumulate_2``; the step that loads each of ``front_x``, ``front_y``, the middle and back registers and each result word
+     - Operands (156 bits), rings (240), multiplier and product (73), sum (34), front, middle and back registers (141), result words, tag and code (140), and the divider (47)
+     - An operation takes at most 63 cycles, and the pipeline takes about 130 operations in 64 rows. The rings turn only while an operation reads them.
+   * - Gate interpolator
+     - ``capture_valid[1] && capture_slot[1] == s`` for each of four slots; ``computing``
+     - The sample rows' windows (120 bits a slot); the interpolation step (89)
+     - The windows load once a band, the step only while the lines are worked through.
+   * - Sequencer
+     - ``res_valid``; ``read_state == 2``; ``triangulation_collect & emit_select[l]`` for each line
+     - The result for the memory write (48), the point read for projection (48), each line's triangulation column (16)
+     - A column loads while its line is the next to leave, and any extra load while ``label_ready`` is low writes the value that the advancing load writes.
+   * - Label output
+     - ``row_load``; ``packet_push``
+     - The matched row (155), the queued marker or response (66)
+     - The output stage itself stays free, because it loads on ``label_ready``.
+   * - Configuration
+     - ``request``
+     - The response (64)
+     - A response is formed once a configuration packet.
+
+These stay on the free clock: the memory capture flops and the memory
+clocks, on their branches ahead of every gate; the synchronizers, the reset
+synchronizers and the pose crossing's handshake flops; the input stream's
+first stage, which loads on ``peak_valid``; the label output stage; and the
+counters and small control registers, which load in most cycles or are too
+small to pay for a gate. A closed gate costs about as much as one free
+register bit with its tree, so it pays for a group of 2 bits or more. The
+run record ``runs/gating-01.rst`` gives the measurements behind each group.
+``make gate-activity`` runs the bench's workload and holds the fraction of
+cycles in which each gate's enable is high to its bound in
+``scripts/activity/gate_bounds.tsv``.
+
 The clock enters at the south edge centre. Clock nets above the leaf level
 run on Metal4 and Metal5 only, at double width and double spacing, north
 through the centre and into the memory channels from their open ends, so
@@ -323,22 +392,30 @@ size is chosen from the load that the cell drives.
      - sg13g2_buf_8
      - A few leaf inputs and up to 300 um of Metal4 or Metal5 wire
      - Smaller cells here moved the free registers' tree past the 0.6 ns skew and the 2.7 ns insertion delay in trial.
-   * - Clock gate feed, clock gate output, memory branch and leaf buffers
+   * - Clock gate feed
+     - sg13g2_buf_2, enlarged where the load needs it
+     - One clock gate pin
+     - The feed switches in every cycle whatever the gate's enable, and its one load needs no more. It costs about a third of a closed gate's power as sg13g2_buf_4 did (``runs/gating-01.rst``).
+   * - Clock gate output, memory branch and leaf buffers
      - sg13g2_buf_4, enlarged where the load needs it
-     - One clock gate pin, a gated tree's root, or a memory branch of up to seven leaves
-     - The flow's own buffers start at the leaf size. The memory's own leaf buffer takes the largest size of its capture flops' leaves, so that its single load keeps the memory clock ahead of theirs.
+     - A gated tree's root, or a memory branch of up to seven leaves
+     - These start at the leaf size. The memory's own leaf buffer takes the largest size of its capture flops' leaves, so that its single load keeps the memory clock ahead of theirs.
    * - Any buffer of the tree
      - The next size up, repeated
      - Its own net, on estimated wires
      - The sizing stage enlarges a buffer until the transition at every pin that it drives is within 0.175 ns at the slow corner and 0.105 ns at the typical one, and a further 5% inside both. These targets are the grade's 0.25 ns and sign-off's 150 ps less 30% for the extracted wires. No buffer is made smaller than the builder built it, because that undoes the builder's balance.
 
-The builder balances the 51 clock gates of ``clk_core`` against its own
+The builder balances the clock gates of ``clk_core`` against its own
 estimate of the register tree, through chains of delay buffers, and the
-sizing moves that estimate. The sizing stage therefore hangs each gate's
-feed buffer again on the free tree net nearest in time to where the gate's
-registers meet the middle of the free registers' arrival window, and removes
-the buffers left driving nothing. No balancing load is used: the skew limit
-is met without them, and in trial they cost 2.4 mW and balanced nothing.
+sizing moves that estimate. A gated register's clock also passes three cells
+more than a free one's (the feed buffer, the gate and its buffer). The sizing
+stage therefore takes one arrival window over every register, gated and
+free, and hangs each gate's feed buffer again on the free tree net nearest in
+time to where the gate's registers meet the middle of that window. It then
+hangs each memory branch again against the same window, so that the port
+registers, the capture flops and the gated groups share it, and removes the
+buffers left driving nothing. No balancing load is used: the skew limit is
+met without them, and in trial they cost 2.4 mW and balanced nothing.
 
 The tree takes three stages of the flow, each with its own database. The
 first builds it: the builder's tree, then a branch for each memory and its

@@ -339,3 +339,23 @@ corner; clocks are ideal before the clock tree.
      - as final-14
      - 3,108,700
      - ``final-14.rst``
+   * - Clean build of ad54aed, release 1.1 built again (final-15)
+     - GDS, views, sign-off (PASS, ``record`` passing; floorplan script FAIL on utilization, listed)
+     - +0.0601 (sign-off)
+     - 0
+     - +0.0048 (sign-off)
+     - 0
+     - 0
+     - as final-14, DEF byte for byte the same
+     - 3,108,700
+     - ``final-15.rst``, ``gating-01.rst``
+   * - Clean build of 756913b, the first gated build (final-16)
+     - GDS, views, sign-off (FAIL: one setup path, -0.1795 ns; clock tree check FAIL on the sized tree's estimated skew of 0.634 ns; stopped during DRC)
+     - -0.1795 (sign-off)
+     - -0.18
+     - not read
+     - 0
+     - not read
+     - 39,966 synthesized
+     - 3,108,700
+     - ``final-16.rst``

@@ -53,37 +53,50 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
 estimate_parasitics -placement
 sta::find_delays
-set drivers {}
-foreach port {clk_core clk_pose} {
-    foreach net [lreverse [clock_network $port]] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [$iterm getInst]
-            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-            if {[string match clock_buffer_* [$driver getName]]} continue
-            lappend drivers [list $driver $net]
-        }
-    }
-}
-for {set pass 1} {$pass <= 6} {incr pass} {
-    set changed 0
-    foreach entry $drivers {
-        lassign $entry driver net
-        set name [string map {\\ {}} [$driver getName]]
-        set first [expr {max(0, [lsearch $clock_sizes [[$driver getMaster] getName]])}]
-        foreach size [lrange $clock_sizes $first end] {
-            if {[[$driver getMaster] getName] ne $size} {
-                replace_cell $name $size
-                estimate_pin_nets $driver
-                sta::find_delays
-                incr changed
+
+# Return each tree buffer with the net that it drives, the deepest nets first
+proc tree_drivers {} {
+    set drivers {}
+    foreach port {clk_core clk_pose} {
+        foreach net [lreverse [clock_network $port]] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+                if {[string match clock_buffer_* [$driver getName]]} continue
+                lappend drivers [list $driver $net]
             }
-            if {[load_slew_ratio $net] <= 0.95} break
         }
     }
-    puts "clock: sizing pass $pass changed $changed buffers"
-    if {$pass > 1 && $changed == 0} break
+    return $drivers
 }
+
+# Enlarge each buffer whose loads miss the targets, in passes until none changes
+proc size_tree {drivers label} {
+    global clock_sizes
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set changed 0
+        foreach entry $drivers {
+            lassign $entry driver net
+            set name [string map {\\ {}} [$driver getName]]
+            set first [expr {max(0, [lsearch $clock_sizes [[$driver getMaster] getName]])}]
+            foreach size [lrange $clock_sizes $first end] {
+                if {[[$driver getMaster] getName] ne $size} {
+                    replace_cell $name $size
+                    estimate_pin_nets $driver
+                    sta::find_delays
+                    incr changed
+                }
+                if {[load_slew_ratio $net] <= 0.95} break
+            }
+        }
+        puts "clock: $label pass $pass changed $changed buffers"
+        if {$pass > 1 && $changed == 0} break
+    }
+}
+
+set drivers [tree_drivers]
+size_tree $drivers sizing
 set sized {}
 foreach entry $drivers {
     dict incr sized [[[lindex $entry 0] getMaster] getName]
@@ -308,6 +321,38 @@ foreach memory [memory_instances] {
 foreach port {clk_core clk_pose} {
     lassign [register_arrivals $port] free gated
     report_window $port $free $gated "after balancing,"
+}
+
+# Size again after the balancing
+# A feed hung on a net lengthens its wire, which can take a register on the same net past the transition target.
+size_tree [tree_drivers] "sizing after balancing,"
+
+# Move a buffer that misses its targets at the largest size to the middle of its loads
+# The builder places a few upper buffers hundreds of micrometres from the loads that they drive, and the largest
+# size cannot drive that wire within the typical target. Such a buffer is moved to the centre of its loads, and
+# the tree is sized again, so that the long wire is driven by the buffer above it.
+set moved 0
+foreach entry [tree_drivers] {
+    lassign $entry driver net
+    if {[[$driver getMaster] getName] ne [lindex $clock_sizes end] || [load_slew_ratio $net] <= 1.0} continue
+    set sum_x 0
+    set sum_y 0
+    set loads [net_loads $net]
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    estimate_pin_nets $driver
+    puts [format "clock: moved %s %.0f um to the centre of its %d loads" [$driver getName] \
+        [expr {double(abs($sum_x / [llength $loads] - $old_x) + abs($sum_y / [llength $loads] - $old_y)) / $dbu}] [llength $loads]]
+    incr moved
+}
+if {$moved} {
+    sta::find_delays
+    size_tree [tree_drivers] "sizing after moving buffers,"
 }
 
 # Remove the buffers left driving nothing

@@ -409,8 +409,10 @@ the trees is 0.146 ns.
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.2 clocks most registers through clock gates, so that the block's
-power follows its rows. The gates are sg13g2_slgcp_1 cells inside the block,
+Release 1.2, which is in work and not yet released, clocks most registers
+through clock gates, so that the block's power follows its rows. The figures
+elsewhere on this page are release 1.1's until release 1.2 is cut. The gates
+are sg13g2_slgcp_1 cells inside the block,
 each with its test enable on ``scan_en``, so every chain shifts through them.
 Their clock gating checks come from the kit's Liberty
 (``latch_posedge_precontrol``), and neither the block's constraints nor the

@@ -664,7 +664,9 @@ still well above the estimate of about 31,000 cells, so ``PEAKS`` is set to
 and the workload still offers 12 a row.
 
 The planned size is about 45,000 synthesized standard cells and about 68,000
-placed, with the eight macros. The estimate of about 31,000 standard cells as
+placed, with the eight macros. The gated RTL of release 1.2 synthesizes to
+39,966 cells, because the registers behind the new clock gates lost their
+hold muxes. The estimate of about 31,000 standard cells as
 placed is not met. The synthesized netlist alone has 44,715 cells, 44% above
 it, and the routed design of final-11 holds 68,149 (67,411 in final-14),
 more than twice the estimate. The cost array, the greedy matcher and the stream parser with its

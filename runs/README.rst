@@ -359,3 +359,13 @@ corner; clocks are ideal before the clock tree.
      - 39,966 synthesized
      - 3,108,700
      - ``final-16.rst``
+   * - Clean build of ff0b361, the second gated build (final-17)
+     - GDS, views, sign-off (PASS; ``make signoff`` stopped on the clock tree stage's typical transition at one pin on estimated wires; routed scripts run by hand pass but the floorplan check, listed)
+     - +0.0068 (sign-off)
+     - 0
+     - +0.0119 (sign-off)
+     - 0
+     - 0
+     - 39,958 synthesized (sign-off), 1,038,100 um2 routed
+     - 3,108,700
+     - ``final-17.rst``

@@ -122,3 +122,10 @@ What was not run
 The hand-off views were written by ``make views`` in this build and not
 compared with the block. ``make port-trace`` and ``make mutant-proofs`` ran
 on the same RTL before the build (``runs/mutants-04.rst``).
+
+Picture
+-------
+
+``runs/final-17.png`` shows the routed block, made by
+``scripts/layout_picture.py`` from final-17's final database: memories in
+dark blue, the clock tree in black and each unit's registers in colour.

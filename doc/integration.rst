@@ -7,20 +7,23 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.1 was built in the run final-14, a clean build from an empty build
-folder, and sign-off passes on that build. It differs from release 1.0,
-built in final-11, only in its clock tree and in the stages after it. The
-outline, pins, memories, grid and scan chains read the same in both builds,
-so the sections that give them hold for either release. Where the power,
-clock and timing figures differ, 1.1's are given beside 1.0's, each naming
-its run. The last section says how the figures are read again from a build.
+Release 1.2 was built in the run final-18, a clean build from an empty build
+folder, and sign-off passes on that build. It clocks most registers through
+clock gates that open only in the cycles in which their registers load, and
+its clock tree was built again for them. Release 1.1, built in final-14,
+differs from release 1.0, built in final-11, only in its clock tree and in
+the stages after it. The outline, pins, memories, grid and scan chains read
+the same in all three builds, so the sections that give them hold for every
+release. Where the power, clock and timing figures differ, each release's
+are given beside the others, each naming its run. The last section says how
+the figures are read again from a build.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
-from the final database of the same build. For release 1.1 that is the
-database of final-14, which holds every view in the table below. The file
+from the final database of the same build. For release 1.2 that is the
+database of final-18, which holds every view in the table below. The file
 names are those that the views rule of the flow's make rules writes.
 
 .. list-table::
@@ -61,22 +64,23 @@ move by the tree's delay (1.26 to 1.67 ns at the slow corner in the run
 views-01, on the views of final-05). The models carry no grade derates, because the
 model builder sets derates aside while it times the block. Apply the derates
 of the hand-off SDC of the same corner to the model's arcs, which brings the
-outputs within 26 ps of the graded block in final-14 (22 ps in final-11),
-the largest difference at the fast corner on the optimistic side. Add the
-block's input setup and hold figures to the chip's own budget at those pins,
-because a derate does not act on a check. In final-14 they are at most
-0.355 ns of setup (``label_ready``) and 0.217 ns of hold (``peak_data[58]``)
-at the slow corner, and 0.105 ns and 0.074 ns at the fast corner (0.345,
-0.188, 0.100 and 0.071 ns in final-11), read per port as the graded block
-less the model in ``build/views/check/model_slow.txt`` and
+outputs within 29 ps of the graded block in final-18 (26 ps in final-14,
+22 ps in final-11), the largest difference at the fast corner on the
+optimistic side. Add the block's input setup and hold figures to the chip's
+own budget at those pins, because a derate does not act on a check. In
+final-18 they are at most 0.350 ns of setup (``label_ready``) and 0.230 ns
+of hold (``peak_data[43]``) at the slow corner, and 0.105 ns
+(``label_ready``) and 0.078 ns (``peak_last``) at the fast corner (0.355,
+0.217, 0.105 and 0.074 ns in final-14), read per port as the graded block
+less the derated model in ``build/views/check/model_slow.txt`` and
 ``model_fast.txt``. The resets and the scan controls have no comparable arc. The
 resets are bounded inside the block by a maximum delay without a hold check,
 while the models give each a setup arc from its recovery checks, and
 ``scan_en`` and ``scan_mode`` are held by case analysis in the functional
 mode, so its models have no arc for them. Time those four ports at the chip
 with the block's netlist, SPEF and SDC. Take the views of the release that
-the chip integrates, because the clock tree and so every arc moved between
-1.0 and 1.1 (section Clocks).
+the chip integrates, because the clock tree and so every arc moved from one
+release to the next (section Clocks).
 
 Outline and pins
 ----------------
@@ -85,7 +89,7 @@ The block is a rectangle of 2178.72 x 1452.48 um, at 1.5:1, with its origin at
 the south-west corner. The die was frozen with the core at this size, and the
 LEF gives it as the block's size. The core of 2158.56 x 1440.18 um lies
 10.08 um inside the west and east edges, 7.56 um above the south edge and
-4.74 um below the north edge. Both releases were built on this outline.
+4.74 um below the north edge. Every release was built on this outline.
 
 Both streams leave the south edge, the peak stream in the west half and the
 label stream in the east half, with ``clk_core`` and ``rst_core_n`` between
@@ -111,7 +115,7 @@ front end's pins must follow the same order.
 Every signal pin is a Metal2 rectangle of 0.20 x 1.00 um at the die edge, on
 the 0.48 um grid. The stream pins are spread evenly at about 13.7 um.
 
-.. list-table:: Pin positions in final-11 and final-14, from the west edge of the first pin to the east edge of the last
+.. list-table:: Pin positions in final-11, final-14 and final-18, from the west edge of the first pin to the east edge of the last
    :header-rows: 1
 
    * - Pins
@@ -137,9 +141,9 @@ Keep-outs and layers
 --------------------
 
 The chip must not place or route anything over the block below TopMetal2.
-The abstract of either release obstructs every layer from Metal1 to TopMetal1
+The abstract of each release obstructs every layer from Metal1 to TopMetal1
 over the whole die, except an opening of the layer's spacing round each pin.
-TopMetal2 is left to the chip. In final-11 and final-14 the block holds no shape on
+TopMetal2 is left to the chip. In final-11, final-14 and final-18 the block holds no shape on
 TopMetal2 and no signal wire on TopMetal1.
 
 .. list-table::
@@ -165,7 +169,7 @@ The block has one supply, VDD and VSS. The memories' array supply is joined
 to VDD inside the block. The supply pins are the block's vertical TopMetal1
 straps, which run across the core.
 
-.. list-table:: Block grid in final-11 and final-14
+.. list-table:: Block grid in final-11, final-14 and final-18
    :header-rows: 1
 
    * - Layer
@@ -232,7 +236,8 @@ takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
 the drops of the two levels add. Sign-off holds the block to the 1.0%. In
 final-11 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
 (1.36 mV), at 1.20 V with the workload's power below. In final-14 it was
-0.054% on VDD (0.65 mV) and 0.059% on VSS (0.71 mV). A coarser TopMetal2
+0.054% on VDD (0.65 mV) and 0.059% on VSS (0.71 mV), and in final-18
+0.047% on VDD (0.56 mV) and 0.045% on VSS (0.54 mV). A coarser TopMetal2
 pitch raises the block's drop, so the block must be analysed again before the
 pitch is widened.
 
@@ -256,22 +261,32 @@ signoff/mlt_tracker.window.toml --only power``.
      - final-11, sensor rate
      - final-14, whole run
      - final-14, sensor rate
-   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-14)
+     - final-18, whole run
+     - final-18, sensor rate
+   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-14, 2,498 in final-18)
      - 32.71
      - 32.25
      - 14.32
      - 14.11
+     - 6.87
+     - 5.12
    * - Registers: 8,217 flops
      - 25.19
      - 24.70
      - 25.01
      - 24.51
+     - 8.97
+     - 5.03
    * - Logic
      - 4.41
      - 0.78
      - 4.42
      - 0.79
+     - 3.86
+     - 0.60
    * - Memories: eight SRAMs (estimate)
+     - 0.11
+     - 0.02
      - 0.11
      - 0.02
      - 0.11
@@ -281,16 +296,29 @@ signoff/mlt_tracker.window.toml --only power``.
      - 57.75
      - 43.86
      - 39.42
+     - 19.81
+     - 10.76
    * - Leakage, included in the groups above
      - 0.017
      - 0.017
      - 0.015
      - 0.015
+     - 0.015
+     - 0.015
 
-At the sensor rate the block's power hardly follows its data. The clock tree
-and the registers take 98.6% of it in final-11 and 98.0% in final-14, and the
-registers' own power barely moves between the two activities (24.70 against
-25.19 mW in final-11), because most of it is their clock pins'.
+In releases 1.0 and 1.1 the block's power hardly follows its data. At the
+sensor rate the clock tree and the registers take 98.6% of it in final-11
+and 98.0% in final-14, and the registers' own power barely moves between the
+two activities (24.70 against 25.19 mW in final-11), because most of it is
+their clock pins'. Release 1.2's clock gates stop the clock of each register
+group in the cycles in which it does not load, so in final-18 the registers
+take 5.03 mW at the sensor rate against 8.97 mW in the whole run. The clock
+tree and the registers still take 10.15 of the sensor rate's 10.76 mW: 4.60 mW
+in the registers that stay free (the synchronizers, the input stream's first
+stage and the output stage among them) with their tree, 2.48 mW in the 312
+memory capture flops with their branches, 1.69 mW in the 111 gated groups
+with their gates and feed buffers, and 1.37 mW in the tree above the groups
+(``scripts/power_split.tcl`` on final-18's window).
 
 The memories' figure is an estimate, because it rests on the kit's Liberty
 model of the SRAM at the typical corner alone. Leakage was computed at 25 C
@@ -372,13 +400,57 @@ the block's registers and memory clock pins.
      - 0.039
      - 0.484
 
-The designed tree changes what the chip must balance for. Its ``clk_core``
+.. list-table:: Insertion delay of final-18, release 1.2, with the clock gates
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - With the grade (ns)
+     - Without the grade (ns)
+     - Skew with the grade (ns)
+     - Mean arrival (ns)
+   * - ``clk_core``
+     - Slow
+     - 1.721 to 2.278
+     - 1.559 to 2.063
+     - 0.557
+     - 1.958
+   * - ``clk_core``
+     - Fast
+     - 0.735 to 0.992
+     - 0.678 to 0.915
+     - 0.257
+     - 0.835
+   * - ``clk_pose``
+     - Slow
+     - 1.083 to 1.254
+     - 0.981 to 1.136
+     - 0.170
+     - 1.100
+   * - ``clk_pose``
+     - Fast
+     - 0.462 to 0.534
+     - 0.426 to 0.492
+     - 0.072
+     - 0.462
+
+The designed tree of release 1.1 changed what the chip must balance for. Its ``clk_core``
 arrives 0.151 ns later at its earliest and 0.102 ns later at its latest pin
 at the slow corner than release 1.0's, and its mean arrival moves from 1.613
 to 1.791 ns at the slow corner and from 0.727 to 0.759 ns at the fast one.
 ``clk_pose`` moves less, its mean from 1.132 to 1.151 ns at the slow corner
-and from 0.493 to 0.484 ns at the fast one. A chip that balances its clock
-tree to this block must take the figures of the release that it integrates.
+and from 0.493 to 0.484 ns at the fast one.
+
+Release 1.2 changes it again, and by more. A gated register's clock passes
+the gate's feed buffer, the gate and the gate's buffer, and the tree was
+balanced so that the gated and the free registers share one window. At the
+slow corner ``clk_core`` now arrives 0.068 ns later at its earliest pin and
+0.154 ns later at its latest than in release 1.1, and its mean arrival moves
+from 1.791 to 1.958 ns at the slow corner and from 0.759 to 0.835 ns at the
+fast one. ``clk_pose`` arrives earlier, its mean from 1.151 to 1.100 ns at
+the slow corner and from 0.484 to 0.462 ns at the fast one, with its skew
+from 0.095 to 0.170 ns. A chip that balances its clock tree to this block
+must take the figures of the release that it integrates.
 
 The range is the earliest and the latest of the late rising arrivals over
 every clock pin (7,994 on ``clk_core``, 231 on ``clk_pose``), each corner
@@ -395,7 +467,9 @@ equally and leaves the mean unchanged. Sign-off scales the wire capacitance by
 ``clk_core`` over the 295 port registers is 1.653 ns at the slow corner in
 final-11, 0.04 ns above the table, and 0.709 ns at the fast corner, 0.02 ns
 below it. In final-14 it is 1.850 ns and 0.735 ns, 0.06 ns above and
-0.02 ns below the table.
+0.02 ns below the table. In final-18, over the 170 port registers that its
+report counts, it is 2.015 ns and 0.811 ns, 0.06 ns above and 0.02 ns below
+the table.
 
 The grade limits the transition of every clock net to 0.25 ns, including the
 net from your clock driver to the block's first buffer. The block's
@@ -404,15 +478,15 @@ constraints assume sg13g2_buf_4 driving each clock pin. In final-11 that gives
 ``clk_pose`` at the slow corner, and the slowest clock transition inside the
 trees is 0.169 ns. In final-14, whose root buffers are sg13g2_buf_8, the same
 inputs reach 0.181 ns and 0.115 ns, and the slowest clock transition inside
-the trees is 0.146 ns.
+the trees is 0.146 ns. In final-18, with the same root buffers, they reach
+0.163 ns and 0.117 ns, and the slowest transition inside the trees is
+0.141 ns.
 
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.2, which is in work and not yet released, clocks most registers
-through clock gates, so that the block's power follows its rows. The figures
-elsewhere on this page are release 1.1's until release 1.2 is cut. The gates
-are sg13g2_slgcp_1 cells inside the block,
+Release 1.2 clocks most registers through clock gates, so that the block's
+power follows its rows. The gates are sg13g2_slgcp_1 cells inside the block,
 each with its test enable on ``scan_en``, so every chain shifts through them.
 Their clock gating checks come from the kit's Liberty
 (``latch_posedge_precontrol``), and neither the block's constraints nor the
@@ -549,10 +623,11 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. No chain
 crosses clocks, so no lockup latch is needed. The scan shift simulation of
-final-11 traced no inversion between a chain's ports, and that of final-14
-passed the same patterns.
+final-11 traced no inversion between a chain's ports, and those of final-14
+and final-18 passed the same patterns, final-18's through the clock gates,
+which ``scan_en`` holds open in shift.
 
-.. list-table:: Scan chains in final-11 and final-14
+.. list-table:: Scan chains in final-11, final-14 and final-18
    :header-rows: 1
 
    * - Chain

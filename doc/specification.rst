@@ -425,11 +425,13 @@ slow corner), and the buffers round each clock gate. The second sizes and
 balances it, in a session of its own, because the session that built the tree
 estimated no wire on some of the builder's nets. The third repairs setup and
 hold at both corners and legalises. On the routed, extracted database of
-final-14, the build of release 1.1, each memory's clock leads its capture flops' by 0.030 to 0.065 ns
-at the slow corner, within the 0 to 0.15 ns that the read path allows.
+final-18, the build of release 1.2, each memory's clock leads its capture
+flops' by 0.032 to 0.064 ns at the slow corner, within the 0 to 0.15 ns that
+the read path allows.
 
-The tree as built in release 1.1 (the run final-14) is given below. A level is a buffer or
-clock gate between the clock pin and a register or memory clock pin.
+The tree as built in release 1.2 (the run final-18) is given below. A level
+is a buffer or clock gate between the clock pin and a register or memory
+clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -443,29 +445,33 @@ clock gate between the clock pin and a register or memory clock pin.
      - Balancing loads
    * - ``clk_core``
      - 7,994
-     - 8 to 12
-     - 383 sg13g2_buf_8, 62 sg13g2_buf_4, 24 sg13g2_buf_16
-     - 1,023 sg13g2_buf_4, 463 sg13g2_buf_8, 5 sg13g2_buf_16
-     - 51
+     - 10 to 14
+     - 458 sg13g2_buf_8, 99 sg13g2_buf_2 (gate feeds), 14 sg13g2_buf_4, 37 sg13g2_buf_16
+     - 791 sg13g2_buf_4, 887 sg13g2_buf_8, 8 sg13g2_buf_16
+     - 99
      - 0
    * - ``clk_pose``
      - 231
-     - 7 to 9
-     - 23 sg13g2_buf_8, 15 sg13g2_buf_4
+     - 7 to 8
+     - 22 sg13g2_buf_8, 12 sg13g2_buf_2 (gate feeds), 3 sg13g2_buf_4
      - 56 sg13g2_buf_8
      - 12
      - 0
 
-Of the 2,054 buffers, 1,100 are sg13g2_buf_4, 925 sg13g2_buf_8 and 29
-sg13g2_buf_16, which the sizing stage enlarged, 27 of them on gated branches.
-On the routed, extracted database of final-14 the tree reaches 1.653 to
-2.124 ns of insertion delay and 0.472 ns of skew on ``clk_core`` at the slow
-corner, and its worst clock pin transition is 0.148 ns at the slow corner and
-0.091 ns at the typical one. At the workload's activity it takes 14.32 mW of
-the block's 43.86 mW, where release 1.0's tree took 32.71 mW of 62.42 mW
-(integration notes, section "Power"). The smaller tree also moved the
-registers' clocks: final-14 needed 444 hold buffers, where final-11, the
-build of release 1.0, needed 535.
+Of the 2,387 buffers, 111 are sg13g2_buf_2, 808 sg13g2_buf_4, 1,423
+sg13g2_buf_8 and 45 sg13g2_buf_16. Release 1.1's tree (final-14) held 2,054
+buffers and 63 gates, on 8 to 12 levels of ``clk_core``, with 1,023
+sg13g2_buf_4 and 463 sg13g2_buf_8 leaves. On the routed, extracted database of final-18 the tree reaches
+1.721 to 2.278 ns of insertion delay and 0.557 ns of skew on ``clk_core`` at
+the slow corner, and its worst clock pin transition is 0.128 ns at the slow
+corner and 0.077 ns at the typical one. At the workload's activity it takes
+6.87 mW of the block's 19.81 mW, and at the sensor rate 5.12 mW of 10.76 mW
+(integration notes, section "Power"). In release 1.1 it took 14.32 mW of
+43.86 mW, and in release 1.0 32.71 mW of 62.42 mW. The gating also moved the
+registers' clocks and shortened the gated registers' data paths by their hold
+muxes: final-18 needed 945 hold cells, 455 of them on the data inputs of
+gated registers, where final-14 needed 444 with 10 there, and final-11 535
+(``runs/final-18.rst``).
 
 Floorplan
 ---------
@@ -577,8 +583,9 @@ is left to the chip.
 Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
 because the chip's grid above it adds its own. The block is fed only where
 the chip's TopMetal2 straps cross it, at the pitch that the integration notes
-give. In final-11 the drop was 0.082% on VDD and 0.113% on VSS, and in
-final-14, with the designed clock tree, 0.054% and 0.059%.
+give. In final-11 the drop was 0.082% on VDD and 0.113% on VSS, in
+final-14, with the designed clock tree, 0.054% and 0.059%, and in final-18,
+with the clock gating, 0.047% and 0.045%.
 
 Implementation flow
 -------------------
@@ -664,12 +671,14 @@ still well above the estimate of about 31,000 cells, so ``PEAKS`` is set to
 and the workload still offers 12 a row.
 
 The planned size is about 45,000 synthesized standard cells and about 68,000
-placed, with the eight macros. The gated RTL of release 1.2 synthesizes to
-39,966 cells, because the registers behind the new clock gates lost their
-hold muxes. The estimate of about 31,000 standard cells as
-placed is not met. The synthesized netlist alone has 44,715 cells, 44% above
-it, and the routed design of final-11 holds 68,149 (67,411 in final-14),
-more than twice the estimate. The cost array, the greedy matcher and the stream parser with its
+placed, with the eight macros, for releases 1.0 and 1.1. The gated RTL of
+release 1.2 synthesizes to 39,958 cells, because the registers behind the new
+clock gates lost their hold muxes, and the routed design of final-18 holds
+62,089, as ``runs/placed_cells.tcl`` counts them. The estimate of about
+31,000 standard cells as placed is not met. Release 1.1's synthesized
+netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
+above it. The routed design of final-11 holds 68,149 (67,411 in final-14,
+62,089 in final-18), about twice the estimate. The cost array, the greedy matcher and the stream parser with its
 register file take 29,019 cells of the count by unit below, and because they
 grow with ``PEAKS``, no allowed value brings them nearer. Placement then adds
 half again, mainly for the grade's transition and fanout limits, the reset pins
@@ -756,7 +765,10 @@ the two synthesized tie cells. Of those, 9,594 are resized or swapped to
 scan flops. Placement, the clock tree, routing and the ECO add 23,673 cells.
 The 140,072 fill cells are not counted as cells, and the database holds no
 decap cells. In final-11 sign-off counts 68,149 placed cells in the same way,
-and that database has not been split by kind.
+and that database has not been split by kind. In final-18 the script counts
+62,089: 39,955 of the 39,958 synthesized cells, 6,474 tie cells, 172 port
+buffers, 11,852 repair buffers, 212 memory channel buffers, 2,389 clock tree
+buffers, 945 hold cells and 90 antenna diodes.
 
 .. list-table::
    :header-rows: 1

@@ -369,3 +369,13 @@ corner; clocks are ideal before the clock tree.
      - 39,958 synthesized (sign-off), 1,038,100 um2 routed
      - 3,108,700
      - ``final-17.rst``
+   * - Clean build of 9cf4cff (flow inputs of 18d1d22), release 1.2 (final-18)
+     - GDS, views, sign-off (PASS; every routed script passes but the floorplan check on utilization, listed)
+     - +0.0129 (sign-off)
+     - 0
+     - +0.0098 (sign-off)
+     - 0
+     - 0
+     - 39,958 synthesized (sign-off), 62,089 placed, 1,037,550 um2 routed
+     - 3,108,700
+     - ``final-18.rst``

@@ -26,10 +26,27 @@ proc driven_pins {inst} {
     return $pins
 }
 
+# Return whether a flop's clock passes a clock gate
+# The search runs back from the clock pin through the tree's buffers to a gate or the clock port.
+proc clock_gated {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { return 1 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # Return the kind of endpoint that a hold cell delays
 # The search runs forward through buffers and logic to the first flop, clock gate, memory or port.
 proc hold_endpoint {inst} {
     set ends {}
+    set data_flops {}
     set seen [dict create]
     set queue [list $inst]
     while {[llength $queue]} {
@@ -47,6 +64,7 @@ proc hold_endpoint {inst} {
                 lappend ends memory
             } elseif {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master]} {
                 lappend ends [[$pin getMTerm] getName]
+                if {[[$pin getMTerm] getName] eq "D"} { lappend data_flops $load }
             } elseif {![dict exists $seen [$load getName]]} {
                 dict set seen [$load getName] 1
                 lappend queue $load
@@ -54,7 +72,13 @@ proc hold_endpoint {inst} {
         }
     }
     if {"memory" in $ends} { return "memory input" }
-    if {"D" in $ends} { return "flop data input" }
+    if {"D" in $ends} {
+        set gated 0
+        foreach flop $data_flops { incr gated [clock_gated $flop] }
+        if {$gated == [llength $data_flops]} { return "flop data input, register behind a clock gate" }
+        if {$gated == 0} { return "flop data input, free register" }
+        return "flop data input, gated and free registers"
+    }
     if {"SCD" in $ends} { return "flop scan input" }
     if {"RESET_B" in $ends} { return "flop reset input" }
     if {"port" in $ends} { return "output port" }
@@ -119,6 +143,9 @@ foreach inst [$block getInsts] {
     } elseif {[string match *_clock_buffer $name]} {
         set kind "clock tree"
         set detail "clock gate feed buffers"
+    } elseif {[string match trunk_slew_buffer_* $name]} {
+        set kind "clock tree"
+        set detail "trunk slew buffers"
     } elseif {[string match *_split_*_buffer $name]} {
         set kind "clock tree"
         set detail "fanout splits"

@@ -2,37 +2,37 @@
 
 `mlt_tracker` labels each ridge peak of a 1,280 x 1,024 sensor row with the laser line (0 to 7) that made it. It predicts each line's column from the previous frame's 3D points under the new inertial pose, gates the row's peaks against those predictions, resolves conflicts with a greedy matcher, and triangulates matched peaks on every eighth row for the next frame. It is one flat block in IHP SG13G2 at 136 MHz, with eight SRAM macros, built to long-life industrial grade (aging derates, tightened transition limits, a double-width clock trunk rule).
 
-Release 1.1 designs the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload falls from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW. Its clean build, `runs/final-14.rst`, gives SIGNOFF PASS. The floorplan check fails on the routed utilization, which the smaller tree lowered to 50.0% on the frozen outline (section Closed and open).
+Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS. The floorplan check fails on the routed utilization, which the gating lowered further to 48.9% on the frozen outline (section Closed and open).
 
-Release 1.2 is in work and not yet released. It gates the registers by the activity of the row, with 48 more clock gates whose enables are each group's own load condition, and no port changes in any cycle (`make port-trace`). Its second build, `runs/final-17.rst`, takes 10.75 mW at the sensor rate where release 1.1 takes 39.42 mW, against a target of 19.7 mW, and sign-off's checks pass on it, but `make signoff` stopped on the clock tree stage's estimated transition at one clock pin. The fix is committed, and the clean build that follows is release 1.2's candidate (section Closed and open).
+Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-14.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
+The picture shows the routed block of `runs/final-18.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
 
 ## Targets and results
 
-The 1.2 column comes from `runs/final-17.rst`, the second build of the gated RTL, a clean build of commit ff0b361 that gave SIGNOFF PASS; it is not a release, because `make signoff` stopped on the clock tree stage's check before the routed block's scripts, which were then run by hand on the same database. The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. `runs/signoff.csv` holds the figures that `signoff --record` wrote in that run.
+The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs.
 
-| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 in work (final-17, not released) |
+| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) |
 |---|---|---|---|---|
-| Clock tree power at the sustained workload | at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | not read |
-| Block power at the sustained workload | (recorded) | 62.42 mW | 43.86 mW | 19.81 mW |
-| Block power at the sensor rate, 64 rows at 332 cycles | (reported) | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.75 mW, tree 5.11 mW (1.2's target: at most 19.7 mW) |
-| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0068 ns, `config_address[3]` to `response_data[1]` |
-| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0119 ns, `alive_second[20]` to a window flop's scan input; removal +0.0399 ns in shift |
-| Hold buffers in the final database | (reported) | 535 | 444 | 971 |
+| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW |
+| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW |
+| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW |
+| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` |
+| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage |
+| Hold buffers in the final database | (reported) | 535 | 444 | 945 |
 | Port budgets, constraints, exceptions | per the limits | pass | pass | pass |
 | Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles |
 | Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles |
 | Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches |
 | Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.579 ns, 1.716 to 2.295 ns; clk_pose 0.154 ns, 1.086 to 1.240 ns |
-| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 78 ps |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns |
+| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps |
 | Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets |
 | Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.4067 ns |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns |
 | IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW |
 | DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) |
 | LVS | clean | clean (memories as the kit's black boxes) | clean | clean |
@@ -40,11 +40,11 @@ The 1.2 column comes from `runs/final-17.rst`, the second build of the gated RTL
 | Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift |
 | No unknown control output after reset (Icarus) | pass | pass | pass | pass |
 | Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass |
-| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.547 ns, hold 0.123 ns |
+| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns |
 | Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates |
 | Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under |
 
-The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`, and for 1.1 on final-14.
+The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`, for 1.1 on final-14, and for 1.2 on final-18.
 
 ## Closed and open
 
@@ -52,15 +52,16 @@ Closed at release 1.0: `signoff` gives SIGNOFF PASS on its release run, and SIGN
 
 Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst`, and on its release run under the release bars. On the same routed database the trunk check reports all 572 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, scan shift, four-state and feed point scripts pass. The designed clock tree meets its power target with 2,117 tree cells in place of 2,784, and every other target of 1.0 holds except those below. How the tree was designed, and the plans that failed on the way, are in the specification (Clocking and resets), `runs/cts-power-01.rst`, `runs/final-12.rst` and `runs/final-13.rst`.
 
+Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst`. On the same routed database the trunk check reports all 758 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state and feed point scripts pass. Before the build, on the gated RTL, the bench, coverage and mutants passed in sign-off, `make mutant-proofs` proved the four survivors, `make port-trace` found every port of all 12 bench runs identical to release 1.1's RTL, cycle by cycle, and `make gate-activity` held each of the 111 gates' enable fractions in the workload's window to its bound. How the register groups were chosen, the bound of 9.93 mW with every group clocked only in its load cycles, and the two builds before this one are in `runs/gating-01.rst`, `runs/final-16.rst` and `runs/final-17.rst`, and the gating as built in the specification (Clocking and resets).
+
 Open:
 
-- `floorplan_utilization` in `signoff/pending`: the floorplan check fails on a routed utilization of 50.0%, outside its band of 51 to 53%, because the designed tree's cells take 58,700 um2 less than 1.0's. The outline stays as frozen at RTL freeze and the check stays as it is, and nothing is added to fill the core.
-- `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `tied_lines` at 1.176 ns, while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
+- `floorplan_utilization` in `signoff/pending`: the floorplan check fails on a routed utilization of 48.9% in release 1.2 and 50.0% in release 1.1, outside its band of 51 to 53%. Release 1.1's designed tree took 58,700 um2 less than 1.0's, and release 1.2's gating removed the hold muxes of the gated registers. The outline stays as frozen at RTL freeze and the check stays as it is, and nothing is added to fill the core.
+- `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `line_peak` at 1.254 ns on the gated RTL (`tied_lines` at 1.176 ns in 1.1), while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
+- Release 1.2 holds 945 hold cells where 1.1 holds 444, 455 of the new ones on data inputs of gated registers (`runs/final-18.rst`). Their cause has not been timed path by path.
 
 Because these items stay open, the block is not signed off in full.
-
-Release 1.2, in work: the gated RTL passes the bench, coverage and mutants (26 of 30, with the four survivors proved in `make mutant-proofs`), and every port of every bench run is identical to release 1.1's (`make port-trace`). `make gate-activity` holds each of the 111 gates' enable fractions in the workload's window to its bound. The second gated build, `runs/final-17.rst`, passed sign-off's checks and the routed block's scripts except the floorplan check's utilization (48.9%, listed), but `make signoff` stopped before those scripts because the clock tree stage's report found one clock pin at 0.162 ns against its typical target of 0.105 ns on estimated wires, behind a buffer that the tree builder placed 574 um from its loads. Commit 18d1d22 moves such a buffer to its loads and sizes the tree again, and passes that stage's checks on final-17's placed database. Release 1.2 is cut once a clean build of that commit gives SIGNOFF PASS and the release steps below follow. The run records are `runs/gating-01.rst` (where the power goes, the bound and the plan), `runs/final-15.rst` (release 1.1 built again, `record` passing), `runs/final-16.rst` (the first gated build) and `runs/final-17.rst`.
 
 Four of the 30 mutants of the sign-off's mutant check survive the bench, and the check passes at 26 of 30 against its bar of 85%. On the gated RTL of release 1.2 they are survivors 17, 23, 24 and 28 of the default draw: three are release 1.1's survivors 17, 21 and 22 under new numbers, and survivor 28, the compose test in the load enable of a geometry result word held at 1, is new. Release 1.1's survivor 25 is no longer drawn, because the hold mux that it inverted is gone. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-04.rst`, which follows `runs/mutants-02.rst` and `runs/mutants-03.rst`).
 
@@ -77,6 +78,8 @@ Release 1.0's clean build failed only on the notch row in `signoff/pending`, whi
 
 Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit ad54aed recorded its figures and documents and changed nothing that a flow stage reads. At ad54aed, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing, with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed). Under the release bars the command left the kit's extra DRC rules out, as it did for 1.0, and the full deck ran in the sign-off of `make signoff`. The hand-off views of 1.1 are those that `make views` wrote from that build.
 
+Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. The commit that records it changes no flow input, and the two release steps follow at that commit on the same build.
+
 ## RTL freeze
 
 Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Release 1.2 is built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. The outline that 52% gives on the routed design is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`, unchanged since the first freeze. A later RTL change needs a reason from a report, a review or a failing test.
@@ -87,7 +90,7 @@ You need the machine's installed tools, each as named here, with no package repl
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks that CI runs: generated cases against the model, the bench and mutants through `signoff`, the unit benches, the four-state reset check, and the flow through global placement with the early sign-off and the floorplan check |
+| `make check` | The landing checks that CI runs: generated cases against the model, the bench and mutants through `signoff`, the unit benches, the four-state reset check, the gate activity check, and the flow through global placement with the early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, scan, power grid and placement, with timing reports at both corners |
 | `make cts` | The clock tree stages, with the skew script and the tree report (`scripts/clock_tree.tcl`) at the typical and slow corners; `CLOCK_ACTIVITY` may name a sign-off run's activity file for the report's power estimate |
 | `make eco` | The routed ECO: extraction, slew and hold repair, and a new route |
@@ -97,6 +100,8 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make scan-shift` | Shift simulation through every chain of the stitched database |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/mlt_tracker.window.toml --only power --out build/signoff/window` | Power at the sensor rate on a built block, between the bench's two power figures; never recorded |
+| `make gate-activity` | Each clock gate's enable-high fraction in the workload's window on the RTL, against its bound (`scripts/activity/gate_bounds.tsv`) |
+| `make port-trace` | Every port of every bench run, cycle by cycle, against release 1.1's RTL (commit ad54aed, taken from the repository's history) |
 | `make mutant-proofs` | Proofs that the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
 
 The test command is `make check`.

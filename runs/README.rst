@@ -379,3 +379,13 @@ corner; clocks are ideal before the clock tree.
      - 39,958 synthesized (sign-off), 62,089 placed, 1,037,550 um2 routed
      - 3,108,700
      - ``final-18.rst``
+   * - Release steps at a6d34e2 on final-18's build (``make signoff``, ``--release``)
+     - sign-off only, no stage rebuilt (PASS twice, ``record`` passing; floorplan script FAIL, listed)
+     - +0.0129 (sign-off)
+     - 0
+     - +0.0098 (sign-off)
+     - 0
+     - 0
+     - as final-18
+     - 3,108,700
+     - ``final-18.rst``

@@ -2,7 +2,7 @@
 
 `mlt_tracker` labels each ridge peak of a 1,280 x 1,024 sensor row with the laser line (0 to 7) that made it. It predicts each line's column from the previous frame's 3D points under the new inertial pose, gates the row's peaks against those predictions, resolves conflicts with a greedy matcher, and triangulates matched peaks on every eighth row for the next frame. It is one flat block in IHP SG13G2 at 136 MHz, with eight SRAM macros, built to long-life industrial grade (aging derates, tightened transition limits, a double-width clock trunk rule).
 
-Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS. The floorplan check fails on the routed utilization, which the gating lowered further to 48.9% on the frozen outline (section Closed and open).
+Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS, and it is released at commit a6d34e2. The floorplan check fails on the routed utilization, which the gating lowered further to 48.9% on the frozen outline (section Closed and open).
 
 Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
@@ -52,16 +52,17 @@ Closed at release 1.0: `signoff` gives SIGNOFF PASS on its release run, and SIGN
 
 Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst`, and on its release run under the release bars. On the same routed database the trunk check reports all 572 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, scan shift, four-state and feed point scripts pass. The designed clock tree meets its power target with 2,117 tree cells in place of 2,784, and every other target of 1.0 holds except those below. How the tree was designed, and the plans that failed on the way, are in the specification (Clocking and resets), `runs/cts-power-01.rst`, `runs/final-12.rst` and `runs/final-13.rst`.
 
-Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst`. On the same routed database the trunk check reports all 758 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state and feed point scripts pass. Before the build, on the gated RTL, the bench, coverage and mutants passed in sign-off, `make mutant-proofs` proved the four survivors, `make port-trace` found every port of all 12 bench runs identical to release 1.1's RTL, cycle by cycle, and `make gate-activity` held each of the 111 gates' enable fractions in the workload's window to its bound. How the register groups were chosen, the bound of 9.93 mW with every group clocked only in its load cycles, and the two builds before this one are in `runs/gating-01.rst`, `runs/final-16.rst` and `runs/final-17.rst`, and the gating as built in the specification (Clocking and resets).
+Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst`, and on its release run under the release bars. On the same routed database the trunk check reports all 758 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state and feed point scripts pass. Before the build, on the gated RTL, the bench, coverage and mutants passed in sign-off, `make mutant-proofs` proved the four survivors, `make port-trace` found every port of all 12 bench runs identical to release 1.1's RTL, cycle by cycle, and `make gate-activity` held each of the 111 gates' enable fractions in the workload's window to its bound. How the register groups were chosen, the bound of 9.93 mW with every group clocked only in its load cycles, and the two builds before this one are in `runs/gating-01.rst`, `runs/final-16.rst` and `runs/final-17.rst`, and the gating as built in the specification (Clocking and resets).
 
 Open:
 
 - `floorplan_utilization` in `signoff/pending`: the floorplan check fails on a routed utilization of 48.9% in release 1.2 and 50.0% in release 1.1, outside its band of 51 to 53%. Release 1.1's designed tree took 58,700 um2 less than 1.0's, and release 1.2's gating removed the hold muxes of the gated registers. The outline stays as frozen at RTL freeze and the check stays as it is, and nothing is added to fill the core.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `line_peak` at 1.254 ns on the gated RTL (`tied_lines` at 1.176 ns in 1.1), while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
-- Release 1.2 holds 945 hold cells where 1.1 holds 444, 455 of the new ones on data inputs of gated registers (`runs/final-18.rst`). Their cause has not been timed path by path.
 
 Because these items stay open, the block is not signed off in full.
+
+Release 1.2 holds 945 hold cells where 1.1 holds 444. Nearly all of the new ones sit on direct copies from one gated register to another, which lost their hold muxes and are clocked about 0.2 ns apart at the fast corner, and on scan links between gated groups (`runs/final-18.rst`, read with `runs/hold_paths.tcl`). They take 1.5% of the cell area, and hold is met.
 
 Four of the 30 mutants of the sign-off's mutant check survive the bench, and the check passes at 26 of 30 against its bar of 85%. On the gated RTL of release 1.2 they are survivors 17, 23, 24 and 28 of the default draw: three are release 1.1's survivors 17, 21 and 22 under new numbers, and survivor 28, the compose test in the load enable of a geometry result word held at 1, is new. Release 1.1's survivor 25 is no longer drawn, because the hold mux that it inverted is gone. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-04.rst`, which follows `runs/mutants-02.rst` and `runs/mutants-03.rst`).
 
@@ -71,6 +72,7 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench, and the
 |---|---|---|---|
 | 1.0 | c5f87a0 | `runs/final-11.rst`, a clean build of the same flow inputs (commit 15a627e) | The first signed-off block |
 | 1.1 | ad54aed | `runs/final-14.rst`, a clean build of the same flow inputs (commit 4b31b6c) | The clock tree designed for power |
+| 1.2 | a6d34e2 | `runs/final-18.rst`, a clean build of the same flow inputs (commit 9cf4cff) | The registers gated by the activity of the row |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
@@ -78,7 +80,7 @@ Release 1.0's clean build failed only on the notch row in `signoff/pending`, whi
 
 Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit ad54aed recorded its figures and documents and changed nothing that a flow stage reads. At ad54aed, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing, with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed). Under the release bars the command left the kit's extra DRC rules out, as it did for 1.0, and the full deck ran in the sign-off of `make signoff`. The hand-off views of 1.1 are those that `make views` wrote from that build.
 
-Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. The commit that records it changes no flow input, and the two release steps follow at that commit on the same build.
+Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit a6d34e2 recorded its figures and documents and changed nothing that a flow stage reads. At a6d34e2, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck among them), with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as it did for 1.0 and 1.1. The hand-off views of 1.2 are those that `make views` wrote from that build.
 
 ## RTL freeze
 

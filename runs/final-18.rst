@@ -248,7 +248,11 @@ What was not run
 
 The hand-off views were written by ``make views`` in this build. Their
 read-back in ``build/views/check`` gives the input figures of the
-integration notes, and they were not timed at a chip. ``make port-trace``
+integration notes, and they were not timed at a chip. The hand-off SDC of
+both modes and corners was searched for commands that disable or change a
+clock gating check, and holds none, so the gates keep the Liberty's own
+checks. The timing models carry no clock gating arc, since no port reaches
+a gate's enable in the functional mode. ``make port-trace``
 and ``make mutant-proofs`` ran on the same RTL before the build
 (``runs/mutants-04.rst``). The hold paths were read after the build, and
 no path was timed without its hold cells.

@@ -106,6 +106,9 @@ proc tie_load {inst} {
 set kinds [dict create]
 set kept [dict create]
 set details [dict create]
+set kind_area [dict create]
+set detail_area [dict create]
+set dbu [$block getDbUnitsPerMicron]
 set placed 0
 set filler 0
 foreach inst [$block getInsts] {
@@ -166,8 +169,14 @@ foreach inst [$block getInsts] {
         set kind "other"
         set detail "$master_name $name"
     }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     dict incr kinds $kind
-    if {$detail ne ""} { dict incr details "$kind: $detail" }
+    dict set kind_area $kind [expr {[dict exists $kind_area $kind] ? [dict get $kind_area $kind] + $area : $area}]
+    if {$detail ne ""} {
+        set key "$kind: $detail"
+        dict incr details $key
+        dict set detail_area $key [expr {[dict exists $detail_area $key] ? [dict get $detail_area $key] + $area : $area}]
+    }
 }
 
 # Count the synthesized cells that placement removed
@@ -186,17 +195,22 @@ foreach inst [$block getInsts] {
 }
 puts "placed cells: $flops flops"
 
-# Report
+# Report cells and area in um2
 set sum 0
+set area_sum 0.0
+puts [format "placed cells: %-62s %7s %11s" kind cells um2]
 foreach kind {synthesized "tie cells" "port buffers" "repair buffers" "memory channel buffers" "clock tree" "hold cells" "antenna diodes" other} {
     set count [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    set area [expr {[dict exists $kind_area $kind] ? [dict get $kind_area $kind] : 0.0}]
     incr sum $count
-    puts [format "placed cells: %-24s %7d" $kind $count]
+    set area_sum [expr {$area_sum + $area}]
+    puts [format "placed cells: %-62s %7d %11.1f" $kind $count $area]
     foreach key [lsort [dict keys $details "$kind: *"]] {
-        puts [format "placed cells:     %-56s %6d" [string range $key [string length "$kind: "] end] [dict get $details $key]]
+        puts [format "placed cells:     %-58s %7d %11.1f" [string range $key [string length "$kind: "] end] \
+            [dict get $details $key] [dict get $detail_area $key]]
     }
 }
-puts [format "placed cells: %-24s %7d" total $sum]
+puts [format "placed cells: %-62s %7d %11.1f" total $sum $area_sum]
 puts "placed cells: $placed standard cells placed, $filler fill cells not counted"
 if {$sum != $placed || [dict exists $kinds other]} {
     error "placed cells: the kinds do not account for every placed cell"

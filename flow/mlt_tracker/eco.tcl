@@ -18,18 +18,21 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-# Extract the routed wires
-# One extraction serves both corners, because the kit's rules hold one process corner.
+# Extract the routed wires at each corner
+# Each corner reads the typical extraction scaled as sign-off scales it, so that the repairs aim at sign-off's
+# margins.
 proc read_extracted {database name} {
     global build_dir corners
     set ::env(EXTRACT_DB) $database
-    set ::env(EXTRACT_SPEF) $build_dir/$name.spef
-    exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
     foreach corner $corners {
-        read_spef -corner $corner $build_dir/$name.spef
+        set ::env(EXTRACT_CORNER) $corner
+        set ::env(EXTRACT_SPEF) $build_dir/${name}_$corner.spef
+        exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $build_dir/${name}_$corner.spef
     }
+    unset ::env(EXTRACT_CORNER)
 }
-read_extracted $build_dir/$input.odb ${input}_extracted
+read_extracted $build_dir/$input.odb $input
 
 # Report the routed misses
 proc report_misses {label} {
@@ -69,15 +72,31 @@ proc route_again {} {
     global_connect
 }
 
-# Repair slew and hold on the extracted wires, then route again
-# Only new and resized cells are legalised, so that the new route stays close to the old one. Returns the number
-# of cells that changed.
+# Repair setup, slew and hold on the extracted wires, then route again
+# Setup is repaired by sizing alone, because a new buffer would have no wire to time until the next route. Only
+# new and resized cells are legalised, so that the new route stays close to the old one. Returns the number of
+# cells that changed.
 proc repair_round {round hold_margin} {
-    global build_dir
+    global build_dir route_adjustments
     set before [cell_states]
-    upsize_slew_drivers 0.30 $build_dir/reports/5_3_eco_slew_round$round.rpt
+
+    # Start an incremental global route
+    # repair_timing -setup crashes in GlobalRouter::addDirtyNet when it resizes a cell in a session where no
+    # global route has started, so the incremental route is opened first. Its guides are discarded by the full
+    # route that follows.
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+
+    # Repair setup by sizing, then slew and hold
+    repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    upsize_slew_drivers 0.33 $build_dir/reports/5_3_eco_slew_round$round.rpt
     repair_timing -hold -hold_margin $hold_margin
+
+    # Place the changed cells and close the incremental route
     set changed [llength [place_changed_cells $before]]
+    global_route -end_incremental
     puts "eco: $changed cells were added, resized or moved"
     if {$changed} {
         route_again
@@ -97,6 +116,6 @@ report_design_area
 
 # Report the last round's result
 if {$output eq "5_3_eco" && $changed} {
-    read_extracted $build_dir/$output.odb ${output}_extracted
+    read_extracted $build_dir/$output.odb $output
     report_misses "after round $round"
 }

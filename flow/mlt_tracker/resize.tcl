@@ -29,9 +29,9 @@ proc larger_master {master} {
 
 # Upsize the drivers of slow transitions
 # Only the driver is changed, one drive step up, so that no net gains a buffer. Cells named in the keep list
-# are left as they are. The ECO's threshold lies well below the limit, because its typical extraction reads
-# these slews about a tenth lower than the slow corner does, and the next route changed single long nets by up
-# to a third (0.33 to 0.47 ns at a pose clock gate's enable).
+# are left as they are. The ECO's threshold, 0.33 ns on the slow-scaled extraction and so about 0.30 ns on the
+# typical one, lies well below the limit, because the next route changed single long nets by up to a third
+# (0.33 to 0.47 ns at a pose clock gate's enable).
 proc upsize_slew_drivers {threshold report {keep {}}} {
     set block [ord::get_db_block]
     report_check_types -max_slew -max_count 500 -digits 4 -scenes slow > $report

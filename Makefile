@@ -57,11 +57,12 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 # Check that the committed cases are what the model writes
-# The wrapper of the views and the trunk check's bad input in tests/cases are written by hand, not by the model.
+# The wrapper of the views and the trunk check's bad input in tests/cases are written by hand, and the front-end
+# pin record by scripts/pin_positions.tcl, not by the model.
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x views -x '*.tcl' tests/cases $(BUILD)/cases
+	diff -r -q -x views -x floorplan -x '*.tcl' tests/cases $(BUILD)/cases
 	@echo "cases-check: committed cases equal the model's"
 
 # Write the IR analysis feed points from the final database

@@ -29,7 +29,6 @@ set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set core_width [expr {double($core_x1 - $core_x0) / $dbu}]
 set core_height [expr {double($core_y1 - $core_y0) / $dbu}]
-set centre_x [expr {($core_x0 + $core_x1) / 2}]
 
 # Utilization of cells and macros over the core
 # The outline is fixed at RTL freeze so that the routed design meets the target. A routed database is held
@@ -163,18 +162,56 @@ dict for {group pins} $groups {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set south [expr {[$box yMin] == [$die yMin]}]
         set north [expr {[$box yMax] == [$die yMax]}]
-        switch $group {
-            south_west { set right [expr {$south && $x < $centre_x}] }
-            south_east { set right [expr {$south && $x > $centre_x}] }
-            south_centre { set right $south }
-            north_centre { set right $north }
-        }
+        set right [expr {$group eq "north_centre" ? $north : $south}]
         if {!$right} { failed "$pin is not on the $group edge" }
         if {$previous ne "" && $x <= $previous} { failed "$pin is out of the pin order" }
         set previous $x
+        if {![info exists span($group)]} { set span($group) [list $x $x] }
+        set span($group) [list [expr {min([lindex $span($group) 0], $x)}] [expr {max([lindex $span($group) 1], $x)}]]
     }
 }
+
+# South groups in the front end's order from west to east
+# The peak stream keeps the positions that the front end lines up with, so on a narrower die it may reach past the
+# middle. The groups must still follow one another along the edge.
+foreach {west east} {south_west south_centre south_centre south_east} {
+    if {![info exists span($west)] || ![info exists span($east)]} { failed "the pin-order file lacks $west or $east"; continue }
+    if {[lindex $span($west) 1] >= [lindex $span($east) 0]} { failed "$west pins reach past the first of $east" }
+}
 if {$failures == $before} { passed "pins of [dict size $groups] groups follow $pin_order_file" }
+
+# Front-end pins at their recorded positions
+# The abutting front end lines up with these pins, so they must stand where the record puts them.
+set record tests/cases/floorplan/front_end_pins.txt
+set before $failures
+set compared 0
+if {![file readable $record]} {
+    failed "the front-end pin record $record is missing"
+} else {
+    set channel [open $record]
+    while {[gets $channel line] >= 0} {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 4 || ![string is double [lindex $line 2]] || ![string is double [lindex $line 3]]} {
+            failed "cannot read the line '$line' of $record"
+            continue
+        }
+        lassign $line name layer want_x want_y
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { failed "$name of $record is not a port"; continue }
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [$bpin getBBox]
+        set have_layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+        set have_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu - double([$die xMin]) / $dbu}]
+        set have_y [expr {double([$box yMin]) / $dbu - double([$die yMin]) / $dbu}]
+        if {$have_layer ne $layer || abs($have_x - $want_x) > 0.001 || abs($have_y - $want_y) > 0.001} {
+            failed [format "%s is on %s at %.3f %.3f um, not on %s at %.3f %.3f um" $name $have_layer $have_x $have_y $layer $want_x $want_y]
+        }
+        incr compared
+    }
+    close $channel
+    if {$compared == 0} { failed "$record holds no pin" }
+}
+if {$failures == $before} { passed "$compared front-end pins stand at their recorded positions" }
 
 # Layers: signal pins on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopMetal2
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]

@@ -55,7 +55,7 @@ lassign $frozen_die die_width die_height
 
 # Centre the core in the die on the row grid
 # The rows start on a whole row height from the die's origin, or the floorplan drops a row, so the south
-# margin is two rows (7.56 um) and the north margin the 4.74 um left.
+# margin is two rows (7.56 um) and the north margin the 5.64 um left.
 set margin_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set margin_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
@@ -80,11 +80,10 @@ suppress_message PPL 70
 set pin_groups [read_pin_order $pin_order_file]
 set x_left $margin_x
 set x_right [expr {$margin_x + $core_width}]
-set x_middle [expr {$die_width / 2}]
 set y_north $die_height
-place_pin_row [dict get $pin_groups south_west] $pin_layer_vertical [expr {$x_left + 0.05 * $core_width}] [expr {$x_middle - 40}] 0
-place_pin_row [dict get $pin_groups south_centre] $pin_layer_vertical [expr {$x_middle - 10}] [expr {$x_middle + 10}] 0
-place_pin_row [dict get $pin_groups south_east] $pin_layer_vertical [expr {$x_middle + 40}] [expr {$x_right - 0.05 * $core_width}] 0
+place_pin_row [dict get $pin_groups south_west] $pin_layer_vertical {*}$peak_pin_span 0
+place_pin_row [dict get $pin_groups south_centre] $pin_layer_vertical {*}$clock_pin_span 0
+place_pin_row [dict get $pin_groups south_east] $pin_layer_vertical [expr {[lindex $clock_pin_span 1] + 40}] [expr {$x_right - 0.05 * $core_width}] 0
 
 # Keep the north pins in the gap between the memory stacks
 set north_pins [dict get $pin_groups north_centre]

@@ -17,11 +17,18 @@ add_global_connection -net VSS -inst_pattern {.*u_ram} -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Pitch the straps to the core
+# The core takes a whole number of pitches near top_strap_pitch, so that the straps lie evenly about its middle.
+set block [ord::get_db_block]
+set core_width [expr {double([[$block getCoreArea] dx]) / [$block getDbUnitsPerMicron]}]
+set strap_pitch [expr {floor($core_width / round($core_width / $top_strap_pitch) * 100.0) / 100.0}]
+puts [format "pdn: TopMetal1 straps at a pitch of %.2f um over a core %.2f um wide" $strap_pitch $core_width]
+
 # Build the cell grid
 # TopMetal1 straps carry the supply across the core and are the block's supply pins; TopMetal2 stays free for the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Build the memory grid

@@ -82,36 +82,150 @@ foreach memory [memory_instances] {
 }
 puts "repair: moved $moved capture flops to their memory pins"
 
-# Move each tie cell to its load
-# The tie cells were placed beside their loads at the floorplan, but global placement pushed those of the memory
-# pins out of the closed channels, and the capture flops have just moved. A tie cell with one load goes to that
-# load's pin; detailed placement legalises it there.
-set tied 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+# Share the tie cells
+# The floorplan gave each tied pin a tie cell of its own. Loads of one polarity now share one, up to the kit's
+# fanout limit and within tie_distance of the group's first load, so no tie net runs far. A memory's tied pins
+# are grouped along its pin row and keep their tie cell in its channel, one row beyond the halo.
+proc tie_load_pin {tie} {
+    set net [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
     set loads {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads $load }
-        }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {[llength $loads] != 1} continue
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    set load_inst [[lindex $loads 0] getInst]
-    if {[[$load_inst getMaster] isBlock]} {
-        set box [$load_inst getBBox]
-        if {$y < ([$box yMin] + [$box yMax]) / 2} {
-            set y [expr {[$box yMin] - $halo - $row_height}]
-        } else {
-            set y [expr {[$box yMax] + $halo}]
-        }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr tied
+    if {[llength [$net getBTerms]] || [llength $loads] != 1} { return "" }
+    return [lindex $loads 0]
 }
-puts "repair: moved $tied tie cells to their loads"
+
+set tie_groups [dict create]
+set single_ties 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} continue
+    set load [tie_load_pin $inst]
+    if {$load eq ""} continue
+    incr single_ties
+    lassign [$load getAvgXY] found x y
+    set load_inst [$load getInst]
+    if {[[$load_inst getMaster] isBlock]} {
+        dict lappend tie_groups [list $master [$load_inst getName]] [list $x $y $inst $load]
+    } else {
+        dict lappend tie_groups [list $master ""] [list $x $y $inst $load]
+    }
+}
+
+# Group one polarity's loads
+# Memory pins are taken in pin order. Logic loads are taken row by row from the south-west, and each group is
+# the first free load with its nearest free neighbours within the distance, found through a grid of buckets.
+proc tie_clusters {entries on_memory distance fanout} {
+    global dbu
+    set reach [expr {round($distance * $dbu)}]
+    set clusters {}
+    if {$on_memory} {
+        set cluster {}
+        foreach entry [lsort -integer -index 0 $entries] {
+            if {[llength $cluster] == $fanout || ([llength $cluster] && [lindex $entry 0] - [lindex $cluster 0 0] > $reach)} {
+                lappend clusters $cluster
+                set cluster {}
+            }
+            lappend cluster $entry
+        }
+        if {[llength $cluster]} { lappend clusters $cluster }
+        return $clusters
+    }
+    set buckets [dict create]
+    set index 0
+    foreach entry $entries {
+        dict lappend buckets [list [expr {[lindex $entry 0] / $reach}] [expr {[lindex $entry 1] / $reach}]] $index
+        incr index
+    }
+    set free [lrepeat [llength $entries] 1]
+    set order {}
+    set index 0
+    foreach entry $entries {
+        lappend order [list [expr {[lindex $entry 1] / $reach}] [lindex $entry 0] $index]
+        incr index
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+        set seed [lindex $item 2]
+        if {![lindex $free $seed]} continue
+        lassign [lindex $entries $seed] seed_x seed_y
+        set near {}
+        set column [expr {$seed_x / $reach}]
+        set row [expr {$seed_y / $reach}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {![dict exists $buckets $key]} continue
+                foreach other [dict get $buckets $key] {
+                    if {$other == $seed || ![lindex $free $other]} continue
+                    lassign [lindex $entries $other] x y
+                    set gap [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+                    if {$gap <= $reach} { lappend near [list $gap $other] }
+                }
+            }
+        }
+        set members [list $seed]
+        foreach pair [lrange [lsort -integer -index 0 $near] 0 [expr {$fanout - 2}]] {
+            lappend members [lindex $pair 1]
+        }
+        set cluster {}
+        foreach member $members {
+            lset free $member 0
+            lappend cluster [lindex $entries $member]
+        }
+        lappend clusters $cluster
+    }
+    return $clusters
+}
+
+# Join each group on its first tie cell and place that cell
+# A shared tie cell goes to the middle of its loads; detailed placement legalises it there.
+set kept_ties 0
+set longest 0
+dict for {key entries} $tie_groups {
+    lassign $key master memory_name
+    set on_memory [expr {$memory_name ne ""}]
+    foreach cluster [tie_clusters $entries $on_memory $tie_distance $grade_fanout] {
+        set tie [lindex $cluster 0 2]
+        set net [[lindex $cluster 0 3] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $cluster {
+            lassign $entry x y inst load
+            incr sum_x $x
+            incr sum_y $y
+            if {$inst eq $tie} continue
+            set old_net [$load getNet]
+            $load disconnect
+            $load connect $net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old_net
+        }
+        set x [expr {$sum_x / [llength $cluster]}]
+        set y [expr {$sum_y / [llength $cluster]}]
+        foreach entry $cluster {
+            set longest [expr {max($longest, abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y))}]
+        }
+        if {$on_memory} {
+            set box [[$block findInst $memory_name] getBBox]
+            if {$y < ([$box yMin] + [$box yMax]) / 2} {
+                set y [expr {[$box yMin] - $halo - $row_height}]
+            } else {
+                set y [expr {[$box yMax] + $halo}]
+            }
+        }
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr kept_ties
+    }
+}
+puts [format "repair: %d tied pins now share %d tie cells, the farthest load %.1f um from its cell" \
+    $single_ties $kept_ties [expr {double($longest) / $dbu}]]
 
 # Keep the read data nets out of buffering
 set read_nets [get_nets -of_objects [get_pins *.u_ram/A_DOUT*]]

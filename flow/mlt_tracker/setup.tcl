@@ -32,20 +32,26 @@ set tie_low {sg13g2_tielo L_LO}
 # Floorplan
 set utilization 0.52
 # Port buffers, tie cells, repair, the clock tree and hold buffers add this share to the synthesized cell area
-# with scan flops, as measured after the clock tree and allowing for the repairs of global route.
-set route_growth 1.28
-# Core outline frozen at RTL freeze, width and height in um: (885,396 um2 x 1.28 + 481,354 um2) / 0.52 at 1.5:1
-set frozen_core {2158.56 1440.18}
+# with scan flops. It was measured on the RTL frozen at d21d017 with release 1.3's flow: 994,126 um2 of routed
+# cells over 844,346 um2 (runs/area-02.rst).
+set route_growth 1.1774
+# Core outline fixed for the RTL frozen at d21d017, width and height in um:
+# (844,346 um2 x 1.1774 + 481,354 um2) / 0.52 at 1.5:1, rounded up to the 0.48 um site and the 3.78 um row
+set frozen_core {2063.52 1375.92}
 set aspect_ratio 1.5
-# Die frozen with the core, width and height in um
-# The chip sees the die, so the die itself is 1.5:1. The frozen core is kept, and the margins take up the rest:
-# 10.08 um (21 sites) at each side and 12.30 um in all between south and north.
-set frozen_die {2178.72 1452.48}
+# Die fixed with the core, width and height in um
+# The chip sees the die, so the die itself is 1.5:1. The core is kept, and the margins take up the rest:
+# 10.08 um (21 sites) at each side and 13.20 um in all between south and north.
+set frozen_die {2083.68 1389.12}
 set site CoreSite
 set macro_channel 100.0
 set macro_halo 6.0
 set pin_layer_vertical Metal2
 set pin_order_file flow/mlt_tracker/pin_order.txt
+# The front end abuts the south-west edge and cannot route over the block, so the peak stream and the core clock
+# and reset keep release 1.2's positions, in um from the die's south-west corner, whatever the outline.
+set peak_pin_span {118.01 1049.36}
+set clock_pin_span {1079.36 1099.36}
 
 # Scan
 set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -60,6 +66,8 @@ set macro_strap_pitch 12.0
 
 # Placement and repair
 set place_density 0.62
+# Tied pins of one polarity share a tie cell within this distance of the group's first pin, in um
+set tie_distance 40.0
 set routing_layers Metal2-Metal5
 set hold_margin 0.03
 # Slew and capacitance are repaired with margin, because the extracted wires load the drivers more than the

@@ -130,23 +130,35 @@ proc register_gate {iterm} {
     return ""
 }
 
-# Hang a feed buffer's input again on the open tree net nearest in time
-# The buffer's loads should arrive the given error earlier. A net within 0.05 ns of that, or none closer than
+# Hang a feed buffer's input, or another clock input of a cell, again on the open tree net nearest in time
+# The buffer's loads should arrive the given error earlier. Nets below the buffer are left out, so that no loop
+# can form. A net within 0.05 ns of that, or none closer than
 # where the buffer hangs now, leaves it in place. Distance counts 2,000 um of wire as 1 ns.
-proc move_feed {feed_buffer error open_nets label} {
+proc move_feed {feed_buffer error open_nets label {input_name A}} {
     global dbu grade_fanout
     if {abs($error) <= 0.05} { return 0 }
-    set input [$feed_buffer findITerm A]
+    set input [$feed_buffer findITerm $input_name]
     set input_time [clock_arrival $input]
     if {$input_time eq ""} { error "no clock reaches [$feed_buffer getName]" }
     set wanted [expr {$input_time - $error}]
     lassign [$feed_buffer getLocation] feed_x feed_y
     set best ""
     set best_cost [expr {abs($error)}]
-    set own [[$feed_buffer findITerm X] getNet]
+    set below [dict create]
+    set queue [expr {$input_name eq "A" ? [list [[$feed_buffer findITerm X] getNet]] : {}}]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $below $net]} continue
+        dict set below $net 1
+        foreach iterm [net_loads $net] {
+            set output [[$iterm getInst] findITerm X]
+            if {$output ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
     foreach entry $open_nets {
         lassign $entry net time x y
-        if {$net eq $own || [llength [net_loads $net]] >= $grade_fanout} continue
+        if {[dict exists $below $net] || [llength [net_loads $net]] >= $grade_fanout} continue
         set distance [expr {double(abs($x - $feed_x) + abs($y - $feed_y)) / $dbu}]
         set cost [expr {abs($time - $wanted) + $distance / 2000.0}]
         if {$cost < $best_cost} {
@@ -170,7 +182,8 @@ proc move_feed {feed_buffer error open_nets label} {
 }
 
 # Return the arrivals of a port's registers: free ones as a list, gated ones by gate
-proc register_arrivals {port} {
+# Registers named in skip are left out.
+proc register_arrivals {port {skip {}}} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
     set free {}
@@ -182,6 +195,7 @@ proc register_arrivals {port} {
         set clock_pin [$inst findITerm CLK]
         if {[$clock_pin getNet] eq "NULL"} continue
         if {![dict exists $port_nets [$clock_pin getNet]]} continue
+        if {[dict exists $skip [$inst getName]]} continue
         set time [clock_arrival $clock_pin]
         if {$time eq ""} continue
         set gate [register_gate $clock_pin]
@@ -195,7 +209,8 @@ proc register_arrivals {port} {
 }
 
 # Return the free tree nets of a port with room for one more load, with their driver's arrival and place
-# A net that feeds a clock gate is left out, so that no feed can come to hang on another gate's feed.
+# A net that feeds a clock gate, or lies inside a memory's branch, is left out, so that no feed can come to hang
+# on another gate's feed or inside another memory's branch.
 proc open_tree_nets {port} {
     global grade_fanout
     set open_nets {}
@@ -205,6 +220,8 @@ proc open_tree_nets {port} {
         foreach iterm [net_loads $net] {
             if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} { set feeds_gate 1 }
         }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^clock_(branch_|leaf_)?buffer_} [[$driver getInst] getName]]} { set feeds_gate 1 }
         if {$feeds_gate} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -247,14 +264,20 @@ proc report_window {port free gated when} {
 # The builder delays the tree of the free registers to the latency that it expects behind the clock gates, in a
 # chain of delay buffers in front of the tree's root. The gates are hung to the window's middle below, so the
 # chain only moves the whole window later. It is cut back one buffer at a time while the latest free register
-# arrives later than the insertion target less 10%, which leaves the routed tree room under the target.
+# arrives later than the insertion target less 10%, which leaves the routed tree room under the target. The
+# memory capture flops are left out of that test: their branches may hang on the chain itself, where a cut does
+# not move them, and they are hung again in the window below.
 sta::worst_slack_cmd max
+set capture_names [dict create]
+foreach memory [memory_instances] {
+    foreach flop [capture_flops $memory] { dict set capture_names [$flop getName] 1 }
+}
 foreach port {clk_core clk_pose} {
     set root [$block findInst clkbuf_regs_0_$port]
     if {$root eq "NULL"} continue
     set removed 0
     while 1 {
-        lassign [register_arrivals $port] free gated
+        lassign [register_arrivals $port $capture_names] free gated
         set latest [tcl::mathfunc::max {*}$free]
         if {$latest <= 0.9 * $clock_insertion_limit} break
         set input [[$root findITerm A] getNet]
@@ -303,12 +326,71 @@ foreach port {clk_core clk_pose} {
     }
 }
 
+# Balance the free leaves in the same window
+# The builder's own skew among the free registers can fill most of the window. Each leaf buffer that drives
+# only free registers, and whose registers' middle lies more than 0.15 ns from the window's middle, is hung again
+# as a gate's feed is, and so is each free register that the builder hung on an upper level beside its buffers,
+# where it arrives a level early. The memory capture flops are left to their branches below.
+proc balance_free {port} {
+    global capture_names
+    set block [ord::get_db_block]
+    lassign [register_arrivals $port] free gated
+    lassign [window_centre $free $gated] earliest latest centre
+    set open_nets [open_tree_nets $port]
+    set leaves [dict create]
+    foreach net [ungated_nets $port] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+        set times {}
+        foreach iterm [net_loads $net] {
+            set register [$iterm getInst]
+            if {![string match sg13g2_*df* [[$register getMaster] getName]] || [dict exists $capture_names [$register getName]]} {
+                set times {}
+                break
+            }
+            set time [clock_arrival $iterm]
+            if {$time ne ""} { lappend times $time }
+        }
+        if {[llength $times]} { dict set leaves [$leaf getName] $times }
+    }
+    set moved 0
+    dict for {name times} $leaves {
+        set error [expr {[midrange $times] - $centre}]
+        if {abs($error) <= 0.15} continue
+        incr moved [move_feed [$block findInst $name] $error $open_nets "the free leaf $name"]
+    }
+
+    # Move registers that the builder hung among the buffers of an upper level
+    foreach net [ungated_nets $port] {
+        set loads [net_loads $net]
+        set buffers 0
+        foreach iterm $loads {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+        }
+        if {$buffers == 0} continue
+        foreach iterm $loads {
+            set register [$iterm getInst]
+            if {![string match sg13g2_*df* [[$register getMaster] getName]] || [dict exists $capture_names [$register getName]]} continue
+            set time [clock_arrival $iterm]
+            if {$time eq "" || abs($time - $centre) <= 0.15} continue
+            incr moved [move_feed $register [expr {$time - $centre}] $open_nets "the register [$register getName]" CLK]
+        }
+    }
+    puts "clock: hung $moved free leaves and registers of $port again"
+    report_window $port {*}[register_arrivals $port] "after the free leaves,"
+}
+foreach port {clk_core clk_pose} {
+    balance_free $port
+}
+
 # Hang each memory branch again in the new window
 foreach memory [memory_instances] {
     set memory_name [string map {.u_ram ""} [$memory getName]]
     set branch_buffer [$block findInst clock_branch_buffer_$memory_name]
     if {$branch_buffer eq "NULL"} { error "no branch buffer for [$memory getName]" }
-    lassign [register_arrivals clk_core] free gated
+    lassign [register_arrivals clk_core $capture_names] free gated
     lassign [window_centre $free $gated] earliest latest centre
     set times {}
     foreach flop [capture_flops $memory] {
@@ -316,7 +398,27 @@ foreach memory [memory_instances] {
         if {$time eq ""} { error "no clock reaches [$flop getName]" }
         lappend times $time
     }
-    move_feed $branch_buffer [expr {[midrange $times] - $centre}] [open_tree_nets clk_core] [$memory getName]
+    set error [expr {[midrange $times] - $centre}]
+    if {[move_feed $branch_buffer $error [open_tree_nets clk_core] [$memory getName]] || $error >= -0.1} continue
+
+    # Delay a branch that no later net can take
+    # One sg13g2_buf_2 in front of the branch buffer delays the memory and its capture flops alike, so the
+    # memory's lead over them stays as it was.
+    set input [$branch_buffer findITerm A]
+    set upstream [$input getNet]
+    set delayed [odb::dbNet_create $block clock_delay_$memory_name]
+    $delayed setSigType CLOCK
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clock_buffer_delay_$memory_name]
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm X] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    lassign [$branch_buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    estimate_pin_nets $delay
+    estimate_pin_nets $branch_buffer
+    puts [format "clock: delayed the branch of %s, %.3f ns early, by one buffer" [$memory getName] [expr {-$error}]]
 }
 foreach port {clk_core clk_pose} {
     lassign [register_arrivals $port] free gated
@@ -353,6 +455,61 @@ foreach entry [tree_drivers] {
 if {$moved} {
     sta::find_delays
     size_tree [tree_drivers] "sizing after moving buffers,"
+}
+
+# Split the loads of a buffer that still misses its targets at the largest size
+# Its loads lie too far apart for one buffer. A second buffer of the same size on the same input takes the half of
+# the loads on one side of the median, along the longer side of their spread, and each sits at the middle of its half.
+set split 0
+foreach entry [tree_drivers] {
+    lassign $entry driver net
+    if {[[$driver getMaster] getName] ne [lindex $clock_sizes end] || [load_slew_ratio $net] <= 1.0} continue
+    set input [[$driver findITerm A] getNet]
+    if {[llength [net_loads $input]] >= $grade_fanout} {
+        puts "clock: cannot split the loads of [$driver getName], whose input net is full"
+        continue
+    }
+    set places {}
+    foreach iterm [net_loads $net] {
+        lassign [$iterm getAvgXY] found x y
+        lappend places [list $x $y $iterm]
+    }
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set places [lsort -integer -index $axis $places]
+    set half [expr {[llength $places] / 2}]
+    incr split
+    set new_net [odb::dbNet_create $block clock_spread_split_$split]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_spread_split_${split}_buffer]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $new_net
+    foreach {group target} [list [lrange $places 0 [expr {$half - 1}]] $new_net [lrange $places $half end] ""] {
+        set sum_x 0
+        set sum_y 0
+        foreach place $group {
+            lassign $place x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            if {$target ne ""} {
+                $iterm disconnect
+                $iterm connect $target
+            }
+        }
+        set inst [expr {$target ne "" ? $buffer : $driver}]
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+    }
+    estimate_pin_nets $buffer
+    estimate_pin_nets $driver
+    puts "clock: split the [llength $places] loads of [$driver getName] over two buffers"
+}
+if {$split} {
+    sta::find_delays
+    size_tree [tree_drivers] "sizing after splitting,"
+    balance_free clk_core
+    size_tree [tree_drivers] "sizing after balancing again,"
 }
 
 # Remove the buffers left driving nothing

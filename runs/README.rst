@@ -389,3 +389,53 @@ corner; clocks are ideal before the clock tree.
      - as final-18
      - 3,108,700
      - ``final-18.rst``
+   * - Area of release 1.2's routed database by kind and repair pass (area-01)
+     - analysis of final-18
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 62,089 placed, 1,037,547 um2
+     - 3,108,700
+     - ``area-01.rst``
+   * - Shared feeds for clock gates whose groups copy into one another
+     - clock tree on final-18's placement (skew FAIL, 0.633 ns; left out)
+     - 0.00
+     - 0.00
+     - +0.03
+     - not routed
+     - not run
+     - 969 hold cells at the clock tree stage, against 907
+     - 3,108,700
+     - ``cts-share-01.rst``
+   * - Routed ECO on the corner-scaled extraction, on final-18's detailed route
+     - first ECO round
+     - +0.113 (slow-scaled extraction)
+     - 0
+     - +0.015 (fast-scaled extraction)
+     - 0
+     - not run
+     - 1,037,771 um2 after the round
+     - 3,108,700
+     - ``eco-02.rst``
+   * - Trial R: shared tie cells and scan order on release 1.2's outline
+     - global route
+     - -0.48 (global route estimate)
+     - -11.8
+     - +0.03
+     - 0
+     - not run
+     - 56,407 placed, 993,266 um2
+     - 3,108,700
+     - ``area-02.rst``
+   * - Trial O: the 1.3 outline
+     - global route (clock stage run again with its fixes)
+     - -0.47 (global route estimate)
+     - -15.0
+     - +0.02
+     - 0
+     - not run
+     - 56,271 placed, 991,561 um2 (51.9%)
+     - 2,839,237
+     - ``area-02.rst``

@@ -216,7 +216,10 @@ and a pin-order file that puts a peak pin after the clock pins::
     floorplan check: FAIL peak_data[5] is on Metal2 at 254.880 0.000 um, not on Metal2 at 999.000 0.000 um
     floorplan check: FAIL south_centre pins reach past the first of south_east
 
-The grid takes 27 TopMetal1 straps of each net at a pitch of 76.42 um, and
+.. image:: area-02.png
+
+The picture shows trial O's placement (``scripts/layout_picture.py`` on its
+``3_4_place.odb``). The grid takes 27 TopMetal1 straps of each net at a pitch of 76.42 um, and
 the feed points were written from this database, 378 for each net. The
 placement keeps the units in the data flow's order: the register file under
 the peak pins, the cost array and matcher in the south centre, configuration

@@ -439,3 +439,13 @@ corner; clocks are ideal before the clock tree.
      - 56,271 placed, 991,561 um2 (51.9%)
      - 2,839,237
      - ``area-02.rst``
+   * - Clean build of a64dfee, release 1.3's first (final-19)
+     - routed ECO, stopped in the trunk stage
+     - -0.06 (ECO, slow-scaled extraction)
+     - -0.09
+     - +0.02 (ECO, fast-scaled extraction)
+     - 0
+     - not run
+     - 993,030 um2 after the ECO (51.9%)
+     - 2,839,237
+     - ``final-19.rst``

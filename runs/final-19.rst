@@ -1,5 +1,5 @@
 final-19: release 1.3's first clean build, stopped after the routed ECO
-=====================================================================
+=======================================================================
 
 final-19 was a clean ``make signoff THREADS=12 RECORD=1`` of commit a64dfee
 from an empty build folder and an empty home: release 1.3's shared tie cells,

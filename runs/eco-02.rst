@@ -137,6 +137,18 @@ The two hold misses were the memory data inputs ``u_gate_sram_0.u_ram`` and
 margin). Its slew report was again full at 500 pins, the last at 0.3051 ns.
 In final-18, round 2 upsized 35 drivers and added no hold cell.
 
+In the clean build
+------------------
+
+In release 1.3's first clean build (``runs/final-19.rst``) the sizing-only
+repair took the configuration read mux from -0.193 to -0.012 ns in round 1,
+the full route put it back at -0.050 ns, and round 2 could not move it,
+because its cells were at their largest drive. On that build's round-1
+database the same repair with pin swaps reached +0.035 ns, and with every
+move but buffer removal +0.100 ns. The ECO now repairs setup with every move
+but buffer removal, and the incremental global route that the crash fix
+opened times the new nets until the full route.
+
 Not checked
 -----------
 

@@ -73,10 +73,11 @@ proc route_again {} {
 }
 
 # Repair setup, slew and hold on the extracted wires, then route again
-# Setup is repaired with every move but buffer removal. Sizing alone left release 1.3's first clean build at
-# -0.06 ns on the configuration read mux, whose cells were at their largest drive. The incremental global route
-# times the new nets until the full route. Only new and resized cells are legalised, so that the new route stays
-# close to the old one. Returns the number of cells that changed.
+# Setup is repaired by sizing and pin swaps. Sizing alone left release 1.3's first clean build at -0.06 ns on
+# the configuration read mux, whose cells were at their largest drive. New buffers are not allowed, because the
+# resizer stopped with RSZ-0074 when it rebuffered a net from the guides of the incremental route. Only new and
+# resized cells are legalised, so that the new route stays close to the old one. Returns the number of cells
+# that changed.
 proc repair_round {round hold_margin} {
     global build_dir route_adjustments
     set before [cell_states]
@@ -91,7 +92,7 @@ proc repair_round {round hold_margin} {
     global_route -start_incremental
 
     # Repair setup, then slew and hold
-    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     upsize_slew_drivers 0.33 $build_dir/reports/5_3_eco_slew_round$round.rpt
     repair_timing -hold -hold_margin $hold_margin
 

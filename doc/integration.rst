@@ -7,14 +7,20 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.2 was built in the run final-18, a clean build from an empty build
-folder, and sign-off passes on that build. It clocks most registers through
-clock gates that open only in the cycles in which their registers load, and
-its clock tree was built again for them. Release 1.1, built in final-14,
-differs from release 1.0, built in final-11, only in its clock tree and in
-the stages after it. The outline, pins, memories, grid and scan chains read
-the same in all three builds, so the sections that give them hold for every
-release. Where the power, clock and timing figures differ, each release's
+Release 1.2, built in the run final-18, a clean build from an empty build
+folder, is the released block, and sign-off passes on that build. It clocks
+most registers through clock gates that open only in the cycles in which
+their registers load. Release 1.1, built in final-14, differs from release
+1.0, built in final-11, only in its clock tree and in the stages after it.
+
+The flow on main is release 1.3's, which is not yet released, because its
+builds still miss setup after the routed ECO (README, Closed and open). It
+keeps release 1.2's RTL and netlist, but the block is smaller: the flow adds
+fewer cells, and the outline is fixed again at 52% utilization for that RTL.
+Its die, its label and north pins and its grid differ from 1.2's (sections
+Outline and pins and Power), and the chip must take those changes when 1.3 is
+released. The peak stream, ``clk_core`` and ``rst_core_n`` keep their
+positions. Where the power, clock and timing figures differ, each release's
 are given beside the others, each naming its run. The last section says how
 the figures are read again from a build.
 
@@ -85,57 +91,74 @@ release to the next (section Clocks).
 Outline and pins
 ----------------
 
-The block is a rectangle of 2178.72 x 1452.48 um, at 1.5:1, with its origin at
-the south-west corner. The die was frozen with the core at this size, and the
-LEF gives it as the block's size. The core of 2158.56 x 1440.18 um lies
-10.08 um inside the west and east edges, 7.56 um above the south edge and
-4.74 um below the north edge. Every release was built on this outline.
+Release 1.3's block, which main builds, is a rectangle of 2083.68 x 1389.12 um,
+at 1.5:1, with its origin at the south-west corner, and the LEF gives it as the
+block's size. The
+core of 2063.52 x 1375.92 um lies 10.08 um inside the west and east edges,
+7.56 um above the south edge and 5.64 um below the north edge. Releases 1.0 to
+1.2 were built on a die of 2178.72 x 1452.48 um with a core of
+2158.56 x 1440.18 um. The chip must take the smaller die, the moved label and
+north pins and the new grid below as a change from release 1.2.
 
-Both streams leave the south edge, the peak stream in the west half and the
-label stream in the east half, with ``clk_core`` and ``rst_core_n`` between
-them. The pose port, its clock and reset, and the scan ports are on the north
-edge between the two memory stacks. The pin order is stated once, in
-``flow/mlt_tracker/pin_order.txt``, from west to east on each edge, and the
-front end's pins must follow the same order.
+Both streams leave the south edge in the front end's order, with ``clk_core``
+and ``rst_core_n`` between them. The pose port, its clock and reset, and the
+scan ports are on the north edge between the two memory stacks. The pin order
+is stated once, in ``flow/mlt_tracker/pin_order.txt``, from west to east on
+each edge, and the front end's pins must follow the same order.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, west to east
-   * - South, west half
+   * - South, west
      - ``peak_valid``, ``peak_ready``, ``peak_last``, ``peak_tag[0:1]``, ``peak_data[0:63]``
-   * - South, centre
+   * - South, between the streams
      - ``clk_core``, ``rst_core_n``
-   * - South, east half
+   * - South, east
      - ``label_valid``, ``label_ready``, ``label_last``, ``label_tag[0:1]``, ``label_data[0:63]``
    * - North, centre
      - ``scan_en``, ``scan_mode``, ``scan_in[0:7]``, ``rst_pose_n``, ``clk_pose``, ``pose_valid``, ``pose_ready``, ``pose_data[0:15]``, ``scan_out[0:7]``
 
 Every signal pin is a Metal2 rectangle of 0.20 x 1.00 um at the die edge, on
-the 0.48 um grid. The stream pins are spread evenly at about 13.7 um.
+the 0.48 um grid. The front end abuts the south-west edge and cannot route
+over the block, so the peak stream, ``clk_core`` and ``rst_core_n`` stand
+where they stood in releases 1.0 to 1.2, measured from the die's south-west
+corner. ``tests/cases/floorplan/front_end_pins.txt`` records each of them from
+final-18, and the floorplan check compares every build with it. On the
+narrower die the last peak pins reach 7.4 um east of the die's middle. The
+label stream, which crosses a channel, is spread at about 12.4 um (13.7 um in
+1.2), and the north pins stay centred between the memory stacks. The pins of
+each group are spread evenly over the span below in the stated order, and the
+LEF view gives every pin's own rectangle.
 
-.. list-table:: Pin positions in final-11, final-14 and final-18, from the west edge of the first pin to the east edge of the last
+.. list-table:: Pin positions, from the west edge of the first pin to the east edge of the last
    :header-rows: 1
 
    * - Pins
      - Edge
-     - x (um)
+     - 1.0 to 1.2, x (um)
+     - 1.3, x (um)
    * - Peak stream, ``peak_valid`` to ``peak_data[63]``
      - South
+     - 117.98 to 1049.38
      - 117.98 to 1049.38
    * - ``clk_core``
      - South
      - 1079.42 to 1079.62
+     - 1079.42 to 1079.62
    * - ``rst_core_n``
      - South
+     - 1099.10 to 1099.30
      - 1099.10 to 1099.30
    * - Label stream, ``label_valid`` to ``label_data[63]``
      - South
      - 1129.34 to 2060.74
+     - 1139.42 to 1970.50
    * - ``scan_en`` to ``scan_out[7]``
      - North
      - 1065.02 to 1293.22
+     - 1017.50 to 1245.70
 
 Keep-outs and layers
 --------------------
@@ -207,7 +230,7 @@ The block's IR analysis assumes that the chip runs horizontal TopMetal2
 straps across the whole die and joins them to every TopMetal1 strap of the
 same net that they cross. The block is fed only at those crossings.
 
-.. list-table:: The chip's TopMetal2 straps that the IR analysis assumes
+.. list-table:: The chip's TopMetal2 straps that the IR analysis of releases 1.0 to 1.2 assumes
    :header-rows: 1
 
    * - Net
@@ -225,6 +248,47 @@ same net that they cross. The block is fed only at those crossings.
      - 100
      - 75, 175, and every 100 up to 1375 (14 straps)
      - 406 (14 x 29)
+
+Release 1.3, which main builds, pitches the TopMetal1 straps to its smaller
+core, so the chip must take the straps and crossings below in its place. The
+Metal1 rails and the Metal5 straps over the memories follow the same rules on
+the smaller core. The feed points are ``signoff/mlt_tracker.power.toml``,
+written from the grid of trial O (``runs/area-02.rst``) and compared with every
+build.
+
+.. list-table:: Release 1.3's TopMetal1 straps and the chip's TopMetal2 straps that its IR analysis assumes
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Straps
+     - Pitch (um)
+     - Positions (um)
+     - Crossings fed
+   * - TopMetal1, vertical
+     - VDD
+     - 27
+     - 76.42
+     - x = 67.395 to 2054.315
+     -
+   * - TopMetal1, vertical
+     - VSS
+     - 27
+     - 76.42
+     - x = 29.185 to 2016.105
+     -
+   * - TopMetal2, horizontal (chip)
+     - VDD
+     - 14
+     - 100
+     - y = 25 to 1325
+     - 378 (14 x 27)
+   * - TopMetal2, horizontal (chip)
+     - VSS
+     - 14
+     - 100
+     - y = 75 to 1375
+     - 378 (14 x 27)
 
 The analysis takes each crossing as an ideal source, so it assumes no strap
 width and no resistance of the TopVia2 array at the crossing. Both belong to

@@ -417,6 +417,21 @@ registers, the capture flops and the gated groups share it, and removes the
 buffers left driving nothing. No balancing load is used: the skew limit is
 met without them, and in trial they cost 2.4 mW and balanced nothing.
 
+Release 1.3 made that balancing hold on a new floorplan, where the builder's
+tree came out differently (``runs/area-02.rst``). The delay chain in front of
+the register tree is cut only while a register other than a capture flop
+arrives late, because a memory branch can hang on the chain itself, where a
+cut does not move it. After the gates, each leaf buffer of free registers
+whose middle lies more than 0.15 ns from the window's middle, and each free
+register that the builder hung beside the buffers of an upper level, is hung
+again in the same way. A memory branch that is more than 0.1 ns early with no
+later net nearby gets one sg13g2_buf_2 in front of its branch buffer, which
+delays the memory and its capture flops alike. A buffer that misses its
+transition targets at the largest size, even at the middle of its loads,
+shares them with a second buffer of its size on the same input, and the free
+registers are balanced once more. No feed is hung inside a memory's branch
+or below itself.
+
 The tree takes three stages of the flow, each with its own database. The
 first builds it: the builder's tree, then a branch for each memory and its
 capture flops, hung on the free tree net nearest in time to the registers'
@@ -482,20 +497,30 @@ macros, over the core area. The eight macros take 481,353 um2
 (4 x 596.48 x 118.78 plus 4 x 416.64 x 118.78), so the core area is
 (cells + 481,353) / 0.52.
 
-The outline is fixed at RTL freeze from the measured cell area. The frozen
-RTL synthesizes to 885,396 um2 of cells with scan flops. Port buffers, tie
-cells, repair, the clock tree and hold buffers grow that by 1.28, as
-measured after the clock tree with the repairs of global route allowed for,
-to about 1,133,000 um2. The core area is then (1,133,307 + 481,353) / 0.52
-= 3,105,115 um2. At 1.5:1, rounded up to the 0.48 um site and the 3.78 um
-row, the core is 2158.56 x 1440.18 um.
+The outline is fixed at RTL freeze from the measured cell area. At the first
+freeze the RTL synthesized to 885,396 um2 of cells with scan flops, which
+the flow of release 1.0 grew by 1.28 to about 1,133,000 um2, and the core was
+2158.56 x 1440.18 um. The RTL was frozen again at d21d017 for release 1.2's
+clock gating, which removed the hold muxes of the gated registers, and
+release 1.1's tree had already taken 58,700 um2 less, so the routed design of
+release 1.2 filled only 48.9% of that core. Release 1.3 keeps that RTL and
+fixes the outline for it.
+
+The RTL frozen at d21d017 synthesizes to 844,346 um2 of cells with scan
+flops. With release 1.3's flow, which shares tie cells and orders the scan
+chains within clock gate groups, port buffers, tie cells, repair, the clock
+tree and hold cells grow that by 1.1774 to 994,126 um2, as measured at global
+route on release 1.2's outline with the 860 um2 that final-18 added after
+global route (``runs/area-02.rst``). The core area is then
+(994,126 + 481,353) / 0.52 = 2,837,460 um2. At 1.5:1, rounded up to the
+0.48 um site and the 3.78 um row, the core is 2063.52 x 1375.92 um.
 
 The chip sees the die, which the LEF gives as the block's size, so the die
-itself is 1.5:1 at 2178.72 x 1452.48 um (3,164,547 um2), and the core keeps
-its frozen size inside it. The margins are 10.08 um (21 sites) at the west
-and east edges, two rows (7.56 um) at the south edge and 4.74 um at the
-north edge. The rows must start a whole number of rows from the die's
-origin, so the south and north margins cannot be equal.
+itself is 1.5:1 at 2083.68 x 1389.12 um (2,894,482 um2), and the core keeps
+its size inside it. The margins are 10.08 um (21 sites) at the west and east
+edges, two rows (7.56 um) at the south edge and 5.64 um at the north edge.
+The rows must start a whole number of rows from the die's origin, so the
+south and north margins cannot be equal.
 
 .. list-table::
    :header-rows: 1
@@ -527,36 +552,45 @@ outside the stack at that channel's mouth, so no net crosses a macro to
 reach another channel. Metal5 runs horizontally over the macros and carries
 the supply straps there, so no signal crosses a macro.
 
-.. list-table:: Memories as built in final-11, lower-left corner from the core's lower-left corner
+.. list-table:: Memories, lower-left corner from the core's lower-left corner
    :header-rows: 1
 
    * - Instance
      - Orientation
-     - Position (um)
+     - Releases 1.0 to 1.2 (um)
+     - Release 1.3 (um)
    * - ``u_point_sram_0``
      - R0
      - (0.00, 1321.40)
+     - (0.00, 1257.14)
    * - ``u_point_sram_1``
      - MX
      - (0.00, 1102.62)
+     - (0.00, 1038.36)
    * - ``u_point_sram_2``
      - R0
      - (0.00, 971.84)
+     - (0.00, 907.58)
    * - ``u_point_sram_3``
      - MX
      - (0.00, 753.06)
+     - (0.00, 688.80)
    * - ``u_gate_sram_0``
      - R0
      - (1741.92, 1321.40)
+     - (1646.88, 1257.14)
    * - ``u_gate_sram_1``
      - MX
      - (1741.92, 1102.62)
+     - (1646.88, 1038.36)
    * - ``u_gate_sram_2``
      - R0
      - (1741.92, 971.84)
+     - (1646.88, 907.58)
    * - ``u_gate_sram_3``
      - MX
      - (1741.92, 753.06)
+     - (1646.88, 688.80)
 
 Both stacks are flush with the core's north edge, the point memories with its
 west edge and the gate memories with its east edge. Each of the four channels
@@ -564,20 +598,28 @@ is 100.00 um wide, and the two pairs of a stack are 12.00 um apart, twice the
 6 um halo.
 
 Both streams leave the south edge in the front end's pin order, which the
-pin-order file states once. The pose port, its clock and reset, and the scan
-ports are on the north edge between the two macro stacks.
+pin-order file states once. The front end abuts the south-west edge and
+cannot route over the block, so the peak stream, ``clk_core`` and
+``rst_core_n`` keep the positions of releases 1.0 to 1.2 from the die's
+south-west corner, and the floorplan check compares them with a record of
+those positions. The label stream spreads over the rest of the south edge.
+The pose port, its clock and reset, and the scan ports are on the north edge
+between the two macro stacks.
 
 Power
 -----
 
 Standard cells are fed by Metal1 rails 0.44 um wide on every row boundary.
-TopMetal1 straps 2.20 um wide run north to south across the whole core at a
-pitch of 75.6 um for each net, the first VSS strap 18.9 um from the core's
-west edge and each VDD strap 37.8 um east of a VSS strap. Metal5 straps
-2.0 um wide at a pitch of 12 um for each net, VSS 6 um below VDD, run east to
-west over the macros and tie their Metal4 supply pins (VDD!, VDDARRAY! and
-VSS!). In final-11 this gives 28 VDD and 29 VSS straps on TopMetal1 and 40 of
-each net on Metal5. The block's supply pins are on TopMetal1, and TopMetal2
+TopMetal1 straps 2.20 um wide run north to south across the whole core. Their
+pitch for each net is the one nearest 75.6 um that divides the core's width
+into whole pitches, 76.42 um on release 1.3's core, with the first VSS strap a
+quarter pitch (19.1 um) from the core's west edge and each VDD strap half a
+pitch east of a VSS strap, so that the straps lie evenly about the core's
+middle. Metal5 straps 2.0 um wide at a pitch of 12 um for each net, VSS 6 um
+below VDD, run east to west over the macros and tie their Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!). Release 1.3 has 27 straps of each net on
+TopMetal1. Releases 1.0 to 1.2 had 28 VDD and 29 VSS straps at a pitch of
+75.6 um on their wider core, and 40 of each net on Metal5. The block's supply pins are on TopMetal1, and TopMetal2
 is left to the chip.
 
 Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
@@ -590,14 +632,40 @@ with the clock gating, 0.047% and 0.045%.
 Implementation flow
 -------------------
 
+The floorplan gives every tied pin a tie cell of its own, and the repair stage,
+once the cells are placed, joins the tied pins of one polarity on one tie
+cell: up to the kit's fanout limit of 8, each group the first free pin of its
+row with its nearest free neighbours within 40 um. A memory's tied pins are
+grouped along its pin row and keep their tie cell in the channel. The tie
+cell stands at the middle of its loads. No pin is tied to a rail directly.
+
+The scan chains are stitched after global placement. Each clock's flops are
+cut into vertical stripes of equal count, one for each chain, and each stripe
+is walked from its southmost flop to the nearest flop left, except that the
+walk stays behind the same clock gate while that gate's nearest flop is at
+most 80 um further. A link between flops behind different gates joins two
+branches of the tree that share no clock path below the root, and at the fast
+corner such a link needed a hold cell far more often than a link within one
+group (``runs/area-02.rst``).
+
 After detailed routing, the routed ECO repairs what the extracted wires show,
 in two rounds that each run in a process of their own. A round extracts the
-routed database, upsizes by one drive step every driver of a pin above
-0.30 ns of transition at the slow corner, and repairs hold, in the first round
-to the 0.03 ns margin and in the second only where hold is missed. The
-threshold lies well below the 0.45 ns limit, because sign-off's extraction
-reads these slews about a tenth higher and the next route can change a single
-net by a third. Only new and changed cells are legalised, with every other
+routed database and scales the extraction to each corner as sign-off does. It
+then repairs setup at the slow corner to a margin of 0.1 ns by sizing cells
+and swapping pins, upsizes by one drive step every driver of a pin above 0.33 ns of
+transition at the slow corner, and repairs hold at the fast corner, in the
+first round to the 0.03 ns margin and in the second only where hold is
+missed. The threshold lies well below the 0.45 ns limit, because the next
+route can change a single net by a third. Until release 1.2 the ECO read one
+unscaled extraction for both corners, which put final-18's worst setup path
+0.30 ns better than sign-off's extraction does (``runs/eco-02.rst``). Sizing
+alone left the configuration read mux at -0.06 ns in final-19, because its
+cells were at their largest drive (``runs/final-19.rst``). With pin swaps
+each round repairs that path, but in final-20 the full route that follows each
+round moved it by about 0.14 ns, and the second route left it at -0.09 ns
+(``runs/final-20.rst``). New buffers are not allowed, because the resizer
+stopped with RSZ-0074 when it rebuffered a net from the incremental route's
+guides. Only new and changed cells are legalised, with every other
 cell locked, and the whole design is then routed again from new guides. In
 final-09 and final-11 the first round upsized 54 drivers and added 17 hold buffers, and the
 second upsized 32 drivers and added none.

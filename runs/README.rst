@@ -449,3 +449,13 @@ corner; clocks are ideal before the clock tree.
      - 993,030 um2 after the ECO (51.9%)
      - 2,839,237
      - ``final-19.rst``
+   * - Clean build of 5740a14, resumed at the ECO with ecb7273 (final-20)
+     - routed ECO stopped with RSZ-0074; resumed to sign-off
+     - -0.09 (ECO, slow-scaled extraction)
+     - not read
+     - +0.03 (ECO, fast-scaled extraction)
+     - 0
+     - see record
+     - 992,888 um2 after the ECO (51.9%)
+     - 2,839,237
+     - ``final-20.rst``

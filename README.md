@@ -4,6 +4,8 @@
 
 Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS, and it is released at commit a6d34e2. The floorplan check fails on the routed utilization, which the gating lowered further to 48.9% on the frozen outline (section Closed and open).
 
+Main holds the flow of release 1.3, which is not yet released. It keeps release 1.2's RTL and netlist, shares tie cells (6,474 to 1,163) and orders the scan chains within clock gate groups, and fixes the outline again at 52% for that RTL: a die of 2083.68 x 1389.12 um, where 1.2's is 2178.72 x 1452.48 um, with the peak stream, `clk_core` and `rst_core_n` where they were (`runs/area-01.rst`, `runs/area-02.rst`). Its first two clean builds did not reach sign-off: the routed ECO left setup missed by 0.06 and 0.09 ns on the configuration read mux (`runs/final-19.rst`, `runs/final-20.rst`), so 1.3 is not released and the released block is 1.2.
+
 Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
 ![Routed design](runs/routed.png)
@@ -56,6 +58,7 @@ Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst
 
 Open:
 
+- Release 1.3 is not cut. Its flow is on main, and two clean builds of it missed setup after the routed ECO on the configuration read mux, from `config_address` to `response_data`: final-19 by 0.06 ns with the ECO's sizing alone, and final-20 by 0.09 ns with sizing and pin swaps. In final-20 the ECO's first round reached +0.075 ns and its second +0.097 ns, but each full route that followed moved the path by about 0.14 ns. The path starts at a gated register clocked late and ends at a free register clocked early, through 3.3 ns of logic whose cells are at their largest drive. Every move of the resizer stopped the ECO with RSZ-0074. Either build's sign-off is not a release build's, and final-20 was resumed from the ECO in its own build folder after that stop.
 - `floorplan_utilization` in `signoff/pending`: the floorplan check fails on a routed utilization of 48.9% in release 1.2 and 50.0% in release 1.1, outside its band of 51 to 53%. Release 1.1's designed tree took 58,700 um2 less than 1.0's, and release 1.2's gating removed the hold muxes of the gated registers. The outline stays as frozen at RTL freeze and the check stays as it is, and nothing is added to fill the core.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `line_peak` at 1.254 ns on the gated RTL (`tied_lines` at 1.176 ns in 1.1), while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
@@ -84,7 +87,7 @@ Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing scr
 
 ## RTL freeze
 
-Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Release 1.2 is built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. The outline that 52% gives on the routed design is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`, unchanged since the first freeze. A later RTL change needs a reason from a report, a review or a failing test.
+Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Release 1.2 is built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. The flow of release 1.3 on main changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. A later RTL change needs a reason from a report, a review or a failing test, and a new outline.
 
 ## Using the repository
 
@@ -95,7 +98,7 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make check` | The landing checks that CI runs: generated cases against the model, the bench and mutants through `signoff`, the unit benches, the four-state reset check, the gate activity check, and the flow through global placement with the early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, scan, power grid and placement, with timing reports at both corners |
 | `make cts` | The clock tree stages, with the skew script and the tree report (`scripts/clock_tree.tcl`) at the typical and slow corners; `CLOCK_ACTIVITY` may name a sign-off run's activity file for the report's power estimate |
-| `make eco` | The routed ECO: extraction, slew and hold repair, and a new route |
+| `make eco` | The routed ECO: extraction scaled to each corner, setup, slew and hold repair, and a new route |
 | `make gds` | The flow to the routed, filled database and its GDS |
 | `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
 | `make signoff` | The flow to GDS, the views, the project's own checks on the final database, then `signoff`; `RECORD=1` writes `runs/signoff.csv` |

@@ -42,13 +42,34 @@ registers clocked late, through the configuration read mux. The ECO added 6
 hold cells and upsized 52 and 33 drivers for slew. Its cells take
 992,888 um2 after the second round, 51.9% of the core.
 
+Routed database
+---------------
+
+The trunk repair, fill, GDS and views followed, and every script of
+``make signoff-scripts`` passed on the final database::
+
+    clock skew: ok clk_core: 7994 clock pins, insertion 1.813 to 2.374 ns, skew 0.561 ns
+    clock skew: ok clk_pose: 231 clock pins, insertion 1.076 to 1.248 ns, skew 0.171 ns
+    clock trunks: PASS, 746 nets on Metal4 Metal5 at double width or more
+    clock tree: worst sink clock transition 0.073 ns at insert_data[52]$_DFFE_PP_/CLK, target 0.105 ns, 0 pins over
+    clock tree: worst sink clock transition 0.116 ns at u_cost_array.rest_column[57]$_DFF_P_/CLK, target 0.175 ns, 0 pins over
+    gate timing: 111 gates, worst hold slack 0.2337 ns at the fast corner, 0 delay cells on the enables
+    floorplan check: ok utilization 51.9% of the routed design (cells 992910 um2, macros 481354 um2)
+    floorplan check: ok 71 front-end pins stand at their recorded positions
+    floorplan check: ok 8 chains hold 8217 scan flops, each on its own clock
+    scan_shift: PASS after 57 s
+    xcheck: PASS
+    signoff-scripts: all passed
+
+The feed points written from the final database equal the committed ones.
+The routed design fills 51.9% of the core, within the floorplan check's band,
+with 992,910 um2 of cells against 1,037,550 um2 in final-18.
+
 What is left
 ------------
 
-The trunk repair, fill, GDS, views, the project's scripts and sign-off were
-still running when this record was written, so their figures are not given
-here. The setup miss was read on the ECO's slow-scaled extraction, which
-reads as sign-off does, and nothing after the ECO repairs setup.
+The setup miss was read on the ECO's slow-scaled extraction, which reads as
+sign-off does, and nothing after the ECO repairs setup.
 
 Three causes remain open: the full route of every ECO round, which moves long
 nets by more than the margin, the clock skew of the path, whose capture

@@ -61,7 +61,64 @@ The trunk repair, fill, GDS and views followed, and every script of
     xcheck: PASS
     signoff-scripts: all passed
 
-The feed points written from the final database equal the committed ones.
+.. list-table:: Routed cells by kind (``runs/placed_cells.tcl``)
+   :header-rows: 1
+
+   * - Kind
+     - final-18: cells
+     - final-18: um2
+     - final-20: cells
+     - final-20: um2
+   * - Synthesized cells
+     - 39,955
+     - 805,038
+     - 39,955
+     - 805,080
+   * - Tie cells
+     - 6,474
+     - 46,986
+     - 1,163
+     - 8,441
+   * - Port buffers
+     - 172
+     - 1,457
+     - 173
+     - 1,475
+   * - Repair buffers
+     - 11,852
+     - 116,670
+     - 11,799
+     - 116,994
+   * - Memory channel buffers
+     - 212
+     - 3,114
+     - 212
+     - 3,114
+   * - Clock tree
+     - 2,389
+     - 48,370
+     - 2,391
+     - 48,183
+   * - Hold cells
+     - 945
+     - 15,422
+     - 553
+     - 9,047
+   * - Antenna diodes
+     - 90
+     - 490
+     - 106
+     - 577
+   * - Total
+     - 62,089
+     - 1,037,547
+     - 56,352
+     - 992,910
+
+Of final-20's hold cells, 56 delay scan inputs (322 in final-18), 310 flop
+data inputs, 295 of them behind a clock gate (464 and 455), and 187 memory
+inputs (159). The feed points written
+from the final database equal the committed ones.
 The routed design fills 51.9% of the core, within the floorplan check's band,
 with 992,910 um2 of cells against 1,037,550 um2 in final-18.
 

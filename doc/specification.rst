@@ -742,7 +742,12 @@ The planned size is about 45,000 synthesized standard cells and about 68,000
 placed, with the eight macros, for releases 1.0 and 1.1. The gated RTL of
 release 1.2 synthesizes to 39,958 cells, because the registers behind the new
 clock gates lost their hold muxes, and the routed design of final-18 holds
-62,089, as ``runs/placed_cells.tcl`` counts them. The estimate of about
+62,089, as ``runs/placed_cells.tcl`` counts them. The flow on main, release
+1.3's, which is not yet released, shares tie cells and orders the scan chains
+within clock gate groups, and final-20 holds 56,352 routed cells
+(992,910 um2): 39,955 synthesized, 1,163 tie cells, 173 port buffers, 11,799
+repair buffers, 212 memory channel buffers, 2,391 clock tree buffers, 553 hold
+cells and 106 antenna diodes (``runs/final-20.rst``). The estimate of about
 31,000 standard cells as placed is not met. Release 1.1's synthesized
 netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
 above it. The routed design of final-11 holds 68,149 (67,411 in final-14,

@@ -122,11 +122,21 @@ from the final database equal the committed ones.
 The routed design fills 51.9% of the core, within the floorplan check's band,
 with 992,910 um2 of cells against 1,037,550 um2 in final-18.
 
+Sign-off
+--------
+
+Sign-off confirmed the miss on its own extraction::
+
+    FAIL  slack        41 of 42 items passed, 91 s
+            fail setup/func/slow_1p08V_125C: -0.073665 ns (at least 0), config_address[4]$_DFFE_PP_/Q to response_data[15]$_SDFF_PP0_/D; 1 of 16944 endpoints miss, by 0.07366 ns in all
+
+Every other check that had ended when this record was written passed,
+among them ir, lvs, routing, power, equiv, mutants, coverage, gatesim,
+clocks, electrical and antenna. The kit's DRC deck was still running. The
+miss stands in ``signoff/pending`` as the flow on main's.
+
 What is left
 ------------
-
-The setup miss was read on the ECO's slow-scaled extraction, which reads as
-sign-off does, and nothing after the ECO repairs setup.
 
 Three causes remain open: the full route of every ECO round, which moves long
 nets by more than the margin, the clock skew of the path, whose capture

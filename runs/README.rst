@@ -450,9 +450,9 @@ corner; clocks are ideal before the clock tree.
      - 2,839,237
      - ``final-19.rst``
    * - Clean build of 5740a14, resumed at the ECO with ecb7273 (final-20)
-     - routed ECO stopped with RSZ-0074; resumed to sign-off
-     - -0.09 (ECO, slow-scaled extraction)
-     - not read
+     - routed ECO stopped with RSZ-0074; resumed to sign-off (slack FAIL; every project script passes)
+     - -0.0737 (sign-off)
+     - -0.074
      - +0.03 (ECO, fast-scaled extraction)
      - 0
      - see record

@@ -130,10 +130,17 @@ Sign-off confirmed the miss on its own extraction::
     FAIL  slack        41 of 42 items passed, 91 s
             fail setup/func/slow_1p08V_125C: -0.073665 ns (at least 0), config_address[4]$_DFFE_PP_/Q to response_data[15]$_SDFF_PP0_/D; 1 of 16944 endpoints miss, by 0.07366 ns in all
 
-Every other check that had ended when this record was written passed,
-among them ir, lvs, routing, power, equiv, mutants, coverage, gatesim,
-clocks, electrical and antenna. The kit's DRC deck was still running. The
-miss stands in ``signoff/pending`` as the flow on main's.
+Every other check passed, among them ir, lvs, routing, power, equiv,
+mutants, coverage, gatesim, clocks, electrical, antenna and the kit's DRC
+deck::
+
+    PASS  drc          3 of 3 items passed, 1810 s
+    SIGNOFF FAIL mlt_tracker (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The miss stands in ``signoff/pending`` as the flow on main's. The run wrote
+its figures with ``RECORD=1`` into the build's own checkout, and
+``runs/signoff.csv`` keeps release 1.2's, because this build is no release
+build.
 
 What is left
 ------------

@@ -58,7 +58,7 @@ Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst
 
 Open:
 
-- Release 1.3 is not cut. Its flow is on main, and two clean builds of it missed setup after the routed ECO on the configuration read mux, from `config_address` to `response_data`: final-19 by 0.06 ns with the ECO's sizing alone, and final-20 by 0.09 ns with sizing and pin swaps. In final-20 the ECO's first round reached +0.075 ns and its second +0.097 ns, but each full route that followed moved the path by about 0.14 ns, and sign-off read -0.0737 ns on one of 16,944 endpoints (`config_address[4]` to `response_data[15]`), which stands in `signoff/pending`. Every project script passed on final-20's routed database. The path starts at a gated register clocked late and ends at a free register clocked early, through 3.3 ns of logic whose cells are at their largest drive. Every move of the resizer stopped the ECO with RSZ-0074. Either build's sign-off is not a release build's, and final-20 was resumed from the ECO in its own build folder after that stop.
+- Release 1.3 is not cut. Its flow is on main, and two clean builds of it missed setup after the routed ECO on the configuration read mux, from `config_address` to `response_data`: final-19 by 0.06 ns with the ECO's sizing alone, and final-20 by 0.09 ns with sizing and pin swaps. In final-20 the ECO's first round reached +0.075 ns and its second +0.097 ns, but each full route that followed moved the path by about 0.14 ns, and sign-off read -0.0737 ns on one of 16,944 endpoints (`config_address[4]` to `response_data[15]`), which stands in `signoff/pending`. Sign-off failed on that alone (28 checks passed, DRC clean), and every project script passed on final-20's routed database. The path starts at a gated register clocked late and ends at a free register clocked early, through 3.3 ns of logic whose cells are at their largest drive. Every move of the resizer stopped the ECO with RSZ-0074. Either build's sign-off is not a release build's, and final-20 was resumed from the ECO in its own build folder after that stop.
 - The floorplan check fails on the released block: release 1.2's routed utilization is 48.9% and release 1.1's 50.0%, outside the check's band of 51 to 53%, on the outline frozen at the first RTL freeze. The flow on main, with the outline fixed again for the RTL frozen at d21d017, passes it at 51.9% in final-20 (`runs/final-20.rst`), so `floorplan_utilization` has left `signoff/pending`, and the miss stays with releases 1.1 and 1.2.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `line_peak` at 1.254 ns on the gated RTL (`tied_lines` at 1.176 ns in 1.1), while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.

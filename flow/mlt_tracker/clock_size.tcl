@@ -167,7 +167,7 @@ proc move_feed {feed_buffer error open_nets label {input_name A}} {
         }
     }
     if {$best eq "" || $best eq [$input getNet]} {
-        if {abs($error) > 0.1} { puts [format "clock: left the feed of %s %.3f ns from the centre, with no nearer net" $label $error] }
+        if {abs($error) > 0.1} { puts [format "clock: left the feed of %s %.3f ns from its target, with no nearer net" $label $error] }
         return 0
     }
     set old [$input getNet]
@@ -177,7 +177,7 @@ proc move_feed {feed_buffer error open_nets label {input_name A}} {
     foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal]} { estimate_pin_nets [$iterm getInst] }
     }
-    puts [format "clock: moved the feed of %s (%.3f ns from the centre) from %s to %s" $label $error [$old getName] [$best getName]]
+    puts [format "clock: moved the feed of %s (%.3f ns from its target) from %s to %s" $label $error [$old getName] [$best getName]]
     return 1
 }
 
@@ -355,6 +355,19 @@ proc balance_free {port} {
         }
         if {[llength $times]} { dict set leaves [$leaf getName] $times }
     }
+    # Offer no net whose own leaf moves in this pass
+    # The nets are timed once, before the moves, so a leaf hung on the net of a leaf that moves later in the pass
+    # would be moved twice. Chains of such moves left registers at the late end of the window.
+    set moving [dict create]
+    dict for {name times} $leaves {
+        if {abs([midrange $times] - $centre) <= 0.15} continue
+        dict set moving [[[$block findInst $name] findITerm X] getNet] 1
+    }
+    set open_nets [lmap entry $open_nets {
+        if {[dict exists $moving [lindex $entry 0]]} continue
+        set entry
+    }]
+
     set moved 0
     dict for {name times} $leaves {
         set error [expr {[midrange $times] - $centre}]
@@ -511,6 +524,49 @@ if {$split} {
     balance_free clk_core
     size_tree [tree_drivers] "sizing after balancing again,"
 }
+
+# Hang the launch registers of the slowest paths early in the window
+# The configuration read mux runs from a few free address registers through 3 ns of logic that no sizing can
+# shorten, so those registers are hung on the open tree net nearest the window's earliest arrival and the paths gain
+# the difference. Only a free register whose outputs have less than 0.2 ns of setup slack at the slow corner moves,
+# and only so far that its own input keeps 0.5 ns. Port registers stay, because sign-off holds the skew among
+# them, and so do the memory capture flops. The target lies inside the window, so the skew does not grow.
+proc hang_early {port} {
+    global capture_names
+    set block [ord::get_db_block]
+    sta::find_delays
+    lassign [register_arrivals $port] free gated
+    lassign [window_centre $free $gated] earliest latest centre
+    set open_nets [open_tree_nets $port]
+    set port_nets [dict create]
+    foreach net [clock_network $port] { dict set port_nets $net 1 }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [dict exists $capture_names [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {![dict exists $port_nets [$clock_pin getNet]] || [register_gate $clock_pin] ne ""} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set output [get_pins -quiet $name/Q]
+        set input [get_pins -quiet $name/D]
+        if {$output eq "" || $input eq ""} continue
+        set on_port 0
+        foreach pin_name {D Q} {
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [llength [$net getBTerms]]} { set on_port 1 }
+        }
+        if {$on_port} continue
+        set output_slack [get_property $output slack_max]
+        if {$output_slack >= 0.2} continue
+        set time [clock_arrival $clock_pin]
+        set gain [expr {min($time - $earliest - 0.02, [get_property $input slack_max] - 0.5)}]
+        if {$gain <= 0.05} continue
+        incr moved [move_feed $inst $gain $open_nets [format "the register %s, with %.3f ns of output slack," [$inst getName] $output_slack] CLK]
+    }
+    puts "clock: hung $moved registers of $port early for their output paths"
+    report_window $port {*}[register_arrivals $port] "after hanging registers early,"
+}
+hang_early clk_core
+size_tree [tree_drivers] "sizing after hanging registers early,"
 
 # Remove the buffers left driving nothing
 set removed 1

@@ -73,8 +73,8 @@ proc route_again {} {
 }
 
 # Repair setup, slew and hold on the extracted wires, then route again
-# Setup is repaired by sizing and pin swaps. Sizing alone left release 1.3's first clean build at -0.06 ns on
-# the configuration read mux, whose cells were at their largest drive. New buffers are not allowed, because the
+# Setup is repaired by sizing and pin swaps, to 0.2 ns, because the full route after a round took the repaired
+# configuration read mux 0.14 to 0.19 ns below what the round had reached. New buffers are not allowed, because the
 # resizer stopped with RSZ-0074 when it rebuffered a net from the guides of the incremental route. Only new and
 # resized cells are legalised, so that the new route stays close to the old one. Returns the number of cells
 # that changed.
@@ -92,7 +92,7 @@ proc repair_round {round hold_margin} {
     global_route -start_incremental
 
     # Repair setup, then slew and hold
-    repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -setup -setup_margin 0.2 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     upsize_slew_drivers 0.33 $build_dir/reports/5_3_eco_slew_round$round.rpt
     repair_timing -hold -hold_margin $hold_margin
 

@@ -430,7 +430,20 @@ delays the memory and its capture flops alike. A buffer that misses its
 transition targets at the largest size, even at the middle of its loads,
 shares them with a second buffer of its size on the same input, and the free
 registers are balanced once more. No feed is hung inside a memory's branch
-or below itself.
+or below itself. The nets of the leaves that move in a pass are not offered
+to other leaves in that pass, because the nets are timed once before the
+moves and a leaf hung below a moving one would move twice.
+
+The tree then gives a little useful skew. A free register whose outputs have
+less than 0.2 ns of setup slack at the slow corner is hung on the open tree
+net nearest the window's earliest arrival, as far as its own input keeps
+0.5 ns of slack. Port registers keep their place, because sign-off holds the
+skew among them, and so do the memory capture flops. The target lies inside
+the window, so the skew does not grow. The step exists for the configuration
+read mux, which runs from the free address registers through about 3 ns of
+logic at the largest drive to the response registers behind their gate. On
+final-20's placement it moved 15 registers, among them the address
+registers from 2.27 to 2.12 ns (``runs/cts-early-01.rst``).
 
 The tree takes three stages of the flow, each with its own database. The
 first builds it: the builder's tree, then a branch for each memory and its
@@ -651,7 +664,7 @@ group (``runs/area-02.rst``).
 After detailed routing, the routed ECO repairs what the extracted wires show,
 in two rounds that each run in a process of their own. A round extracts the
 routed database and scales the extraction to each corner as sign-off does. It
-then repairs setup at the slow corner to a margin of 0.1 ns by sizing cells
+then repairs setup at the slow corner to a margin of 0.2 ns by sizing cells
 and swapping pins, upsizes by one drive step every driver of a pin above 0.33 ns of
 transition at the slow corner, and repairs hold at the fast corner, in the
 first round to the 0.03 ns margin and in the second only where hold is
@@ -662,8 +675,9 @@ unscaled extraction for both corners, which put final-18's worst setup path
 alone left the configuration read mux at -0.06 ns in final-19, because its
 cells were at their largest drive (``runs/final-19.rst``). With pin swaps
 each round repairs that path, but in final-20 the full route that follows each
-round moved it by about 0.14 ns, and the second route left it at -0.09 ns
-(``runs/final-20.rst``). New buffers are not allowed, because the resizer
+round moved it by 0.14 to 0.19 ns, and the second route left it at -0.09 ns
+(``runs/final-20.rst``). The margin was therefore raised from 0.1 to 0.2 ns,
+and the address registers are hung early at the clock stage. New buffers are not allowed, because the resizer
 stopped with RSZ-0074 when it rebuffered a net from the incremental route's
 guides. Only new and changed cells are legalised, with every other
 cell locked, and the whole design is then routed again from new guides. In

@@ -459,3 +459,13 @@ corner; clocks are ideal before the clock tree.
      - 992,888 um2 after the ECO (51.9%)
      - 2,839,237
      - ``final-20.rst``
+   * - Free leaves withheld from their own pass, read mux registers hung early, on final-20's placement
+     - clock tree stage (skew 0.473 ns; taken into the next clean build)
+     - -0.124
+     - -0.472
+     - +0.12 (slow corner)
+     - not routed
+     - not run
+     - 2,499 clock tree cells
+     - 2,839,237
+     - ``cts-early-01.rst``

@@ -463,7 +463,7 @@ corner; clocks are ideal before the clock tree.
      - clock tree stage (skew 0.473 ns; taken into the next clean build)
      - -0.124
      - -0.472
-     - +0.12 (slow corner)
+     - -0.005
      - not routed
      - not run
      - 2,499 clock tree cells

@@ -206,3 +206,38 @@ released at 1.1.
      - moderate
      - The bound prices each gate's clock pin and feed buffer from the window's instance power, and the smallest group that pays for a gate follows from that price.
      - The bound against the window power of the first gated build
+
+The plan for release 1.3, which recovers the cell area that the flow added
+without need and fixes the outline at 52% for the RTL frozen at d21d017, was
+read in the same way against the requirements and the design as released at
+1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-22
+     - The floorplan spreads the peak stream's pins over a share of the core width. On a die of about 2,089 um the last peak pin moves from 1049.4 to 1004.5 um and the pitch from 13.7 to 13.1 um, so the abutting front end, which cannot route over the block, no longer lines up.
+     - serious
+     - The peak stream's pins, ``clk_core`` and ``rst_core_n`` keep release 1.2's positions from the die's south-west corner. Only the label stream and the north edge's pins move, within the front end's order.
+     - The floorplan check compares those 71 pins with the recorded positions: passed on final-21
+   * - DR-23
+     - The IR feed points of release 1.2 lie at x = 2107.98 and 2145.78 um and y = 1425 um, outside the new die, so the clean build's feed point check fails and the IR analysis reads sources that are not on the block's straps.
+     - serious
+     - The feed points are written again on the trial build of the final outline and committed with the outline before the release build. The integration notes give the chip's straps for the new die.
+     - Feed point script and sign-off's IR check on final-21: passed, 378 points on each rail, drop 0.066% and 0.057%
+   * - DR-24
+     - Every repair buffer makes its own nets meet the limits, so on the routed database every one of them sits on nets with room, and removing a class judged there brings back a fanout of 40 or a slew over 0.45 ns.
+     - moderate
+     - Each class is judged on its original nets, on a copy of the database from before the pass that inserted it.
+     - ``runs/area-01.rst``
+   * - DR-25
+     - The sizing stage moves each gate's feed on its own, so a feed buffer shared by two gates is undone, and two groups one level apart (about 0.24 ns at the slow corner) centred as a pair sit 0.12 ns off a window that was 0.598 ns of 0.6 ns.
+     - moderate
+     - A feed is shared only between groups of equal depth below their gates, and shared feeds move together. Most of the hold recovery is expected from the scan order.
+     - ``runs/cts-share-01.rst`` (shared feeds left out, skew 0.633 ns in trial); final-21's skew 0.497 ns and 552 hold cells

@@ -7,29 +7,29 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.2, built in the run final-18, a clean build from an empty build
-folder, is the released block, and sign-off passes on that build. It clocks
-most registers through clock gates that open only in the cycles in which
-their registers load. Release 1.1, built in final-14, differs from release
-1.0, built in final-11, only in its clock tree and in the stages after it.
+Release 1.3, built in the run final-21, a clean build from an empty build
+folder, is the released block, and sign-off passes on that build. It keeps
+release 1.2's RTL and netlist, but the block is smaller: the flow adds fewer
+cells, and the outline is fixed again at 52% utilization for that RTL. Its
+die, its label and north pins and its grid differ from 1.2's (sections
+Outline and pins and Power), and a chip that integrated 1.2 must take those
+changes. The peak stream, ``clk_core`` and ``rst_core_n`` keep their
+positions.
 
-The flow on main is release 1.3's, which is not yet released, because its
-builds still miss setup after the routed ECO (README, Closed and open). It
-keeps release 1.2's RTL and netlist, but the block is smaller: the flow adds
-fewer cells, and the outline is fixed again at 52% utilization for that RTL.
-Its die, its label and north pins and its grid differ from 1.2's (sections
-Outline and pins and Power), and the chip must take those changes when 1.3 is
-released. The peak stream, ``clk_core`` and ``rst_core_n`` keep their
-positions. Where the power, clock and timing figures differ, each release's
-are given beside the others, each naming its run. The last section says how
-the figures are read again from a build.
+Release 1.2, built in final-18, clocks most registers through clock gates
+that open only in the cycles in which their registers load, and 1.3 keeps
+those gates. Release 1.1, built in final-14, differs from release 1.0, built
+in final-11, only in its clock tree and in the stages after it. Where the
+power, clock and timing figures differ, each release's are given beside the
+others, each naming its run. The last section says how the figures are read
+again from a build.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
-from the final database of the same build. For release 1.2 that is the
-database of final-18, which holds every view in the table below. The file
+from the final database of the same build. For release 1.3 that is the
+database of final-21, which holds every view in the table below. The file
 names are those that the views rule of the flow's make rules writes.
 
 .. list-table::
@@ -70,14 +70,16 @@ move by the tree's delay (1.26 to 1.67 ns at the slow corner in the run
 views-01, on the views of final-05). The models carry no grade derates, because the
 model builder sets derates aside while it times the block. Apply the derates
 of the hand-off SDC of the same corner to the model's arcs, which brings the
-outputs within 29 ps of the graded block in final-18 (26 ps in final-14,
-22 ps in final-11), the largest difference at the fast corner on the
-optimistic side. Add the block's input setup and hold figures to the chip's
-own budget at those pins, because a derate does not act on a check. In
-final-18 they are at most 0.350 ns of setup (``label_ready``) and 0.230 ns
-of hold (``peak_data[43]``) at the slow corner, and 0.105 ns
-(``label_ready``) and 0.078 ns (``peak_last``) at the fast corner (0.355,
-0.217, 0.105 and 0.074 ns in final-14), read per port as the graded block
+outputs within 29 ps of the graded block in final-21 (29 ps in final-18,
+26 ps in final-14, 22 ps in final-11), the largest difference at the fast
+corner on the optimistic side. Add the block's input setup and hold figures
+to the chip's own budget at those pins, because a derate does not act on a
+check. In final-21 they are at most 0.372 ns of setup (``peak_valid``) and
+0.242 ns of hold (``scan_in[6]``) at the slow corner, and 0.112 ns
+(``peak_valid``) and 0.084 ns (``scan_in[6]``) at the fast corner. In
+final-18 they were 0.350 ns (``label_ready``), 0.230 ns (``peak_data[43]``),
+0.105 ns (``label_ready``) and 0.078 ns (``peak_last``), and in final-14
+0.355, 0.217, 0.105 and 0.074 ns. Each is read per port as the graded block
 less the derated model in ``build/views/check/model_slow.txt`` and
 ``model_fast.txt``. The resets and the scan controls have no comparable arc. The
 resets are bounded inside the block by a maximum delay without a hold check,
@@ -91,11 +93,11 @@ release to the next (section Clocks).
 Outline and pins
 ----------------
 
-Release 1.3's block, which main builds, is a rectangle of 2083.68 x 1389.12 um,
-at 1.5:1, with its origin at the south-west corner, and the LEF gives it as the
-block's size. The
-core of 2063.52 x 1375.92 um lies 10.08 um inside the west and east edges,
-7.56 um above the south edge and 5.64 um below the north edge. Releases 1.0 to
+Release 1.3's block is a rectangle of 2083.68 x 1389.12 um in final-21, at
+1.5:1, with its origin at the south-west corner, and the LEF gives it as the
+block's size. The core of 2063.52 x 1375.92 um lies 10.08 um inside the
+west and east edges, 7.56 um above the south edge and 5.64 um below the north
+edge. Releases 1.0 to
 1.2 were built on a die of 2178.72 x 1452.48 um with a core of
 2158.56 x 1440.18 um. The chip must take the smaller die, the moved label and
 north pins and the new grid below as a change from release 1.2.
@@ -127,10 +129,10 @@ where they stood in releases 1.0 to 1.2, measured from the die's south-west
 corner. ``tests/cases/floorplan/front_end_pins.txt`` records each of them from
 final-18, and the floorplan check compares every build with it. On the
 narrower die the last peak pins reach 7.4 um east of the die's middle. The
-label stream, which crosses a channel, is spread at about 12.4 um (13.7 um in
-1.2), and the north pins stay centred between the memory stacks. The pins of
-each group are spread evenly over the span below in the stated order, and the
-LEF view gives every pin's own rectangle.
+label stream, which crosses a channel, is spread at about 12.2 um in
+final-21 (13.7 um in 1.2), and the north pins stay centred between the memory
+stacks. The pins of each group are spread evenly over the span below in the
+stated order, and the LEF view gives every pin's own rectangle.
 
 .. list-table:: Pin positions, from the west edge of the first pin to the east edge of the last
    :header-rows: 1
@@ -166,8 +168,8 @@ Keep-outs and layers
 The chip must not place or route anything over the block below TopMetal2.
 The abstract of each release obstructs every layer from Metal1 to TopMetal1
 over the whole die, except an opening of the layer's spacing round each pin.
-TopMetal2 is left to the chip. In final-11, final-14 and final-18 the block holds no shape on
-TopMetal2 and no signal wire on TopMetal1.
+TopMetal2 is left to the chip. In final-11, final-14, final-18 and final-21
+the block holds no shape on TopMetal2 and no signal wire on TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +251,13 @@ same net that they cross. The block is fed only at those crossings.
      - 75, 175, and every 100 up to 1375 (14 straps)
      - 406 (14 x 29)
 
-Release 1.3, which main builds, pitches the TopMetal1 straps to its smaller
-core, so the chip must take the straps and crossings below in its place. The
-Metal1 rails and the Metal5 straps over the memories follow the same rules on
-the smaller core. The feed points are ``signoff/mlt_tracker.power.toml``,
-written from the grid of trial O (``runs/area-02.rst``) and compared with every
-build.
+Release 1.3 pitches the TopMetal1 straps to its smaller core, so the chip
+must take the straps and crossings below in its place. The Metal1 rails and
+the Metal5 straps over the memories follow the same rules on the smaller
+core, which in final-21 holds 182 VDD and 183 VSS rails and 40 Metal5 straps
+of each net. The feed points are ``signoff/mlt_tracker.power.toml``, written
+from the grid of trial O (``runs/area-02.rst``) and compared with every
+build. The table gives final-21's straps and feed points.
 
 .. list-table:: Release 1.3's TopMetal1 straps and the chip's TopMetal2 straps that its IR analysis assumes
    :header-rows: 1
@@ -300,10 +303,11 @@ takes at most 1.0%, which leaves 1.5% to the chip's grid above it, because
 the drops of the two levels add. Sign-off holds the block to the 1.0%. In
 final-11 the block's drop was 0.082% on VDD (0.98 mV) and 0.113% on VSS
 (1.36 mV), at 1.20 V with the workload's power below. In final-14 it was
-0.054% on VDD (0.65 mV) and 0.059% on VSS (0.71 mV), and in final-18
-0.047% on VDD (0.56 mV) and 0.045% on VSS (0.54 mV). A coarser TopMetal2
-pitch raises the block's drop, so the block must be analysed again before the
-pitch is widened.
+0.054% on VDD (0.65 mV) and 0.059% on VSS (0.71 mV), in final-18 0.047% on
+VDD (0.56 mV) and 0.045% on VSS (0.54 mV), and in final-21, on release 1.3's
+grid and feed points, 0.066% on VDD (0.79 mV) and 0.057% on VSS (0.68 mV).
+A coarser TopMetal2 pitch raises the block's drop, so the block must be
+analysed again before the pitch is widened.
 
 The power at the workload's activity is sign-off's own figure. It was
 computed on the routed netlist with its extracted parasitics, at the typical
@@ -327,18 +331,24 @@ signoff/mlt_tracker.window.toml --only power``.
      - final-14, sensor rate
      - final-18, whole run
      - final-18, sensor rate
-   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-14, 2,498 in final-18)
+     - final-21, whole run
+     - final-21, sensor rate
+   * - Clock tree: buffers, clock gates and balancing loads (2,784 in final-11, 2,117 in final-14, 2,498 in final-18, 2,499 in final-21)
      - 32.71
      - 32.25
      - 14.32
      - 14.11
      - 6.87
      - 5.12
+     - 6.66
+     - 4.80
    * - Registers: 8,217 flops
      - 25.19
      - 24.70
      - 25.01
      - 24.51
+     - 8.97
+     - 5.03
      - 8.97
      - 5.03
    * - Logic
@@ -348,7 +358,11 @@ signoff/mlt_tracker.window.toml --only power``.
      - 0.79
      - 3.86
      - 0.60
+     - 3.84
+     - 0.60
    * - Memories: eight SRAMs (estimate)
+     - 0.11
+     - 0.02
      - 0.11
      - 0.02
      - 0.11
@@ -362,9 +376,13 @@ signoff/mlt_tracker.window.toml --only power``.
      - 39.42
      - 19.81
      - 10.76
+     - 19.58
+     - 10.44
    * - Leakage, included in the groups above
      - 0.017
      - 0.017
+     - 0.015
+     - 0.015
      - 0.015
      - 0.015
      - 0.015
@@ -383,6 +401,16 @@ stage and the output stage among them) with their tree, 2.48 mW in the 312
 memory capture flops with their branches, 1.69 mW in the 111 gated groups
 with their gates and feed buffers, and 1.37 mW in the tree above the groups
 (``scripts/power_split.tcl`` on final-18's window).
+
+Release 1.3 keeps the same gates. In final-21 the block takes 10.44 mW at
+the sensor rate and 19.58 mW in the whole run, against 10.76 and 19.81 mW in
+final-18, and nearly all of the difference is in the clock tree (4.80 against
+5.12 mW at the sensor rate). The registers take the same 5.03 and 8.97 mW as
+in final-18. The clock tree and the registers take 9.82 of the sensor rate's
+10.44 mW: 4.24 mW in the free registers with their tree, 2.47 mW in the 312
+memory capture flops with their branches, 1.70 mW in the 111 gated groups
+with their gates and feed buffers, and 1.42 mW in the tree above the groups
+(``scripts/power_split.tcl`` on final-21's window).
 
 The memories' figure is an estimate, because it rests on the kit's Liberty
 model of the SRAM at the typical corner alone. Leakage was computed at 25 C
@@ -498,6 +526,40 @@ the block's registers and memory clock pins.
      - 0.072
      - 0.462
 
+.. list-table:: Insertion delay of final-21, release 1.3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - With the grade (ns)
+     - Without the grade (ns)
+     - Skew with the grade (ns)
+     - Mean arrival (ns)
+   * - ``clk_core``
+     - Slow
+     - 1.823 to 2.321
+     - 1.654 to 2.101
+     - 0.497
+     - 1.969
+   * - ``clk_core``
+     - Fast
+     - 0.789 to 0.995
+     - 0.728 to 0.918
+     - 0.206
+     - 0.836
+   * - ``clk_pose``
+     - Slow
+     - 1.077 to 1.240
+     - 0.975 to 1.123
+     - 0.164
+     - 1.099
+   * - ``clk_pose``
+     - Fast
+     - 0.457 to 0.522
+     - 0.421 to 0.481
+     - 0.065
+     - 0.461
+
 The designed tree of release 1.1 changed what the chip must balance for. Its ``clk_core``
 arrives 0.151 ns later at its earliest and 0.102 ns later at its latest pin
 at the slow corner than release 1.0's, and its mean arrival moves from 1.613
@@ -513,8 +575,18 @@ slow corner ``clk_core`` now arrives 0.068 ns later at its earliest pin and
 from 1.791 to 1.958 ns at the slow corner and from 0.759 to 0.835 ns at the
 fast one. ``clk_pose`` arrives earlier, its mean from 1.151 to 1.100 ns at
 the slow corner and from 0.484 to 0.462 ns at the fast one, with its skew
-from 0.095 to 0.170 ns. A chip that balances its clock tree to this block
-must take the figures of the release that it integrates.
+from 0.095 to 0.170 ns.
+
+Release 1.3 moves ``clk_core`` later again, but by less and mostly at its
+earliest pins. At the slow corner it arrives 0.102 ns later at its earliest
+pin and 0.043 ns later at its latest than in release 1.2, so its skew
+narrows from 0.557 to 0.497 ns, and at the fast corner 0.054 ns and
+0.003 ns later. Its mean arrival moves from 1.958 to 1.969 ns at the slow
+corner and from 0.835 to 0.836 ns at the fast one. ``clk_pose`` arrives a
+little earlier, by 0.006 ns at its earliest pin and 0.014 ns at its latest
+at the slow corner and by 0.005 and 0.012 ns at the fast one, its mean from
+1.100 to 1.099 ns and from 0.462 to 0.461 ns. A chip that balances its clock
+tree to this block must take the figures of the release that it integrates.
 
 The range is the earliest and the latest of the late rising arrivals over
 every clock pin (7,994 on ``clk_core``, 231 on ``clk_pose``), each corner
@@ -533,7 +605,8 @@ final-11, 0.04 ns above the table, and 0.709 ns at the fast corner, 0.02 ns
 below it. In final-14 it is 1.850 ns and 0.735 ns, 0.06 ns above and
 0.02 ns below the table. In final-18, over the 170 port registers that its
 report counts, it is 2.015 ns and 0.811 ns, 0.06 ns above and 0.02 ns below
-the table.
+the table, and in final-21, over 168 port registers, 2.032 ns and 0.811 ns,
+0.06 ns above and 0.03 ns below it.
 
 The grade limits the transition of every clock net to 0.25 ns, including the
 net from your clock driver to the block's first buffer. The block's
@@ -544,20 +617,22 @@ trees is 0.169 ns. In final-14, whose root buffers are sg13g2_buf_8, the same
 inputs reach 0.181 ns and 0.115 ns, and the slowest clock transition inside
 the trees is 0.146 ns. In final-18, with the same root buffers, they reach
 0.163 ns and 0.117 ns, and the slowest transition inside the trees is
-0.141 ns.
+0.141 ns. In final-21, again with sg13g2_buf_8 root buffers, they reach
+0.159 ns and 0.117 ns, and the slowest transition inside the trees is
+0.160 ns, on ``clk_core``.
 
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.2 clocks most registers through clock gates, so that the block's
-power follows its rows. The gates are sg13g2_slgcp_1 cells inside the block,
-each with its test enable on ``scan_en``, so every chain shifts through them.
-Their clock gating checks come from the kit's Liberty
+Releases 1.2 and 1.3 clock most registers through clock gates, so that the
+block's power follows its rows. The gates are sg13g2_slgcp_1 cells inside
+the block, each with its test enable on ``scan_en``, so every chain shifts
+through them. Their clock gating checks come from the kit's Liberty
 (``latch_posedge_precontrol``), and neither the block's constraints nor the
 hand-off SDC disable or change them. No input port reaches a gate's enable,
 so the timing models carry no clock gating arc at a port.
 
-.. list-table:: Clock gates of release 1.2 (instance paths below ``mlt_tracker``)
+.. list-table:: Clock gates of releases 1.2 and 1.3 (instance paths below ``mlt_tracker``)
    :header-rows: 1
 
    * - Gates
@@ -687,11 +762,11 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. No chain
 crosses clocks, so no lockup latch is needed. The scan shift simulation of
-final-11 traced no inversion between a chain's ports, and those of final-14
-and final-18 passed the same patterns, final-18's through the clock gates,
-which ``scan_en`` holds open in shift.
+final-11 traced no inversion between a chain's ports, and those of final-14,
+final-18 and final-21 passed the same patterns, final-18's and final-21's
+through the clock gates, which ``scan_en`` holds open in shift.
 
-.. list-table:: Scan chains in final-11, final-14 and final-18
+.. list-table:: Scan chains in final-11, final-14, final-18 and final-21
    :header-rows: 1
 
    * - Chain

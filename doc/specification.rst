@@ -453,11 +453,11 @@ slow corner), and the buffers round each clock gate. The second sizes and
 balances it, in a session of its own, because the session that built the tree
 estimated no wire on some of the builder's nets. The third repairs setup and
 hold at both corners and legalises. On the routed, extracted database of
-final-18, the build of release 1.2, each memory's clock leads its capture
-flops' by 0.032 to 0.064 ns at the slow corner, within the 0 to 0.15 ns that
-the read path allows.
+final-21, the build of release 1.3, each memory's clock leads its capture
+flops' by 0.030 to 0.065 ns at the slow corner (0.032 to 0.064 ns in
+final-18), within the 0 to 0.15 ns that the read path allows.
 
-The tree as built in release 1.2 (the run final-18) is given below. A level
+The tree as built in release 1.3 (the run final-21) is given below. A level
 is a buffer or clock gate between the clock pin and a register or memory
 clock pin.
 
@@ -474,8 +474,8 @@ clock pin.
    * - ``clk_core``
      - 7,994
      - 10 to 14
-     - 458 sg13g2_buf_8, 99 sg13g2_buf_2 (gate feeds), 14 sg13g2_buf_4, 37 sg13g2_buf_16
-     - 791 sg13g2_buf_4, 887 sg13g2_buf_8, 8 sg13g2_buf_16
+     - 433 sg13g2_buf_8, 105 sg13g2_buf_2 (99 gate feeds, 6 memory branch delays), 18 sg13g2_buf_4, 37 sg13g2_buf_16
+     - 807 sg13g2_buf_4, 885 sg13g2_buf_8, 10 sg13g2_buf_16
      - 99
      - 0
    * - ``clk_pose``
@@ -486,20 +486,25 @@ clock pin.
      - 12
      - 0
 
-Of the 2,387 buffers, 111 are sg13g2_buf_2, 808 sg13g2_buf_4, 1,423
-sg13g2_buf_8 and 45 sg13g2_buf_16. Release 1.1's tree (final-14) held 2,054
-buffers and 63 gates, on 8 to 12 levels of ``clk_core``, with 1,023
-sg13g2_buf_4 and 463 sg13g2_buf_8 leaves. On the routed, extracted database of final-18 the tree reaches
-1.721 to 2.278 ns of insertion delay and 0.557 ns of skew on ``clk_core`` at
-the slow corner, and its worst clock pin transition is 0.128 ns at the slow
-corner and 0.077 ns at the typical one. At the workload's activity it takes
-6.87 mW of the block's 19.81 mW, and at the sensor rate 5.12 mW of 10.76 mW
-(integration notes, section "Power"). In release 1.1 it took 14.32 mW of
-43.86 mW, and in release 1.0 32.71 mW of 62.42 mW. The gating also moved the
-registers' clocks and shortened the gated registers' data paths by their hold
-muxes: final-18 needed 945 hold cells, 455 of them on the data inputs of
-gated registers, where final-14 needed 444 with 10 there, and final-11 535
-(``runs/final-18.rst``).
+Of the 2,388 buffers, 117 are sg13g2_buf_2, 828 sg13g2_buf_4, 1,396
+sg13g2_buf_8 and 47 sg13g2_buf_16. Release 1.2's tree (final-18) held 2,387
+buffers on the same levels, and release 1.1's (final-14) 2,054 buffers and
+63 gates, on 8 to 12 levels of ``clk_core``, with 1,023 sg13g2_buf_4 and 463
+sg13g2_buf_8 leaves. On the routed, extracted database of final-21 the tree
+reaches 1.823 to 2.321 ns of insertion delay and 0.497 ns of skew on
+``clk_core`` at the slow corner (1.721 to 2.278 ns and 0.557 ns in
+final-18), and its worst clock pin transition is 0.120 ns at the slow corner
+and 0.074 ns at the typical one. At the workload's activity it takes
+6.66 mW of the block's 19.58 mW, and at the sensor rate 4.80 mW of
+10.44 mW (integration notes, section "Power"). In release 1.2 it took
+6.87 mW of 19.81 mW, in release 1.1 14.32 mW of 43.86 mW, and in release 1.0
+32.71 mW of 62.42 mW. The gating of release 1.2 also moved the registers'
+clocks and shortened the gated registers' data paths by their hold muxes:
+final-18 needed 945 hold cells, 455 of them on the data inputs of gated
+registers, where final-14 needed 444 with 10 there, and final-11 535
+(``runs/final-18.rst``). With the scan chains ordered within the gated
+groups, final-21 needs 552, 297 of them on the data inputs of gated
+registers and 55 on scan inputs (``runs/final-21.rst``).
 
 Floorplan
 ---------
@@ -526,7 +531,9 @@ tree and hold cells grow that by 1.1774 to 994,126 um2, as measured at global
 route on release 1.2's outline with the 860 um2 that final-18 added after
 global route (``runs/area-02.rst``). The core area is then
 (994,126 + 481,353) / 0.52 = 2,837,460 um2. At 1.5:1, rounded up to the
-0.48 um site and the 3.78 um row, the core is 2063.52 x 1375.92 um.
+0.48 um site and the 3.78 um row, the core is 2063.52 x 1375.92 um. In
+final-21, release 1.3's build, the routed design fills 51.9% of it, with
+992,945 um2 of cells, within the floorplan check's band of 51 to 53%.
 
 The chip sees the die, which the LEF gives as the block's size, so the die
 itself is 1.5:1 at 2083.68 x 1389.12 um (2,894,482 um2), and the core keeps
@@ -639,8 +646,9 @@ Of the 2.5% static drop per rail, the block's own drop takes at most 1.0%,
 because the chip's grid above it adds its own. The block is fed only where
 the chip's TopMetal2 straps cross it, at the pitch that the integration notes
 give. In final-11 the drop was 0.082% on VDD and 0.113% on VSS, in
-final-14, with the designed clock tree, 0.054% and 0.059%, and in final-18,
-with the clock gating, 0.047% and 0.045%.
+final-14, with the designed clock tree, 0.054% and 0.059%, in final-18,
+with the clock gating, 0.047% and 0.045%, and in final-21, on release 1.3's
+outline and grid, 0.066% and 0.057%.
 
 Implementation flow
 -------------------
@@ -677,7 +685,10 @@ cells were at their largest drive (``runs/final-19.rst``). With pin swaps
 each round repairs that path, but in final-20 the full route that follows each
 round moved it by 0.14 to 0.19 ns, and the second route left it at -0.09 ns
 (``runs/final-20.rst``). The margin was therefore raised from 0.1 to 0.2 ns,
-and the address registers are hung early at the clock stage. New buffers are not allowed, because the resizer
+and the address registers are hung early at the clock stage. In final-21,
+release 1.3's build, the rounds reached +0.202 and +0.178 ns, the routes
+after them left +0.094 and +0.10 ns, and sign-off read +0.1166 ns
+(``runs/final-21.rst``). New buffers are not allowed, because the resizer
 stopped with RSZ-0074 when it rebuffered a net from the incremental route's
 guides. Only new and changed cells are legalised, with every other
 cell locked, and the whole design is then routed again from new guides. In
@@ -756,12 +767,12 @@ The planned size is about 45,000 synthesized standard cells and about 68,000
 placed, with the eight macros, for releases 1.0 and 1.1. The gated RTL of
 release 1.2 synthesizes to 39,958 cells, because the registers behind the new
 clock gates lost their hold muxes, and the routed design of final-18 holds
-62,089, as ``runs/placed_cells.tcl`` counts them. The flow on main, release
-1.3's, which is not yet released, shares tie cells and orders the scan chains
-within clock gate groups, and final-20 holds 56,352 routed cells
-(992,910 um2): 39,955 synthesized, 1,163 tie cells, 173 port buffers, 11,799
-repair buffers, 212 memory channel buffers, 2,391 clock tree buffers, 553 hold
-cells and 106 antenna diodes (``runs/final-20.rst``). The estimate of about
+62,089, as ``runs/placed_cells.tcl`` counts them. Release 1.3 shares tie
+cells and orders the scan chains within clock gate groups, and its build,
+final-21, holds 56,356 routed cells (992,945 um2): 39,955 synthesized, 1,163
+tie cells, 173 port buffers, 11,805 repair buffers, 212 memory channel
+buffers, 2,390 clock tree buffers, 552 hold cells and 106 antenna diodes
+(``runs/final-21.rst``). The estimate of about
 31,000 standard cells as placed is not met. Release 1.1's synthesized
 netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
 above it. The routed design of final-11 holds 68,149 (67,411 in final-14,

@@ -469,3 +469,13 @@ corner; clocks are ideal before the clock tree.
      - 2,499 clock tree cells
      - 2,839,237
      - ``cts-early-01.rst``
+   * - Clean build of ad237b3, release 1.3 (final-21)
+     - sign-off (every check passed but the stale pending row of final-20's miss; every project script passes)
+     - +0.1166 (sign-off)
+     - 0.000
+     - +0.0222 (sign-off)
+     - 0
+     - clean (862 rules)
+     - 56,356 placed, 992,945 um2 (51.9%)
+     - 2,839,237
+     - ``final-21.rst``

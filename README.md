@@ -2,49 +2,49 @@
 
 `mlt_tracker` labels each ridge peak of a 1,280 x 1,024 sensor row with the laser line (0 to 7) that made it. It predicts each line's column from the previous frame's 3D points under the new inertial pose, gates the row's peaks against those predictions, resolves conflicts with a greedy matcher, and triangulates matched peaks on every eighth row for the next frame. It is one flat block in IHP SG13G2 at 136 MHz, with eight SRAM macros, built to long-life industrial grade (aging derates, tightened transition limits, a double-width clock trunk rule).
 
-Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS, and it is released at commit a6d34e2. The floorplan check fails on the routed utilization, which the gating lowered further to 48.9% on the frozen outline (section Closed and open).
+Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS, and it is released at commit a6d34e2. Its floorplan check fails on the routed utilization, which the gating lowered to 48.9% of the outline frozen at the first RTL freeze.
 
-Main holds the flow of release 1.3, which is not yet released. It keeps release 1.2's RTL and netlist, shares tie cells (6,474 to 1,163) and orders the scan chains within clock gate groups, and fixes the outline again at 52% for that RTL: a die of 2083.68 x 1389.12 um, where 1.2's is 2178.72 x 1452.48 um, with the peak stream, `clk_core` and `rst_core_n` where they were (`runs/area-01.rst`, `runs/area-02.rst`). Its first two clean builds did not reach sign-off: the routed ECO left setup missed by 0.06 and 0.09 ns on the configuration read mux (`runs/final-19.rst`, `runs/final-20.rst`), so 1.3 is not released and the released block is 1.2.
+Release 1.3 keeps release 1.2's RTL and netlist and stops adding cells that the block does not need. Tie cells are shared (6,474 to 1,163), the scan chains are ordered within clock gate groups (945 hold cells to 552), and the outline is fixed again at 52% for that RTL: a die of 2083.68 x 1389.12 um, where 1.2's is 2178.72 x 1452.48 um, with the peak stream, `clk_core` and `rst_core_n` where they were (`runs/area-01.rst`, `runs/area-02.rst`). The clock stage hangs the launch registers of the configuration read mux early in the window, which closed the setup miss of the two builds before it (`runs/cts-early-01.rst`). Its clean build, `runs/final-21.rst`, fills 51.9% of the core and takes 10.44 mW at the sensor rate and 19.58 mW over the sustained workload. Sign-off on that build passed every check but one, which rejected the pending row of the earlier setup miss because nothing failed under it any more. The row is removed in the commit that records the build.
 
 Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-18.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
+The picture shows the routed block of `runs/final-21.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, and the registers of each unit in colour.
 
 ## Targets and results
 
-The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs.
+The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. The 1.3 column comes from release 1.3's build, `runs/final-21.rst`: the clean build of commit ad237b3. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs.
 
-| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) |
-|---|---|---|---|---|
-| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW |
-| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW |
-| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW |
-| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` |
-| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage |
-| Hold buffers in the final database | (reported) | 535 | 444 | 945 |
-| Port budgets, constraints, exceptions | per the limits | pass | pass | pass |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns |
-| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps |
-| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets |
-| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW |
-| DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) |
-| LVS | clean | clean (memories as the kit's black boxes) | clean | clean |
-| Antennas | clean | clean | clean | clean |
-| Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift |
-| No unknown control output after reset (Icarus) | pass | pass | pass | pass |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass |
-| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns |
-| Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates |
-| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under |
+| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) | 1.3 (final-21) |
+|---|---|---|---|---|---|
+| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW | 6.66 mW |
+| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW | 19.58 mW |
+| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW | 10.44 mW, tree 4.80 mW |
+| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed | **Not met**: 39,955 counted by sign-off, 56,356 placed |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` | +0.1166 ns, matcher (`line_select[14]` to `tied_lines[2]`) |
+| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0222 ns, `acquire_centre[88]` to a configuration shadow flop's scan input; removal +0.0454 ns in shift, `rst_pose_n` to its first synchronizer stage |
+| Hold buffers in the final database | (reported) | 535 | 444 | 945 | 552 |
+| Port budgets, constraints, exceptions | per the limits | pass | pass | pass | pass |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles | 38 cycles |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles | 36 cycles |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) | the same, on the same RTL |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns | clk_core 0.497 ns, 1.823 to 2.321 ns; clk_pose 0.164 ns, 1.077 to 1.240 ns |
+| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps | pass, worst 73.9 ps |
+| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets | pass: 743 nets |
+| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline | 51.9% routed; core 2063.52 x 1375.92 um, die 2083.68 x 1389.12 um (1.5000:1) |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns | pass, worst data slew 0.4196 ns |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW | VDD 0.066%, VSS 0.057% at 19.58 mW |
+| DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) |
+| LVS | clean | clean (memories as the kit's black boxes) | clean | clean | clean |
+| Antennas | clean | clean | clean | clean | clean |
+| Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift | pass, through the gates in shift |
+| No unknown control output after reset (Icarus) | pass | pass | pass | pass | pass |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass | pass |
+| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns | pass: 111 gates, worst setup 1.438 ns, hold 0.230 ns |
+| Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates | the same, on the same RTL |
+| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under | the same, on the same RTL |
 
 The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`, for 1.1 on final-14, and for 1.2 on final-18.
 
@@ -56,16 +56,17 @@ Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst
 
 Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst`, and on its release run under the release bars. On the same routed database the trunk check reports all 758 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state and feed point scripts pass. Before the build, on the gated RTL, the bench, coverage and mutants passed in sign-off, `make mutant-proofs` proved the four survivors, `make port-trace` found every port of all 12 bench runs identical to release 1.1's RTL, cycle by cycle, and `make gate-activity` held each of the 111 gates' enable fractions in the workload's window to its bound. How the register groups were chosen, the bound of 9.93 mW with every group clocked only in its load cycles, and the two builds before this one are in `runs/gating-01.rst`, `runs/final-16.rst` and `runs/final-17.rst`, and the gating as built in the specification (Clocking and resets).
 
+Release 1.3: `signoff` passed every check on its clean build, `runs/final-21.rst`, except that it rejected the pending row of final-20's setup miss, because nothing failed under that row. The commit that records the build removes the row. On the same routed database the trunk check reports all 743 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state, feed point and floorplan scripts pass. The targets of the release hold: 51.9% routed utilization on a 1.5:1 outline, a die of 2,894,482 um2 against at most 2,975,000, 992,945 um2 of routed cells against at most 1,002,000, 552 hold cells against 945, and 10.44 and 19.58 mW against 1.2's 10.76 and 19.81 mW. The two clean builds before it missed setup after the routed ECO on the configuration read mux (`runs/final-19.rst`, `runs/final-20.rst`), and the cause and fix are in `runs/cts-early-01.rst`.
+
 Open:
 
-- Release 1.3 is not cut. Its flow is on main, and two clean builds of it missed setup after the routed ECO on the configuration read mux, from `config_address` to `response_data`: final-19 by 0.06 ns with the ECO's sizing alone, and final-20 by 0.09 ns with sizing and pin swaps. In final-20 the ECO's first round reached +0.075 ns and its second +0.097 ns, but each full route that followed moved the path by about 0.14 ns, and sign-off read -0.0737 ns on one of 16,944 endpoints (`config_address[4]` to `response_data[15]`), which stands in `signoff/pending`. Sign-off failed on that alone (28 checks passed, DRC clean), and every project script passed on final-20's routed database. The path starts at a gated register clocked late and ends at a free register clocked early, through 3.3 ns of logic whose cells are at their largest drive. Every move of the resizer stopped the ECO with RSZ-0074. Either build's sign-off is not a release build's, and final-20 was resumed from the ECO in its own build folder after that stop.
-- The floorplan check fails on the released block: release 1.2's routed utilization is 48.9% and release 1.1's 50.0%, outside the check's band of 51 to 53%, on the outline frozen at the first RTL freeze. The flow on main, with the outline fixed again for the RTL frozen at d21d017, passes it at 51.9% in final-20 (`runs/final-20.rst`), so `floorplan_utilization` has left `signoff/pending`, and the miss stays with releases 1.1 and 1.2.
+- The floorplan check fails on releases 1.1 and 1.2: their routed utilization is 50.0% and 48.9%, outside the check's band of 51 to 53%, on the outline frozen at the first RTL freeze. Release 1.3, with the outline fixed again for the RTL frozen at d21d017, passes it at 51.9% (`runs/final-21.rst`), so `floorplan_utilization` has left `signoff/pending`.
 - `matcher_margin` in `signoff/pending`: the matcher's synthesis-only timing check (`tests/unit/matcher/timing.sh` at `PEAKS` = 10) leaves 8 of its 18 register groups under its 2.3 ns margin, the worst `line_peak` at 1.254 ns on the gated RTL (`tied_lines` at 1.176 ns in 1.1), while the placed and routed matcher meets setup. The margin does not predict placed slack, and the check stays in as a listed miss. It is the project's own check, which `signoff` does not judge.
 - The estimate of about 31,000 standard cells is not met (table above). It is a planned figure, not a limit of sign-off. The locked ceiling is met, and the specification gives the corrected planned size.
 
 Because these items stay open, the block is not signed off in full.
 
-Release 1.2 holds 945 hold cells where 1.1 holds 444. Nearly all of the new ones sit on direct copies from one gated register to another, which lost their hold muxes and are clocked about 0.2 ns apart at the fast corner, and on scan links between gated groups (`runs/final-18.rst`, read with `runs/hold_paths.tcl`). They take 1.5% of the cell area, and hold is met.
+Release 1.2 holds 945 hold cells where 1.1 holds 444. Nearly all of the new ones sit on direct copies from one gated register to another, which lost their hold muxes and are clocked about 0.2 ns apart at the fast corner, and on scan links between gated groups (`runs/final-18.rst`, read with `runs/hold_paths.tcl`). Release 1.3 orders the scan chains within the gated groups, and holds 552, of which 55 delay scan inputs where 1.2's 322 did (`runs/final-21.rst`).
 
 Four of the 30 mutants of the sign-off's mutant check survive the bench, and the check passes at 26 of 30 against its bar of 85%. On the gated RTL of release 1.2 they are survivors 17, 23, 24 and 28 of the default draw: three are release 1.1's survivors 17, 21 and 22 under new numbers, and survivor 28, the compose test in the load enable of a geometry result word held at 1, is new. Release 1.1's survivor 25 is no longer drawn, because the hold mux that it inverted is gone. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-04.rst`, which follows `runs/mutants-02.rst` and `runs/mutants-03.rst`).
 
@@ -87,7 +88,7 @@ Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing scr
 
 ## RTL freeze
 
-Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Release 1.2 is built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. The flow of release 1.3 on main changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. A later RTL change needs a reason from a report, a review or a failing test, and a new outline.
+Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Releases 1.2 and 1.3 are built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. Release 1.3 changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. A later RTL change needs a reason from a report, a review or a failing test, and a new outline.
 
 ## Using the repository
 

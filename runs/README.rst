@@ -470,7 +470,7 @@ corner; clocks are ideal before the clock tree.
      - 2,839,237
      - ``cts-early-01.rst``
    * - Clean build of ad237b3, release 1.3 (final-21)
-     - sign-off (every check passed but the stale pending row of final-20's miss; every project script passes)
+     - release: SIGNOFF PASS at a6b606f on the same build, and in the release run; every project script passes
      - +0.1166 (sign-off)
      - 0.000
      - +0.0222 (sign-off)

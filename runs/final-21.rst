@@ -189,10 +189,29 @@ and 1.42 mW to the tree above the groups.
 The layout picture of the final database is ``final-21.png``, made by
 ``scripts/layout_picture.py``.
 
+Release runs
+------------
+
+Commit a6b606f removed the pending row, recorded this build's figures and
+changed no flow input. The build's checkout was moved to it, and ``make
+signoff THREADS=12`` ran on the same build folder. No stage ran again (no
+``inputs of`` line), every script passed, and sign-off passed::
+
+    PASS  slack        42 of 42 items passed, 87 s
+    PASS  drc          3 of 3 items passed, 1836 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlt_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run, ``signoff run signoff/mlt_tracker.toml --release -j 12``,
+on the same build::
+
+    PASS  drc          3 of 3 items passed, 510 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlt_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run
 -------
 
 The clock stage's own timing reports (``make cts``) are not part of
-``make signoff`` and were not read for this build. The sign-off of this run
-is not the release run: ``make signoff`` rebuilding no stage and the release
-run follow at the commit that records this build.
+``make signoff`` and were not read for this build.

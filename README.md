@@ -4,7 +4,7 @@
 
 Release 1.2 gates the registers by the activity of the row. 48 more clock gates, 111 in all, clock each register group only in the cycles in which it loads, and no port changes in any cycle (`make port-trace`). At the sensor rate the block takes 10.76 mW, where release 1.1 takes 39.42 mW, against the release's target of 19.7 mW, and over the sustained workload 19.81 mW, where 1.1 takes 43.86 mW. Its clean build, `runs/final-18.rst`, gives SIGNOFF PASS, and it is released at commit a6d34e2. Its floorplan check fails on the routed utilization, which the gating lowered to 48.9% of the outline frozen at the first RTL freeze.
 
-Release 1.3 keeps release 1.2's RTL and netlist and stops adding cells that the block does not need. Tie cells are shared (6,474 to 1,163), the scan chains are ordered within clock gate groups (945 hold cells to 552), and the outline is fixed again at 52% for that RTL: a die of 2083.68 x 1389.12 um, where 1.2's is 2178.72 x 1452.48 um, with the peak stream, `clk_core` and `rst_core_n` where they were (`runs/area-01.rst`, `runs/area-02.rst`). The clock stage hangs the launch registers of the configuration read mux early in the window, which closed the setup miss of the two builds before it (`runs/cts-early-01.rst`). Its clean build, `runs/final-21.rst`, fills 51.9% of the core and takes 10.44 mW at the sensor rate and 19.58 mW over the sustained workload. Sign-off on that build passed every check but one, which rejected the pending row of the earlier setup miss because nothing failed under it any more. The row is removed in the commit that records the build.
+Release 1.3 keeps release 1.2's RTL and netlist and stops adding cells that the block does not need. Tie cells are shared (6,474 to 1,163), the scan chains are ordered within clock gate groups (945 hold cells to 552), and the outline is fixed again at 52% for that RTL: a die of 2083.68 x 1389.12 um, where 1.2's is 2178.72 x 1452.48 um, with the peak stream, `clk_core` and `rst_core_n` where they were (`runs/area-01.rst`, `runs/area-02.rst`). The clock stage hangs the launch registers of the configuration read mux early in the window, which closed the setup miss of the two builds before it (`runs/cts-early-01.rst`). Its clean build, `runs/final-21.rst`, fills 51.9% of the core and takes 10.44 mW at the sensor rate and 19.58 mW over the sustained workload. It gives SIGNOFF PASS, and it is released at commit a6b606f.
 
 Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
@@ -56,7 +56,7 @@ Release 1.1: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-14.rst
 
 Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst`, and on its release run under the release bars. On the same routed database the trunk check reports all 758 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state and feed point scripts pass. Before the build, on the gated RTL, the bench, coverage and mutants passed in sign-off, `make mutant-proofs` proved the four survivors, `make port-trace` found every port of all 12 bench runs identical to release 1.1's RTL, cycle by cycle, and `make gate-activity` held each of the 111 gates' enable fractions in the workload's window to its bound. How the register groups were chosen, the bound of 9.93 mW with every group clocked only in its load cycles, and the two builds before this one are in `runs/gating-01.rst`, `runs/final-16.rst` and `runs/final-17.rst`, and the gating as built in the specification (Clocking and resets).
 
-Release 1.3: `signoff` passed every check on its clean build, `runs/final-21.rst`, except that it rejected the pending row of final-20's setup miss, because nothing failed under that row. The commit that records the build removes the row. On the same routed database the trunk check reports all 743 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state, feed point and floorplan scripts pass. The targets of the release hold: 51.9% routed utilization on a 1.5:1 outline, a die of 2,894,482 um2 against at most 2,975,000, 992,945 um2 of routed cells against at most 1,002,000, 552 hold cells against 945, and 10.44 and 19.58 mW against 1.2's 10.76 and 19.81 mW. The two clean builds before it missed setup after the routed ECO on the configuration read mux (`runs/final-19.rst`, `runs/final-20.rst`), and the cause and fix are in `runs/cts-early-01.rst`.
+Release 1.3: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-21.rst`, once the pending row of final-20's setup miss, which nothing failed under, was removed, and on its release run under the release bars. On the same routed database the trunk check reports all 743 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state, feed point and floorplan scripts pass. The targets of the release hold: 51.9% routed utilization on a 1.5:1 outline, a die of 2,894,482 um2 against at most 2,975,000, 992,945 um2 of routed cells against at most 1,002,000, 552 hold cells against 945, and 10.44 and 19.58 mW against 1.2's 10.76 and 19.81 mW. The two clean builds before it missed setup after the routed ECO on the configuration read mux (`runs/final-19.rst`, `runs/final-20.rst`), and the cause and fix are in `runs/cts-early-01.rst`.
 
 Open:
 
@@ -77,6 +77,7 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench, and the
 | 1.0 | c5f87a0 | `runs/final-11.rst`, a clean build of the same flow inputs (commit 15a627e) | The first signed-off block |
 | 1.1 | ad54aed | `runs/final-14.rst`, a clean build of the same flow inputs (commit 4b31b6c) | The clock tree designed for power |
 | 1.2 | a6d34e2 | `runs/final-18.rst`, a clean build of the same flow inputs (commit 9cf4cff) | The registers gated by the activity of the row |
+| 1.3 | a6b606f | `runs/final-21.rst`, a clean build of the same flow inputs (commit ad237b3) | The cells that the flow added without need removed, and the outline fixed at 52% for the RTL frozen at d21d017 |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
@@ -85,6 +86,8 @@ Release 1.0's clean build failed only on the notch row in `signoff/pending`, whi
 Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit ad54aed recorded its figures and documents and changed nothing that a flow stage reads. At ad54aed, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing, with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed). Under the release bars the command left the kit's extra DRC rules out, as it did for 1.0, and the full deck ran in the sign-off of `make signoff`. The hand-off views of 1.1 are those that `make views` wrote from that build.
 
 Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit a6d34e2 recorded its figures and documents and changed nothing that a flow stage reads. At a6d34e2, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck among them), with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as it did for 1.0 and 1.1. The hand-off views of 1.2 are those that `make views` wrote from that build.
+
+Release 1.3's clean build, final-21, gave SIGNOFF FAIL on one item alone: sign-off rejected the pending row of final-20's setup miss, because nothing failed under it. Every project script passed, the floorplan check among them. Commit a6b606f removed the row, recorded the build's figures and documents, and changed nothing that a flow stage reads. At a6b606f, on the same build, `make signoff THREADS=12` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck of 862 rules among them), and every script passed, so `make` ended without error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 12`, gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as it did for the earlier releases. The hand-off views of 1.3 are those that `make views` wrote from that build.
 
 ## RTL freeze
 

@@ -51,14 +51,17 @@ proc save_stage {name} {
 
 # Free the scan controls for repair
 # The functional SDC holds scan_en and scan_mode low, and the resizer leaves constant nets alone, so they are freed
-# for repair: the enable to every scan flop then gets its buffer tree, and the shift paths get hold repair. Freed,
-# they would also be timed at the functional period, as would each reset port's scan bypass through its reset_sync
-# to every register. Those paths exist only in shift, where the budget is 20 ns, so their setup and recovery are
-# left to the shift report and only their hold is repaired here. Shift times each reset port against its clock,
-# so the functional mode's hold exception on the reset ports is lifted too, and their removal checks are repaired.
+# for repair: the enable to every scan flop and clock gate then gets its buffer tree, and the shift paths get hold
+# repair. Freed, they would also be timed at the functional period, as would each reset port's scan bypass through
+# its reset_sync to every register. Those paths exist only in shift, where the budget is 20 ns, so their setup and
+# recovery are left to the shift report and only their hold is repaired here. Shift times each reset port against
+# its clock, so the functional mode's hold exception on the reset ports is lifted too, and their removal checks are
+# repaired. Shift times scan_en from both clocks, and the pose clock's earlier arrival leaves less hold at the core's
+# registers, so scan_en takes the pose clock's input delay here too.
 proc free_scan_controls {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_false_path -setup -from [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$::pose_arrival -min 0.0 -add_delay [get_ports scan_en]
     set bypassed {}
     foreach cell [all_registers -cells] {
         if {![string match u_reset_* [get_full_name $cell]]} { lappend bypassed $cell }

@@ -25,13 +25,44 @@ set setup_report $build_dir/reports/check_setup.txt
 file mkdir [file dirname $setup_report]
 check_setup -verbose > $setup_report
 set channel [open $setup_report]
-set findings [string trim [read $channel]]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-if {$findings ne ""} {
-    puts $findings
+
+# Accept unclocked registers only on spare flops
+# A spare flop's clock is tied low until a fix uses it, so check_setup lists its clock pin as unclocked.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} { incr spare_flops }
+}
+set findings {}
+set unclocked_spares 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        if {[string trim $line] ne ""} { lappend findings $line }
+        continue
+    }
+    set pins [lrange $lines [expr {$index + 1}] [expr {$index + $count}]]
+    set others {}
+    foreach pin $pins {
+        if {![regexp {^\s+spare_\S+/CLK$} $pin]} { lappend others $pin }
+    }
+    if {[llength $pins] != $count || [llength $others]} {
+        lappend findings $line {*}$others
+    } else {
+        set unclocked_spares $count
+    }
+    incr index $count
+}
+puts "check: $unclocked_spares unclocked register pins, all on the $spare_flops spare flops"
+if {$unclocked_spares != $spare_flops} {
+    failed "check_setup lists $unclocked_spares unclocked spare flops of $spare_flops"
+}
+if {[llength $findings]} {
+    puts [join $findings \n]
     failed "check_setup reports problems, see $setup_report"
 } else {
-    puts "check: check_setup is clean"
+    puts "check: check_setup is clean apart from the spare flops"
 }
 
 # Check the macros are placed inside the core on the grid and apart

@@ -53,7 +53,7 @@ proc add_clock_buffer {name master input output x y} {
 # Measure the register clocks the branches must meet
 set register_times {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] eq "NULL"} continue
     set time [clock_arrival $clock_pin]

@@ -191,7 +191,7 @@ proc register_arrivals {port {skip {}}} {
     set port_nets {}
     foreach net [clock_network $port] { dict set port_nets $net 1 }
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
         if {[$clock_pin getNet] eq "NULL"} continue
         if {![dict exists $port_nets [$clock_pin getNet]]} continue
@@ -543,6 +543,7 @@ proc hang_early {port} {
     set moved 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [dict exists $capture_names [$inst getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
         if {![dict exists $port_nets [$clock_pin getNet]] || [register_gate $clock_pin] ne ""} continue
         set name [string map {\\ {}} [$inst getName]]

@@ -85,7 +85,8 @@ puts "repair: moved $moved capture flops to their memory pins"
 # Share the tie cells
 # The floorplan gave each tied pin a tie cell of its own. Loads of one polarity now share one, up to the kit's
 # fanout limit and within tie_distance of the group's first load, so no tie net runs far. A memory's tied pins
-# are grouped along its pin row and keep their tie cell in its channel, one row beyond the halo.
+# are grouped along its pin row and keep their tie cell in its channel, one row beyond the halo. The spare
+# modules' ties were shared when they were placed and stay as they are.
 proc tie_load_pin {tie} {
     set net [[lindex [$tie getITerms] 0] getNet]
     foreach iterm [$tie getITerms] {
@@ -103,7 +104,7 @@ set tie_groups [dict create]
 set single_ties 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_tie* $master]} continue
+    if {![string match sg13g2_tie* $master] || [string match spare_* [$inst getName]]} continue
     set load [tie_load_pin $inst]
     if {$load eq ""} continue
     incr single_ties

@@ -215,4 +215,9 @@ foreach {chain clock} $scan_chains {
     puts $report "$chain $clock [llength $members] [lindex $members 0] [lindex $members end]"
 }
 close $report
+
+# Add the spare modules
+# They come after the chains are traced, so that no chain takes a spare flop.
+source flow/mlt_tracker/spares.tcl
+insert_spares
 save_stage 3_2_scan_stitch

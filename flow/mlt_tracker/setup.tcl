@@ -57,6 +57,26 @@ set clock_pin_span {1079.36 1099.36}
 set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_core 7 clk_pose}
 
+# Spare cells
+# Each module holds enough for one counter or compare bit, a two-way select and one register, from cells that the
+# design already uses. The diodes stay open, because a diode cannot be added in metal.
+set spare_module_cells {
+    flop_a sg13g2_sdfrbpq_1 flop_b sg13g2_sdfrbpq_1
+    nand2_a sg13g2_nand2_1 nand2_b sg13g2_nand2_1 nor2_a sg13g2_nor2_1 nor2_b sg13g2_nor2_1
+    nand3 sg13g2_nand3_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1
+    inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 buf sg13g2_buf_4 diode_a sg13g2_antennanp diode_b sg13g2_antennanp
+}
+# A staggered lattice of these pitches, in um, puts every point within spare_lattice_reach of a module, and the
+# 10 um left to the 200 um rule covers legalisation.
+set spare_row_pitch 190.0
+set spare_module_pitch 380.0
+set spare_lattice_reach 190.0
+# The lattice's first point, in um from the core's south-west corner, leaves the fewest modules to add beside the
+# memories on this floorplan
+set spare_lattice_origin {38.0 -38.0}
+set spare_channel_span 300.0
+set spare_units {parser u_peak_parser config u_config_regs label u_label_output matcher u_greedy_matcher}
+
 # Power grid
 set rail_width 0.44
 set top_strap_width 2.2

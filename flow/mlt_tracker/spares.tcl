@@ -201,6 +201,7 @@ proc insert_spares {} {
         set origin_y [expr {[$core yMin] + (($centre_y - $module_height / 2 - [$core yMin]) / $row_height) * $row_height}]
         set low_pins {}
         set high_pins {}
+        set module_ties 0
         foreach cell $layout {
             lassign $cell name master offset row
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${module_name}_$name]
@@ -231,11 +232,11 @@ proc insert_spares {} {
                     incr sum_x [lindex [$pin getAvgXY] 1]
                 }
                 set tie_x [expr {[$core xMin] + (($sum_x / [llength $group] - [$core xMin]) / $site_width) * $site_width}]
-                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${module_name}_tie$ties]
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${module_name}_tie$module_ties]
                 $inst setLocation $tie_x [expr {$origin_y + 2 * $row_height}]
                 $inst setPlacementStatus PLACED
                 set tie_area_um2 [expr {$tie_area_um2 + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
-                set net [odb::dbNet_create $block spare_${module_name}_tie$ties]
+                set net [odb::dbNet_create $block spare_${module_name}_tie${module_ties}_net]
                 [$inst findITerm $port] connect $net
                 lassign [[$inst findITerm $port] getAvgXY] found tie_pin_x tie_pin_y
                 foreach pin $group {
@@ -246,6 +247,7 @@ proc insert_spares {} {
                     }
                 }
                 incr ties
+                incr module_ties
             }
         }
     }

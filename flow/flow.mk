@@ -160,7 +160,13 @@ $(VIEW_BUILD)/views.done: $(VIEW_BUILD)/views.stamp
 	$(call run_stage,views_model_fast,env VIEW_STEP=model VIEW_CORNER=fast $(STA) $(VIEW_SCRIPT))
 	$(call run_stage,views_wrapper,env VIEW_STEP=wrapper $(OPENROAD) $(VIEW_SCRIPT))
 	@touch $@
-views: $(VIEW_BUILD)/views.done
+
+# Spare cell map, from the same final database
+$(eval $(call content_stamp,$(VIEW_BUILD)/spares.stamp,$(FLOW_BLOCK)/spare_map.tcl $(FLOW_BLOCK)/setup.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.stamp))
+$(VIEW_BUILD)/mlt_tracker_spares.tsv: $(VIEW_BUILD)/spares.stamp
+	@rm -f $@
+	$(call run_stage,views_spares,$(OPENROAD) $(FLOW_BLOCK)/spare_map.tcl)
+views: $(VIEW_BUILD)/views.done $(VIEW_BUILD)/mlt_tracker_spares.tsv
 
 # Picture of the placed design
 picture: $(FLOW_BUILD)/3_4_place.odb

@@ -122,7 +122,18 @@ foreach inst [$block getInsts] {
     }
     incr placed
     set detail ""
-    if {[dict exists $synthesized $name]} {
+    if {[string match spare_* $name] && [string match sg13g2_tie* $master_name]} {
+        set kind "spare ties"
+    } elseif {[string match spare_* $name]} {
+        set kind "spare cells"
+        if {[string match sg13g2_*df* $master_name]} {
+            set detail "flops"
+        } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+            set detail "diodes"
+        } else {
+            set detail "gates"
+        }
+    } elseif {[dict exists $synthesized $name]} {
         set kind "synthesized"
         dict set kept $name 1
         if {$master_name ne [dict get $synthesized $name]} { set detail "resized or swapped to scan" }
@@ -188,18 +199,20 @@ dict for {master count} $removed {
     puts "placed cells: $count synthesized $master removed"
 }
 
-# Count the flops
+# Count the flops, spare flops apart
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { incr flops }
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr flops }
 }
-puts "placed cells: $flops flops"
+puts "placed cells: $flops flops and $spare_flops spare flops"
 
 # Report cells and area in um2
 set sum 0
 set area_sum 0.0
 puts [format "placed cells: %-62s %7s %11s" kind cells um2]
-foreach kind {synthesized "tie cells" "port buffers" "repair buffers" "memory channel buffers" "clock tree" "hold cells" "antenna diodes" other} {
+foreach kind {synthesized "tie cells" "port buffers" "repair buffers" "memory channel buffers" "clock tree" "hold cells" "antenna diodes" "spare cells" "spare ties" other} {
     set count [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
     set area [expr {[dict exists $kind_area $kind] ? [dict get $kind_area $kind] : 0.0}]
     incr sum $count

@@ -83,16 +83,22 @@ foreach {unit instances} $units {
     set gates($unit) 0
     set ties($unit) 0
 }
-set cells(top) 0
-set flops(top) 0
-set gates(top) 0
-set ties(top) 0
+# Cells named as spare cells get a row of their own rather than the top level's. The flow adds the spare modules
+# after synthesis, so the row is empty in this count.
+foreach owner {top spare} {
+    set cells($owner) 0
+    set flops($owner) 0
+    set gates($owner) 0
+    set ties($owner) 0
+}
 
 set channel [open $netlist r]
 while {[gets $channel line] >= 0} {
     if {![regexp {^\s+(sg13g2_\S+)\s+(\S+)\s+\($} $line -> master name]} { continue }
     set owner top
-    if {[regexp {^\\(?:\$flatten\\)?(u_[^.]+)\.} $name -> instance]} {
+    if {[regexp {^\\?spare_} $name]} {
+        set owner spare
+    } elseif {[regexp {^\\(?:\$flatten\\)?(u_[^.]+)\.} $name -> instance]} {
         set owner {}
         foreach {unit instances} $units {
             foreach pattern $instances {
@@ -114,7 +120,7 @@ set row [format "%-20s %7s %7s %5s %5s" unit cells flops gates ties]
 puts $report $row
 puts "unit cells: $row"
 foreach name {total flops gates ties} { set sum($name) 0 }
-foreach unit [concat [dict keys $units] top] {
+foreach unit [concat [dict keys $units] top spare] {
     set row [format "%-20s %7d %7d %5d %5d" $unit $cells($unit) $flops($unit) $gates($unit) $ties($unit)]
     puts $report $row
     puts "unit cells: $row"

@@ -33,8 +33,11 @@ set core_height [expr {double($core_y1 - $core_y0) / $dbu}]
 # Utilization of cells and macros over the core
 # The outline is fixed at RTL freeze so that the routed design meets the target. A routed database is held
 # within one point of it; an earlier one must have the frozen core exactly, and its utilization is only reported.
+# Spare cells and their ties are counted with the cells, and their share is shown beside the total.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_tie_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -42,9 +45,18 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            if {[string match sg13g2_tie* [$master getName]]} {
+                set spare_tie_area [expr {$spare_tie_area + $area}]
+            } else {
+                set spare_area [expr {$spare_area + $area}]
+            }
+        }
     }
 }
 set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set area_note [format "cells %.0f um2 with spare cells %.0f um2 and their ties %.0f um2, macros %.0f um2" \
+    $cell_area $spare_area $spare_tie_area $macro_area]
 set target [expr {100.0 * $utilization}]
 set routed 0
 foreach net [$block getNets] {
@@ -52,17 +64,16 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     if {abs($used - $target) > 1.0} {
-        failed [format "utilization %.1f%% of the routed design is not within 1 point of %.0f%%" $used $target]
+        failed [format "utilization %.1f%% of the routed design (%s) is not within 1 point of %.0f%%" $used $area_note $target]
     } else {
-        passed [format "utilization %.1f%% of the routed design (cells %.0f um2, macros %.0f um2)" $used $cell_area $macro_area]
+        passed [format "utilization %.1f%% of the routed design (%s)" $used $area_note]
     }
 } else {
     lassign $frozen_core frozen_width frozen_height
     if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
         failed [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
     } else {
-        passed [format "core is the frozen outline; utilization %.1f%% before routing (cells %.0f um2, macros %.0f um2)" \
-            $used $cell_area $macro_area]
+        passed [format "core is the frozen outline; utilization %.1f%% before routing (%s)" $used $area_note]
     }
 }
 
@@ -250,6 +261,73 @@ if {[regexp {^Metal\d-Metal(\d)$} $routing_layers -> highest] && $highest <= 5} 
     failed "the flow routes signals on $routing_layers"
 }
 
+# Spare modules and the reach of every register
+# A module's centre is the mean of its cells' centres, ties included. Every flop and latch outside the modules must
+# lie within spare_register_reach of one, measured from its own centre; clock gates and memories are not counted.
+set spare_register_reach 200.0
+set spare_cell_names [join [dict keys $spare_module_cells] |]
+set spare_cells 0
+set spare_ties 0
+set registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[string match spare_* $name]} {
+        if {![regexp "^spare_(.+)_($spare_cell_names|tie\\d+)\$" $name -> module cell]} {
+            failed "cannot tell the module of the spare cell $name"
+            continue
+        }
+        if {[string match tie* $cell]} { incr spare_ties } else { incr spare_cells }
+        dict lappend module_points $module [list $x $y]
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master] || [regexp {^sg13g2_dl[hl]} $master]} { lappend registers [list $name $x $y] }
+}
+if {![info exists module_points]} {
+    failed "the database holds no spare module"
+} else {
+    set centres {}
+    dict for {module points} $module_points {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    puts [format "floorplan check: note %d spare modules, %d spare cells of %.0f um2 and %d ties of %.0f um2" \
+        [dict size $module_points] $spare_cells $spare_area $spare_ties $spare_tie_area]
+
+    # Find the register farthest from its nearest module
+    set worst -1.0
+    set worst_name ""
+    foreach register $registers {
+        lassign $register name x y
+        set nearest ""
+        foreach centre $centres {
+            set gap [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_name $name
+        }
+    }
+    set line [format "%d registers within %.1f um of a spare module centre, the farthest %s" [llength $registers] \
+        [expr {$worst / $dbu}] [string map {\\ {}} $worst_name]]
+    if {![llength $registers]} {
+        failed "the database holds no register to measure"
+    } elseif {$worst > $spare_register_reach * $dbu} {
+        failed "$line, over $spare_register_reach um"
+    } else {
+        passed $line
+    }
+}
+
 # Scan chains once stitched
 set stitched 0
 foreach load [scan_loads [[$block findBTerm "scan_in\[0\]"] getNet]] {
@@ -271,12 +349,30 @@ if {!$stitched} {
             failed "chain $chain ends on [lindex $members end], which only feeds another flop"
         }
     }
+
+    # Count spare flops apart
+    # A spare flop is one of the modules' flops with its clock still tied. It belongs on no chain, and once a
+    # fix gives it a clock it counts as a scan flop like any other.
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock_driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+        if {[string match spare_* [$inst getName]] && $clock_driver ne "NULL" &&
+            [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
+    }
+    foreach members $traced {
+        foreach name $members {
+            if {[string match spare_* $name]} { failed "the spare flop $name is on a chain" }
+        }
     }
     if {$total != $scan_flops} { failed "chains hold $total of $scan_flops scan flops" }
-    passed "[expr {[llength $scan_chains] / 2}] chains hold $total scan flops, each on its own clock"
+    passed "[expr {[llength $scan_chains] / 2}] chains hold $total scan flops, each on its own clock; $spare_flops spare flops with a tied clock are on none"
 }
 
 if {$failures} {

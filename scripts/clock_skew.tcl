@@ -44,15 +44,22 @@ if {$routed} {
 sta::worst_slack_cmd max
 
 # Collect the late rising arrival at every register and macro clock pin
+# Spare flops keep their clock tied until a fix uses them, so they are counted apart and are no sinks.
 set sinks [concat [all_registers -clock_pins] [get_pins *.u_ram/A_CLK]]
+set spare_flops 0
 foreach pin $sinks {
     if {[info exists arrival([get_full_name $pin])]} continue
+    if {[string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
+        incr spare_flops
+        continue
+    }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} {
+    set clocks [get_property $pin clocks]
+    if {$path eq "NULL" || $path eq "" || ![llength $clocks]} {
         failed "no clock reaches [get_full_name $pin]"
         continue
     }
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set clock [get_name [lindex $clocks 0]]
     set time [sta::time_sta_ui [$path arrival]]
     dict lappend arrivals $clock $time
     set arrival([get_full_name $pin]) $time
@@ -61,6 +68,7 @@ if {![info exists arrivals]} {
     puts "clock skew: FAIL no clock pin was timed"
     exit 1
 }
+puts "clock skew: $spare_flops spare flops with a tied clock, not counted as sinks"
 
 # Compare skew and insertion with the targets
 dict for {clock times} $arrivals {
@@ -82,8 +90,10 @@ source flow/mlt_tracker/memory.tcl
 foreach memory [memory_instances] {
     set memory_time $arrival([$memory getName]/A_CLK)
     set flop_times {}
+    # Leave out a flop that no clock reaches, which has failed above
     foreach flop [capture_flops $memory] {
-        lappend flop_times $arrival([string map {\\ ""} [$flop getName]]/CLK)
+        set pin [string map {\\ ""} [$flop getName]]/CLK
+        if {[info exists arrival($pin)]} { lappend flop_times $arrival($pin) }
     }
     set lead_min [expr {[tcl::mathfunc::min {*}$flop_times] - $memory_time}]
     set lead_max [expr {[tcl::mathfunc::max {*}$flop_times] - $memory_time}]

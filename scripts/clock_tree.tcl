@@ -164,8 +164,13 @@ set worst 0.0
 set worst_pin ""
 set over 0
 set seen {}
+set spare_flops {}
 foreach pin [concat [all_registers -clock_pins] [get_pins *.u_ram/A_CLK] [get_pins -hierarchical */CLK]] {
-    if {![llength [get_property $pin clocks]] || [dict exists $seen [get_full_name $pin]]} continue
+    if {![llength [get_property $pin clocks]]} {
+        if {[string match spare_* [get_full_name $pin]]} { dict set spare_flops [get_full_name $pin] 1 }
+        continue
+    }
+    if {[dict exists $seen [get_full_name $pin]]} continue
     dict set seen [get_full_name $pin] 1
     set slew 0.0
     foreach vertex [$pin vertices] {
@@ -205,6 +210,7 @@ foreach entry $repeaters {
 puts [format "clock tree: worst sink clock transition %.3f ns at %s, target %.3f ns, %d pins over" $worst $worst_pin \
     $clock_slew_target($corner) $over]
 puts [format "clock tree: worst repeater input transition %.3f ns at %s" $repeater_worst $repeater_pin]
+puts "clock tree: [dict size $spare_flops] spare flops with a tied clock, not clock sinks"
 # Judge the targets on the clock tree stage's database only
 # The routed tree is judged by sign-off against the limits themselves, so here it is only read.
 if {$routed} {

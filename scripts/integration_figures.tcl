@@ -41,10 +41,17 @@ if {[info exists ::env(FIGURES_CORNER)]} {
 
     # Collect the late rising arrival at every register and macro clock pin, with the grade and without it
     # The mean is the one that the port budgets count from, midway between early and late at the registers.
+    # Spare flops keep their clock tied, so they are counted apart and are no sinks.
     set sinks {}
+    set spare_flops 0
     foreach pin [concat [all_registers -clock_pins] [get_pins *.u_ram/A_CLK]] {
+        if {[string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
+            incr spare_flops
+            continue
+        }
         dict set sinks [get_full_name $pin] $pin
     }
+    puts "figures: insertion $corner leaves out $spare_flops spare flops with a tied clock"
     foreach grade {graded ungraded} {
         if {$grade eq "ungraded"} { unset_timing_derate }
         sta::worst_slack_cmd max
@@ -301,6 +308,40 @@ foreach members $traced {
     set chain [lsearch -exact $traced $members]
     set clock [clock_source [[$block findInst [lindex $members 0]] findITerm CLK]]
     puts "figures: chain $chain on $clock, [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+}
+
+# Spare cells by kind
+# A cell's module is its name less the spare_ prefix and the cell's own name from the module's list.
+set spare_kinds [dict create]
+set spare_modules [dict create]
+set spare_cell_names [join [dict keys $spare_module_cells] |]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp "^spare_(.+)_($spare_cell_names|tie\\d+)\$" $name -> module cell]} {
+        puts "figures: FAIL cannot tell the module of the spare cell $name"
+        exit 1
+    }
+    dict set spare_modules $module 1
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} {
+        set kind ties
+    } elseif {[string match sg13g2_*df* [$master getName]]} {
+        set kind flops
+    } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+        set kind diodes
+    } else {
+        set kind gates
+    }
+    dict incr spare_kinds "$kind count"
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict set spare_kinds "$kind area" [expr {([dict exists $spare_kinds "$kind area"] ? [dict get $spare_kinds "$kind area"] : 0.0) + $area}]
+}
+puts "figures: spare modules [dict size $spare_modules]"
+foreach kind {flops gates diodes ties} {
+    set count [expr {[dict exists $spare_kinds "$kind count"] ? [dict get $spare_kinds "$kind count"] : 0}]
+    set area [expr {[dict exists $spare_kinds "$kind area"] ? [dict get $spare_kinds "$kind area"] : 0.0}]
+    puts [format "figures: spare %s %d, %.0f um2" $kind $count $area]
 }
 
 # Extract the routed wires once for both corners

@@ -181,11 +181,16 @@ proc register_unit {register bit} {
 }
 
 # Sort the cells by kind
+# The spare modules' cells, ties included, are a kind of their own, so they join no unit, clock group or logic cone.
 set flops {}
 set memories {}
+set spares {}
 foreach {name inst} [array get inst_of] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[string match spare_* $name]} {
+        lappend spares $inst
+        set kind($inst) spare
+    } elseif {[$master isBlock]} {
         lappend memories $inst
         set kind($inst) memory
     } elseif {[string match sg13g2_*df* $master_of($inst)]} {
@@ -223,6 +228,13 @@ foreach inst [concat $flops $memories] {
     if {$unit ni $unit_rows} { lappend unit_rows $unit }
 }
 puts "power split: [llength $flops] flops and [llength $memories] memories, [dict size $unmapped] registers left unmapped"
+set spare_flops 0
+set spare_ties 0
+foreach inst $spares {
+    if {[string match sg13g2_*df* $master_of($inst)]} { incr spare_flops }
+    if {[string match sg13g2_tie* $master_of($inst)]} { incr spare_ties }
+}
+puts "power split: [expr {[llength $spares] - $spare_ties}] spare cells, $spare_flops of them flops, and $spare_ties spare ties, counted apart"
 dict for {register bits} $unmapped { puts "power split: unmapped register $register ($bits bits)" }
 if {[info exists renamed]} {
     dict for {key bits} $renamed {
@@ -459,7 +471,10 @@ set shared_tree "clock tree, shared"
 set shared_logic "logic, several units"
 set lost_logic "logic, not assigned"
 set physical_row "physical cells"
-foreach row [concat $unit_rows [list $shared_tree $shared_logic $lost_logic $physical_row]] {
+set spare_row "spare cells"
+set spare_tie_row "spare ties"
+set table_rows [concat $unit_rows [list $shared_tree $shared_logic $lost_logic $physical_row $spare_row $spare_tie_row]]
+foreach row $table_rows {
     foreach column {flops tree logic memory} {
         set count($row,$column) 0
         set sum($row,$column) {0.0 0.0 0.0 0.0}
@@ -467,7 +482,12 @@ foreach row [concat $unit_rows [list $shared_tree $shared_logic $lost_logic $phy
 }
 foreach {name inst} [array get inst_of] {
     set entry $power($inst)
-    if {[info exists tree_clock($inst)]} {
+    set category_column ""
+    if {$kind($inst) eq "spare"} {
+        set row [expr {[string match sg13g2_tie* $master_of($inst)] ? $spare_tie_row : $spare_row}]
+        set column logic
+        set category_column spare
+    } elseif {[info exists tree_clock($inst)]} {
         set units_reached [expr {[info exists cell_units($inst)] ? [dict keys $cell_units($inst)] : {}}]
         set row [expr {[llength $units_reached] == 1 ? [lindex $units_reached 0] : $shared_tree}]
         set column tree
@@ -489,8 +509,9 @@ foreach {name inst} [array get inst_of] {
     }
     incr count($row,$column)
     add_power sum($row,$column) $entry
-    add_power category($column) $entry
+    add_power category([expr {$category_column eq "" ? $column : $category_column}]) $entry
 }
+if {![info exists category(spare)]} { set category(spare) {0.0 0.0 0.0 0.0} }
 
 # Write the unit table
 file mkdir $out
@@ -498,7 +519,7 @@ set channel [open $out/units.tsv w]
 puts $channel [join {unit flops flop_internal_mw flop_switching_mw flop_leakage_mw flop_mw tree_cells tree_mw
     logic_cells logic_mw memories memory_mw total_mw note} \t]
 set units_total 0.0
-foreach row [concat $unit_rows [list $shared_tree $shared_logic $lost_logic $physical_row]] {
+foreach row $table_rows {
     set total 0.0
     foreach column {flops tree logic memory} { set total [expr {$total + [lindex $sum($row,$column) 3]}] }
     if {$total == 0.0 && $count($row,flops) + $count($row,tree) + $count($row,logic) + $count($row,memory) == 0} continue
@@ -508,6 +529,8 @@ foreach row [concat $unit_rows [list $shared_tree $shared_logic $lost_logic $phy
     if {$row eq $shared_tree} { set note "sinks in more than one unit" }
     if {$row eq $shared_logic} { set note "first reaches sinks of more than one unit" }
     if {$row eq $lost_logic} { set note "reaches no register or memory and no register reaches it" }
+    if {$row eq $spare_row} { set note "spare modules' flops, gates and diodes, $spare_flops of them flops" }
+    if {$row eq $spare_tie_row} { set note "tie cells of the spare modules' inputs" }
     lassign [milliwatts $sum($row,flops)] internal switching leakage flop_total
     puts $channel [join [list $row $count($row,flops) [format %.5f $internal] [format %.5f $switching] [format %.5f $leakage] \
         [format %.5f $flop_total] $count($row,tree) [format %.5f [expr {[lindex $sum($row,tree) 3] * 1e3}]] \
@@ -517,7 +540,7 @@ foreach row [concat $unit_rows [list $shared_tree $shared_logic $lost_logic $phy
 puts $channel [join [list total [llength $flops] {*}[lmap value [milliwatts $category(flops)] {format %.5f $value}] \
     [array size tree_clock] [format %.5f [expr {[lindex $category(tree) 3] * 1e3}]] \
     [expr {[array size inst_of] - [llength $flops] - [llength $memories] - [array size tree_clock]}] \
-    [format %.5f [expr {[lindex $category(logic) 3] * 1e3}]] [llength $memories] \
+    [format %.5f [expr {([lindex $category(logic) 3] + [lindex $category(spare) 3]) * 1e3}]] [llength $memories] \
     [format %.5f [expr {[lindex $category(memory) 3] * 1e3}]] [format %.5f [expr {$units_total * 1e3}]] ""] \t]
 close $channel
 puts "power split: wrote $out/units.tsv"
@@ -751,7 +774,7 @@ if {$closed_count(clk_core) == 0} { fail "no clock gate of clk_core stays closed
 # Summarise
 puts "power split: summary"
 set check 0.0
-foreach {column label} {flops "flops" tree "clock tree" logic "logic and physical cells" memory "memories"} {
+foreach {column label} {flops "flops" tree "clock tree" logic "logic and physical cells" memory "memories" spare "spare cells and ties"} {
     lassign [milliwatts $category($column)] internal switching leakage total
     puts [format "  %-26s %10.4f mW  (internal %.4f, switching %.4f, leakage %.4f)" $label $total $internal $switching $leakage]
     set check [expr {$check + $total}]

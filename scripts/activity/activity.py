@@ -634,6 +634,11 @@ def main():
           f"in the window")
     lines = write_tables(arguments.out, registers, gate_rows, edges)
     print(f"activity: {len(registers)} registers and {len(gate_rows)} clock gates written to {arguments.out}")
+
+    # Count spare registers apart
+    # The flow adds the spare modules after synthesis, so the RTL's registers hold none and none loads a gate.
+    spares = [register for register in registers if join(register["path"], register["name"]).startswith("spare_")]
+    print(f"activity: {len(spares)} spare registers in the RTL, since the spare modules are added at scan stitch")
     off_edge = [register for register in registers if register["off_edge"]]
     for register in off_edge:
         print(f"activity: {join(register['path'], register['name'])} changed {register['off_edge']} times "

@@ -35,6 +35,15 @@ proc is_flop {inst} {
     return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}]
 }
 
+# Tell whether a flop is an unused spare, named as the spare modules name it and with its clock held by a tie cell
+proc spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [net_driver $net]
+    return [expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Return the clock port and edge polarity that reach a flop's clock pin
 # Clock gates, buffers and inverters are passed; anything else ends the search with no clock.
 proc clock_of {inst} {
@@ -172,10 +181,21 @@ foreach {chain clock} $scan_chains {
 close $list_file
 
 # Check that no flop is left off the chains
+# Spare flops are counted apart and must be on no chain. A spare flop whose clock is no longer tied counts as a
+# flop in use, so it must be on a chain.
 set flop_count 0
+set spare_count 0
 set unchained 0
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} continue
+    if {[spare_flop $inst]} {
+        incr spare_count
+        if {[info exists on_chain([$inst getName])]} {
+            puts "scan_shift: the spare flop [$inst getName] is on chain $on_chain([$inst getName])"
+            incr failures
+        }
+        continue
+    }
     incr flop_count
     if {![info exists on_chain([$inst getName])]} {
         if {[incr unchained] <= 10} { puts "scan_shift: [$inst getName] ([[$inst getMaster] getName]) is on no chain" }
@@ -183,6 +203,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "scan_shift: [array size on_chain] of $flop_count flops on $chain_count chains"
+puts "scan_shift: $spare_count spare flops with a tied clock, on no chain"
 if {$failures} {
     puts "scan_shift: $failures tracing errors"
     exit 1

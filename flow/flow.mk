@@ -179,6 +179,7 @@ CI_DATABASE := $(FLOW_BUILD)/3_2_scan_stitch.odb
 CI_LOGS := $(patsubst %,$(FLOW_BUILD)/logs/%.log,2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place 3_2_scan_stitch check_stage)
 flow-ci: $(CI_DATABASE)
 	$(call run_stage,check_stage,env CHECK_DATABASE=$(CI_DATABASE) $(OPENROAD) $(FLOW_BLOCK)/check_stage.tcl)
+	@grep -h "^check:" $(FLOW_BUILD)/logs/check_stage.log
 	@if grep -E "WARNING STA-[0-9]+\].*(not found|no valid objects)" $(CI_LOGS); then echo "flow-ci: an SDC line matches nothing"; exit 1; fi
 	signoff run $(CONFIG) --early $(CI_DATABASE)
 	openroad -no_init -no_splash -exit -db $(CI_DATABASE) scripts/check_floorplan.tcl

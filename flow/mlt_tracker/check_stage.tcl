@@ -49,12 +49,13 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     }
     if {[llength $pins] != $count || [llength $others]} {
         lappend findings $line {*}$others
+        set unclocked_spares [expr {$count - [llength $others]}]
     } else {
         set unclocked_spares $count
     }
     incr index $count
 }
-puts "check: $unclocked_spares unclocked register pins, all on the $spare_flops spare flops"
+puts "check: $unclocked_spares of the $spare_flops spare flops listed as unclocked"
 if {$unclocked_spares != $spare_flops} {
     failed "check_setup lists $unclocked_spares unclocked spare flops of $spare_flops"
 }

@@ -149,7 +149,9 @@ foreach module [lsort -dictionary [dict keys $modules]] {
             } else {
                 # Check that the input is held by a tie cell of the right polarity
                 set tie [expr {$net eq "NULL" ? "" : [tie_driver $net]}]
-                if {$tie eq ""} {
+                if {$net eq "NULL"} {
+                    failed "[$inst getName]/$pin is open, not on a tie cell"
+                } elseif {$tie eq ""} {
                     failed "[$inst getName]/$pin is on $net_name, not on a tie cell"
                 } else {
                     set tie_name [$tie getName]
@@ -157,7 +159,11 @@ foreach module [lsort -dictionary [dict keys $modules]] {
                     set level [expr {$tie_master eq [lindex $tie_high 0] ? 1 : 0}]
                     set wanted [expr {$pin eq "RESET_B" ? 1 : 0}]
                     if {$level != $wanted} { failed "[$inst getName]/$pin is tied to $level by $tie_name" }
-                    incr [expr {$level ? "tied_high" : "tied_low"}]
+                    if {$level} {
+                        incr tied_high
+                    } else {
+                        incr tied_low
+                    }
                     foreach load [$net getITerms] {
                         if {![string match spare_* [[$load getInst] getName]]} {
                             failed "$tie_name also holds [[$load getInst] getName]/[[$load getMTerm] getName]"

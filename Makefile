@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := check
 
+# A failed step leaves no target behind, so the next run repeats it
+.DELETE_ON_ERROR:
+
 TOP := mlt_tracker
 CONFIG := signoff/$(TOP).toml
 BUILD := build

@@ -43,6 +43,20 @@ proc own_violations {report routed} {
     return $owners
 }
 
+# Return the nets that a route's violation report names
+proc violation_nets {report} {
+    set names {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs: (.*)$} $line unused sources]} continue
+        foreach source [split $sources " "] {
+            if {[regexp {^net:(.+)$} $source unused name] && $name ni $names} { lappend names $name }
+        }
+    }
+    close $channel
+    return $names
+}
+
 # Return the trunks that break the trunk rule
 proc failing_trunks {} {
     set failing {}
@@ -239,6 +253,27 @@ if {[info exists ::env(TRUNK_STEP)]} {
             global_connect
             detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt \
                 -droute_end_iter $iterations -verbose 1
+            set violations [detailed_route_num_drvs]
+        }
+
+        # Route again the signal nets that a violation names
+        # The route can stall on the pins of two neighbouring cells: in a clean build of release 1.4 a leaf clock
+        # net and a data net kept one Metal2 spacing through 60 iterations. Those nets lose their wires and are
+        # routed again from new guides, at most twice and in at most 16 iterations each.
+        for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
+            global_route -start_incremental
+            set ripped 0
+            foreach name [violation_nets $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt] {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                if {[$net getSigType] in {POWER GROUND}} continue
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+            global_route -end_incremental
+            puts "trunks: $violations violations left, $ripped of their signal nets routed again"
+            detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt \
+                -droute_end_iter 16 -verbose 1
             set violations [detailed_route_num_drvs]
         }
     }

@@ -43,18 +43,24 @@ proc own_violations {report routed} {
     return $owners
 }
 
-# Return the nets that a route's violation report names
-proc violation_nets {report} {
-    set names {}
+# Return each violation of a route's report as its nets and its box in um
+proc violations {report} {
+    set found {}
+    set nets {}
     set channel [open $report]
     while {[gets $channel line] >= 0} {
-        if {![regexp {^\s*srcs: (.*)$} $line unused sources]} continue
-        foreach source [split $sources " "] {
-            if {[regexp {^net:(.+)$} $source unused name] && $name ni $names} { lappend names $name }
+        if {[regexp {^\s*srcs: (.*)$} $line unused sources]} {
+            set nets {}
+            foreach source [split $sources " "] {
+                if {[regexp {^net:(.+)$} $source unused name]} { lappend nets $name }
+            }
+        }
+        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line unused x0 y0 x1 y1]} {
+            lappend found [list $nets $x0 $y0 $x1 $y1]
         }
     }
     close $channel
-    return $names
+    return $found
 }
 
 # Return the trunks that break the trunk rule
@@ -256,22 +262,55 @@ if {[info exists ::env(TRUNK_STEP)]} {
             set violations [detailed_route_num_drvs]
         }
 
-        # Route again the signal nets that a violation names
-        # The route can stall on the pins of two neighbouring cells: in a clean build of release 1.4 a leaf clock
-        # net and a data net kept one Metal2 spacing through 60 iterations. Those nets lose their wires and are
-        # routed again from new guides, at most twice and in at most 16 iterations each.
+        # Flip the signal cells at the violations that remain
+        # The route can stall where a signal pin stands next to a pin of a held trunk: in a clean build of
+        # release 1.4 a data pin beside a leaf buffer's input kept one Metal2 spacing to the trunk through 60
+        # iterations, and routing the data net again alone kept it. The signal cell whose pin lies nearest each
+        # violation is therefore mirrored in place, which moves its pins and keeps its footprint, and its nets
+        # are routed again from new guides, at most twice and in at most 16 iterations each.
+        set flipped {}
         for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
             global_route -start_incremental
-            set ripped 0
-            foreach name [violation_nets $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt] {
-                set net [$block findNet $name]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-                if {[$net getSigType] in {POWER GROUND}} continue
-                odb::dbWire_destroy [$net getWire]
-                incr ripped
+            set dbu [$block getDbUnitsPerMicron]
+            set ripped {}
+            foreach violation [violations $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt] {
+                lassign $violation names x0 y0 x1 y1
+                set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+                set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+                foreach name $names {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                    set nearest {}
+                    foreach iterm [$net getITerms] {
+                        set box [$iterm getBBox]
+                        set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+                        if {![llength $nearest] || $gap < [lindex $nearest 0]} { set nearest [list $gap [$iterm getInst]] }
+                    }
+                    if {![llength $nearest]} continue
+                    set inst [lindex $nearest 1]
+                    if {[$inst getName] in $flipped || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+                    set on_held 0
+                    foreach iterm [$inst getITerms] {
+                        set other [$iterm getNet]
+                        if {$other ne "NULL" && [$other isSpecial] && [$other getSigType] ni {POWER GROUND}} { set on_held 1 }
+                    }
+                    if {$on_held} continue
+                    lassign [$inst getLocation] cell_x cell_y
+                    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+                    $inst setLocation $cell_x $cell_y
+                    lappend flipped [$inst getName]
+                    puts "trunks: mirrored [$inst getName] at a violation on $name"
+                    foreach iterm [$inst getITerms] {
+                        set other [$iterm getNet]
+                        if {$other eq "NULL" || [$other isSpecial] || [$other getWire] eq "NULL" || $other in $ripped} continue
+                        if {[$other getSigType] in {POWER GROUND}} continue
+                        odb::dbWire_destroy [$other getWire]
+                        lappend ripped $other
+                    }
+                }
             }
             global_route -end_incremental
-            puts "trunks: $violations violations left, $ripped of their signal nets routed again"
+            puts "trunks: $violations violations left, [llength $ripped] nets of the mirrored cells routed again"
             detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt \
                 -droute_end_iter 16 -verbose 1
             set violations [detailed_route_num_drvs]

@@ -60,9 +60,23 @@ names are those that the views rule of the flow's make rules writes.
    * - SDC
      - The block's constraints as timed, with the grade of the corner
      - By mode (``func`` and ``shift``) and corner
+   * - Spare cell map
+     - Every spare module with its cells, masters, positions and the tie cell
+       that holds each input (``mlt_tracker_spares.tsv``, with one line per
+       module in ``mlt_tracker_spare_modules.tsv``)
+     - Single
 
 Each Liberty model is written in a session with its own corner alone, so the
 fast model carries fast clock-to-output times.
+
+The spare cell map is for a later fix in the metal masks. It has one line for
+every pin of every spare cell: the module, the cell and its master, the
+cell's position and orientation, the pin with its position, its net, and for
+an input the tie cell that holds it with the level (0 or 1). Outputs and
+antenna diodes are open. ``flow/mlt_tracker/spare_map.tcl`` writes it from the
+final database and fails if any spare input is off its tie cell or any output
+is connected. The specification (Spare cells) says how the modules are placed
+and how a fix uses them.
 
 Time the block at the chip with propagated clocks. The models hold the
 block's clock tree as a clock path, and with ideal clocks the port slacks
@@ -754,7 +768,8 @@ block's registers, which the clock table gives for each corner.
        for ``scan_in[7]`` and ``scan_out[7]`` on ``clk_pose``
      - sg13g2_buf_4, 20 fF
    * - Every port in scan shift
-     - 20 ns in and out, half the 40 ns period
+     - 20 ns in and out, half the 40 ns period, on the chain's or port's
+       clock; ``scan_en`` on both clocks
      - sg13g2_buf_4, 20 fF
 
 Scan
@@ -785,24 +800,41 @@ through the clock gates, which ``scan_en`` holds open in shift.
      -
      - 8,217
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. To shift:
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The spare flops
+(Spare cells) are on no chain. To shift:
 
-1. Hold ``rst_core_n`` and ``rst_pose_n`` high and set ``scan_mode`` and
-   ``scan_en`` to 1. Every clock gate is then open, and each reset
-   synchronizer passes its pin straight to its domain.
-2. Run ``clk_core`` and ``clk_pose`` at 25 MHz (40 ns). They need no phase
-   relation to each other.
-3. Change each ``scan_in`` within 20 ns after the rising edge of its chain's
+1. Hold ``rst_core_n`` and ``rst_pose_n`` high and set ``scan_mode`` to 1.
+   Each reset synchronizer then passes its pin straight to its domain.
+2. Set ``scan_en`` to 1 under the rule below. Every clock gate is then
+   open.
+3. Run ``clk_core`` and ``clk_pose`` at 25 MHz (40 ns). While ``scan_en``
+   stays at 1 they need no phase relation to each other.
+4. Change each ``scan_in`` within 20 ns after the rising edge of its chain's
    clock, for example on the falling edge. The next rising edge takes it.
-4. Sample each ``scan_out`` in the second half of the period, from 20 ns
+5. Sample each ``scan_out`` in the second half of the period, from 20 ns
    after the rising edge up to the next one.
-5. Load or unload every chain in 1,141 cycles (45.64 us). Chains 0 and 7 are
+6. Load or unload every chain in 1,141 cycles (45.64 us). Chains 0 and 7 are
    shorter, so lead their patterns with 1 and 910 bits that are shifted out
    again.
 
-The order of the flops in each chain is in the netlist. Only shift is a
-timed mode of the block. A capture with ``scan_en`` at 0 and ``scan_mode`` at
-1 is not constrained, so it is not covered by sign-off.
+``scan_en`` reaches flops and clock gates of both clocks, so it may change
+only while both clocks are low, and within 20 ns after the rising edge of
+each. In the cycle before a change, run both clocks in phase, and change
+``scan_en`` on their common falling edge. To capture:
+
+1. After the last shift edge, with both clocks low, set ``scan_en`` to 0.
+   ``scan_mode`` stays at 1 and both resets stay high.
+2. Give each clock of the capture one pulse of the 40 ns period. Each clock
+   gate now passes its functional enable, so a gated register captures only
+   where its group would load.
+3. With both clocks low again, set ``scan_en`` to 1 and shift the result out
+   as above.
+
+The shift mode of sign-off holds ``scan_mode`` at 1 and leaves ``scan_en``
+free, so it times shift and capture at 40 ns, with ``scan_en``'s input delay
+of 0 to 20 ns on each clock. The pose crossing's request, acknowledge and
+bank keep their bound of one core period in a capture. The order of the
+flops in each chain is in the netlist.
 
 Where the figures come from
 ---------------------------

@@ -451,8 +451,12 @@ capture flops, hung on the free tree net nearest in time to the registers'
 median less two stages of 0.24 ns (half the branch's measured delay at the
 slow corner), and the buffers round each clock gate. The second sizes and
 balances it, in a session of its own, because the session that built the tree
-estimated no wire on some of the builder's nets. The third repairs setup and
-hold at both corners and legalises. On the routed, extracted database of
+estimated no wire on some of the builder's nets. The third legalises, then repairs setup and
+hold at both corners, legalises and estimates the wires again, and repeats
+that until the legal placement meets both, in up to four passes. Its timing
+does not follow a legalisation until the wires are estimated again, and in
+final-21 the single repair read 0.00 ns before legalising where the stage's
+report read -0.124 ns after it (``runs/cts-reads-01.rst``). On the routed, extracted database of
 final-21, the build of release 1.3, each memory's clock leads its capture
 flops' by 0.030 to 0.065 ns at the slow corner (0.032 to 0.064 ns in
 final-18), within the 0 to 0.15 ns that the read path allows.
@@ -505,6 +509,43 @@ registers, where final-14 needed 444 with 10 there, and final-11 535
 (``runs/final-18.rst``). With the scan chains ordered within the gated
 groups, final-21 needs 552, 297 of them on the data inputs of gated
 registers and 55 on scan inputs (``runs/final-21.rst``).
+
+Design for test
+---------------
+
+Every register of the design is a scan flop with reset (sg13g2_sdfrbpq_1 or
+sg13g2_sdfrbpq_2) on one of eight chains: chains 0 to 6 on ``clk_core`` and
+chain 7 on ``clk_pose``, so that no chain crosses clocks. The flow swaps the
+flops before the power grid and stitches the chains after global placement
+(Implementation flow). The spare flops (Spare cells) are on no chain.
+
+``scan_mode`` selects test. While it is 1, each ``reset_sync`` passes its
+port straight to its domain, so that no chain can reset a domain in the
+middle of a shift. ``scan_en`` selects every scan flop's scan input and, on
+the test enable of every clock gate, opens all 111 gates, so that every chain
+shifts through them.
+
+``scan_en`` reaches the scan enable of the 8,217 scan flops and the test
+enable of the 111 clock gates. The flow frees it in every repair session, so
+that the repair stage builds its buffer tree within the grade's transition
+and fanout limits at placement and every later repair keeps it there. In
+final-21 the network held 1,939 buffers and reached 0.334 ns of transition
+at a flop and 0.335 ns at a clock gate at the slow corner
+(``runs/scan-enable-01.rst``).
+
+The functional mode holds ``scan_en`` and ``scan_mode`` at 0. The shift mode
+holds ``scan_mode`` at 1 and leaves ``scan_en`` free, so that sign-off times
+shift and capture at the tester's 40 ns period, and its transition,
+capacitance and fanout checks judge the scan enable network. The tester
+changes ``scan_en`` only while both clocks are low, within half a period of
+each clock's rising edge, and the constraints give ``scan_en`` that input
+delay (0 to 20 ns) on each clock. The two test clocks have no other phase
+relation, and ``scan_en`` reaches flops and gates of both. The pose crossing's
+bounds end at the synchronizers' data pins, because ``scan_en`` also reaches
+their first stages. The flow's sessions give ``scan_en`` the pose clock's
+input delay beside the core clock's, so that hold repair sees both. The pose
+clock's tree is short, and a change that the tester makes at its edge reaches
+the core's gated registers before their clock.
 
 Floorplan
 ---------
@@ -625,6 +666,100 @@ south-west corner, and the floorplan check compares them with a record of
 those positions. The label stream spreads over the rest of the south edge.
 The pose port, its clock and reset, and the scan ports are on the north edge
 between the two macro stacks.
+
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a later functional fix can be made
+in the metal masks alone. They stand in modules, each a group of cells placed
+together that can build one bit of a counter or a compare, a two-way select
+and one register. Every cell is of a kind that the design's own logic already
+uses, so its timing and layout are those of the signed-off library set.
+
+.. list-table:: One spare module
+   :header-rows: 1
+
+   * - Cells
+     - Cell
+     - Use in a fix
+   * - 2
+     - sg13g2_sdfrbpq_1
+     - A register, the design's own scan flop with reset
+   * - 2 and 2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - Any small function, and the most frequent gates of the design
+   * - 1 each
+     - sg13g2_nand3_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - A three-input compare or an and-or term in one cell
+   * - 1
+     - sg13g2_mux2_1
+     - A two-way select
+   * - 1
+     - sg13g2_xor2_1
+     - A counter bit's sum or a bit compare
+   * - 2
+     - sg13g2_inv_1
+     - Polarity
+   * - 1
+     - sg13g2_buf_4
+     - A longer wire, with the middle drive of the kit's buffers
+   * - 2
+     - sg13g2_antennanp
+     - A diode for a long new input net, with its pin open
+
+The diodes are there because a diode cannot be added in metal. The kit's
+antenna ratio limit of 200 breaks at about 240 um of Metal1 to Metal5 wire on
+a spare input, and a fix may reach a module over 200 um of wire.
+
+Every register of the design lies within 200 um (Manhattan distance) of a
+module's centre. The modules are placed as follows:
+
+1. A staggered lattice, rows 190 um apart and modules 380 um apart along a
+   row, every other row offset by 190 um, puts every point of the core within
+   190 um of a lattice point. The 10 um left to the rule covers legalisation.
+   Lattice points on a memory or its halo are left out.
+2. Two modules stand on the centre line of each of the four memory channels,
+   because the capture flops sit at the memories' data pins up to 590 um into
+   a channel.
+3. One module stands at the middle of the registers of each unit where a fix
+   is most likely: the stream parser, the configuration registers, the label
+   output and the greedy matcher.
+4. While a point of the core off the memories is more than 190 um from every
+   module, one more module is added at the point within reach of it that
+   brings the most such points within reach.
+
+On the frozen outline this gives 56 modules: 37 on the lattice, 8 on the
+channels, 4 on the control units and 7 beside the memory stacks. They hold
+896 cells of 14,123 um2, and 336 tie cells of 2,439 um2.
+
+Every input is tied, and every output is open. A module's tied pins share
+tie cells within the module, up to the kit's fanout limit of 8 on each and
+within 40 um of it: five sg13g2_tielo and one sg13g2_tiehi. Each flop's
+``RESET_B`` is tied high, and its clock, data, scan input and scan enable
+low, so it holds its reset state and is on no clock and no chain. A fix frees
+an input by moving it from its tie net to the new net, which is a change in
+metal alone.
+
+The scan stitch stage adds the modules after it has traced the chains, so no
+chain takes a spare flop. The repair stage leaves their ties out of its tie
+sharing. The gates and diodes are dont_touch, which is set after their
+supplies are connected, because OpenDB refuses to reconnect a dont_touch
+cell and ``global_connect`` skips one. The flops are not dont_touch, because
+a dont_touch flop stops the tree builder, and the clock stages skip them by
+name. Every cell is named ``spare_<module>_<cell>`` (for example
+``spare_r2c3_nand2_a`` or ``spare_channel0_1_flop_b``), and each tie cell
+``spare_<module>_tie<n>`` with its net ``spare_<module>_tie<n>_net``.
+
+To use a module, find the nearest one in the spare cell map that ``make
+views`` writes (Hand-off views in the integration notes). Clear the
+dont_touch of each cell that the fix takes, move the inputs that it needs
+from their tie nets to the new nets, and route only the nets whose pins
+changed, holding every other wire (``flow/mlt_tracker/spare_trial.sh`` does
+this for one change, ``runs/spare-trial-01.rst``). Connect a module's diode
+to a new input net longer than about 200 um that no driver's diffusion
+protects. A spare flop that must be clocked takes a leaf net of the tree near
+the module, within that net's fanout limit of 8, and the fix must then pass
+the clock checks again.
 
 Power
 -----

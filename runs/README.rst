@@ -479,3 +479,43 @@ corner; clocks are ideal before the clock tree.
      - 56,356 placed, 992,945 um2 (51.9%)
      - 2,839,237
      - ``final-21.rst``
+   * - Clock stage repair read after legalising, on final-21's sized tree
+     - clock tree stage (both reads +0.0006 ns; taken into the next build)
+     - +0.0006
+     - 0.000
+     - +0.130
+     - not routed
+     - not run
+     - 558 hold buffers at the stage
+     - 2,839,237
+     - ``cts-reads-01.rst``
+   * - Shift constraints with ``scan_en`` free, read on final-21's routed database
+     - sign-off timing and crossings only
+     - +0.1166 (func); shift setup met
+     - 0.000
+     - -0.178 (shift, ``scan_en`` from ``clk_pose``)
+     - 0
+     - not run
+     - 1,939 buffers on ``scan_en``
+     - 2,839,237
+     - ``scan-enable-01.rst``
+   * - Trial build of 12e932a with the spare modules, eight threads (final-22)
+     - routed ECO, stopped in its second round
+     - -0.46 (global route)
+     - -12.0 (global route)
+     - +0.03 (global route)
+     - 0
+     - 0 (detailed route)
+     - 56 spare modules, 896 cells and 336 ties
+     - 2,839,237
+     - ``final-22.rst``
+   * - One spare NAND2 and one spare flop used in metal, on final-22's detailed route
+     - frozen base layers, routing and antennas: PASS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 0 cells added, moved or resized; 5 nets rerouted
+     - 2,839,237
+     - ``spare-trial-01.rst``

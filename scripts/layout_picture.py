@@ -56,7 +56,7 @@ view.set_config("text-visible", "false")
 cellview = view.cellview(view.create_layout(True))
 layout = cellview.layout()
 cell = layout.create_cell("placed")
-kinds = [("memories", "#203060"), ("cells", "#c8c8c8"), ("clock tree", "#000000")] + units
+kinds = [("memories", "#203060"), ("cells", "#c8c8c8"), ("clock tree", "#000000")] + units + [("spare cells", "#00c000")]
 layers = {name: layout.layer(index + 1, 0) for index, (name, colour) in enumerate(kinds)}
 counts = dict.fromkeys(layers, 0)
 with open(listing) as channel:
@@ -68,6 +68,8 @@ with open(listing) as channel:
             kind = "memories"
         elif name.startswith(("clkbuf", "clock_", "delaybuf")):
             kind = "clock tree"
+        elif name.startswith("spare_"):
+            kind = "spare cells"
         else:
             kind = next((unit for unit, colour in units if name.startswith(unit + ".")), "cells")
         cell.shapes(layers[kind]).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))

@@ -104,13 +104,14 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make cts` | The clock tree stages, with the skew script and the tree report (`scripts/clock_tree.tcl`) at the typical and slow corners; `CLOCK_ACTIVITY` may name a sign-off run's activity file for the report's power estimate |
 | `make eco` | The routed ECO: extraction scaled to each corner, setup, slew and hold repair, and a new route |
 | `make gds` | The flow to the routed, filled database and its GDS |
-| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and the spare cell map |
 | `make signoff` | The flow to GDS, the views, the project's own checks on the final database, then `signoff`; `RECORD=1` writes `runs/signoff.csv` |
 | `make scan-shift` | Shift simulation through every chain of the stitched database |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/mlt_tracker.window.toml --only power --out build/signoff/window` | Power at the sensor rate on a built block, between the bench's two power figures; never recorded |
 | `make gate-activity` | Each clock gate's enable-high fraction in the workload's window on the RTL, against its bound (`scripts/activity/gate_bounds.tsv`) |
 | `make port-trace` | Every port of every bench run, cycle by cycle, against release 1.1's RTL (commit ad54aed, taken from the repository's history) |
+| `flow/mlt_tracker/spare_trial.sh ROUTED_ODB FOLDER` | On a copy of a routed database in its own folder, uses one spare NAND2 and one spare flop in metal alone, routes only the changed nets, and signs off frozen base layers, routing and antennas (`signoff/mlt_tracker.spare_trial.toml`); never part of the build |
 | `make mutant-proofs` | Proofs that the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
 
 The test command is `make check`.

@@ -99,7 +99,7 @@ proc route_step {step input output {stubborn {}} {redo {}}} {
 # vias than the climb to Metal5. Only the trunks that break the rule are routed again, with every other net
 # held as it is and the lower layers barred outside their pins' windows.
 if {[info exists ::env(TRUNK_STEP)]} {
-    if {$::env(TRUNK_STEP) eq "signals"} { read_corners slow }
+    if {$::env(TRUNK_STEP) ne "trunks"} { read_corners slow }
     read_db $build_dir/$::env(TRUNK_INPUT).odb
     set_routing_layers -signal $routing_layers -clock $clock_layers
     set block [ord::get_db_block]
@@ -169,6 +169,65 @@ if {[info exists ::env(TRUNK_STEP)]} {
             if {[$net getName] in $stubborn} { lappend narrow $net }
         }
         set obstructions [bar_lower_layers $failing $narrow]
+    } elseif {$::env(TRUNK_STEP) eq "mirror"} {
+        # Mirror the signal cells at the violations that the signal route left
+        # The route can stall where a signal pin stands next to a pin of a held trunk: in a clean build of
+        # release 1.4 a data pin beside a leaf buffer's input kept one Metal2 spacing to the trunk through 64
+        # iterations, and routing the data net again alone kept it. The signal cell whose pin lies nearest each
+        # violation is mirrored in place, which moves its pins and keeps its footprint, and its nets are routed
+        # again from new guides. This runs in a process of its own, because the router reads the cells once a
+        # session and would not see the new orientation.
+        set trunks [trunk_nets]
+        foreach {layer adjustment} $route_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -start_incremental
+        global_route -end_incremental
+        set held [hold_nets $trunks]
+        clear_pin_access
+        set obstructions {}
+        set dbu [$block getDbUnitsPerMicron]
+        global_route -start_incremental
+        set mirrored {}
+        set ripped {}
+        foreach violation [violations $build_dir/reports/5_4_trunks_$::env(TRUNK_INPUT)_drc.rpt] {
+            lassign $violation names x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+            set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                set nearest {}
+                foreach iterm [$net getITerms] {
+                    set box [$iterm getBBox]
+                    set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+                    if {![llength $nearest] || $gap < [lindex $nearest 0]} { set nearest [list $gap [$iterm getInst]] }
+                }
+                if {![llength $nearest]} continue
+                set inst [lindex $nearest 1]
+                if {[$inst getName] in $mirrored || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+                set on_held 0
+                foreach iterm [$inst getITerms] {
+                    set other [$iterm getNet]
+                    if {$other ne "NULL" && [$other isSpecial] && [$other getSigType] ni {POWER GROUND}} { set on_held 1 }
+                }
+                if {$on_held} continue
+                lassign [$inst getLocation] cell_x cell_y
+                $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+                $inst setLocation $cell_x $cell_y
+                lappend mirrored [$inst getName]
+                puts "trunks: mirrored [$inst getName] at a violation on $name"
+                foreach iterm [$inst getITerms] {
+                    set other [$iterm getNet]
+                    if {$other eq "NULL" || [$other isSpecial] || [$other getWire] eq "NULL" || $other in $ripped} continue
+                    if {[$other getSigType] in {POWER GROUND}} continue
+                    odb::dbWire_destroy [$other getWire]
+                    lappend ripped $other
+                }
+            }
+        }
+        global_route -end_incremental
+        puts "trunks: [llength $mirrored] cells mirrored, [llength $ripped] of their nets to route again"
     } else {
         # Upsize the drivers of slow transitions on the slow corner's extraction
         # The last full route came after the ECO read its slews, and it lengthened some nets, so their drivers are
@@ -243,7 +302,7 @@ if {[info exists ::env(TRUNK_STEP)]} {
     # Stop the trunk route early
     # Violations against held signal wires cannot be cleared while those wires are held, and they stay level
     # after the first few iterations, so the trunk route stops at eight and leaves them to the signal route.
-    set iterations [expr {$::env(TRUNK_STEP) eq "trunks" ? 8 : 64}]
+    set iterations [dict get {trunks 8 signals 64 mirror 16} $::env(TRUNK_STEP)]
     detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt -droute_end_iter $iterations \
         -verbose 1
     set violations [detailed_route_num_drvs]
@@ -251,68 +310,15 @@ if {[info exists ::env(TRUNK_STEP)]} {
     # Repair antennas on the signals
     # The signals that the trunk rounds freed and this route moved can break the antenna rule again (a scan
     # enable at 214 against 200 at a clock gate in a clean build), so diodes are added as in the ECO's route.
-    # The held trunks are special nets, which the checker skips.
-    if {$::env(TRUNK_STEP) eq "signals"} {
+    # The held trunks are special nets, which the checker skips. A signal route that left violations leaves its
+    # antennas to the mirror step, whose routes are short.
+    if {$::env(TRUNK_STEP) eq "mirror" || ($::env(TRUNK_STEP) eq "signals" && $violations == 0)} {
         for {set round 1} {$round <= 3} {incr round} {
             if {![check_antennas]} break
             repair_antennas $antenna_diode -ratio_margin 10
             global_connect
             detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt \
                 -droute_end_iter $iterations -verbose 1
-            set violations [detailed_route_num_drvs]
-        }
-
-        # Flip the signal cells at the violations that remain
-        # The route can stall where a signal pin stands next to a pin of a held trunk: in a clean build of
-        # release 1.4 a data pin beside a leaf buffer's input kept one Metal2 spacing to the trunk through 60
-        # iterations, and routing the data net again alone kept it. The signal cell whose pin lies nearest each
-        # violation is therefore mirrored in place, which moves its pins and keeps its footprint, and its nets
-        # are routed again from new guides, at most twice and in at most 16 iterations each.
-        set flipped {}
-        for {set attempt 1} {$attempt <= 2 && $violations > 0} {incr attempt} {
-            global_route -start_incremental
-            set dbu [$block getDbUnitsPerMicron]
-            set ripped {}
-            foreach violation [violations $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt] {
-                lassign $violation names x0 y0 x1 y1
-                set x [expr {($x0 + $x1) / 2.0 * $dbu}]
-                set y [expr {($y0 + $y1) / 2.0 * $dbu}]
-                foreach name $names {
-                    set net [$block findNet $name]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                    set nearest {}
-                    foreach iterm [$net getITerms] {
-                        set box [$iterm getBBox]
-                        set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
-                        if {![llength $nearest] || $gap < [lindex $nearest 0]} { set nearest [list $gap [$iterm getInst]] }
-                    }
-                    if {![llength $nearest]} continue
-                    set inst [lindex $nearest 1]
-                    if {[$inst getName] in $flipped || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-                    set on_held 0
-                    foreach iterm [$inst getITerms] {
-                        set other [$iterm getNet]
-                        if {$other ne "NULL" && [$other isSpecial] && [$other getSigType] ni {POWER GROUND}} { set on_held 1 }
-                    }
-                    if {$on_held} continue
-                    lassign [$inst getLocation] cell_x cell_y
-                    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
-                    $inst setLocation $cell_x $cell_y
-                    lappend flipped [$inst getName]
-                    puts "trunks: mirrored [$inst getName] at a violation on $name"
-                    foreach iterm [$inst getITerms] {
-                        set other [$iterm getNet]
-                        if {$other eq "NULL" || [$other isSpecial] || [$other getWire] eq "NULL" || $other in $ripped} continue
-                        if {[$other getSigType] in {POWER GROUND}} continue
-                        odb::dbWire_destroy [$other getWire]
-                        lappend ripped $other
-                    }
-                }
-            }
-            global_route -end_incremental
-            puts "trunks: $violations violations left, [llength $ripped] nets of the mirrored cells routed again"
-            detailed_route -output_drc $build_dir/reports/5_4_trunks_$::env(TRUNK_OUTPUT)_drc.rpt \
-                -droute_end_iter 16 -verbose 1
             set violations [detailed_route_num_drvs]
         }
     }
@@ -384,7 +390,11 @@ for {set round 1} {$round <= 12 && $idle < 3} {incr round} {
 }
 set output 5_4_trunks_signals
 if {[route_step signals $input $output]} {
-    error "trunks: violations remain after the signal route round the held trunks"
+    set input $output
+    set output 5_4_trunks_mirrored
+    if {[route_step mirror $input $output]} {
+        error "trunks: violations remain after the signal route round the held trunks"
+    }
 }
 set input $output
 

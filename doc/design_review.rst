@@ -260,24 +260,24 @@ requirements and the design as released at 1.3.
      - Spares put in at global placement break the flow's own stages. The scan stitch stage takes every scan flop and stops on a spare flop whose clock is tied, the repair stage's tie sharing cannot reconnect a dont_touch cell (ODB-0369, ODB-0370), ``global_connect`` skips one with only a warning (ODB-0383), so its supplies stay open until the grid check and LVS, and the landing checks' ``check_setup`` fails on about 100 unclocked spare flops.
      - serious
      - The modules are inserted at the end of the scan stitch stage, after the chains are traced. Their ties are shared there and kept out of the repair stage's sharing, ``global_connect`` runs before dont_touch is set, and the stage check accepts unclocked registers only on spare flops and prints their count.
-     - CI's ``make flow-ci``: 112 of 112 spare flops listed as unclocked and accepted; a copy with one design flop's clock tied fails. No stage log of CI or of the builds holds ODB-0369, ODB-0370 or ODB-0383.
+     - CI's ``make flow-ci``: 112 of 112 spare flops listed as unclocked and accepted; a copy with one design flop's clock tied fails. No stage log of CI, final-22 or final-23 holds ODB-0369, ODB-0370 or ODB-0383.
    * - DR-27
      - The capture flops sit at the memories' data pins, up to 592 um from the first site outside a channel mouth, so 132 of the 312 capture flops are over 200 um from any module placed off the channels.
      - serious
      - Two modules stand on the centre line of each memory channel.
-     - The floorplan check's distance from every register to its nearest module: 193.8 um on CI's database, and on the final database in the release build's run record
+     - The floorplan check's distance from every register to its nearest module: 193.8 um on CI's database and 194.2 um on final-23's final database
    * - DR-28
      - With ``scan_en`` free in shift it is timed from ``clk_core`` alone, but it reaches 231 ``clk_pose`` flops and 12 ``clk_pose`` gates, and the two test clocks have no phase relation, so a ``clk_pose`` edge can fall inside its 20 ns change window while the target reads as met.
      - serious
      - Tester rule: ``scan_en`` changes only while both test clocks are low, within 20 ns of each clock's rising edge. It carries an input delay on each clock within the 50% tester budget, and the integration notes give the capture procedure beside the shift procedure.
-     - ``signoff run --only timing,crossings`` with the new shift constraints (``runs/scan-enable-01.rst``): on release 1.3's database hold from ``clk_pose`` missed by 0.178 ns, which the flow now repairs
+     - ``signoff run --only timing,crossings`` with the new shift constraints (``runs/scan-enable-01.rst``): on release 1.3's database hold from ``clk_pose`` missed by 0.178 ns, which the flow now repairs; setup and hold met in both modes in final-23
    * - DR-29
      - A square grid of about 200 um with the channel and control-unit extras gives about 80 modules, 19,300 to 22,800 um2 against a cap of 14,900 um2, and about 52.7% routed utilization.
      - moderate
      - A staggered lattice, rows 190 um apart and modules 380 um apart, alternate rows offset by half, and the area band counts spare cells without their ties, which are given beside it.
-     - The insertion step: 56 modules, 14,123 um2 of spare cells and 2,439 um2 of ties, farthest register 193.8 um before legalisation; the routed utilization in the release build's run record
+     - The insertion step: 56 modules, 14,123 um2 of spare cells and 2,439 um2 of ties, farthest register 193.8 um before legalisation; routed utilization 52.5% in final-23
    * - DR-30
      - The kit's antenna ratio limit of 200 breaks at about 240 um of Metal1 to Metal5 wire on a spare input (0.24 um2 of gate), a fix may reach a module that far, and no diode can be added in metal.
      - moderate
      - Two open ``sg13g2_antennanp`` in every module.
-     - ``runs/spare-trial-01.rst``: one freed input reached over more than 250 um, routed with every other wire held, and the antenna check with ``base_layers`` kept
+     - ``runs/spare-trial-01.rst``: one freed input reached over 379 um, routed with every other wire held; the antenna check passed with ``base_layers`` kept, the worst cumulative ratio 167.70

@@ -907,7 +907,13 @@ cells and orders the scan chains within clock gate groups, and its build,
 final-21, holds 56,356 routed cells (992,945 um2): 39,955 synthesized, 1,163
 tie cells, 173 port buffers, 11,805 repair buffers, 212 memory channel
 buffers, 2,390 clock tree buffers, 552 hold cells and 106 antenna diodes
-(``runs/final-21.rst``). The estimate of about
+(``runs/final-21.rst``). Release 1.4 adds the spare modules as a kind of
+their own, and its build, final-23, holds 57,598 routed cells
+(1,009,460 um2): 39,955 synthesized, 1,163 tie cells, 173 port buffers,
+11,845 repair buffers, 212 memory channel buffers, 2,386 clock tree buffers,
+523 hold cells, 109 antenna diodes, 896 spare cells (14,123 um2: 112 flops,
+672 gates and 112 diodes) and 336 spare tie cells (2,439 um2)
+(``runs/final-23.rst``). The estimate of about
 31,000 standard cells as placed is not met. Release 1.1's synthesized
 netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
 above it. The routed design of final-11 holds 68,149 (67,411 in final-14,

@@ -77,7 +77,36 @@ that hold repair sees both clocks.
 
 The network holds 1,939 buffers (665 sg13g2_buf_1, 1,166 sg13g2_buf_2, 92
 sg13g2_buf_4 and 16 sg13g2_buf_8) and no hold cell. Both transitions lie within the 0.45 ns limit. The
-0.55 to 0.58 ns that the routed ECO's own session read on two clock gate
-enable nets of the configuration shadow registers were not found here, at
-either corner, on the extraction that sign-off makes. The worst clock gate
-pin is ``u_config_regs.g_shadow[11].u_gate.u_cell/SCE`` at the slow corner.
+worst clock gate pin is ``u_config_regs.g_shadow[11].u_gate.u_cell/SCE`` at
+the slow corner. The 0.55 to 0.58 ns that the routed ECO's own session of
+final-21 read on two clock gate enable nets of the configuration shadow
+registers are not on this network. Its log names the gates' functional
+enable pins (``u_config_regs.g_shadow[12].u_gate.u_cell/GATE`` at 0.58 ns),
+which sg13g2_nor2 cells drive, not the test enable pins that ``scan_en``
+drives, and sign-off's transition check passed on them in both modes.
+
+In the release build
+--------------------
+
+The release build, final-23, repaired ``scan_en``'s hold from both clocks in
+the flow's sessions. Read with ``runs/scan_enable.tcl`` on its final database
+and sign-off's extraction at each corner:
+
+.. list-table:: The scan enable network of final-23
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Worst transition at a scan flop (8,217)
+     - 0.3174 ns (``u_config_regs.g_shadow[14].stored[7]``)
+     - 0.1200 ns (``cost[752]``)
+   * - Worst transition at a clock gate (111)
+     - 0.3184 ns (``u_config_regs.g_shadow[11].u_gate``)
+     - 0.1218 ns (``u_config_regs.u_response_gate``)
+
+The network holds 1,937 buffers (665 sg13g2_buf_1, 1,165 sg13g2_buf_2, 91
+sg13g2_buf_4 and 16 sg13g2_buf_8) and one hold cell, an
+sg13g2_dlygate4sd3_1, which the routed cell count (``runs/placed_cells.tcl``)
+also gives as the only hold cell on a scan enable pin. Sign-off's timing of
+the shift mode on that build is in ``final-23.rst``.

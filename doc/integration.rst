@@ -7,8 +7,53 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
+Release 1.4, built in the run final-23, is the released block, and sign-off
+passes on that build. It keeps release 1.3's RTL, outline, pins, grid and
+clock targets, and adds 56 spare modules to the base layers for a later fix
+in metal (section Hand-off views, and the specification, Spare cells). Its
+shift mode times ``scan_en`` from both test clocks, under the tester rule of
+section Scan. No pin, strap, feed point or insertion delay target changes
+from 1.3, and the table below gives 1.4's figures beside 1.3's.
+
+.. list-table:: Release 1.4 (final-23) beside release 1.3 (final-21)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (final-21)
+     - 1.4 (final-23)
+   * - Die, core, pins, memories, straps and feed points
+     - 2083.68 x 1389.12 um die, 27 TopMetal1 straps of each net, 378 feed points on each rail
+     - The same, position for position, as ``scripts/integration_figures.tcl`` prints them
+   * - ``clk_core`` insertion at the slow corner, graded
+     - 1.823 to 2.321 ns, mean for the budgets 1.969 ns
+     - 1.804 to 2.309 ns, mean 1.966 ns
+   * - ``clk_pose`` insertion at the slow corner, graded
+     - 1.077 to 1.240 ns, mean 1.099 ns
+     - 1.076 to 1.249 ns, mean 1.098 ns
+   * - ``clk_core`` insertion at the fast corner, graded
+     - 0.789 to 0.995 ns, mean 0.836 ns
+     - 0.765 to 0.987 ns, mean 0.835 ns
+   * - ``clk_pose`` insertion at the fast corner, graded
+     - 0.457 to 0.522 ns, mean 0.461 ns
+     - 0.457 to 0.526 ns, mean 0.460 ns
+   * - Worst clock transition at the slow corner
+     - 0.160 ns
+     - 0.160 ns
+   * - Power over the sustained run, and at the sensor rate
+     - 19.58 mW, 10.44 mW
+     - 19.55 mW, 10.41 mW
+   * - Static drop, VDD and VSS
+     - 0.066%, 0.057%
+     - 0.061%, 0.053%
+   * - Spare modules
+     - none
+     - 56, with 112 flops, 672 gates and 112 open diodes (14,123 um2) and 336 tie cells (2,439 um2)
+
+The spare cells draw no switching power, because every input is tied. The
+hand-off views of 1.4 are written from final-23's final database.
+
 Release 1.3, built in the run final-21, a clean build from an empty build
-folder, is the released block, and sign-off passes on that build. It keeps
+folder, was released before 1.4, and sign-off passes on that build. It keeps
 release 1.2's RTL and netlist, but the block is smaller: the flow adds fewer
 cells, and the outline is fixed again at 52% utilization for that RTL. Its
 die, its label and north pins and its grid differ from 1.2's (sections
@@ -28,8 +73,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
-from the final database of the same build. For release 1.3 that is the
-database of final-21, which holds every view in the table below. The file
+from the final database of the same build. For release 1.4 that is the
+database of final-23, which holds every view in the table below. The file
 names are those that the views rule of the flow's make rules writes.
 
 .. list-table::

@@ -519,3 +519,13 @@ corner; clocks are ideal before the clock tree.
      - 0 cells added, moved or resized; 5 nets rerouted
      - 2,839,237
      - ``spare-trial-01.rst``
+   * - Build of bdbd732 from an empty folder, trunk stage run again at 847097c, dab7b44 and 6ba290e, release 1.4 (final-23)
+     - release build: SIGNOFF PASS, every project script passes
+     - +0.0947 (sign-off)
+     - 0.000
+     - +0.0280 (sign-off)
+     - 0
+     - clean (862 rules)
+     - 57,598 placed, 1,009,460 um2 (52.5%) with 1,232 spare cells and ties
+     - 2,839,237
+     - ``final-23.rst``

@@ -729,7 +729,8 @@ module's centre. The modules are placed as follows:
    brings the most such points within reach.
 
 On the frozen outline this gives 56 modules: 37 on the lattice, 8 on the
-channels, 4 on the control units and 7 beside the memory stacks. They hold
+channels, 4 on the control units and 7 where the lattice left points out
+of reach: two on the core's west edge and five beside the memory stacks. They hold
 896 cells of 14,123 um2, and 336 tie cells of 2,439 um2.
 
 Every input is tied, and every output is open. A module's tied pins share

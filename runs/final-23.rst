@@ -222,6 +222,28 @@ Every other figure of release 1.3's table holds (README). The layout picture
 of the final database is ``final-23.png``, made by
 ``scripts/layout_picture.py``, with the spare cells in green.
 
+Release runs
+------------
+
+Commit 3f77b8a recorded this build's figures and changed no flow input. The
+build's checkout was moved to it, and ``make signoff THREADS=12`` ran on the
+same build folder. No stage ran again (no ``inputs of`` line), and every
+script passed. Sign-off passed with the full deck::
+
+    PASS  drc          3 of 3 items passed, 1648 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlt_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Beside it, ``signoff run signoff/mlt_tracker.toml --release -j 12`` with an
+``--out`` of its own gave::
+
+    PASS  drc          3 of 3 items passed, 552 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mlt_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the command left the kit's extra DRC rules out, as
+its note says, and the full deck ran in the sign-off of ``make signoff``.
+
 Not run
 -------
 

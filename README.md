@@ -84,6 +84,7 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench, and the
 | 1.1 | ad54aed | `runs/final-14.rst`, a clean build of the same flow inputs (commit 4b31b6c) | The clock tree designed for power |
 | 1.2 | a6d34e2 | `runs/final-18.rst`, a clean build of the same flow inputs (commit 9cf4cff) | The registers gated by the activity of the row |
 | 1.3 | a6b606f | `runs/final-21.rst`, a clean build of the same flow inputs (commit ad237b3) | The cells that the flow added without need removed, and the outline fixed at 52% for the RTL frozen at d21d017 |
+| 1.4 | 3f77b8a | `runs/final-23.rst`, a build of commit bdbd732 from an empty build folder whose trunk stage and later stages ran again at the same flow inputs as 3f77b8a (commit 6ba290e) | Spare cells in the base layers, the scan enable network timed in the shift mode, and the clock stage's repair reading what its report reads |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
@@ -94,6 +95,8 @@ Release 1.1's clean build, final-14, gave SIGNOFF PASS, and its only failing scr
 Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing script is the floorplan check on the utilization listed in `signoff/pending`. Commit a6d34e2 recorded its figures and documents and changed nothing that a flow stage reads. At a6d34e2, on the same build, `make signoff THREADS=7` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck among them), with the same scripts passing and the floorplan check failing as listed, so `make` ended with an error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 7`, gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as it did for 1.0 and 1.1. The hand-off views of 1.2 are those that `make views` wrote from that build.
 
 Release 1.3's clean build, final-21, gave SIGNOFF FAIL on one item alone: sign-off rejected the pending row of final-20's setup miss, because nothing failed under it. Every project script passed, the floorplan check among them. Commit a6b606f removed the row, recorded the build's figures and documents, and changed nothing that a flow stage reads. At a6b606f, on the same build, `make signoff THREADS=12` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck of 862 rules among them), and every script passed, so `make` ended without error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 12`, gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as it did for the earlier releases. The hand-off views of 1.3 are those that `make views` wrote from that build.
+
+Release 1.4's build, final-23, gave SIGNOFF PASS with `RECORD=1`, and every script passed. Its trunk stage had stopped twice on one routing violation and was run again after each fix, with no earlier stage's input changed, so it is not a single clean pass (`runs/final-23.rst`). Commit 3f77b8a recorded its figures and documents and changed nothing that a flow stage reads. At 3f77b8a, on the same build, `make signoff THREADS=12` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck of 862 rules among them), and every script passed, so `make` ended without error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 12` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as for the earlier releases. The hand-off views of 1.4, the spare cell map among them, are those that `make views` wrote from that build.
 
 ## RTL freeze
 

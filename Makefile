@@ -17,11 +17,12 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
+include flow/reacquire.mk
 
 .PHONY: check bench mutants mutant-proofs units xcheck gate-activity port-trace scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
 
 # Run the landing checks
-check: cases-check bench units xcheck gate-activity flow-ci scan-shift
+check: cases-check bench units xcheck gate-activity flow-ci scan-shift reacquire-check
 	@echo "check: all landing checks passed"
 
 # Run the bench, coverage and mutants on the RTL
@@ -72,35 +73,47 @@ cases-check:
 power-sources: $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -db $(FLOW_BUILD)/6_final.odb scripts/power_sources.tcl
 
-# Run the project's own checks on the routed block
+# Run the project's own checks on a routed block
 # These cover the targets that the sign-off command does not measure. Every script runs, and the target fails
 # after the last one if any of them failed.
-FINAL_DB := $(FLOW_BUILD)/6_final.odb
-signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
+# $(1) final database, $(2) log name prefix, $(3) RTL folder, $(4) feed point file to write
+define own_checks
 	@failed=""; \
 	run() { local name=$$1; shift; echo "signoff-scripts: running $$name"; \
-	        if "$$@" > $(FLOW_BUILD)/logs/final_$$name.log 2>&1; then :; else failed="$$failed $$name"; fi; \
-	        grep -v "^\[\|^ \|^$$" $(FLOW_BUILD)/logs/final_$$name.log | tail -12; }; \
-	run clock_skew $(OPENROAD) -db $(FINAL_DB) scripts/clock_skew.tcl; \
-	run clock_trunks $(OPENROAD) -db $(FINAL_DB) scripts/clock_trunks.tcl; \
-	run clock_tree_typical env CLOCK_TREE_CORNER=typical $(OPENROAD) -db $(FINAL_DB) scripts/clock_tree.tcl; \
-	run clock_tree_slow env CLOCK_TREE_CORNER=slow $(OPENROAD) -db $(FINAL_DB) scripts/clock_tree.tcl; \
-	run gate_timing_fast env GATE_TIMING_CORNER=fast $(OPENROAD) -db $(FINAL_DB) scripts/gate_timing.tcl; \
-	run gate_timing_slow env GATE_TIMING_CORNER=slow $(OPENROAD) -db $(FINAL_DB) scripts/gate_timing.tcl; \
-	run floorplan $(OPENROAD) -db $(FINAL_DB) scripts/check_floorplan.tcl; \
-	run scan_shift bash scripts/scan_shift/run.sh $(FINAL_DB); \
-	run xcheck bash scripts/xcheck/run.sh; \
-	run power_sources env POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml $(OPENROAD) -db $(FINAL_DB) scripts/power_sources.tcl; \
-	if ! diff -q signoff/mlt_tracker.power.toml $(FLOW_BUILD)/power_sources.toml; then failed="$$failed power_sources_committed"; fi; \
+	        if "$$@" > $(2)_$$name.log 2>&1; then :; else failed="$$failed $$name"; fi; \
+	        grep -v "^\[\|^ \|^$$" $(2)_$$name.log | tail -12; }; \
+	run clock_skew $(OPENROAD) -db $(1) scripts/clock_skew.tcl; \
+	run clock_trunks $(OPENROAD) -db $(1) scripts/clock_trunks.tcl; \
+	run clock_tree_typical env CLOCK_TREE_CORNER=typical $(OPENROAD) -db $(1) scripts/clock_tree.tcl; \
+	run clock_tree_slow env CLOCK_TREE_CORNER=slow $(OPENROAD) -db $(1) scripts/clock_tree.tcl; \
+	run gate_timing_fast env GATE_TIMING_CORNER=fast $(OPENROAD) -db $(1) scripts/gate_timing.tcl; \
+	run gate_timing_slow env GATE_TIMING_CORNER=slow $(OPENROAD) -db $(1) scripts/gate_timing.tcl; \
+	run floorplan $(OPENROAD) -db $(1) scripts/check_floorplan.tcl; \
+	run scan_shift bash scripts/scan_shift/run.sh $(1); \
+	run xcheck bash scripts/xcheck/run.sh $(3); \
+	run power_sources env POWER_SOURCES=$(4) $(OPENROAD) -db $(1) scripts/power_sources.tcl; \
+	if ! diff -q signoff/mlt_tracker.power.toml $(4); then failed="$$failed power_sources_committed"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts: FAIL$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
+endef
 
-# Rebuild the block to GDS and sign it off
+FINAL_DB := $(FLOW_BUILD)/6_final.odb
+signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
+	$(call own_checks,$(FINAL_DB),$(FLOW_BUILD)/logs/final,rtl,$(FLOW_BUILD)/power_sources.toml)
+
+# The same checks on revision 2, with its RTL for the four-state check
+reacquire-scripts: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/design.json
+	$(call own_checks,$(ECO_BUILD)/6_final.odb,$(FLOW_BUILD)/logs/reacquire,$(ECO_BUILD)/src/rtl,$(ECO_BUILD)/power_sources.toml)
+
+# Rebuild the block to GDS and sign it off, release 1.4 and revision 2
 # The sign-off command runs even when a script fails, so that every miss is seen in one pass. RECORD=1 writes the
 # run's figures to runs/signoff.csv.
-signoff: $(FLOW_BUILD)/6_final.gds views
+signoff: $(FLOW_BUILD)/6_final.gds views $(ECO_BUILD)/6_final.gds reacquire-views $(ECO_BUILD)/1_synth.v
 	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory reacquire-scripts || status=1; \
+	$(MAKE) --no-print-directory reacquire-registers || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
 clean:

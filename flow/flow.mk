@@ -134,38 +134,42 @@ finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC by mode at both corners, then read back
+# $(1) flow build folder, $(2) view folder, $(3) stamp of the final layout, $(4) log name prefix
 VIEW_BUILD := $(BUILD)/views
 VIEW_SCRIPT := $(FLOW_BLOCK)/views.tcl
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 export VIEW_BUILD
-$(eval $(call content_stamp,$(VIEW_BUILD)/views.stamp,$(VIEW_SCRIPT) $(FLOW_COMMON) $(wildcard tests/cases/views/*),$(FLOW_BUILD)/6_final.gds,$(FLOW_BUILD)/6_gds.stamp))
-$(VIEW_BUILD)/views.done: $(VIEW_BUILD)/views.stamp
-	@rm -f $@
-	$(call run_stage,views_abstract,env VIEW_STEP=abstract $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_slow,env VIEW_STEP=corner VIEW_CORNER=slow $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_func_slow,env VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_shift_slow,env VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_liberty_slow,env VIEW_STEP=liberty VIEW_CORNER=slow $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_fast,env VIEW_STEP=corner VIEW_CORNER=fast $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_func_fast,env VIEW_STEP=constraints VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_shift_fast,env VIEW_STEP=constraints VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) $(VIEW_SCRIPT))
-	$(call run_stage,views_liberty_fast,env VIEW_STEP=liberty VIEW_CORNER=fast $(OPENROAD) $(VIEW_SCRIPT))
-	cp $(FLOW_BUILD)/6_final.gds $(VIEW_BUILD)/mlt_tracker.gds
-	cmp $(FLOW_BUILD)/6_final.gds $(VIEW_BUILD)/mlt_tracker.gds
-	$(call run_stage,views_read_func_slow,env VIEW_STEP=netlist VIEW_CORNER=slow VIEW_MODE=func $(STA) $(VIEW_SCRIPT))
-	$(call run_stage,views_read_shift_slow,env VIEW_STEP=netlist VIEW_CORNER=slow VIEW_MODE=shift $(STA) $(VIEW_SCRIPT))
-	$(call run_stage,views_read_func_fast,env VIEW_STEP=netlist VIEW_CORNER=fast VIEW_MODE=func $(STA) $(VIEW_SCRIPT))
-	$(call run_stage,views_read_shift_fast,env VIEW_STEP=netlist VIEW_CORNER=fast VIEW_MODE=shift $(STA) $(VIEW_SCRIPT))
-	$(call run_stage,views_model_slow,env VIEW_STEP=model VIEW_CORNER=slow $(STA) $(VIEW_SCRIPT))
-	$(call run_stage,views_model_fast,env VIEW_STEP=model VIEW_CORNER=fast $(STA) $(VIEW_SCRIPT))
-	$(call run_stage,views_wrapper,env VIEW_STEP=wrapper $(OPENROAD) $(VIEW_SCRIPT))
-	@touch $@
+define view_rules
+$(eval $(call content_stamp,$(2)/views.stamp,$(VIEW_SCRIPT) $(FLOW_COMMON) $(wildcard tests/cases/views/*),$(1)/6_final.gds,$(3)))
+$(2)/views.done: $(2)/views.stamp
+	@rm -f $$@
+	$$(call run_stage,$(4)views_abstract,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=abstract $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=corner VIEW_CORNER=slow $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_func_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_shift_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=constraints VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_liberty_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=liberty VIEW_CORNER=slow $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=corner VIEW_CORNER=fast $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_func_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=constraints VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_shift_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=constraints VIEW_CORNER=fast VIEW_MODE=shift $(OPENROAD) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_liberty_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=liberty VIEW_CORNER=fast $(OPENROAD) $(VIEW_SCRIPT))
+	cp $(1)/6_final.gds $(2)/mlt_tracker.gds
+	cmp $(1)/6_final.gds $(2)/mlt_tracker.gds
+	$$(call run_stage,$(4)views_read_func_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=netlist VIEW_CORNER=slow VIEW_MODE=func $(STA) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_read_shift_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=netlist VIEW_CORNER=slow VIEW_MODE=shift $(STA) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_read_func_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=netlist VIEW_CORNER=fast VIEW_MODE=func $(STA) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_read_shift_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=netlist VIEW_CORNER=fast VIEW_MODE=shift $(STA) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_model_slow,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=model VIEW_CORNER=slow $(STA) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_model_fast,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=model VIEW_CORNER=fast $(STA) $(VIEW_SCRIPT))
+	$$(call run_stage,$(4)views_wrapper,env FLOW_BUILD=$(1) VIEW_BUILD=$(2) VIEW_STEP=wrapper $(OPENROAD) $(VIEW_SCRIPT))
+	@touch $$@
 
 # Spare cell map, from the same final database
-$(eval $(call content_stamp,$(VIEW_BUILD)/spares.stamp,$(FLOW_BLOCK)/spare_map.tcl $(FLOW_BLOCK)/setup.tcl,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.stamp))
-$(VIEW_BUILD)/mlt_tracker_spares.tsv: $(VIEW_BUILD)/spares.stamp
-	@rm -f $@
-	$(call run_stage,views_spares,$(OPENROAD) $(FLOW_BLOCK)/spare_map.tcl)
+$(eval $(call content_stamp,$(2)/spares.stamp,$(FLOW_BLOCK)/spare_map.tcl $(FLOW_BLOCK)/setup.tcl,$(1)/6_final.odb,$(3)))
+$(2)/mlt_tracker_spares.tsv: $(2)/spares.stamp
+	@rm -f $$@
+	$$(call run_stage,$(4)views_spares,env SPARE_DATABASE=$(1)/6_final.odb VIEW_BUILD=$(2) $(OPENROAD) $(FLOW_BLOCK)/spare_map.tcl)
+endef
+$(eval $(call view_rules,$(FLOW_BUILD),$(VIEW_BUILD),$(FLOW_BUILD)/6_gds.stamp,))
 views: $(VIEW_BUILD)/views.done $(VIEW_BUILD)/mlt_tracker_spares.tsv
 
 # Picture of the placed design

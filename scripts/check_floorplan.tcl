@@ -38,6 +38,26 @@ set cell_area 0.0
 set macro_area 0.0
 set spare_area 0.0
 set spare_tie_area 0.0
+set used_spare_area 0.0
+set used_spares 0
+
+# Tell whether a metal change has taken a spare cell
+# A used cell drives a load, or has a pin on a net that no tie cell drives.
+proc used_spare {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 1 }
+            continue
+        }
+        set source [$net getFirstOutput]
+        if {$source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -48,6 +68,9 @@ foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} {
             if {[string match sg13g2_tie* [$master getName]]} {
                 set spare_tie_area [expr {$spare_tie_area + $area}]
+            } elseif {[used_spare $inst]} {
+                set used_spare_area [expr {$used_spare_area + $area}]
+                incr used_spares
             } else {
                 set spare_area [expr {$spare_area + $area}]
             }
@@ -57,6 +80,10 @@ foreach inst [$block getInsts] {
 set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set area_note [format "cells %.0f um2 with spare cells %.0f um2 and their ties %.0f um2, macros %.0f um2" \
     $cell_area $spare_area $spare_tie_area $macro_area]
+if {$used_spares} {
+    set area_note [format "%s; %d used spare cells of %.0f um2 are counted as the design's" $area_note $used_spares \
+        $used_spare_area]
+}
 set target [expr {100.0 * $utilization}]
 set routed 0
 foreach net [$block getNets] {
@@ -299,8 +326,8 @@ if {![info exists module_points]} {
         }
         lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
     }
-    puts [format "floorplan check: note %d spare modules, %d spare cells of %.0f um2 and %d ties of %.0f um2" \
-        [dict size $module_points] $spare_cells $spare_area $spare_ties $spare_tie_area]
+    puts [format "floorplan check: note %d spare modules, %d spare cells of which %d used, %.0f um2 left free, and %d ties of %.0f um2" \
+        [dict size $module_points] $spare_cells $used_spares $spare_area $spare_ties $spare_tie_area]
 
     # Find the register farthest from its nearest module
     set worst -1.0
@@ -368,7 +395,12 @@ if {!$stitched} {
     }
     foreach members $traced {
         foreach name $members {
-            if {[string match spare_* $name]} { failed "the spare flop $name is on a chain" }
+            set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+            set clock_driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+            if {[string match spare_* $name] && ($clock_driver eq "NULL" ||
+                [string match sg13g2_tie* [[[$clock_driver getInst] getMaster] getName]])} {
+                failed "the spare flop $name with a tied clock is on a chain"
+            }
         }
     }
     if {$total != $scan_flops} { failed "chains hold $total of $scan_flops scan flops" }

@@ -84,10 +84,28 @@ proc um {value} {
 set pin_file $view_dir/${top}_spares.tsv
 set module_file $view_dir/${top}_spare_modules.tsv
 set pins [open $pin_file w]
-puts $pins [join {module cell instance master x_um y_um orient pin direction pin_x_um pin_y_um net tie tie_master level} "\t"]
+puts $pins [join {module cell instance master state x_um y_um orient pin direction pin_x_um pin_y_um net tie tie_master level} "\t"]
 set summary [open $module_file w]
-puts $summary [join {module x_min_um y_min_um x_max_um y_max_um cells ties tied_low tied_high open_diodes} "\t"]
+puts $summary [join {module x_min_um y_min_um x_max_um y_max_um cells used ties tied_low tied_high open_diodes} "\t"]
+
+# Tell whether a metal change has taken a spare cell
+# A used cell drives a load or has an input, or a diode its pin, on a net that no tie cell drives.
+proc used_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 1 }
+        } elseif {[tie_driver $net] eq ""} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set cell_count 0
+set used_count 0
 set tie_count 0
 set pin_count 0
 foreach module [lsort -dictionary [dict keys $modules]] {
@@ -104,6 +122,7 @@ foreach module [lsort -dictionary [dict keys $modules]] {
     set tied_high 0
     set open_diodes 0
     set ties 0
+    set module_used 0
     foreach entry [lsort -integer -index 0 $order] {
         lassign $entry rank cell inst
         set master [[$inst getMaster] getName]
@@ -116,12 +135,16 @@ foreach module [lsort -dictionary [dict keys $modules]] {
             set x_max [expr {max($x_max, [$box xMax])}]
             set y_max [expr {max($y_max, [$box yMax])}]
         }
-        set place [list $module $cell [$inst getName] $master [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
         if {[string match tie* $cell]} {
             incr ties
             continue
         }
+        set used [used_cell $inst]
+        set place [list $module $cell [$inst getName] $master [expr {$used ? "used" : "free"}] [um [$box xMin]] \
+            [um [$box yMin]] [$inst getOrient]]
         incr cell_count
+        incr module_used $used
+        incr used_count $used
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
@@ -134,7 +157,9 @@ foreach module [lsort -dictionary [dict keys $modules]] {
             set level -
             incr pin_count
 
-            if {[$iterm isOutputSignal]} {
+            if {$used && $net ne "NULL" && ([$iterm isOutputSignal] || [tie_driver $net] eq "")} {
+                # Take a used cell's connected pin as the change made it
+            } elseif {[$iterm isOutputSignal]} {
                 # Check that the output is open
                 if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                     failed "[$inst getName]/$pin drives $net_name"
@@ -176,15 +201,15 @@ foreach module [lsort -dictionary [dict keys $modules]] {
     }
     incr tie_count $ties
     puts $summary [join [list $module [um $x_min] [um $y_min] [um $x_max] [um $y_max] \
-        [expr {[llength $entries] - $ties}] $ties $tied_low $tied_high $open_diodes] "\t"]
+        [expr {[llength $entries] - $ties}] $module_used $ties $tied_low $tied_high $open_diodes] "\t"]
 }
 close $pins
 close $summary
-puts "spare map: [dict size $modules] modules, $cell_count spare cells with $pin_count pins, $tie_count tie cells"
+puts "spare map: [dict size $modules] modules, $cell_count spare cells with $pin_count pins, $used_count of them used, $tie_count tie cells"
 puts "spare map: wrote $pin_file and $module_file"
 
 if {$failures} {
     puts "spare map: $failures checks failed"
     exit 1
 }
-puts "spare map: every spare input is on a tie cell and every output is open"
+puts "spare map: every input of a free spare cell is on a tie cell and every output open, and every unused input of a used cell is still tied"

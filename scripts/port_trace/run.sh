@@ -12,8 +12,17 @@ seed=${SEED:-1}
 started=$(date +%s)
 
 # Read the arguments
+# With --revision the candidate is the patched copy that eco/reacquire/prepare.sh writes in FOLDER. It runs
+# release 1.4's stimulus against its own model's beats, and every port difference must be a revised response.
+usage="usage: bash scripts/port_trace/run.sh [--revision FOLDER] REFERENCE_COMMIT [TEST ...]"
+revision=
+if [ "${1:-}" = --revision ]; then
+    [ $# -ge 3 ] || { echo "$usage"; exit 2; }
+    revision=${2%/}
+    shift 2
+fi
 if [ $# -lt 1 ]; then
-    echo "usage: bash scripts/port_trace/run.sh REFERENCE_COMMIT [TEST ...]"
+    echo "$usage"
     exit 2
 fi
 reference=$1
@@ -49,13 +58,26 @@ done
 # Resolve the reference
 commit=$(git rev-parse --verify --quiet "$reference^{commit}") \
     || { echo "port_trace: FAIL, $reference is not a commit"; exit 1; }
-echo "port_trace: reference $reference ($(git log -1 --format=%h "$commit")), candidate is the working tree"
+if [ -n "$revision" ]; then
+    [ -f "$revision/design.json" ] && [ -d "$revision/src/tests/cases" ] \
+        || { echo "port_trace: FAIL, $revision holds no prepared copy (design.json, src/tests/cases)"; exit 1; }
+    echo "port_trace: reference $reference ($(git log -1 --format=%h "$commit")), candidate is the copy in $revision"
+else
+    echo "port_trace: reference $reference ($(git log -1 --format=%h "$commit")), candidate is the working tree"
+fi
 echo "port_trace: seed $seed, RANDOM_START $reset_mode, $threads threads, build in $build"
 
 # Both versions must run under one bench, so the bench and its cases must match the reference
-if ! git diff --quiet "$commit" -- tb tests/cases; then
-    echo "port_trace: FAIL, tb/ or tests/cases/ in the working tree differ from $reference:"
-    git diff --stat "$commit" -- tb tests/cases | sed 's/^/port_trace:   /'
+# The revision is patched onto the working tree's RTL, which must then be the reference's too.
+checked=(tb tests/cases)
+named="tb/ or tests/cases/"
+if [ -n "$revision" ]; then
+    checked+=(rtl)
+    named="tb/, tests/cases/ or rtl/"
+fi
+if ! git diff --quiet "$commit" -- "${checked[@]}"; then
+    echo "port_trace: FAIL, $named in the working tree differ from $reference:"
+    git diff --stat "$commit" -- "${checked[@]}" | sed 's/^/port_trace:   /'
     exit 1
 fi
 
@@ -63,7 +85,8 @@ fi
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 [ "$bench_top" = mlt_tracker_tb ] || { echo "port_trace: FAIL, bench top $bench_top is not mlt_tracker_tb"; exit 1; }
-mapfile -t candidate_rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t candidate_rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "${revision:-.}/design.json")
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 mapfile -t reference_files < <(git show "$commit:design.json" \
     | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))')
@@ -82,8 +105,15 @@ done
 for path in "${candidate_rtl[@]}"; do
     [ -f "$path" ] || { echo "port_trace: FAIL, missing $path"; exit 1; }
 done
-changed=$(git diff --name-only "$commit" -- "${candidate_rtl[@]}" "${reference_files[@]}" | wc -l)
-echo "port_trace: exported ${#reference_rtl[@]} reference files, $changed RTL files differ in the working tree"
+if [ -n "$revision" ]; then
+    changed=0
+    for path in "${candidate_rtl[@]}"; do
+        cmp -s "$path" "$build/reference/src/${path#"$revision/src/"}" || changed=$(( changed + 1 ))
+    done
+else
+    changed=$(git diff --name-only "$commit" -- "${candidate_rtl[@]}" "${reference_files[@]}" | wc -l)
+fi
+echo "port_trace: exported ${#reference_rtl[@]} reference files, $changed RTL files differ in the candidate"
 
 # Take the clock-gate model from the bench script, so that both builds use its model
 sed -n "/<<'MODEL'/,/^MODEL$/p" tb/run.sh | sed '1d;$d' > "$build/sg13g2_slgcp_1.v"
@@ -93,8 +123,9 @@ models+=("$build/sg13g2_slgcp_1.v")
 
 # List the ports, which must be the same in both versions
 top_file=$(printf '%s\n' "${candidate_rtl[@]}" | grep "/$top\.sv$" || true)
-[ -n "$top_file" ] || { echo "port_trace: FAIL, no $top.sv in the file list"; exit 1; }
-python3 "$here/port_trace.py" ports --top "$top" "$build/reference/src/$top_file" "$top_file" \
+reference_top_file=$(printf '%s\n' "${reference_rtl[@]}" | grep "/$top\.sv$" || true)
+[ -n "$top_file" ] && [ -n "$reference_top_file" ] || { echo "port_trace: FAIL, no $top.sv in the file list"; exit 1; }
+python3 "$here/port_trace.py" ports --top "$top" "$reference_top_file" "$top_file" \
     > "$build/ports.txt" || { echo "port_trace: FAIL, cannot list the ports of $top"; exit 1; }
 mapfile -t ports < <(awk '{print $2}' "$build/ports.txt")
 echo "port_trace: tracing $(grep -c '^input' "$build/ports.txt") inputs and" \
@@ -109,34 +140,52 @@ echo "port_trace: tracing $(grep -c '^input' "$build/ports.txt") inputs and" \
     done
 } > "$build/ports.vlt"
 
+# Trace the revision's REACQUIRE bits too, and write its cases for release 1.4's stimulus
+cp "$build/ports.vlt" "$build/candidate.vlt"
+watched=()
+if [ -n "$revision" ]; then
+    watched=(reacquire reacquire_shadow)
+    for signal in "${watched[@]}"; do
+        echo "tracing_on -scope \"$bench_top.dut.$signal\"" >> "$build/candidate.vlt"
+    done
+    mkdir -p "$build/candidate/cases"
+    python3 "$here/port_trace.py" cases --reference tests/cases --revision "$revision/src/tests/cases" \
+        --out "$build/candidate/cases" "${tests[@]}" \
+        || { echo "port_trace: FAIL, cannot match the revision's cases to release 1.4's stimulus"; exit 1; }
+fi
+
 # Build the bench once per version with the options of tb/run.sh. The main that --binary writes
 # opens no trace, so --binary is split into its parts around a main that does.
 build_bench() {
-    local version=$1
-    shift
+    local version=$1 config=$2
+    shift 2
     local start
     start=$(date +%s)
     verilator --cc --exe --build --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
         --x-initial unique --x-assign unique --top-module "$bench_top" -j "$threads" \
         --Mdir "$build/$version/obj" -o mlt_tracker_tb \
-        "$build/ports.vlt" "${models[@]}" "$@" "${bench[@]}" "$here/bench_main.cpp" \
+        "$config" "${models[@]}" "$@" "${bench[@]}" "$here/bench_main.cpp" \
         > "$build/$version/build.log" 2>&1 \
         || { tail -30 "$build/$version/build.log"; echo "port_trace: FAIL, the $version build failed"; exit 1; }
     echo "port_trace: built the $version bench in $(( $(date +%s) - start )) s"
 }
-build_bench reference "${reference_rtl[@]}"
-build_bench candidate "${candidate_rtl[@]}"
+build_bench reference "$build/ports.vlt" "${reference_rtl[@]}"
+build_bench candidate "$build/candidate.vlt" "${candidate_rtl[@]}"
 
 # Run one test on one version and record the bench's verdict
 run_test() {
     local version=$1 test=$2
     local log=$build/$version/$test.log
     local start status last
+    local cases=()
+    if [ -n "$revision" ] && [ "$version" = candidate ]; then
+        cases=("+cases=$build/candidate/cases")
+    fi
     start=$(date +%s%N)
     status=0
     timeout 120 "$build/$version/obj/mlt_tracker_tb" +verilator+seed+"$seed" \
-        +verilator+rand+reset+"$reset_mode" "+test=$test" "+seed=$seed" "+period_ns=7.35" \
+        +verilator+rand+reset+"$reset_mode" "+test=$test" "+seed=$seed" "+period_ns=7.35" "${cases[@]}" \
         "+port_trace=$build/$version/$test.vcd" > "$log" 2>&1 || status=$?
     last=$(sed -n '/^- .*Verilog \$finish/q;/^- S i m u l a t i o n/q;/^FIGURE /d;/^$/d;p' "$log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] \
@@ -153,9 +202,16 @@ run_test() {
 compare_test() {
     local test=$1
     local status=0
-    python3 "$here/port_trace.py" compare --scope "$bench_top.dut" --ports "$(IFS=,; echo "${ports[*]}")" \
-        --clocks clk_core,clk_pose "$build/reference/$test.vcd" "$build/candidate/$test.vcd" \
-        > "$build/compare/$test.txt" 2>&1 || status=$?
+    if [ -n "$revision" ]; then
+        python3 "$here/port_trace.py" revision --scope "$bench_top.dut" --ports "$(IFS=,; echo "${ports[*]}")" \
+            --clocks clk_core,clk_pose --watch "$(IFS=,; echo "${watched[*]}")" \
+            --reference-expected "tests/cases/$test.exp.hex" --candidate-expected "$build/candidate/cases/$test.exp.hex" \
+            "$build/reference/$test.vcd" "$build/candidate/$test.vcd" > "$build/compare/$test.txt" 2>&1 || status=$?
+    else
+        python3 "$here/port_trace.py" compare --scope "$bench_top.dut" --ports "$(IFS=,; echo "${ports[*]}")" \
+            --clocks clk_core,clk_pose "$build/reference/$test.vcd" "$build/candidate/$test.vcd" \
+            > "$build/compare/$test.txt" 2>&1 || status=$?
+    fi
     echo "$status" > "$build/compare/$test.status"
 }
 

@@ -234,7 +234,7 @@ value, that is the last value written, with unused bits read as 0.
    * - 0x00
      - ``ID``
      - 31:0
-     - Read only, 0x4D4C5401
+     - Read only, 0x4D4C5401 in revision 1 and 0x4D4C5402 in revision 2
    * - 0x01
      - ``PRINCIPAL``
      - 15:0 cx, 31:16 cy
@@ -249,8 +249,10 @@ value, that is the last value written, with unused bits read as 0.
      - Unsigned, 2^24 / focal length in pixels
    * - 0x04
      - ``LINE_ENABLE``
-     - 7:0
-     - One bit for each line; a disabled line is never matched
+     - 7:0, and 8 in revision 2
+     - Bits 7:0, one for each line; a disabled line is never matched. Bit 8,
+       ``REACQUIRE`` (revision 2 only), forces every enabled line onto its
+       acquisition window for the frame
    * - 0x10 + 4 l
      - ``PLANE_A`` of line l
      - 15:0 nx, 31:16 ny
@@ -269,10 +271,22 @@ value, that is the last value written, with unused bits read as 0.
      - Unsigned, 1/32 pixel
 
 Line l runs from 0 to 7, so the line registers take addresses 0x10 to 0x2F.
+Read ``ID`` to tell the revisions apart. In revision 1, bits 31:8 of
+``LINE_ENABLE`` read 0, and in revision 2 bits 31:9.
 Every register resets to 0, except ``ID``. Laser plane l is the set of camera
 points (X, Y, Z) with nx X + ny Y + nz Z = d. The gate half-width applies to
 predicted windows, and the acquisition window is used for a line that has no
 prediction at a row.
+
+While the active ``REACQUIRE`` is 1, every enabled line uses its acquisition
+window at every row of the frame, whether or not it has a prediction, and bit
+18 of every label is 0. Nothing else changes: the frame's matched points are
+triangulated and written as in any other frame, so they are the predictions
+of the next frame. ``REACQUIRE`` is written, read back and applied at the
+frame marker like every other bit, and a core reset clears it. Set it for one
+frame to recover lines whose predictions are valid but wrong, for example
+after a short frame or after the scanner has lost the lines, and clear it
+again for the next frame.
 
 A write to ``ID`` or to an unused address, and a read of an unused address,
 change nothing and return the error flag.

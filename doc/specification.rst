@@ -188,6 +188,16 @@ before it has finished. A frame that ends before row 1023 leaves the points
 of the sample rows that it did not reach from an earlier frame; the next
 frame projects them as if they were its previous frame's.
 
+Such stale points, or points left from before the scanner lost the lines
+(fast motion, an occlusion), give predictions that are valid but wrong, and a
+line with a valid prediction is never gated by its acquisition window. In
+revision 2, set ``REACQUIRE`` (bit 8 of ``LINE_ENABLE``) for the next frame.
+While it is active, every enabled line is gated by its acquisition window at
+every row, and the points that the frame matches are triangulated as usual.
+Clear it for the frame after, which then projects those points. Without it,
+the only recovery is to disable the lines for a frame, which loses that
+frame's labels, or to reset the block.
+
 Matcher
 -------
 

@@ -41,20 +41,35 @@ cp "$start" "$eco/start.odb"
 chmod a-w "$eco/start.odb"
 
 # Make the change and route the changed nets
-step edit env ECO_STEP=edit $openroad flow/mlt_tracker/eco_reacquire.tcl
-step route env ECO_STEP=route $openroad flow/mlt_tracker/eco_route.tcl
-
-# Add a spare diode to each net that breaks the antenna rule, and route again
-if [ -s "$eco/route_antenna_nets.txt" ]; then
-    cp "$eco/route_antenna_nets.txt" "$eco/diode_nets.txt"
-    echo "eco: $(wc -l < "$eco/diode_nets.txt") changed nets break the antenna rule, so spare diodes join them"
-    step edit_diodes env ECO_DIODES="$eco/diode_nets.txt" $openroad flow/mlt_tracker/eco_reacquire.tcl
-    step route_diodes env ECO_STEP=route $openroad flow/mlt_tracker/eco_route.tcl
-    if [ -s "$eco/route_antenna_nets.txt" ]; then
-        echo "eco: antenna violations remain on $(tr '\n' ' ' < "$eco/route_antenna_nets.txt")"
-        exit 1
+# A route that leaves violations lists their places, and the change is made again with the spare cells there
+# left free, at most three times. A net that breaks the antenna rule gets a spare diode beside its pin.
+rm -f "$eco/blocked.txt" "$eco/diode_nets.txt"
+touch "$eco/blocked.txt"
+attempt=1
+while :; do
+    step edit_$attempt env ECO_BLOCKED="$eco/blocked.txt" ECO_DIODES="$eco/diode_nets.txt" \
+        $openroad flow/mlt_tracker/eco_reacquire.tcl
+    if env ECO_STEP=route $openroad flow/mlt_tracker/eco_route.tcl > "$eco/logs/route_$attempt.log" 2>&1; then
+        grep '^eco: ' "$eco/logs/route_$attempt.log" || true
+        if [ -s "$eco/route_antenna_nets.txt" ] && [ ! -s "$eco/diode_nets.txt" ]; then
+            cp "$eco/route_antenna_nets.txt" "$eco/diode_nets.txt"
+            echo "eco: $(wc -l < "$eco/diode_nets.txt") pins break the antenna rule, so spare diodes join them"
+        elif [ -s "$eco/route_antenna_nets.txt" ]; then
+            echo "eco: antenna violations remain on $(tr '\n' ' ' < "$eco/route_antenna_nets.txt")"
+            exit 1
+        else
+            break
+        fi
+    else
+        grep '^eco: \|Error' "$eco/logs/route_$attempt.log" || true
+        [ -s "$eco/route_blocked.txt" ] || { echo "eco: route_$attempt failed, see $eco/logs/route_$attempt.log"; exit 1; }
+        cat "$eco/route_blocked.txt" >> "$eco/blocked.txt"
+        echo >> "$eco/blocked.txt"
+        echo "eco: the route left violations at $(wc -l < "$eco/route_blocked.txt") places, so the change is made again around them"
     fi
-fi
+    attempt=$((attempt + 1))
+    [ $attempt -le 4 ] || { echo "eco: no clean route after three attempts"; exit 1; }
+done
 
 # Splice the new wiring into the edited design, report it and stream it
 step splice env ECO_STEP=splice $openroad flow/mlt_tracker/eco_route.tcl

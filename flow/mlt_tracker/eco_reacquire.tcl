@@ -1,5 +1,6 @@
 # Tracker revision 2 in metal
 source flow/mlt_tracker/setup.tcl
+source $grade_dir/mlt_tracker_grade.tcl
 set eco_dir $::env(ECO_DIR)
 
 read_db $eco_dir/start.odb
@@ -38,6 +39,15 @@ proc driver {net} {
     error "eco: net [$net getName] has no driver"
 }
 
+# Count a net's loads
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
 # Return the master name of a net's driver
 proc driver_master {net} {
     return [[[[driver $net] getInst] getMaster] getName]
@@ -71,6 +81,27 @@ proc check_reroutable {net} {
     if {[upper_wire $net]} { error "eco: [$net getName] has wire on Via4 or Metal5 and cannot be routed again" }
 }
 
+# Read the places where an earlier route found no access, and tell whether a cell lies within 2 um of one
+set blocked_places {}
+if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
+    set channel [open $::env(ECO_BLOCKED)]
+    set blocked_places [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+proc blocked {inst} {
+    global blocked_places dbu
+    set box [$inst getBBox]
+    set margin [expr {2 * $dbu}]
+    foreach place $blocked_places {
+        lassign $place x y
+        if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+            puts "eco: [$inst getName] lies at a place that the last route could not reach, so it is left free"
+            return 1
+        }
+    }
+    return 0
+}
+
 # Take the free spare cell of a kind nearest a point
 # Kinds are the module's cell names without their letter (flop, nand2, nor2, inv, nand3, aoi21, oai21, mux2,
 # xor2, buf, diode).
@@ -80,7 +111,7 @@ proc take {kind point role} {
     set best ""
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp "^spare_(.+)_${kind}(_\[ab\])?\$" [$inst getName] match module]} continue
-        if {[dict exists $used [$inst getName]]} continue
+        if {[dict exists $used [$inst getName]] || [blocked $inst]} continue
         lassign [$inst getLocation] x y
         set gap [expr {abs($x - $px) + abs($y - $py)}]
         if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $inst $module] }
@@ -108,6 +139,9 @@ proc wire {inst pin net} {
         dict set changed [$old getName] 1
         $iterm disconnect
     }
+    if {![$iterm isOutputSignal] && [$net getWire] ne "NULL" && [loads $net] >= $::grade_fanout} {
+        error "eco: [$net getName] already drives $::grade_fanout loads"
+    }
     $iterm connect $net
     $inst setDoNotTouch $touch
     dict set changed [$net getName] 1
@@ -121,17 +155,33 @@ proc new_net {name} {
     return $net
 }
 
-# Take the net, of a net and the buffers it drives, that has a pin nearest a point
+# Take the net, of a net and the buffers it drives, that has a pin nearest a point and room for a load
+# A net with wire on Via4 or Metal5, or with the grade's fanout of loads already, is passed over, and each one
+# nearer than the choice is reported.
 proc nearest_branch {net point} {
+    global grade_fanout
     lassign $point px py
     set best ""
+    set passed {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue current]
+        set reason ""
+        if {[upper_wire $current]} {
+            set reason "has wire on Via4 or Metal5"
+        } elseif {[loads $current] >= $grade_fanout} {
+            set reason "drives $grade_fanout loads"
+        }
         foreach iterm [$current getITerms] {
             lassign [pin_xy $iterm] x y
             set gap [expr {abs($x - $px) + abs($y - $py)}]
-            if {![upper_wire $current] && ($best eq "" || $gap < [lindex $best 0])} { set best [list $gap $current] }
+            if {$reason ne ""} {
+                if {![dict exists $passed [$current getName]] || $gap < [lindex [dict get $passed [$current getName]] 0]} {
+                    dict set passed [$current getName] [list $gap $reason]
+                }
+            } elseif {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $current]
+            }
             set master [[$iterm getInst] getMaster]
             if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} {
                 lappend queue [pin_net [$iterm getInst] X]
@@ -139,12 +189,17 @@ proc nearest_branch {net point} {
         }
     }
     if {$best eq ""} { error "eco: no branch of [$net getName] can take a load" }
+    dict for {name entry} $passed {
+        lassign $entry gap reason
+        if {$gap < [lindex $best 0]} { puts "eco: $name $reason, so [[lindex $best 1] getName] takes the load" }
+    }
     return [lindex $best 1]
 }
 
 # Walk back through buffers to the net that a register drives
 proc tree_root {net} {
     while 1 {
+        if {[llength [$net getBTerms]]} { return $net }
         set source [driver $net]
         if {![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} { return $net }
         set net [pin_net [$source getInst] A]
@@ -229,15 +284,19 @@ proc clock_and_scan {flop} {
     puts [format "eco: %s joins %s (%d sinks), %.1f um from its buffer, and shifts into %s" [$flop getName] \
         [$leaf getName] $sinks [expr {double($gap) / $dbu}] [$neighbour getName]]
     wire $flop CLK $leaf
-    wire $flop RESET_B [pin_net $neighbour RESET_B]
-    wire $flop SCE [pin_net $neighbour SCE]
-    wire $flop SCD [pin_net $neighbour SCD]
+    foreach pin {RESET_B SCE} {
+        wire $flop $pin [nearest_branch [tree_root [pin_net $neighbour $pin]] [pin_xy [$flop findITerm $pin]]]
+    }
+    set scan_in [pin_net $neighbour SCD]
     wire $neighbour SCD [pin_net $flop Q]
+    wire $flop SCD $scan_in
 }
 
 # Shadow REACQUIRE register
 # It sits beside LINE_ENABLE's shadow clock gate and loads through the module's mux2. The gate's enable net runs
 # on Metal5, so the enable is decoded afresh by a spare NOR2 from the two terms that the gate's own NOR2 reads.
+# One term lies on the configuration read mux's critical path, so the NOR2 sits by that term's source, and a
+# spare buf_4 carries the enable to the register.
 set shadow_gate [instance {u_config_regs.g_shadow\[3\].u_gate.u_cell}]
 set enable_nor [[driver [pin_net $shadow_gate GATE]] getInst]
 if {![string match sg13g2_nor2_* [[$enable_nor getMaster] getName]]} { error "eco: the shadow enable of LINE_ENABLE is not a NOR2" }
@@ -245,13 +304,18 @@ set shadow [take flop [pin_xy [$shadow_gate findITerm GATE]] "shadow REACQUIRE r
 set shadow_q [new_net shadow]
 wire $shadow Q $shadow_q
 set shadow_load [take mux2 [pin_xy [$shadow findITerm D]] "shadow load select"]
-set enable_gate [take nor2 [pin_xy [$shadow_load findITerm S]] "shadow load enable"]
+set term_a [tree_root [pin_net $enable_nor A]]
+set enable_gate [take nor2 [pin_xy [driver $term_a]] "shadow load enable"]
 foreach pin {A B} {
     set term [tree_root [pin_net $enable_nor $pin]]
     wire $enable_gate $pin [nearest_branch $term [pin_xy [$enable_gate findITerm $pin]]]
 }
+set enable_net [new_net shadow_enable_n]
+wire $enable_gate Y $enable_net
+set enable_buffer [take buf [pin_xy [$enable_gate findITerm Y]] "shadow load enable buffer"]
+wire $enable_buffer A $enable_net
 set enable_copy [new_net shadow_enable]
-wire $enable_gate Y $enable_copy
+wire $enable_buffer X $enable_copy
 wire $shadow_load S $enable_copy
 wire $shadow_load A0 $shadow_q
 
@@ -270,29 +334,54 @@ wire $shadow_load X $shadow_d
 wire $shadow D $shadow_d
 clock_and_scan $shadow
 
-# Drive the shadow bit to the active register and the packet entry
+# Drive the shadow bit to the active register, and through a repeater half way to the packet entry
+set entry_registers [list [instance {u_label_output.queue_entry\[0\]$_DFF_P_}] \
+                          [instance {u_label_output.queue_entry\[1\]$_SDFF_PP0_}] \
+                          [instance {u_label_output.queue_entry\[8\]$_SDFF_PP0_}]]
+set points [lmap inst $entry_registers { pin_xy [$inst findITerm D] }]
+set entry_point [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / 3}] \
+                      [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / 3}]]
 set shadow_buffer [take buf [pin_xy [$shadow findITerm Q]] "shadow bit buffer"]
 set shadow_copy [new_net shadow_copy]
 wire $shadow_buffer A $shadow_q
 wire $shadow_buffer X $shadow_copy
+lassign [pin_xy [$shadow findITerm Q]] shadow_x shadow_y
+set shadow_repeater [take buf [list [expr {($shadow_x + [lindex $entry_point 0]) / 2}] \
+    [expr {($shadow_y + [lindex $entry_point 1]) / 2}]] "shadow bit repeater"]
+set shadow_far [new_net shadow_far]
+wire $shadow_repeater A $shadow_copy
+wire $shadow_repeater X $shadow_far
 
 # Active REACQUIRE register
-# It sits beside the gate interpolator's case register and loads through its module's mux2 from apply, the
-# active set's clock gate enable.
+# It sits by the branch of apply, the active set's clock gate enable, that has room for a load and lies nearest
+# the gate interpolator's case register. It loads through its module's mux2, and a spare buf_4 drives it to the
+# case logic.
 set case_high [instance {u_gate_interp.step_case\[1\]$_DFF_P_}]
 set case_low [instance {u_gate_interp.step_case\[0\]$_DFF_P_}]
-set active [take flop [pin_xy [$case_high findITerm D]] "active REACQUIRE register"]
+set apply [nearest_branch [tree_root [pin_net [instance u_config_regs.u_active_gate.u_cell] GATE]] \
+    [pin_xy [$case_high findITerm D]]]
+set apply_point ""
+lassign [pin_xy [$case_high findITerm D]] case_x case_y
+foreach iterm [$apply getITerms] {
+    lassign [pin_xy $iterm] x y
+    set gap [expr {abs($x - $case_x) + abs($y - $case_y)}]
+    if {$apply_point eq "" || $gap < [lindex $apply_point 0]} { set apply_point [list $gap [list $x $y]] }
+}
+set active [take flop [lindex $apply_point 1] "active REACQUIRE register"]
 set active_q [new_net active]
 wire $active Q $active_q
 set active_load [take mux2 [pin_xy [$active findITerm D]] "active load select"]
-set apply [pin_net [instance u_config_regs.u_active_gate.u_cell] GATE]
-wire $active_load S [nearest_branch $apply [pin_xy [$active_load findITerm S]]]
+wire $active_load S $apply
 wire $active_load A0 $active_q
 wire $active_load A1 $shadow_copy
 set active_d [new_net active_next]
 wire $active_load X $active_d
 wire $active D $active_d
 clock_and_scan $active
+set active_buffer [take buf [pin_xy [$active findITerm Q]] "active bit buffer"]
+set active_copy [new_net active_copy]
+wire $active_buffer A $active_q
+wire $active_buffer X $active_copy
 
 # Force the acquisition case while REACQUIRE is active
 # Each case bit is ANDed with the inverted register: a NAND2 and an inverter for the high bit, and for the low
@@ -300,7 +389,7 @@ clock_and_scan $active
 set anchor [pin_xy [$case_high findITerm D]]
 set keep [take inv $anchor "inverted REACQUIRE"]
 set keep_net [new_net keep_prediction]
-wire $keep A $active_q
+wire $keep A $active_copy
 wire $keep Y $keep_net
 set case_gates [list 1 $case_high [take nand2 $anchor "case bit 1 NAND2"] [take inv $anchor "case bit 1 inverter"] \
                     0 $case_low [take nand2 $anchor "case bit 0 NAND2"] [take nor2 $anchor "case bit 0 inverter"]]
@@ -373,27 +462,24 @@ wire $bit_two_buffer X $bit_two_copy
 # the entry register's D pin, so its change is qualified by the marker, taken from bit 1's entry gate. An ID
 # response always holds bit 0 set and bit 1 clear, and a LINE_ENABLE response bit 8 clear, so the XOR and the
 # select below give exactly ID 0x4D4C5402 and the shadow REACQUIRE bit.
-set entry_1 [instance {u_label_output.queue_entry\[1\]$_SDFF_PP0_}]
-set entry_8 [instance {u_label_output.queue_entry\[8\]$_SDFF_PP0_}]
-set entry_0 [instance {u_label_output.queue_entry\[0\]$_DFF_P_}]
+set entry_0 [lindex $entry_registers 0]
+set entry_1 [lindex $entry_registers 1]
+set entry_8 [lindex $entry_registers 2]
 set gate_1 [[driver [pin_net $entry_1 D]] getInst]
 set gate_8 [[driver [pin_net $entry_8 D]] getInst]
 set load_1 [first_load [response_register 1]]
 set load_8 [first_load [response_register 8]]
 if {[$load_1 getInst] ne $gate_1 || [$load_8 getInst] ne $gate_8} { error "eco: bits 1 and 8 do not reach their entry gates as expected" }
-set marker [pin_net $gate_1 A]
-set points [lmap inst [list $entry_0 $entry_1 $entry_8] { pin_xy [$inst findITerm D] }]
-set anchor [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / 3}] \
-                 [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / 3}]]
 
-set identity_gate [take nand2 $anchor "not an ID response"]
-set enable_gate [take nand2 $anchor "not a LINE_ENABLE response"]
-set bit_two_low [take inv [pin_xy [$identity_gate findITerm B]] "address bit 2 inverted"]
-set bit_one_gate [take oai21 [pin_xy [$gate_1 findITerm [[$load_1 getMTerm] getName]]] "response bit 1 or ID"]
+set bit_eight_select [take mux2 [pin_xy $load_8] "response bit 8 or shadow REACQUIRE"]
+set enable_gate [take nand2 [pin_xy [$bit_eight_select findITerm S]] "not a LINE_ENABLE response"]
+set bit_one_gate [take oai21 [pin_xy $load_1] "response bit 1 or ID"]
 set bit_one_inverter [take inv [pin_xy [$bit_one_gate findITerm A1]] "response bit 1 inverted"]
-set bit_eight_select [take mux2 [pin_xy [$gate_8 findITerm [[$load_8 getMTerm] getName]]] "response bit 8 or shadow REACQUIRE"]
+set identity_gate [take nand2 [pin_xy [$bit_one_gate findITerm B1]] "not an ID response"]
+set bit_two_low [take inv [pin_xy [$identity_gate findITerm B]] "address bit 2 inverted"]
 set bit_zero_gate [take xor2 [pin_xy [$entry_0 findITerm D]] "entry bit 0 flipped for ID"]
 set identity_entry [take nor2 [pin_xy [$bit_zero_gate findITerm B]] "ID response, not a marker"]
+set marker [nearest_branch [tree_root [pin_net $gate_1 A]] [pin_xy [$identity_entry findITerm B]]]
 
 set bit_two_n [new_net address_bit_2_n]
 wire $bit_two_low A $bit_two_copy
@@ -424,14 +510,13 @@ wire $gate_1 [[$load_1 getMTerm] getName] $revised_1
 set response_8 [$load_8 getNet]
 check_reroutable $response_8
 wire $bit_eight_select S $enable_n
-wire $bit_eight_select A0 $shadow_copy
+wire $bit_eight_select A0 $shadow_far
 wire $bit_eight_select A1 $response_8
 set revised_8 [new_net response_8]
 wire $bit_eight_select X $revised_8
 wire $gate_8 [[$load_8 getMTerm] getName] $revised_8
 
 # Bit 0: flipped for an ID response that is not a marker
-check_reroutable $marker
 set identity_now [new_net identity_entry]
 wire $identity_entry A $identity_n
 wire $identity_entry B $marker

@@ -70,6 +70,7 @@ switch $step {
         read_views
         read_def $eco_dir/edited.def
         set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
         set names [changed_nets]
         foreach name [dict keys $names] {
             if {[$block findNet $name] eq "NULL"} { error "eco: changed net $name is missing from the DEF" }
@@ -110,7 +111,28 @@ switch $step {
             $net setSpecial
             incr held
         }
-        puts "eco: held $held nets as $boxes special shapes, routing [dict size $names]"
+
+        # Hold the patches too
+        # The wire path iterator leaves out the RECT patches that the router adds for minimum area, so they are
+        # read from the DEF. Without them the router sees no metal there and routes too close.
+        lassign [def_nets $eco_dir/edited.def] def_head def_names def_entries def_tail
+        set tech [[ord::get_db] getTech]
+        set patches 0
+        foreach name $def_names {
+            if {[dict exists $names $name]} continue
+            foreach line [dict get $def_entries $name] {
+                if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                        $line match layer x y x1 y1 x2 y2]} continue
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { error "eco: held net $name of the DEF is missing" }
+                set swires [$net getSWires]
+                set special [expr {[llength $swires] ? [lindex $swires 0] : [odb::dbSWire_create $net ROUTED]}]
+                odb::dbSBox_create $special [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+                    [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                incr patches
+            }
+        }
+        puts "eco: held $held nets as $boxes special shapes and $patches patches, routing [dict size $names]"
 
         # Route the changed nets alone
         set_routing_layers -signal $eco_layers -clock $eco_layers
@@ -119,6 +141,10 @@ switch $step {
         }
         global_route -allow_congestion -verbose
         detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 20 -verbose 1
+        set channel [open $eco_dir/route_drc.rpt]
+        set violations [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        puts "eco: the route left $violations violations"
         set violations [check_antennas -report_file $eco_dir/route_antenna.txt]
         puts "eco: $violations changed nets break the antenna rule"
         # List each violating pin, for a spare diode beside it
@@ -142,6 +168,19 @@ switch $step {
         }
         close $channel
         write_def $eco_dir/routed.def
+
+        # List the places of the violations, so that the next edit can leave the spare cells there alone
+        # A held wire over a spare cell's pin can leave the router no access to it.
+        set channel [open $eco_dir/route_drc.rpt]
+        set places {}
+        foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]] {
+            lappend places [format "%.0f %.0f" [expr {($x1 + $x2) / 2 * $dbu}] [expr {($y1 + $y2) / 2 * $dbu}]]
+        }
+        close $channel
+        set channel [open $eco_dir/route_blocked.txt w]
+        puts -nonewline $channel [join $places "\n"]
+        close $channel
+        if {$violations} { error "eco: the route left $violations violations, see $eco_dir/route_drc.rpt" }
     }
 
     splice {

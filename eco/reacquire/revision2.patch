@@ -265,7 +265,7 @@ index fe4a70d..58d21f0 100644
      step_low_half <= low_half[line_index];
      step_high_centre <= high_centre[line_index];
 diff --git a/rtl/mlt_tracker.sv b/rtl/mlt_tracker.sv
-index ce277e8..5208476 100644
+index ce277e8..749a91f 100644
 --- a/rtl/mlt_tracker.sv
 +++ b/rtl/mlt_tracker.sv
 @@ -131,6 +131,8 @@ module mlt_tracker #(
@@ -316,7 +316,7 @@ index ce277e8..5208476 100644
 +
 +  always_comb begin
 +    response_revised = response_data;
-+    response_revised[0] = response_data[0] ^ response_identity;
++    response_revised[0] = response_data[0] & ~response_identity;
 +    response_revised[1] = response_data[1] | response_identity;
 +    response_revised[8] = response_enable ? reacquire_shadow : response_data[8];
 +  end

@@ -48,6 +48,14 @@ proc loads {net} {
     return $count
 }
 
+# Return the drive step of a net's driver, the number that ends its master's name
+proc drive {net} {
+    if {[llength [$net getBTerms]]} { return 4 }
+    set master [driver_master $net]
+    if {![regexp {_(\d+)$} $master match step]} { return 1 }
+    return $step
+}
+
 # Return the master name of a net's driver
 proc driver_master {net} {
     return [[[[driver $net] getInst] getMaster] getName]
@@ -83,6 +91,7 @@ proc check_reroutable {net} {
 
 # Read the places where an earlier route found no access, and tell whether a cell lies within 2 um of one
 set blocked_places {}
+set blocked_told {}
 if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
     set channel [open $::env(ECO_BLOCKED)]
     set blocked_places [split [string trim [read $channel]] "\n"]
@@ -95,7 +104,10 @@ proc blocked {inst} {
     foreach place $blocked_places {
         lassign $place x y
         if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
-            puts "eco: [$inst getName] lies at a place that the last route could not reach, so it is left free"
+            if {![dict exists $::blocked_told [$inst getName]]} {
+                puts "eco: [$inst getName] lies at a place that an earlier route could not reach, so it is left free"
+                dict set ::blocked_told [$inst getName] 1
+            }
             return 1
         }
     }
@@ -155,32 +167,24 @@ proc new_net {name} {
     return $net
 }
 
-# Take the net, of a net and the buffers it drives, that has a pin nearest a point and room for a load
-# A net with wire on Via4 or Metal5, or with the grade's fanout of loads already, is passed over, and each one
-# nearer than the choice is reported.
-proc nearest_branch {net point} {
+# Find the branch, of a net and the buffers it drives, that has a pin nearest a point and room for a load
+# A net with wire on Via4 or Metal5, or with the grade's fanout of loads already, is passed over. So is one whose
+# driver would carry the new branch beyond 150 um for each step of its drive (a buf_2 300 um), which keeps the new
+# wire within the transition limit, unless the reach is not asked for. Returns the net and its nearest pin.
+proc nearest_branch {net point {within_reach 1}} {
     global grade_fanout
     lassign $point px py
     set best ""
-    set passed {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue current]
-        set reason ""
-        if {[upper_wire $current]} {
-            set reason "has wire on Via4 or Metal5"
-        } elseif {[loads $current] >= $grade_fanout} {
-            set reason "drives $grade_fanout loads"
-        }
+        set room [expr {![upper_wire $current] && [loads $current] < $grade_fanout}]
+        set reach [expr {$within_reach ? [drive $current] * 150 * $::dbu : 1e12}]
         foreach iterm [$current getITerms] {
             lassign [pin_xy $iterm] x y
             set gap [expr {abs($x - $px) + abs($y - $py)}]
-            if {$reason ne ""} {
-                if {![dict exists $passed [$current getName]] || $gap < [lindex [dict get $passed [$current getName]] 0]} {
-                    dict set passed [$current getName] [list $gap $reason]
-                }
-            } elseif {$best eq "" || $gap < [lindex $best 0]} {
-                set best [list $gap $current]
+            if {$room && $gap <= $reach && ($best eq "" || $gap < [lindex $best 0])} {
+                set best [list $gap $current [list $x $y]]
             }
             set master [[$iterm getInst] getMaster]
             if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} {
@@ -188,12 +192,27 @@ proc nearest_branch {net point} {
             }
         }
     }
-    if {$best eq ""} { error "eco: no branch of [$net getName] can take a load" }
-    dict for {name entry} $passed {
-        lassign $entry gap reason
-        if {$gap < [lindex $best 0]} { puts "eco: $name $reason, so [[lindex $best 1] getName] takes the load" }
+    return $best
+}
+
+# Return a net that carries a signal to a point: a branch of its tree within reach, or else a spare buf_4 put
+# by the nearest branch with room, which then drives the rest of the way
+proc tap {net point role} {
+    set best [nearest_branch $net $point]
+    if {$best ne ""} {
+        puts "eco: $role is taken from [[lindex $best 1] getName]"
+        return [lindex $best 1]
     }
-    return [lindex $best 1]
+    set nearest [nearest_branch $net $point 0]
+    if {$nearest eq ""} { error "eco: no branch of [$net getName] can take a load for $role" }
+    set buffer [take buf [lindex $nearest 2] "$role buffer"]
+    set branch [nearest_branch $net [pin_xy [$buffer findITerm A]]]
+    if {$branch eq ""} { error "eco: no branch of [$net getName] reaches the buffer of $role" }
+    wire $buffer A [lindex $branch 1]
+    set copy [new_net [string map {" " _} $role]]
+    wire $buffer X $copy
+    puts "eco: $role is taken from [[lindex $branch 1] getName] through [$buffer getName]"
+    return $copy
 }
 
 # Walk back through buffers to the net that a register drives
@@ -285,7 +304,7 @@ proc clock_and_scan {flop} {
         [$leaf getName] $sinks [expr {double($gap) / $dbu}] [$neighbour getName]]
     wire $flop CLK $leaf
     foreach pin {RESET_B SCE} {
-        wire $flop $pin [nearest_branch [tree_root [pin_net $neighbour $pin]] [pin_xy [$flop findITerm $pin]]]
+        wire $flop $pin [tap [tree_root [pin_net $neighbour $pin]] [pin_xy [$flop findITerm $pin]] "[$flop getName] $pin"]
     }
     set scan_in [pin_net $neighbour SCD]
     wire $neighbour SCD [pin_net $flop Q]
@@ -308,7 +327,7 @@ set term_a [tree_root [pin_net $enable_nor A]]
 set enable_gate [take nor2 [pin_xy [driver $term_a]] "shadow load enable"]
 foreach pin {A B} {
     set term [tree_root [pin_net $enable_nor $pin]]
-    wire $enable_gate $pin [nearest_branch $term [pin_xy [$enable_gate findITerm $pin]]]
+    wire $enable_gate $pin [tap $term [pin_xy [$enable_gate findITerm $pin]] "enable term [string tolower $pin]"]
 }
 set enable_net [new_net shadow_enable_n]
 wire $enable_gate Y $enable_net
@@ -328,7 +347,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$data_bit eq ""} { error "eco: no shadow register holds bit 8" }
-wire $shadow_load A1 [nearest_branch [tree_root $data_bit] [pin_xy [$shadow_load findITerm A1]]]
+wire $shadow_load A1 [tap [tree_root $data_bit] [pin_xy [$shadow_load findITerm A1]] "write data bit 8"]
 set shadow_d [new_net shadow_next]
 wire $shadow_load X $shadow_d
 wire $shadow D $shadow_d
@@ -358,20 +377,14 @@ wire $shadow_repeater X $shadow_far
 # case logic.
 set case_high [instance {u_gate_interp.step_case\[1\]$_DFF_P_}]
 set case_low [instance {u_gate_interp.step_case\[0\]$_DFF_P_}]
-set apply [nearest_branch [tree_root [pin_net [instance u_config_regs.u_active_gate.u_cell] GATE]] \
-    [pin_xy [$case_high findITerm D]]]
-set apply_point ""
-lassign [pin_xy [$case_high findITerm D]] case_x case_y
-foreach iterm [$apply getITerms] {
-    lassign [pin_xy $iterm] x y
-    set gap [expr {abs($x - $case_x) + abs($y - $case_y)}]
-    if {$apply_point eq "" || $gap < [lindex $apply_point 0]} { set apply_point [list $gap [list $x $y]] }
-}
-set active [take flop [lindex $apply_point 1] "active REACQUIRE register"]
+set apply_root [tree_root [pin_net [instance u_config_regs.u_active_gate.u_cell] GATE]]
+set apply_branch [nearest_branch $apply_root [pin_xy [$case_high findITerm D]] 0]
+if {$apply_branch eq ""} { error "eco: no branch of apply can take a load" }
+set active [take flop [lindex $apply_branch 2] "active REACQUIRE register"]
 set active_q [new_net active]
 wire $active Q $active_q
 set active_load [take mux2 [pin_xy [$active findITerm D]] "active load select"]
-wire $active_load S $apply
+wire $active_load S [tap $apply_root [pin_xy [$active_load findITerm S]] "apply"]
 wire $active_load A0 $active_q
 wire $active_load A1 $shadow_copy
 set active_d [new_net active_next]
@@ -460,8 +473,8 @@ wire $bit_two_buffer X $bit_two_copy
 # Revise bits 0, 1 and 8 at the packet entry
 # Bits 1 and 8 change on the response side of their entry gates, which the frame marker clears. Bit 0 changes at
 # the entry register's D pin, so its change is qualified by the marker, taken from bit 1's entry gate. An ID
-# response always holds bit 0 set and bit 1 clear, and a LINE_ENABLE response bit 8 clear, so the XOR and the
-# select below give exactly ID 0x4D4C5402 and the shadow REACQUIRE bit.
+# response always holds bit 0 set and bit 1 clear, and a LINE_ENABLE response bit 8 clear, so the gates below give
+# exactly ID 0x4D4C5402 and the shadow REACQUIRE bit.
 set entry_0 [lindex $entry_registers 0]
 set entry_1 [lindex $entry_registers 1]
 set entry_8 [lindex $entry_registers 2]
@@ -477,9 +490,9 @@ set bit_one_gate [take oai21 [pin_xy $load_1] "response bit 1 or ID"]
 set bit_one_inverter [take inv [pin_xy [$bit_one_gate findITerm A1]] "response bit 1 inverted"]
 set identity_gate [take nand2 [pin_xy [$bit_one_gate findITerm B1]] "not an ID response"]
 set bit_two_low [take inv [pin_xy [$identity_gate findITerm B]] "address bit 2 inverted"]
-set bit_zero_gate [take xor2 [pin_xy [$entry_0 findITerm D]] "entry bit 0 flipped for ID"]
-set identity_entry [take nor2 [pin_xy [$bit_zero_gate findITerm B]] "ID response, not a marker"]
-set marker [nearest_branch [tree_root [pin_net $gate_1 A]] [pin_xy [$identity_entry findITerm B]]]
+set bit_zero_gate [take mux2 [pin_xy [$entry_0 findITerm D]] "entry bit 0 cleared for ID"]
+set identity_entry [take nor2 [pin_xy [$bit_zero_gate findITerm S]] "ID response, not a marker"]
+set marker [tap [tree_root [pin_net $gate_1 A]] [pin_xy [$identity_entry findITerm B]] "frame marker"]
 
 set bit_two_n [new_net address_bit_2_n]
 wire $bit_two_low A $bit_two_copy
@@ -516,15 +529,15 @@ set revised_8 [new_net response_8]
 wire $bit_eight_select X $revised_8
 wire $gate_8 [[$load_8 getMTerm] getName] $revised_8
 
-# Bit 0: flipped for an ID response that is not a marker
+# Bit 0: cleared for an ID response that is not a marker, through a mux2 whose A1 stays tied low
+tied_low $bit_zero_gate A1
 set identity_now [new_net identity_entry]
 wire $identity_entry A $identity_n
 wire $identity_entry B $marker
 wire $identity_entry Y $identity_now
 set entry_0_d [pin_net $entry_0 D]
-check_reroutable $entry_0_d
-wire $bit_zero_gate A $entry_0_d
-wire $bit_zero_gate B $identity_now
+wire $bit_zero_gate A0 $entry_0_d
+wire $bit_zero_gate S $identity_now
 set revised_0 [new_net entry_0]
 wire $bit_zero_gate X $revised_0
 wire $entry_0 D $revised_0

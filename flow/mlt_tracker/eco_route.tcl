@@ -83,6 +83,8 @@ switch $step {
         set path [odb::dbWirePath]
         set path_shape [odb::dbWirePathShape]
         set iterator [odb::dbWirePathItr]
+        set wide_wire [expr {round(0.39 * $dbu)}]
+        set wide_bloat [expr {round(0.03 * $dbu)}]
         set held 0
         set boxes 0
         foreach net [$block getNets] {
@@ -100,8 +102,13 @@ switch $step {
                             if {$via eq "NULL"} { set via [$shape getVia] }
                             odb::dbSBox_create $special $via $x $y NONE
                         } else {
-                            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                                [$shape xMax] [$shape yMax] NONE
+                            # Widen a wide wire by the step of the spacing table
+                            # The router holds a special box to the narrow spacing, while the kit's table asks
+                            # 0.24 um beside a wire of 0.39 um or more, such as a clock net's double width.
+                            set bloat [expr {min([$shape getDX], [$shape getDY]) >= $wide_wire ? $wide_bloat : 0}]
+                            odb::dbSBox_create $special [$shape getTechLayer] [expr {[$shape xMin] - $bloat}] \
+                                [expr {[$shape yMin] - $bloat}] [expr {[$shape xMax] + $bloat}] \
+                                [expr {[$shape yMax] + $bloat}] NONE
                         }
                         incr boxes
                     }
@@ -145,8 +152,8 @@ switch $step {
         set violations [regexp -all -line {^violation type:} [read $channel]]
         close $channel
         puts "eco: the route left $violations violations"
-        set violations [check_antennas -report_file $eco_dir/route_antenna.txt]
-        puts "eco: $violations changed nets break the antenna rule"
+        set antenna_nets [check_antennas -report_file $eco_dir/route_antenna.txt]
+        puts "eco: $antenna_nets changed nets break the antenna rule"
         # List each violating pin, for a spare diode beside it
         set channel [open $eco_dir/route_antenna_nets.txt w]
         foreach name [dict keys $names] {

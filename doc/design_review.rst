@@ -281,3 +281,42 @@ requirements and the design as released at 1.3.
      - moderate
      - Two open ``sg13g2_antennanp`` in every module.
      - ``runs/spare-trial-01.rst``: one freed input reached over 379 um, routed with every other wire held; the antenna check passed with ``base_layers`` kept, the worst cumulative ratio 167.70
+
+The plan for release 1.5, revision 2 of the block in metal on release 1.4's
+base layers (the reacquire bit and the ID), was read in the same way against
+the requirements and the design as released at 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-31
+     - The shadow ``REACQUIRE`` register has no clock net it can join. ``LINE_ENABLE``'s shadow gate drives one leaf buffer with exactly its 8 registers, the kit's fanout limit, its output is a trunk on Metal4 and Metal5, and the sg13g2_slgcp_1 alone reaches about 0.29 ns with a flop 190 um away.
+     - serious
+     - Both new registers go on an ungated ``clk_core`` leaf with at most 7 sinks and no wire on Metal5 near their module, and load through the module's ``mux2`` (the shadow gate's enable, and ``apply``). The enable is decoded afresh by a spare NOR2 and buffered. Each register is stitched into the chain of its own leaf.
+     - ``runs/eco-reacquire-01.rst``: the clock tree script at both corners, the skew script, sign-off's fanout and transition items, ``equiv`` and the scan shift simulation on the revision 2 database
+   * - DR-32
+     - ``ID`` and the bit 8 readback sit on the configuration read mux into ``response_data``, the recurring worst setup path, whose cells are at their largest drive, and a spare cell adds 0.2 to 0.3 ns that no resizing can win back.
+     - serious
+     - The slack was read first (final-23: +0.42, +0.39 and +0.47 ns at ``response_data[0]``, ``[1]`` and ``[8]``, +2.13, +1.92 and +1.95 ns at the packet entry), and the change sits at the packet entry, where a decode of the registered address and error bits is exact. The patch has the same structure.
+     - ``runs/eco-reacquire-01.rst``: revision 2's timing, ``equiv`` and ``rtl``; the bench's two writes to 0x04 on consecutive beats, with and without backpressure
+   * - DR-33
+     - "Every bench run identical except ``ID``" fails on a correct revision 2, because the configuration case writes 0xFFFFFFFF and 0xA5A5A5A5 to 0x04, whose responses gain bit 8.
+     - moderate
+     - The port trace lists every differing beat with its cause. Only ``ID`` reads and ``LINE_ENABLE`` responses that gain bit 8 may differ, each equal to the patched model's beat.
+     - ``make reacquire-port-trace``: 12 runs, 22 beats differ (20 ``ID`` reads, 2 ``LINE_ENABLE`` bit 8), each the model's; a copy with one more response bit changed fails all 12
+   * - DR-34
+     - A base layer digest taken from a rebuild whose figures equal final-23's can approve another base, because the trunk stage's mirror step flips whichever cell stands nearest the router's last violation and every figure can stay the same.
+     - moderate
+     - The digest is written from final-23's own final database, and the ECO stage stops when the rebuilt base's digest differs.
+     - ``scripts/base_digest.tcl`` on final-23 and on the rebuild, compared by the ECO stage; a copy with one cell mirrored stops it
+   * - DR-35
+     - The router routes a changed net again whole, also one that only loses a pin (a scan link that a new register splits), and a branch merge is unproven, so a tapped or split net with wire on ``Via4`` or ``Metal5`` fails the frozen ``layers`` item.
+     - moderate
+     - Changed nets are routed on Metal2 to Metal4. The ECO script passes over every candidate net with wire on ``Via4`` or ``Metal5`` and stops if a net that it must change has such wire. No branch is merged.
+     - ``frozen`` with ``layers`` (``Via4``, ``Metal5``, ``TopVia1``, ``TopMetal1``) and LVS on the revision 2 database

@@ -527,7 +527,9 @@ Every register of the design is a scan flop with reset (sg13g2_sdfrbpq_1 or
 sg13g2_sdfrbpq_2) on one of eight chains: chains 0 to 6 on ``clk_core`` and
 chain 7 on ``clk_pose``, so that no chain crosses clocks. The flow swaps the
 flops before the power grid and stitches the chains after global placement
-(Implementation flow). The spare flops (Spare cells) are on no chain.
+(Implementation flow). The spare flops (Spare cells) are on no chain. In
+revision 2 the two spare flops that it uses are stitched into the chains of
+their clock leaves (Revision 2).
 
 ``scan_mode`` selects test. While it is 1, each ``reset_sync`` passes its
 port straight to its domain, so that no chain can reset a domain in the
@@ -771,6 +773,104 @@ to a new input net longer than about 200 um that no driver's diffusion
 protects. A spare flop that must be clocked takes a leaf net of the tree near
 the module, within that net's fanout limit of 8, and the fix must then pass
 the clock checks again.
+
+Revision 2
+----------
+
+Revision 2 of the block adds ``REACQUIRE`` (bit 8 of ``LINE_ENABLE``) and
+reads ``ID`` as 0x4D4C5402. It is a change to release 1.4's metal masks
+alone: the base layers, the pins and the outline are release 1.4's, and the
+masks from ``Via4`` up are unchanged, so only ``Metal1`` to ``Metal4`` and
+``Via1`` to ``Via3`` are new. Release 1.4's RTL, bench, cases and flow stay
+as they are on the main line, so that make rebuilds release 1.4's database.
+The change is a patch (``eco/reacquire/revision2.patch``) to the RTL, the
+reference model and the bench, which make applies to a copy, and a script
+(``flow/mlt_tracker/eco_reacquire.tcl``) that makes the change on release
+1.4's final database with spare cells.
+
+The patch keeps the structure of the metal change, so that equivalence
+compares register by register:
+
+* Two registers are added, the shadow and the active ``REACQUIRE`` bit. Both
+  run on the ungated ``clk_core`` and load through a select, because the
+  shadow clock gate of ``LINE_ENABLE`` drives one leaf buffer with its eight
+  registers, the kit's fanout limit, and its output is a trunk.
+* The shadow bit loads on the write enable of ``LINE_ENABLE`` with bit 8 of the
+  write data, and the active bit loads on ``apply`` from the shadow bit.
+* The gate interpolator's case bits are cleared while the active bit is set,
+  which is the case of a line with no valid prediction at either sample row,
+  so the line takes its acquisition window and its label's bit 18 is 0.
+* The configuration response is revised at the label output's packet entry,
+  one cycle after the response register. The response read mux has been the
+  worst or nearly worst setup path of many builds and its cells are at their
+  largest drive, while the packet entry has about 1.9 ns of slack. The shadow
+  bit loads on the same edge as the response register, so at the packet
+  entry it holds the value after the access, also for two writes on
+  consecutive beats.
+* Only addresses 0x00 and 0x04 answer without the error flag and with address
+  bits 5, 4, 1 and 0 clear, so those four bits and the error flag find both,
+  and bit 2 tells them apart. An ``ID`` response always holds 0x4D4C5401 and a
+  ``LINE_ENABLE`` response bit 8 clear, so bit 0 is flipped and bit 1 set for
+  an ``ID`` response, and bit 8 takes the shadow bit for a ``LINE_ENABLE``
+  response.
+
+The metal change takes 35 spare cells from 10 modules, by query from register
+and net names, and adds, removes, moves and resizes no cell:
+
+.. list-table:: Spare cells of revision 2
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - Roles
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - The shadow ``REACQUIRE`` register (module r4c3, beside ``LINE_ENABLE``'s
+       shadow gate) and the active one (module parser, beside ``apply``)
+   * - sg13g2_mux2_1
+     - 4
+     - The two load selects, bit 8 of a response, and bit 0 of the packet entry
+   * - sg13g2_nor2_1, sg13g2_nand2_1, sg13g2_nand3_1, sg13g2_o21ai_1, sg13g2_inv_1
+     - 5, 4, 1, 1, 6
+     - The shadow write enable, the address decode, the case bits, and bit 1
+   * - sg13g2_buf_4
+     - 8
+     - Repeaters on new nets over about 300 um, and taps of nets whose drivers
+       are too weak for a new branch
+   * - sg13g2_antennanp
+     - 4
+     - Diodes on the pins that the route left over the antenna ratio
+
+The other 861 spare cells (110 flops, 643 gates and 108 diodes) stay free, and
+the spare cell map of revision 2 marks each cell as used or free. Every unused
+input of a used cell stays on its tie cell.
+
+How the metal change is made:
+
+1. The ECO stage first writes the digest of its start database's base layers
+   (``scripts/base_digest.tcl``: every instance's master, place and
+   orientation, fill included) and stops unless it equals the digest of
+   release 1.4's own final database (``eco/reacquire/release-1.4.digest``).
+   A rebuild can equal final-23 in every figure with another cell mirrored by
+   the trunk stage's mirror step.
+2. ``flow/mlt_tracker/eco_reacquire.tcl`` takes each cell from the nearest
+   module that has one free. A new input joins the branch of its signal's
+   buffer tree nearest to it that has room below the fanout limit of 8, no
+   wire on ``Via4`` or ``Metal5``, and a driver strong enough for the new
+   wire (150 um for each drive step). Where no branch is in reach, a spare
+   buf_4 is put beside the nearest branch. The script stops if a net that it
+   must change has wire on ``Via4`` or ``Metal5``.
+3. Each new register joins the nearest ungated ``clk_core`` leaf that has at
+   most 6 sinks and no wire on Metal5, takes its reset and scan enable from
+   the trees of a register of that leaf, and is stitched into the chain just
+   ahead of that register.
+4. ``flow/mlt_tracker/eco_route.tcl`` routes only the nets whose pins
+   changed, on Metal2 to Metal4, with every other net held as special wiring.
+   The held wiring keeps the router's minimum-area patches and is widened by
+   the spacing table's step beside wide wires, because the router otherwise
+   measures spacing to it too short. A route that leaves violations makes the
+   change again with the spare cells at those places left free, and a pin
+   over the antenna ratio gets the nearest free spare diode.
 
 Power
 -----

@@ -128,8 +128,11 @@ switch $step {
         foreach name $def_names {
             if {[dict exists $names $name]} continue
             foreach line [dict get $def_entries $name] {
-                if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
-                        $line match layer x y x1 y1 x2 y2]} continue
+                if {![string match "* RECT *" $line]} continue
+                if {![regexp {(?:ROUTED|NEW)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                        $line match layer x y x1 y1 x2 y2]} {
+                    error "eco: unread patch of $name in the DEF: $line"
+                }
                 set net [$block findNet $name]
                 if {$net eq "NULL"} { error "eco: held net $name of the DEF is missing" }
                 set swires [$net getSWires]
@@ -157,7 +160,8 @@ switch $step {
         # List each violating pin, for a spare diode beside it
         set channel [open $eco_dir/route_antenna_nets.txt w]
         foreach name [dict keys $names] {
-            if {[check_antennas -net $name] == 0} continue
+            if {[catch {check_antennas -net $name} count]} { error "eco: the antenna check of $name failed: $count" }
+            if {$count == 0} continue
             check_antennas -verbose -net $name -report_file $eco_dir/route_antenna_net.txt
             set details [open $eco_dir/route_antenna_net.txt]
             set pin ""
@@ -221,6 +225,32 @@ switch $step {
         # Write the ECO's database from the spliced DEF
         read_views
         read_def $eco_dir/6_final.def
+
+        # Carry over what the DEF does not hold from the start database
+        # A database read from DEF marks no master as sequential, which the project's scripts read, and keeps no
+        # dont_touch, which the spare gates carry.
+        set start [odb::dbDatabase_create]
+        odb::read_db $start $eco_dir/start.odb
+        set block [ord::get_db_block]
+        set sequential 0
+        foreach library [$start getLibs] {
+            foreach master [$library getMasters] {
+                if {![$master isSequential]} continue
+                set copy [[ord::get_db] findMaster [$master getName]]
+                if {$copy eq "NULL"} { error "eco: master [$master getName] is missing after the DEF" }
+                $copy setSequential 1
+                incr sequential
+            }
+        }
+        set kept 0
+        foreach inst [[[$start getChip] getBlock] getInsts] {
+            if {![$inst isDoNotTouch]} continue
+            set copy [$block findInst [$inst getName]]
+            if {$copy eq "NULL"} { error "eco: instance [$inst getName] is missing after the DEF" }
+            $copy setDoNotTouch 1
+            incr kept
+        }
+        puts "eco: $sequential sequential masters and $kept dont_touch cells carried over from the start database"
         write_db $eco_dir/6_final.odb
         puts "eco: wrote $eco_dir/6_final.odb"
     }

@@ -106,13 +106,16 @@ reacquire-scripts: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/design.json
 	$(call own_checks,$(ECO_BUILD)/6_final.odb,$(FLOW_BUILD)/logs/reacquire,$(ECO_BUILD)/src/rtl,$(ECO_BUILD)/power_sources.toml)
 
 # Rebuild the block to GDS and sign it off, release 1.4 and revision 2
-# The sign-off command runs even when a script fails, so that every miss is seen in one pass. RECORD=1 writes the
-# run's figures to runs/signoff.csv.
+# The sign-off command runs even when a script fails, so that every miss is seen in one pass, and release 1.4's
+# runs beside the scripts. The two sign-offs run one after the other, because each rewrites runs/signoff.csv when
+# RECORD=1 asks it to record the run's figures.
 signoff: $(FLOW_BUILD)/6_final.gds views $(ECO_BUILD)/6_final.gds reacquire-views $(ECO_BUILD)/1_synth.v
-	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(if $(RECORD),--record) > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory reacquire-scripts || status=1; \
 	$(MAKE) --no-print-directory reacquire-registers || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	wait $$release || status=1; cat $(BUILD)/signoff_release.log; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	exit $$status
 

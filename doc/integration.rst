@@ -52,6 +52,30 @@ from 1.3, and the table below gives 1.4's figures beside 1.3's.
 The spare cells draw no switching power, because every input is tied. The
 hand-off views of 1.4 are written from final-23's final database.
 
+Revision 2 of release 1.4 (release 1.5) adds ``REACQUIRE`` (bit 8 of
+``LINE_ENABLE``) and reads ``ID`` as 0x4D4C5402 (interface description,
+Configuration packets). It is made with 35 of release 1.4's spare cells and
+changes only the masks of ``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3``:
+the base layers, ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``, the
+pins and the outline are release 1.4's, which sign-off's frozen check shows
+on the revision's database against the rebuilt release 1.4 database
+(specification, Revision 2). For the chip this means:
+
+* New masks from ``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3``, from the
+  revision's GDS. The other masks are release 1.4's.
+* The LEF abstract is unchanged: ``make reacquire-views`` compares revision
+  2's LEF with release 1.4's byte for byte.
+* The Liberty models, the netlists and the SPEF change, because 35 spare cells
+  now carry logic and 80 nets were routed again. Take revision 2's views from
+  ``build/reacquire/views``, which ``make reacquire-views`` writes from the
+  revision's final database as ``make views`` does for the release.
+* The spare cell map of revision 2 (``mlt_tracker_spares.tsv`` there) has a
+  column ``state`` that marks each spare cell as used or free, and the module
+  file counts the used cells of each module.
+* The scan chains: the two new registers are on chain 4, which grows from
+  1,141 to 1,143 flops. The test program must take the longer chain.
+* Pins, straps, feed points and clock insertion targets do not change.
+
 Release 1.3, built in the run final-21, a clean build from an empty build
 folder, was released before 1.4, and sign-off passes on that build. It keeps
 release 1.2's RTL and netlist, but the block is smaller: the flow adds fewer

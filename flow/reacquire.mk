@@ -44,11 +44,12 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/eco.stamp
 	@grep -h "^eco: \(the\|[0-9]\|wrote\)" $(FLOW_BUILD)/logs/reacquire_eco.log
 reacquire: $(ECO_BUILD)/6_final.gds
 
-# Hand-off views of revision 2, whose LEF must equal release 1.4's
+# Hand-off views of revision 2, whose LEF must hold release 1.4's pins and obstructions
+# The revision's database is read from DEF, which lists the pins in another order, so the views are compared pin
+# by pin rather than byte by byte.
 $(eval $(call view_rules,$(ECO_BUILD),$(ECO_VIEW_BUILD),$(ECO_BUILD)/eco.stamp,reacquire_))
 reacquire-views: $(ECO_VIEW_BUILD)/views.done $(ECO_VIEW_BUILD)/mlt_tracker_spares.tsv $(VIEW_BUILD)/views.done
-	cmp $(VIEW_BUILD)/mlt_tracker.lef $(ECO_VIEW_BUILD)/mlt_tracker.lef
-	@echo "reacquire-views: revision 2's LEF equals release 1.4's"
+	$(PYTHON) scripts/lef_compare.py $(VIEW_BUILD)/mlt_tracker.lef $(ECO_VIEW_BUILD)/mlt_tracker.lef
 
 # Compare revision 2's ports with release 1.4's in release 1.4's bench runs, cycle by cycle
 # Only ID reads and LINE_ENABLE responses that gain bit 8 may differ, each as the patched model gives it. This needs

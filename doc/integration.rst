@@ -7,7 +7,9 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.4, built in the run final-23, is the released block, and sign-off
+Release 1.5, revision 2 of release 1.4's base layers built in final-24, is
+the released block, and sign-off passes on it (the revision is described
+below). Release 1.4, built in the run final-23, is its base, and sign-off
 passes on that build. It keeps release 1.3's RTL, outline, pins, grid and
 clock targets, and adds 56 spare modules to the base layers for a later fix
 in metal (section Hand-off views, and the specification, Spare cells). Its
@@ -54,7 +56,7 @@ hand-off views of 1.4 are written from final-23's final database.
 
 Revision 2 of release 1.4 (release 1.5) adds ``REACQUIRE`` (bit 8 of
 ``LINE_ENABLE``) and reads ``ID`` as 0x4D4C5402 (interface description,
-Configuration packets). It is made with 35 of release 1.4's spare cells and
+Configuration packets). It is made with 36 of release 1.4's spare cells and
 changes only the masks of ``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3``:
 the base layers, ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``, the
 pins and the outline are release 1.4's, which sign-off's frozen check shows
@@ -65,7 +67,7 @@ on the revision's database against the rebuilt release 1.4 database
   revision's GDS. The other masks are release 1.4's.
 * The LEF abstract is unchanged: ``make reacquire-views`` compares revision
   2's LEF with release 1.4's byte for byte.
-* The Liberty models, the netlists and the SPEF change, because 35 spare cells
+* The Liberty models, the netlists and the SPEF change, because 36 spare cells
   now carry logic and 80 nets were routed again. Take revision 2's views from
   ``build/reacquire/views``, which ``make reacquire-views`` writes from the
   revision's final database as ``make views`` does for the release.

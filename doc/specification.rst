@@ -814,7 +814,7 @@ compares register by register:
   an ``ID`` response, and bit 8 takes the shadow bit for a ``LINE_ENABLE``
   response.
 
-The metal change takes 35 spare cells from 10 modules, by query from register
+The metal change takes 36 spare cells from 10 modules, by query from register
 and net names, and adds, removes, moves and resizes no cell:
 
 .. list-table:: Spare cells of revision 2
@@ -838,10 +838,10 @@ and net names, and adds, removes, moves and resizes no cell:
      - Repeaters on new nets over about 300 um, and taps of nets whose drivers
        are too weak for a new branch
    * - sg13g2_antennanp
-     - 4
+     - 5
      - Diodes on the pins that the route left over the antenna ratio
 
-The other 861 spare cells (110 flops, 643 gates and 108 diodes) stay free, and
+The other 860 spare cells (110 flops, 643 gates and 107 diodes) stay free, and
 the spare cell map of revision 2 marks each cell as used or free. Every unused
 input of a used cell stays on its tie cell.
 
@@ -1024,7 +1024,8 @@ their own, and its build, final-23, holds 57,598 routed cells
 11,845 repair buffers, 212 memory channel buffers, 2,386 clock tree buffers,
 523 hold cells, 109 antenna diodes, 896 spare cells (14,123 um2: 112 flops,
 672 gates and 112 diodes) and 336 spare tie cells (2,439 um2)
-(``runs/final-23.rst``). The estimate of about
+(``runs/final-23.rst``). Revision 2 adds no cell: 36 of the spare
+cells carry its logic (Revision 2). The estimate of about
 31,000 standard cells as placed is not met. Release 1.1's synthesized
 netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
 above it. The routed design of final-11 holds 68,149 (67,411 in final-14,

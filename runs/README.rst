@@ -529,3 +529,23 @@ corner; clocks are ideal before the clock tree.
      - 57,598 placed, 1,009,460 um2 (52.5%) with 1,232 spare cells and ties
      - 2,839,237
      - ``final-23.rst``
+   * - Revision 2 trials 1 to 7 on copies of final-23's final database
+     - ECO: the last passed logic, timing, layout and routing
+     - -0.025 in trial 2, met from trial 4
+     - 0.000
+     - met
+     - 0
+     - 9 Metal2 violations in trial 2, 3 in trial 4, 1 in trial 5, 0 in trial 7
+     - 36 spare cells used
+     - 2,839,237
+     - ``eco-reacquire-01.rst``
+   * - Release 1.4 rebuilt from an empty folder at e16f071, revision 2 made at a2c4da3 and f643e2a (final-24, release 1.5)
+     - release build: SIGNOFF PASS on both configurations, every project script passes on both
+     - +0.0946 (revision 2), +0.0947 (1.4)
+     - 0.000
+     - +0.0279, +0.0280
+     - 0
+     - clean (862 rules), both
+     - 57,598 placed, none added; 36 spare cells used
+     - 2,839,237
+     - ``eco-reacquire-01.rst``, ``final-24.png``

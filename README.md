@@ -8,6 +8,8 @@ Release 1.3 keeps release 1.2's RTL and netlist and stops adding cells that the 
 
 Release 1.4 keeps release 1.3's RTL, outline and pins, and puts spare cells into the base layers, so that a later functional fix can be made in the metal masks alone. 56 spare modules, each of two scan flops, twelve gates and two open antenna diodes, stand on a staggered lattice with extras on the memory channels and the control units, every register within 194.2 um of one (specification, Spare cells). `flow/mlt_tracker/spare_trial.sh` used one spare NAND2 and one spare flop in metal on a trial build, over a new net of 379 um, with every other wire held, and sign-off passed frozen base layers, routing and antennas (`runs/spare-trial-01.rst`). The shift mode now leaves `scan_en` free and times it from both test clocks under a tester rule (`runs/scan-enable-01.rst`), and the clock stage's repair reads its timing after legalising, as its stage report does (`runs/cts-reads-01.rst`). Its build, `runs/final-23.rst`, fills 52.5% of the core with the spare cells and takes 10.41 mW at the sensor rate and 19.55 mW over the sustained workload. It gives SIGNOFF PASS, and every project script passes on it. Its trunk stage ran three times on the same build folder, once for each fix of a stalled signal route, and no earlier stage's input changed (`runs/final-23.rst`).
 
+Release 1.5 is revision 2 of release 1.4's base layers, a change in the metal masks alone. It adds `REACQUIRE` (bit 8 of `LINE_ENABLE`), which forces every enabled line onto its acquisition window for a frame so that the firmware can recover lines after a short frame or a loss of tracking, and reads `ID` as 0x4D4C5402 (interface description, Configuration packets). Release 1.4's RTL and flow stay on the main line; the change is a patch in `eco/reacquire/` that make applies to a copy, and `flow/mlt_tracker/eco_reacquire.tcl` makes it on the rebuilt release 1.4 database with 36 spare cells, routing only the 80 changed nets on Metal2 to Metal4. Sign-off's frozen check shows no cell added, removed, moved or resized, and no change to the base layers, pins, outline, `Via4`, `Metal5`, `TopVia1` or `TopMetal1`, so revision 2 needs new masks only from `Metal1` to `Metal4` and `Via1` to `Via3` (specification, Revision 2; `runs/eco-reacquire-01.rst`). Before the change, the rebuilt base was proven equal to release 1.4's own by a digest of final-23's final database. Its build, final-24, gives SIGNOFF PASS on revision 2 and on release 1.4, and every project script passes on both.
+
 Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
 ![Routed design](runs/routed.png)
@@ -16,39 +18,39 @@ The picture shows the routed block of `runs/final-23.rst`, made by `scripts/layo
 
 ## Targets and results
 
-The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. The 1.3 column comes from release 1.3's build, `runs/final-21.rst`: the clean build of commit ad237b3. The 1.4 column comes from release 1.4's build, `runs/final-23.rst`: the build of commit bdbd732 from an empty build folder, with the trunk stage and the stages after it run again at commit 6ba290e. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs.
+The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. The 1.3 column comes from release 1.3's build, `runs/final-21.rst`: the clean build of commit ad237b3. The 1.4 column comes from release 1.4's build, `runs/final-23.rst`: the build of commit bdbd732 from an empty build folder, with the trunk stage and the stages after it run again at commit 6ba290e. The 1.5 column comes from final-24 (`runs/eco-reacquire-01.rst`): release 1.4 rebuilt from an empty build folder at e16f071, and revision 2 made on it and signed off at f643e2a. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs, one set for each configuration.
 
-| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) | 1.3 (final-21) | 1.4 (final-23) |
-|---|---|---|---|---|---|---|
-| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW | 6.66 mW | 6.64 mW |
-| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW | 19.58 mW | 19.55 mW |
-| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW | 10.44 mW, tree 4.80 mW | 10.41 mW, tree 4.77 mW |
-| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed | **Not met**: 39,955 counted by sign-off, 56,356 placed | **Not met**: 39,955 counted by sign-off, 57,598 placed, 1,232 of them spare cells and their ties |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` | +0.1166 ns, matcher (`line_select[14]` to `tied_lines[2]`) | +0.0947 ns, matcher (`update_reaches[6]` to `active_second[0]`); shift times `scan_en` and capture, +6.397 ns |
-| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0222 ns, `acquire_centre[88]` to a configuration shadow flop's scan input; removal +0.0454 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0280 ns, `win_centre[114]` to `held_centre[114]` in both modes; removal +0.0451 ns in shift, `rst_pose_n` to its first synchronizer stage |
-| Hold buffers in the final database | (reported) | 535 | 444 | 945 | 552 | 523, one on `scan_en` |
-| Port budgets, constraints, exceptions | per the limits | pass | pass | pass | pass | pass, `scan_en` on both clocks in shift |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles | 38 cycles | 38 cycles |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles | 36 cycles | 36 cycles |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) | the same, on the same RTL | the same, on the same RTL |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns | clk_core 0.497 ns, 1.823 to 2.321 ns; clk_pose 0.164 ns, 1.077 to 1.240 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns |
-| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps | pass, worst 73.9 ps | pass, worst 74.3 ps |
-| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets | pass: 743 nets | pass: 740 nets |
-| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline | 51.9% routed; core 2063.52 x 1375.92 um, die 2083.68 x 1389.12 um (1.5000:1) | 52.5% routed with the spare cells; 1.3's core and die |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns | pass, worst data slew 0.4196 ns | pass, worst data slew 0.4231 ns; `scan_en` network 0.318 ns |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW | VDD 0.066%, VSS 0.057% at 19.58 mW | VDD 0.061%, VSS 0.053% at 19.55 mW |
-| DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) |
-| LVS | clean | clean (memories as the kit's black boxes) | clean | clean | clean | clean |
-| Antennas | clean | clean | clean | clean | clean | clean |
-| Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift | pass, through the gates in shift | pass, through the gates in shift; 112 spare flops on none |
-| No unknown control output after reset (Icarus) | pass | pass | pass | pass | pass | pass |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass | pass | pass, with the spare cells in the netlist |
-| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns | pass: 111 gates, worst setup 1.438 ns, hold 0.230 ns | pass: 111 gates, worst setup 0.786 ns, hold 0.239 ns |
-| Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates | the same, on the same RTL | the same, on the same RTL |
-| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under | the same, on the same RTL | the same, on the same RTL |
-| Spare modules in the base layers | 1.4: every register within 200 um of a module; 9,900 to 14,900 um2 without ties | (none) | (none) | (none) | (none) | 56 modules, the farthest register at 194.2 um; 14,123 um2 and 2,439 um2 of ties; spare cell map among the views |
-| A spare module used in metal alone | 1.4: a trial on a routed trial database | (none) | (none) | (none) | (none) | pass: one NAND2 and one flop over a new net of 379 um, frozen base layers, routing and antennas (`runs/spare-trial-01.rst`) |
+| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) | 1.3 (final-21) | 1.4 (final-23) | 1.5, revision 2 (final-24) |
+|---|---|---|---|---|---|---|---|
+| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW | 6.66 mW | 6.64 mW | 6.64 mW |
+| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW | 19.58 mW | 19.55 mW | 19.57 mW, within 0.1% of 1.4's |
+| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW | 10.44 mW, tree 4.80 mW | 10.41 mW, tree 4.77 mW | 10.43 mW, within 0.2% of 1.4's |
+| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed | **Not met**: 39,955 counted by sign-off, 56,356 placed | **Not met**: 39,955 counted by sign-off, 57,598 placed, 1,232 of them spare cells and their ties | **Not met**: 39,871 counted by sign-off, 57,598 placed, none added; 36 spare cells carry the change |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` | +0.1166 ns, matcher (`line_select[14]` to `tied_lines[2]`) | +0.0947 ns, matcher (`update_reaches[6]` to `active_second[0]`); shift times `scan_en` and capture, +6.397 ns | +0.0946 ns, the same matcher path; shift +6.397 ns; new paths: +0.853 ns at the active `REACQUIRE` register, +1.196 ns at the packet entry |
+| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0222 ns, `acquire_centre[88]` to a configuration shadow flop's scan input; removal +0.0454 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0280 ns, `win_centre[114]` to `held_centre[114]` in both modes; removal +0.0451 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0279 ns, the same path; removal +0.0451 ns; new paths at the fast corner: +0.180 ns at a new register's scan input, +0.181 ns at the gate interpolator's case bit |
+| Hold buffers in the final database | (reported) | 535 | 444 | 945 | 552 | 523, one on `scan_en` | 523, none added |
+| Port budgets, constraints, exceptions | per the limits | pass | pass | pass | pass | pass, `scan_en` on both clocks in shift | pass |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles | 38 cycles | 38 cycles | 38 cycles |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles | 36 cycles | 36 cycles | 36 cycles |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches, on the patched RTL |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) | the same, on the same RTL | the same, on the same RTL | 26 of 30 and 20 of 20 in control, the same four survivors |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns | clk_core 0.497 ns, 1.823 to 2.321 ns; clk_pose 0.164 ns, 1.077 to 1.240 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns |
+| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps | pass, worst 73.9 ps | pass, worst 74.3 ps | pass, worst 74.3 ps |
+| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets | pass: 743 nets | pass: 740 nets | pass: 740 nets |
+| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline | 51.9% routed; core 2063.52 x 1375.92 um, die 2083.68 x 1389.12 um (1.5000:1) | 52.5% routed with the spare cells; 1.3's core and die | 52.5% routed, 1.4's core and die |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns | pass, worst data slew 0.4196 ns | pass, worst data slew 0.4231 ns; `scan_en` network 0.318 ns | pass, worst data slew 0.4231 ns |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW | VDD 0.066%, VSS 0.057% at 19.58 mW | VDD 0.061%, VSS 0.053% at 19.55 mW | VDD 0.061%, VSS 0.053% at 19.57 mW |
+| DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) |
+| LVS | clean | clean (memories as the kit's black boxes) | clean | clean | clean | clean | clean |
+| Antennas | clean | clean | clean | clean | clean | clean | clean |
+| Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift | pass, through the gates in shift | pass, through the gates in shift; 112 spare flops on none | pass, 8,219 flops; chain 4 grows to 1,143 |
+| No unknown control output after reset (Icarus) | pass | pass | pass | pass | pass | pass | pass, on the patched RTL |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass | pass | pass, with the spare cells in the netlist | pass, against the patched RTL's netlist and the patched RTL |
+| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns | pass: 111 gates, worst setup 1.438 ns, hold 0.230 ns | pass: 111 gates, worst setup 0.786 ns, hold 0.239 ns | pass: 111 gates, worst setup 0.770 ns, hold 0.240 ns |
+| Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates | the same, on the same RTL | the same, on the same RTL | not run on the patched RTL |
+| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under | the same, on the same RTL | the same, on the same RTL | the same, on release 1.4's RTL |
+| Spare modules in the base layers | 1.4: every register within 200 um of a module; 9,900 to 14,900 um2 without ties | (none) | (none) | (none) | (none) | 56 modules, the farthest register at 194.2 um; 14,123 um2 and 2,439 um2 of ties; spare cell map among the views | 56 modules, 36 cells used, 860 free |
+| A spare module used in metal alone | 1.4: a trial on a routed trial database | (none) | (none) | (none) | (none) | pass: one NAND2 and one flop over a new net of 379 um, frozen base layers, routing and antennas (`runs/spare-trial-01.rst`) | pass: revision 2 itself, 36 cells, 80 nets, frozen base layers and `Via4` up (`runs/eco-reacquire-01.rst`) |
 
 The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`, for 1.1 on final-14, and for 1.2 on final-18.
 
@@ -63,6 +65,8 @@ Release 1.2: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-18.rst
 Release 1.3: `signoff` gives SIGNOFF PASS on its clean build, `runs/final-21.rst`, once the pending row of final-20's setup miss, which nothing failed under, was removed, and on its release run under the release bars. On the same routed database the trunk check reports all 743 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state, feed point and floorplan scripts pass. The targets of the release hold: 51.9% routed utilization on a 1.5:1 outline, a die of 2,894,482 um2 against at most 2,975,000, 992,945 um2 of routed cells against at most 1,002,000, 552 hold cells against 945, and 10.44 and 19.58 mW against 1.2's 10.76 and 19.81 mW. The two clean builds before it missed setup after the routed ECO on the configuration read mux (`runs/final-19.rst`, `runs/final-20.rst`), and the cause and fix are in `runs/cts-early-01.rst`.
 
 Release 1.4: `signoff` gives SIGNOFF PASS on its build, `runs/final-23.rst`. On the same routed database the trunk check reports all 740 clock nets above the leaf level on Metal4 and Metal5 at double width or more, and the skew, clock tree, clock gate, scan shift (every chain, through the gates in shift), four-state, feed point and floorplan scripts pass, the floorplan check with every register within 194.2 um of a spare module and 52.5% routed utilization. The spare cell trial passed on the trial build final-22 (`runs/spare-trial-01.rst`). The shift mode times `scan_en` from both test clocks: on release 1.3's database its hold from `clk_pose` missed by 0.178 ns (`runs/scan-enable-01.rst`), and in final-23, whose flow repairs it, every check of the shift mode passes. The clock stage's repair and its stage report now read the same worst path within 0.001 ns (`runs/cts-reads-01.rst`, `runs/final-22.rst`). The build was not one clean pass: its trunk stage stopped twice on one Metal2 spacing beside a held trunk and was run again after each fix, and a build of the final flow inputs from an empty folder in one pass was not run.
+
+Release 1.5, revision 2 of 1.4's base layers: `signoff` gives SIGNOFF PASS on revision 2's configuration (`signoff/mlt_tracker.reacquire.toml`) and on release 1.4's, in one `make signoff THREADS=12 RECORD=1` on the build final-24, and every project script passes on both databases. The frozen check finds 0 cells added, removed, moved or resized, 80 nets routed again, and no change to the base layers, pins, outline, `Via4`, `Metal5`, `TopVia1` and `TopMetal1`. `equiv` passes against the patched RTL's netlist and `rtl` against the patched RTL. The new bench test failed on release 1.4's RTL before the RTL patch, and `make reacquire-port-trace` found that only `ID` reads and `LINE_ENABLE` responses that gain bit 8 differ from release 1.4 in its 12 bench runs, each as the patched model gives it. Power stays within 1% of 1.4's (19.57 against 19.55 mW sustained, 10.43 against 10.41 mW at the sensor rate), and the rebuilt release 1.4 equals final-23 in its base layer digest and every figure. The gate enable activity check was not run on the patched RTL.
 
 Open:
 
@@ -85,6 +89,7 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench, and the
 | 1.2 | a6d34e2 | `runs/final-18.rst`, a clean build of the same flow inputs (commit 9cf4cff) | The registers gated by the activity of the row |
 | 1.3 | a6b606f | `runs/final-21.rst`, a clean build of the same flow inputs (commit ad237b3) | The cells that the flow added without need removed, and the outline fixed at 52% for the RTL frozen at d21d017 |
 | 1.4 | 3f77b8a | `runs/final-23.rst`, a build of commit bdbd732 from an empty build folder whose trunk stage and later stages ran again at the same flow inputs as 3f77b8a (commit 6ba290e) | Spare cells in the base layers, the scan enable network timed in the shift mode, and the clock stage's repair reading what its report reads |
+| 1.5 | (this commit) | `runs/eco-reacquire-01.rst` (final-24): release 1.4 rebuilt from an empty build folder at e16f071, whose flow inputs are 3f77b8a's, and revision 2 made and signed off on it at f643e2a | Revision 2 of release 1.4's base layers, in metal alone: the reacquire bit of `LINE_ENABLE` and `ID` 0x4D4C5402 |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
@@ -97,6 +102,8 @@ Release 1.2's clean build, final-18, gave SIGNOFF PASS, and its only failing scr
 Release 1.3's clean build, final-21, gave SIGNOFF FAIL on one item alone: sign-off rejected the pending row of final-20's setup miss, because nothing failed under it. Every project script passed, the floorplan check among them. Commit a6b606f removed the row, recorded the build's figures and documents, and changed nothing that a flow stage reads. At a6b606f, on the same build, `make signoff THREADS=12` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck of 862 rules among them), and every script passed, so `make` ended without error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 12`, gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as it did for the earlier releases. The hand-off views of 1.3 are those that `make views` wrote from that build.
 
 Release 1.4's build, final-23, gave SIGNOFF PASS with `RECORD=1`, and every script passed. Its trunk stage had stopped twice on one routing violation and was run again after each fix, with no earlier stage's input changed, so it is not a single clean pass (`runs/final-23.rst`). Commit 3f77b8a recorded its figures and documents and changed nothing that a flow stage reads. At 3f77b8a, on the same build, `make signoff THREADS=12` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck of 862 rules among them), and every script passed, so `make` ended without error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 12` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as for the earlier releases. The hand-off views of 1.4, the spare cell map among them, are those that `make views` wrote from that build.
+
+Release 1.5's build, final-24, ran in three make runs on one build folder. At e16f071 `make signoff THREADS=12` rebuilt release 1.4 from an empty build folder and an empty home in one pass and gave SIGNOFF PASS with `record` passing against release 1.4's figures. At a2c4da3 `make signoff THREADS=12 RECORD=1` rebuilt no release 1.4 stage, made the change and its views, and stopped at a byte comparison of the two LEF views, which hold the same pins in another order. At f643e2a, which compares them pin by pin and changes no stage input, the same command gave SIGNOFF PASS on both configurations (30 checks for revision 2 and 29 for release 1.4, each with the full DRC deck of 862 rules) and every script passed on both. The release commit records the figures and documents and changes no flow input. The hand-off views of revision 2 are those that `make reacquire-views` wrote into `build/reacquire/views` from that build.
 
 ## RTL freeze
 

@@ -17,12 +17,11 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
-include flow/reacquire.mk
 
 .PHONY: check bench mutants mutant-proofs units xcheck gate-activity port-trace scan-shift cases cases-check flow-ci signoff signoff-scripts power-sources clean
 
 # Run the landing checks
-check: cases-check bench units xcheck gate-activity flow-ci scan-shift reacquire-check
+check: cases-check bench units xcheck gate-activity flow-ci scan-shift
 	@echo "check: all landing checks passed"
 
 # Run the bench, coverage and mutants on the RTL
@@ -101,22 +100,14 @@ FINAL_DB := $(FLOW_BUILD)/6_final.odb
 signoff-scripts: $(FLOW_BUILD)/6_final.gds cts
 	$(call own_checks,$(FINAL_DB),$(FLOW_BUILD)/logs/final,rtl,$(FLOW_BUILD)/power_sources.toml)
 
-# The same checks on revision 2, with its RTL for the four-state check
-reacquire-scripts: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/design.json
-	$(call own_checks,$(ECO_BUILD)/6_final.odb,$(FLOW_BUILD)/logs/reacquire,$(ECO_BUILD)/src/rtl,$(ECO_BUILD)/power_sources.toml)
-
-# Rebuild the block to GDS and sign it off, release 1.4 and revision 2
-# The sign-off command runs even when a script fails, so that every miss is seen in one pass, and release 1.4's
-# runs beside the scripts. The two sign-offs run one after the other, because each rewrites runs/signoff.csv when
-# RECORD=1 asks it to record the run's figures.
-signoff: $(FLOW_BUILD)/6_final.gds views $(ECO_BUILD)/6_final.gds reacquire-views $(ECO_BUILD)/1_synth.v
+# Rebuild the block to GDS and sign it off
+# The sign-off command runs beside the scripts, and runs even when a script fails, so that every miss is seen in
+# one pass.
+signoff: $(FLOW_BUILD)/6_final.gds views
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(if $(RECORD),--record) > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory reacquire-scripts || status=1; \
-	$(MAKE) --no-print-directory reacquire-registers || status=1; \
 	wait $$release || status=1; cat $(BUILD)/signoff_release.log; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
 clean:

@@ -753,6 +753,10 @@ def case_config():
     for row in range(41, 60):
         case.row(scene.row_peaks(row, pose, fill_to=PEAKS))
         case.read(0x04)
+
+    # Repeat the reacquire case here, because the sign-off bench takes at most twelve runs
+    case.reset()
+    reacquire_section(case)
     case.idle(100)
     case.end()
     return case
@@ -1058,8 +1062,136 @@ def case_latency_tail():
     return case
 
 
+# Reacquisition
+DECOY_PX = 56.0
+
+
+def decoy_row(scene, row, pose, lines):
+    """Each line's peak and a weaker one DECOY_PX to its right."""
+    peaks = scene.row_peaks(row, pose, spurious=0, lines=lines)
+    for line in lines:
+        column = scene.column(line, row, pose)
+        if column is not None:
+            peaks.append(peak(round((column + DECOY_PX) * 32), scene.rng.randint(100, 290)))
+    return peaks
+
+
+def reacquire_section(case):
+    rng = case.rng
+    case.settings(ready=0, gaps=0)
+    scene = standard_scene(rng, depth_mm=400.0)
+    trajectory = Trajectory(yaw_deg=1.0, position=(4.0, -2.0, 0.0), yaw_rate_deg=0.05, velocity=(0.3, 0.2, 0.1))
+    lines = (0, 1, 3, 4, 6)
+    enable = 0x5B
+    reacquire = 0x100
+    rows = 40
+
+    # Acquisition windows on the lines, then windows that favour the decoys
+    middle = trajectory.pose(2)
+    on_lines = {}
+    on_decoys = {}
+    for line in lines:
+        column = scene.column(line, rows // 2, middle)
+        on_lines[0x13 + 4 * line] = acquire_register(round(column * 32), 40 * 32)
+        if line < 4:
+            on_decoys[0x13 + 4 * line] = acquire_register(round((column + DECOY_PX) * 32), 24 * 32)
+        else:
+            on_decoys[0x13 + 4 * line] = acquire_register(round((column + 40.0) * 32), 80 * 32)
+    registers = scene.registers(enable=enable)
+    registers.update(on_lines)
+
+    def frame(number, changes=None, at_row=12):
+        pose = trajectory.pose(number)
+        case.pose(pose_words(*pose))
+        case.marker()
+        for row in range(rows):
+            case.row(decoy_row(scene, row, pose, lines))
+            if row == at_row and changes is not None:
+                changes()
+
+    # ID and the used bits of LINE_ENABLE
+    case.read(0x00)
+    case.read(0x04)
+    case.write(0x04, 0xFFFFFFFF)
+    case.read(0x04)
+    case.write(0x04, reacquire)
+    case.read(0x04)
+
+    # Acquire, then track the lines
+    case.configure(registers)
+    frame(0)
+
+    def start_reacquire():
+        case.write(0x04, reacquire | enable)
+        case.read(0x04)
+        case.configure(on_decoys)
+
+    frame(1, start_reacquire)
+
+    # Reacquire on the decoys, then track them
+    def stop_reacquire():
+        case.write(0x04, enable)
+        case.read(0x04)
+
+    frame(2, stop_reacquire)
+    frame(3, lambda: case.write(0x04, reacquire | enable), at_row=20)
+
+    # Core reset in a reacquire frame clears the bit
+    pose = trajectory.pose(4)
+
+    def burst():
+        case.marker()
+        for row in range(rows):
+            case.row(decoy_row(scene, row, pose, lines))
+
+    case.reset(delay=rng.randint(500, 900), overlap=burst)
+    case.read(0x04)
+    case.read(0x00)
+    case.configure(registers)
+    frame(5)
+    frame(6)
+
+    # Writes on consecutive beats with label_ready high, then with backpressure
+    def pairs():
+        case.write(0x04, reacquire | enable)
+        case.write(0x04, enable)
+        case.read(0x04)
+        case.write(0x04, enable)
+        case.write(0x04, reacquire | enable)
+        case.read(0x04)
+
+    frame(7, pairs)
+    case.settings(ready=3, gaps=0)
+    pose = trajectory.pose(8)
+    case.pose(pose_words(*pose))
+    case.marker()
+    for row in range(rows):
+        peaks = decoy_row(scene, row, pose, lines)
+        if row == 9:
+            case.beat(0, 0, (peaks[1] << 32) | peaks[0])
+            pairs()
+            case.row(peaks[2:])
+        else:
+            case.row(peaks)
+        if row == 10:
+            pairs()
+        if row == 30:
+            pairs()
+            case.write(0x04, enable)
+    case.settings(ready=1, gaps=0)
+    frame(9)
+
+
+def case_reacquire():
+    case = Case("reacquire", 1313)
+    reacquire_section(case)
+    case.idle(100)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_review, case_rows, case_frame, case_config, case_random, case_backpressure,
-         case_core_reset, case_pose_reset, case_both_resets, case_pose_timing, case_latency_tail]
+         case_core_reset, case_pose_reset, case_both_resets, case_pose_timing, case_latency_tail, case_reacquire]
 
 
 def main():
@@ -1088,6 +1220,11 @@ def main():
                 if share < 0.9:
                     print(f"gen_cases: {case.name}: tracking lost in frame {number}")
                     failed = True
+
+        # Show which frames ran on predictions
+        if case.name == "reacquire":
+            for number, (labels, predicted) in enumerate(tracking_by_frame(expected)):
+                print(f"gen_cases: {case.name}: frame {number}: {labels} labels, {predicted} predicted")
     return 1 if failed else 0
 
 

@@ -17,6 +17,8 @@ module config_regs (
   output logic [15:0]      kx,
   output logic [15:0]      ky,
   output logic [7:0]       line_enable,
+  output logic             reacquire_shadow,
+  output logic             reacquire,
   output logic [7:0][15:0] plane_nx,
   output logic [7:0][15:0] plane_ny,
   output logic [7:0][15:0] plane_nz,
@@ -122,6 +124,25 @@ module config_regs (
       active <= '0;
     end else begin
       active <= shadow;
+    end
+  end
+
+  // Hold the reacquire bit of LINE_ENABLE
+  // Revision 2 adds bit 8 on an ungated clock with its own load enables, because the register's shadow gate has
+  // no room for another sink. Its readback joins the response at the packet entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reacquire_shadow <= 1'b0;
+    end else if (select[3]) begin
+      reacquire_shadow <= request_data[8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reacquire <= 1'b0;
+    end else if (apply) begin
+      reacquire <= reacquire_shadow;
     end
   end
 

@@ -13,6 +13,7 @@ module gate_interp (
   input  logic [3:0][31:0] read_data,
   input  logic [7:0][15:0] acquire_centre,
   input  logic [7:0][12:0] acquire_half,
+  input  logic             reacquire,
   output logic             window_ready,
   output logic [7:0][15:0] win_centre,
   output logic [7:0][12:0] win_half,
@@ -194,7 +195,7 @@ module gate_interp (
     half_difference = $signed({1'b0, high_half[line_index]}) - $signed({1'b0, low_half[line_index]});
     centre_product = centre_difference * $signed({1'b0, compute_row[2:0]});
     half_product = half_difference * $signed({1'b0, compute_row[2:0]});
-    step_case <= {low_valid[line_index], high_valid[line_index]};
+    step_case <= {low_valid[line_index], high_valid[line_index]} & {2{~reacquire}};
     step_low_centre <= low_centre[line_index];
     step_low_half <= low_half[line_index];
     step_high_centre <= high_centre[line_index];

@@ -131,6 +131,8 @@ module mlt_tracker #(
   logic [15:0]            kx;
   logic [15:0]            ky;
   logic [7:0]             line_enable;
+  logic                   reacquire_shadow;
+  logic                   reacquire;
   logic [7:0][15:0]       plane_nx;
   logic [7:0][15:0]       plane_ny;
   logic [7:0][15:0]       plane_nz;
@@ -156,6 +158,8 @@ module mlt_tracker #(
     .kx              (kx),
     .ky              (ky),
     .line_enable     (line_enable),
+    .reacquire_shadow (reacquire_shadow),
+    .reacquire       (reacquire),
     .plane_nx        (plane_nx),
     .plane_ny        (plane_ny),
     .plane_nz        (plane_nz),
@@ -245,6 +249,7 @@ module mlt_tracker #(
     .read_data      (gate_read_data),
     .acquire_centre (acquire_centre),
     .acquire_half   (acquire_half),
+    .reacquire      (reacquire),
     .window_ready   (window_ready),
     .win_centre     (win_centre),
     .win_half       (win_half),
@@ -310,6 +315,29 @@ module mlt_tracker #(
   logic [15:0]            emit_column;
   logic                   row_done;
 
+  // Revise the response at the packet entry
+  // Revision 2 reads ID as 0x4D4C5402 and bit 8 of LINE_ENABLE here, one cycle after the response register,
+  // because the response mux has no timing margin for them. The shadow reacquire bit loads on the same edge as
+  // the response, so it already holds the value after the access. Only addresses 0x00 and 0x04 answer without
+  // error and with address bits 5, 4, 1 and 0 clear, an ID response always holds 0x4D4C5401 and a LINE_ENABLE
+  // response has bit 8 clear, so the decode and the bit changes below are exact.
+  logic        response_known;
+  logic        response_identity;
+  logic        response_enable;
+  logic [63:0] response_revised;
+
+  assign response_known = ~response_data[62] & ~response_data[45] & ~response_data[44] & ~response_data[41]
+                        & ~response_data[40];
+  assign response_identity = response_known & ~response_data[42];
+  assign response_enable = response_known & response_data[42];
+
+  always_comb begin
+    response_revised = response_data;
+    response_revised[0] = response_data[0] & ~response_identity;
+    response_revised[1] = response_data[1] | response_identity;
+    response_revised[8] = response_enable ? reacquire_shadow : response_data[8];
+  end
+
   label_output u_label_output (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
@@ -328,7 +356,7 @@ module mlt_tracker #(
     .read_peak    (read_peak),
     .packet_push  (marker_push | response_valid),
     .packet_tag   (marker_push ? 2'd1 : 2'd2),
-    .packet_data  (marker_push ? marker_data : response_data),
+    .packet_data  (marker_push ? marker_data : response_revised),
     .packet_space (packet_space),
     .emit_label   (emit_label),
     .emit_select  (emit_select),

@@ -9,6 +9,7 @@ module mlt_tracker_tb;
   localparam int READY_SETTLE = 64;
   localparam int CORE_READY_EDGE = 259;
   localparam int POSE_READY_EDGE = 5;
+  localparam logic [31:0] IDENTITY = 32'h4D4C_5402;
 
   // Design ports
   logic        clk_core;
@@ -114,6 +115,19 @@ module mlt_tracker_tb;
   int          ready_burst;
   longint      labels_received;
   longint      rows_sent;
+
+  // Registers that the label checks need, as written and as applied to each frame
+  typedef struct packed {
+    logic             reacquire;
+    logic [7:0][28:0] acquire;
+  } frame_setup_t;
+
+  frame_setup_t shadow_setup;
+  frame_setup_t active_setup;
+  frame_setup_t accepted_setups [$];
+  longint      reacquire_labels;
+  longint      acquired_labels;
+  longint      identity_reads;
 
   // Row latency queue
   longint      row_accept_cycle [0:ROW_QUEUE-1];
@@ -270,6 +284,59 @@ module mlt_tracker_tb;
     end
   end
 
+  // Follow REACQUIRE and ACQUIRE through the shadow and active sets
+  task automatic note_accepted(input logic [1:0] tag, input logic [63:0] data);
+    logic [7:0] address;
+    address = data[47:40];
+    if (tag == 2'd1) begin
+      accepted_setups.push_back(shadow_setup);
+    end else if (tag == 2'd2 && data[63]) begin
+      if (address == 8'h04) shadow_setup.reacquire = data[8];
+      if (address >= 8'h10 && address <= 8'h2F && address[1:0] == 2'd3)
+        shadow_setup.acquire[3'((address - 8'h10) >> 2)] = data[28:0];
+    end
+  endtask
+
+  // Check labels and responses against the registers
+  task automatic check_rules(input logic [66:0] beat);
+    logic [63:0] data;
+    logic [2:0]  line;
+    int          distance;
+    int          half;
+    data = beat[63:0];
+    case (beat[65:64])
+      2'd0: begin
+        line = data[21:19];
+        distance = int'(data[63:48]) - int'(active_setup.acquire[line][15:0]);
+        if (distance < 0) distance = -distance;
+        half = int'(active_setup.acquire[line][28:16]);
+        if (active_setup.reacquire) begin
+          reacquire_labels = reacquire_labels + 1;
+          if (data[18]) fail($sformatf("label %016h marked tracked in a REACQUIRE frame", data));
+        end
+        if (!data[18]) begin
+          acquired_labels = acquired_labels + 1;
+          if (distance != int'(data[12:0]) || distance > half)
+            fail($sformatf("label %016h not in line %0d's acquisition window (centre %0d, half-width %0d)",
+                           data, line, active_setup.acquire[line][15:0], half));
+        end
+      end
+      2'd1: begin
+        if (accepted_setups.size() == 0) fail("frame marker beat with no accepted marker");
+        else active_setup = accepted_setups.pop_front();
+      end
+      2'd2: begin
+        if (!data[63] && !data[62] && data[47:40] == 8'h00) begin
+          identity_reads = identity_reads + 1;
+          if (data[31:0] != IDENTITY) fail($sformatf("ID reads %08h, expected %08h", data[31:0], IDENTITY));
+        end
+        if (!data[62] && data[47:40] == 8'h04 && data[31:9] != 23'd0)
+          fail($sformatf("LINE_ENABLE returns %08h, with bits 31:9 set", data[31:0]));
+      end
+      default: ;
+    endcase
+  endtask
+
   // Label transfers
   always @(posedge clk_core) begin
     if (checking && rst_core_n && !core_in_reset) begin
@@ -278,6 +345,7 @@ module mlt_tracker_tb;
       label_waiting_beat = label_sampled;
       if (label_valid_sampled && label_ready) begin
         check_beat(label_sampled);
+        check_rules(label_sampled);
         labels_received = labels_received + 1;
         last_progress = cycle;
         if (label_sampled[66] && (label_sampled[65:64] == 2'd0 || label_sampled[65:64] == 2'd3))
@@ -348,6 +416,7 @@ module mlt_tracker_tb;
     peak_valid = 1'b0;
     if (!accepted || core_reset_hit) return;
     last_progress = cycle;
+    note_accepted(line[73:72], line[63:0]);
     if (line[73:72] == 2'd0) begin
       row_open = !line[64];
       if (line[64]) row_accepted(line[75]);
@@ -368,6 +437,9 @@ module mlt_tracker_tb;
     row_tail = 0;
     row_open = 1'b0;
     label_waiting = 1'b0;
+    shadow_setup = '0;
+    active_setup = '0;
+    accepted_setups.delete();
     $display("bench: cycle %0d: rst_core_n asserted for %0d cycles", cycle, cycles);
     repeat (cycles) @(posedge clk_core);
     #0.5;
@@ -649,6 +721,12 @@ module mlt_tracker_tb;
     ready_burst = 0;
     labels_received = 0;
     rows_sent = 0;
+    shadow_setup = '0;
+    active_setup = '0;
+    accepted_setups.delete();
+    reacquire_labels = 0;
+    acquired_labels = 0;
+    identity_reads = 0;
     row_head = 0;
     row_tail = 0;
     row_latency_max = 0;
@@ -888,6 +966,10 @@ module mlt_tracker_tb;
 
     // Report
     $display("bench: %0d label beats checked, %0d rows timed", labels_received, latency_rows);
+    $display("bench: %0d labels from acquisition windows, %0d of them in REACQUIRE frames, %0d ID reads",
+             acquired_labels, reacquire_labels, identity_reads);
+    if ((test_name == "reacquire" || test_name == "config") && (reacquire_labels == 0 || identity_reads == 0))
+      fail("no label in a REACQUIRE frame or no ID read");
     $display("bench: reset lengths: rst_core_n %0d pulses over %0d to %0d clk_core edges (%.3f to %.3f ns)",
              reset_pulses[0], reset_fewest_edges[0], reset_most_edges[0], reset_shortest_ns[0], reset_longest_ns[0]);
     $display("bench: reset lengths: rst_pose_n %0d pulses over %0d to %0d clk_pose edges (%.3f to %.3f ns)",

@@ -13,7 +13,8 @@ seed=${SEED:-1}
 reset_mode=${RANDOM_START:-0}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    tests=(workload review rows frame config random backpressure core_reset pose_reset both_resets pose_timing latency_tail)
+    tests=(workload review rows frame config random backpressure core_reset pose_reset both_resets pose_timing latency_tail
+           reacquire)
 fi
 
 # Check the tools and models

@@ -8,7 +8,7 @@ PEAKS = 10
 LINES = 8
 ROWS = 1024
 SAMPLES = 128
-ID_VALUE = 0x4D4C5401
+ID_VALUE = 0x4D4C5402
 
 TAG_PEAKS = 0
 TAG_MARKER = 1
@@ -28,7 +28,7 @@ def signed16(value):
 
 def register_mask(address):
     """Bits a register keeps, or None for an address that holds nothing."""
-    fixed = {0x01: 0xFFFFFFFF, 0x02: 0xFFFF, 0x03: 0xFFFFFFFF, 0x04: 0xFF}
+    fixed = {0x01: 0xFFFFFFFF, 0x02: 0xFFFF, 0x03: 0xFFFFFFFF, 0x04: 0x1FF}
     if address in fixed:
         return fixed[address]
     if 0x10 <= address <= 0x2F:
@@ -49,6 +49,7 @@ class Config:
         self.kx = reg(0x03) & 0xFFFF
         self.ky = reg(0x03) >> 16
         self.enable = reg(0x04) & 0xFF
+        self.reacquire = (reg(0x04) >> 8) & 1
         self.plane = []
         self.gate = []
         self.acquire = []
@@ -174,6 +175,10 @@ class Tracker:
         for line in range(LINES):
             w0 = self.windows[line][band]
             w1 = self.windows[line][band + 1] if band < SAMPLES - 1 else w0
+
+            # Reacquire as if neither sample row had a prediction
+            if self.active.reacquire:
+                w0 = w1 = (False, 0, 0)
             windows.append(arith.interpolate(w0, w1, step, self.active.acquire[line]))
         return windows
 

@@ -9,6 +9,7 @@ module geometry_pipe (
   input  logic [1:0]        op_code,      // 0 compose, 1 project, 2 triangulate, 3 ignored
   input  logic [9:0]        op_tag,
   input  logic [23:0][15:0] op_operand,
+  input  logic              op_abort,     // drops a compose in flight
   output logic              res_valid,    // 35 cycles after a project accept, 39 after a triangulate, 63 after a compose
   output logic [1:0]        res_code,
   output logic [9:0]        res_tag,
@@ -182,6 +183,13 @@ module geometry_pipe (
   // slots and the back products of the one before it the even slots.
   assign accept = op_valid && op_ready;
 
+  // Drop a compose in flight
+  // A compose has no back products, so stopping its front steps frees the multiplier at the next even cycle. Its
+  // result words that have loaded are overwritten by the next result, and res_valid never rises for it.
+  logic compose_abort;
+
+  assign compose_abort = op_abort && front_code == OP_COMPOSE && front_step != 6'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
@@ -191,6 +199,8 @@ module geometry_pipe (
       phase <= !phase;
       if (accept) begin
         wait_pairs <= (op_code == OP_COMPOSE) ? 5'd30 : 5'd7;
+      end else if (compose_abort) begin
+        wait_pairs <= 5'd0;
       end else if (phase && wait_pairs != 5'd0) begin
         wait_pairs <= wait_pairs - 5'd1;
       end
@@ -266,7 +276,7 @@ module geometry_pipe (
       front_step <= 6'd0;
     end else if (accept) begin
       front_step <= 6'd1;
-    end else if (front_step == front_last) begin
+    end else if (compose_abort || front_step == front_last) begin
       front_step <= 6'd0;
     end else if (front_step != 6'd0) begin
       front_step <= front_step + 6'd1;
@@ -699,7 +709,7 @@ module geometry_pipe (
     end else begin
       res_valid <= (back_stage[4] && !back_triangulate)
                 || (back_stage[8] && back_triangulate)
-                || (front_step == 6'd62 && front_code == OP_COMPOSE);
+                || (front_step == 6'd62 && front_code == OP_COMPOSE && !compose_abort);
     end
   end
 

@@ -61,6 +61,7 @@ module mlt_tracker #(
   logic                   row_complete;
   logic                   row_pending;
   logic [9:0]             window_row;
+  logic                   marker_held;
   logic                   marker_go;
   logic [31:0]            marker_tag;
   logic                   config_go;
@@ -95,6 +96,7 @@ module mlt_tracker #(
     .row_complete   (row_complete),
     .row_pending    (row_pending),
     .window_row     (window_row),
+    .marker_held    (marker_held),
     .marker_go      (marker_go),
     .marker_tag     (marker_tag),
     .config_go      (config_go),
@@ -192,6 +194,7 @@ module mlt_tracker #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .marker_held  (marker_held),
     .request      (pose_request),
     .bank         (pose_bank),
     .acknowledge  (pose_acknowledge),
@@ -205,6 +208,7 @@ module mlt_tracker #(
   logic [1:0]             op_code;
   logic [9:0]             op_tag;
   logic [23:0][15:0]      op_operand;
+  logic                   op_abort;
   logic                   res_valid;
   logic [1:0]             res_code;
   logic [9:0]             res_tag;
@@ -219,6 +223,7 @@ module mlt_tracker #(
     .op_code    (op_code),
     .op_tag     (op_tag),
     .op_operand (op_operand),
+    .op_abort   (op_abort),
     .res_valid  (res_valid),
     .res_code   (res_code),
     .res_tag    (res_tag),
@@ -394,6 +399,7 @@ module mlt_tracker #(
     .row_pending       (row_pending),
     .window_row        (window_row),
     .swap              (swap),
+    .marker_held       (marker_held),
     .marker_go         (marker_go),
     .marker_tag        (marker_tag),
     .match_bank        (match_bank),
@@ -439,6 +445,7 @@ module mlt_tracker #(
     .op_code           (op_code),
     .op_tag            (op_tag),
     .op_operand        (op_operand),
+    .op_abort          (op_abort),
     .res_valid         (res_valid),
     .res_code          (res_code),
     .res_tag           (res_tag),

@@ -21,6 +21,7 @@ module peak_parser (
   output logic        row_complete,
   output logic        row_pending,
   output logic [9:0]  window_row,
+  output logic        marker_held,
   output logic        marker_go,
   output logic [31:0] marker_tag,
   output logic        config_go,
@@ -78,7 +79,8 @@ module peak_parser (
   assign insert = in_valid & (in_tag == TagPeaks) & row_wanted;
   assign insert_data = in_data;
   assign row_complete = insert & in_last;
-  assign marker_go = in_valid & (in_tag == TagMarker) & marker_enable;
+  assign marker_held = in_valid & (in_tag == TagMarker);
+  assign marker_go = marker_held & marker_enable;
   assign marker_tag = in_data[31:0];
   assign config_go = in_valid & (in_tag == TagConfig) & packet_enable;
   assign config_write = in_data[63];

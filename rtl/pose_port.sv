@@ -23,6 +23,7 @@ module pose_port (
   logic        acknowledge_sync;
   logic [1:0]  settled;
   logic        final_word;
+  logic [3:0]  word_count;
 
   assign accept = pose_valid & pose_ready;
   assign final_word = word_valid & (word_index == 4'd11);
@@ -35,7 +36,7 @@ module pose_port (
       valid_seen <= 1'b0;
     end else begin
       word_valid <= accept;
-      word_index <= accepted;
+      word_index <= word_count;
       valid_seen <= pose_valid;
     end
   end
@@ -47,7 +48,10 @@ module pose_port (
   end
 
   // Count words and realign after a long gap
+  // The sixteenth idle edge shows in valid_seen one edge late, so a word accepted in the cycle that clears the
+  // count is already word 0 of the next pose.
   assign idle_clear = ~valid_seen & (idle_count == 5'd15);
+  assign word_count = idle_clear ? 4'd0 : accepted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,7 +64,7 @@ module pose_port (
         idle_count <= idle_count + 5'd1;
       end
       if (accept) begin
-        accepted <= (accepted == 4'd11) ? 4'd0 : accepted + 4'd1;
+        accepted <= (word_count == 4'd11) ? 4'd0 : word_count + 4'd1;
       end else if (idle_clear) begin
         accepted <= 4'd0;
       end
@@ -115,7 +119,7 @@ module pose_port (
       pose_ready <= 1'b0;
     end else begin
       pose_ready <= settled[1] & ~acknowledge_sync & ~request & ~final_word
-                  & ~(accept & (accepted == 4'd11));
+                  & ~(accept & (word_count == 4'd11));
     end
   end
 

@@ -16,6 +16,7 @@ module track_sequencer #(
   input  logic              row_pending,
   input  logic [9:0]        window_row,
   output logic              swap,
+  input  logic              marker_held,
   input  logic              marker_go,
   input  logic [31:0]       marker_tag,
   input  logic              match_bank,
@@ -61,6 +62,7 @@ module track_sequencer #(
   output logic [1:0]        op_code,
   output logic [9:0]        op_tag,
   output logic [23:0][15:0] op_operand,
+  output logic              op_abort,
   input  logic              res_valid,
   input  logic [1:0]        res_code,
   input  logic [9:0]        res_tag,
@@ -107,7 +109,6 @@ module track_sequencer #(
   logic       triangulation_busy;
   logic       marker_busy;
   logic       projection_busy;
-  logic       compose_busy;
 
   assign swap = (row_complete | row_pending) & window_ready & ~match_busy & ~clearing;
   assign row_load = match_busy & (match_finished | matcher_done) & row_free
@@ -154,11 +155,13 @@ module track_sequencer #(
   assign fill_locked = label_row_active & (label_read_bank != match_bank);
   assign accept_enable = ~clearing & ~marker_busy;
   assign packet_enable = ~match_busy & ~row_pending & packet_space & ~clearing & ~marker_busy;
-  assign marker_enable = packet_enable & ~label_row_active & ~triangulation_busy & ~projection_busy & ~compose_busy
-                       & ~pose_arrived;
+  assign marker_enable = packet_enable & ~label_row_active & ~triangulation_busy & ~projection_busy;
 
   // Pose, reference and motion
+  // A marker takes the held pose only once its motion is composed. A compose still in flight is dropped at the
+  // marker, so that the marker's projections start at once, and the pose stays held for the next frame.
   logic             held_valid;
+  logic             motion_ready;
   logic             compose_needed;
   logic             compose_outstanding;
   logic [11:0][15:0] reference;
@@ -170,7 +173,8 @@ module track_sequencer #(
   logic             held_motion_clk;
   logic             frame_motion_clk;
 
-  assign compose_busy = compose_needed | compose_outstanding;
+  assign motion_ready = held_valid & ~pose_arrived & ~compose_needed & ~compose_outstanding;
+  assign op_abort = marker_go & compose_outstanding;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,15 +184,17 @@ module track_sequencer #(
     end else begin
       if (pose_arrived) begin
         held_valid <= 1'b1;
-      end else if (marker_go) begin
+      end else if (marker_go && motion_ready) begin
         held_valid <= 1'b0;
       end
-      if (pose_arrived) begin
+      if (pose_arrived || op_abort) begin
         compose_needed <= 1'b1;
       end else if (op_accept && op_select == OpCompose) begin
         compose_needed <= 1'b0;
       end
-      if (op_accept && op_select == OpCompose) begin
+      if (op_abort) begin
+        compose_outstanding <= 1'b0;
+      end else if (op_accept && op_select == OpCompose) begin
         compose_outstanding <= 1'b1;
       end else if (res_valid && res_code == OpCompose) begin
         compose_outstanding <= 1'b0;
@@ -198,7 +204,7 @@ module track_sequencer #(
 
   clock_gate u_reference_gate (
     .clk         (clk),
-    .enable      (marker_go & held_valid),
+    .enable      (marker_go & motion_ready),
     .test_enable (scan_en),
     .gated_clk   (reference_clk)
   );
@@ -236,7 +242,7 @@ module track_sequencer #(
   always_ff @(posedge frame_motion_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_motion <= '0;
-    end else if (held_valid) begin
+    end else if (motion_ready) begin
       frame_motion <= held_motion;
     end else begin
       frame_motion <= '0;
@@ -259,7 +265,7 @@ module track_sequencer #(
   assign config_apply = marker_go;
   assign gate_flush = marker_go;
   assign marker_push = marker_go;
-  assign marker_data = {marker_tag, 31'd0, held_valid};
+  assign marker_data = {marker_tag, 31'd0, motion_ready};
   assign gate_load_enable = ~clearing & ~marker_busy & ~projection_busy;
 
   // Projection batches
@@ -467,6 +473,7 @@ module track_sequencer #(
 
   // Choose the next geometry operation and keep it until taken
   logic       lock_valid;
+  logic       lock_kept;
   logic [1:0] lock_select;
   logic       project_candidate;
   logic       triangulate_candidate;
@@ -474,21 +481,24 @@ module track_sequencer #(
 
   assign project_candidate = operand_valid;
   assign triangulate_candidate = triangulation_issue & (triangulation_mask != 8'd0);
-  assign compose_candidate = compose_needed & ~compose_outstanding;
+  // Compose ahead of the rows' work, so that a pose is ready within a bounded time, but never while a marker
+  // waits or runs its projections, whose budget has no room for it.
+  assign compose_candidate = compose_needed & ~compose_outstanding & ~marker_held & ~marker_busy;
+  assign lock_kept = lock_valid & ((lock_select != OpCompose) | compose_candidate);
 
   always_comb begin
-    if (lock_valid) begin
+    if (lock_kept) begin
       op_select = lock_select;
+    end else if (compose_candidate) begin
+      op_select = OpCompose;
     end else if (project_candidate) begin
       op_select = OpProject;
-    end else if (triangulate_candidate) begin
-      op_select = OpTriangulate;
     end else begin
-      op_select = OpCompose;
+      op_select = OpTriangulate;
     end
   end
 
-  assign op_valid = lock_valid | project_candidate | triangulate_candidate | compose_candidate;
+  assign op_valid = lock_kept | project_candidate | triangulate_candidate | compose_candidate;
   assign op_accept = op_valid & op_ready;
   assign op_code = op_select;
 

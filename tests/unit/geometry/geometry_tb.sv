@@ -63,6 +63,7 @@ module geometry_tb;
     .op_code    (op_code),
     .op_tag     (op_tag),
     .op_operand (op_operand),
+    .op_abort   (1'b0),
     .res_valid  (res_valid),
     .res_code   (res_code),
     .res_tag    (res_tag),

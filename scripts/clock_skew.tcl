@@ -18,7 +18,8 @@ if {$block eq "NULL"} {
 }
 
 # Time the tree at the slow corner with its grade
-# A routed database is timed on its extracted wires, an earlier one on estimated Metal4 clock wires.
+# A routed database is timed on its extracted wires, scaled to the slow corner as sign-off scales them, and an
+# earlier one on estimated Metal4 clock wires.
 set ::clock_tree_built 1
 read_corners slow
 read_constraints func slow
@@ -32,10 +33,15 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    if {![info exists rc_scale(slow)]} {
+        puts "clock skew: FAIL the flow's setup gives no wire scaling for the slow corner"
+        exit 1
+    }
+    adjust_rc {*}$rc_scale(slow)
     file mkdir $build_dir
     write_spef $build_dir/clock_skew.spef
     read_spef $build_dir/clock_skew.spef
-    puts "clock skew: timing the extracted wires of the routed database"
+    puts "clock skew: timing the extracted wires of the routed database, scaled to the slow corner ($rc_scale(slow))"
 } else {
     set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
     estimate_parasitics -placement

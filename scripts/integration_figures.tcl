@@ -7,7 +7,7 @@ source flow/lib/scan.tcl
 set_thread_count $threads
 set work_dir [expr {[info exists ::env(FIGURES_WORK)] ? $::env(FIGURES_WORK) : "build/figures"}]
 set signoff_dir [expr {[info exists ::env(FIGURES_SIGNOFF)] ? $::env(FIGURES_SIGNOFF) : "[file dirname $build_dir]/signoff/$top"}]
-set spef $work_dir/${top}_figures.spef
+set spef_stem $work_dir/${top}_figures
 
 # Return a length in um
 proc um {value} {
@@ -36,7 +36,7 @@ if {[info exists ::env(FIGURES_CORNER)]} {
     read_db $build_dir/6_final.odb
     set ::clock_tree_built 1
     read_constraints func $corner
-    read_spef $spef
+    read_spef ${spef_stem}_$corner.spef
     puts "figures: database instances [llength [[ord::get_db_block] getInsts]]"
 
     # Collect the late rising arrival at every register and macro clock pin, with the grade and without it
@@ -344,12 +344,19 @@ foreach kind {flops gates diodes ties} {
     puts [format "figures: spare %s %d, %.0f um2" $kind $count $area]
 }
 
-# Extract the routed wires once for both corners
+# Extract the routed wires for each corner, scaled as sign-off scales them
 file mkdir $work_dir
-puts "figures: extracting the routed wires into $spef"
 define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $spef
+foreach corner $corners {
+    if {![info exists rc_scale($corner)]} {
+        puts "figures: FAIL the flow's setup gives no wire scaling for the $corner corner"
+        exit 1
+    }
+    puts "figures: extracting the routed wires into ${spef_stem}_$corner.spef, scaled by $rc_scale($corner)"
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    adjust_rc {*}$rc_scale($corner)
+    write_spef ${spef_stem}_$corner.spef
+}
 
 # Time the clock tree at each corner in its own process
 set instances [llength [$block getInsts]]

@@ -14,7 +14,10 @@ from mlt_model.tracker import PEAKS, Tracker  # noqa: E402
 # Stimulus lines are 80 bits (20 hex digits), kind in [79:76]:
 #   0  peak-stream beat: [75] row gets a label_last beat, [73:72] tag, [64] last, [63:0] data
 #   1  pose words: three lines, [65:64] = line 0..2, [63:0] four words (word 4i+k in bits 16k+15:16k);
-#      the peak stream waits until the twelfth word is accepted and 300 ns more have passed
+#      line 0 [71:68] states the outcome that the bench holds the timing to: 0 none, 1 applied at
+#      the next marker, 2 at the marker after it, 3 at either; a pose of its own starts after
+#      peak_ready has risen behind a core reset and 1 us or more after it rose behind the last
+#      marker, and the peak stream waits until the twelfth word is accepted and 1 us more has passed
 #   2  idle: [31:0] clk_core cycles with peak_valid low
 #   3  end of stimulus
 #   4  settings: [3:0] label_ready pattern (0 high, 1 random, 2 long low bursts, 3 toggling,
@@ -27,14 +30,23 @@ from mlt_model.tracker import PEAKS, Tracker  # noqa: E402
 #   6  disturbed pose, followed by three kind 1 lines: after word [7:0] is accepted and [15:8]
 #      clk_pose cycles more, [16] pulses rst_pose_n and [17] rst_core_n at their minimum length;
 #      [20] sends the remaining words after the reset
-#   7  timed pose, followed by three kind 1 lines and then the frame marker beat: with [32] = 0
-#      the twelfth word is accepted [31:0] ns before the marker is offered, with [32] = 1 the
-#      twelfth word is offered [31:0] ns after the marker is accepted
-#   8  pacing: [31:0] clk_core cycles from one row's first beat to the next (0 = back to back)
+#   7  timed pose, followed by three kind 1 lines, [47:40] lines of kinds 0, 2 and 13 that are played
+#      from the start of the transfer, and then the frame marker beat: with [32] = 0 the twelfth word
+#      is accepted [31:0] ns before the marker is offered, with [32] = 1 the twelfth word is offered
+#      [31:0] ns after the marker is accepted; [55:48] as [15:8] of kind 12
+#   8  pacing: [31:0] clk_core cycles from one row's first beat to the next (0 = back to back);
+#      a marker is paced like a row, and its row 0 follows at once
 #   9  figure point: [3:0] 0 power window start, 1 power window end, 2 row_cycles start,
 #      3 row_cycles stop
 #   10 resume point after an overlapped reset
-#   11 background pose, followed by three kind 1 lines: the peak stream goes on while the words are sent
+#   11 background pose, followed by three kind 1 lines: the peak stream goes on while the words are
+#      sent, and the next marker waits until 1 us after the twelfth word
+#   12 pose request, followed by three kind 1 lines: [7:0] words sent (12 = all), [15:8] exactly that
+#      many idle clk_pose cycles after the previous word, or at once when the line is reached later
+#      (0 = at least 20), [16] the peak stream goes on (otherwise it waits until 1 us after the
+#      twelfth word), [17] pulses rst_pose_n after the words for [21:18] clk_pose cycles (0 = 4),
+#      [22] sends the remaining words after that reset
+#   13 label_ready low for [31:0] clk_core cycles from this point, while the stimulus goes on
 #
 # Expected lines are 68 bits (17 hex digits): [66] label_last, [65:64] label_tag, [63:0] data.
 # A line with [67] set is a control line, kind in [66:64]:
@@ -50,6 +62,15 @@ END_LINE = (1 << 68) - 1
 POSE_RESET_CYCLES = 4
 CORE_RESET_CYCLES = 4
 BENCH_DEPTH = 32768
+POSE_LEAD_NS = 1000
+CLAIMS = {"now": 1, "next": 2, "either_now_next": 3}
+
+# Sections to write, all when None
+SECTIONS = None
+
+
+def section(name):
+    return SECTIONS is None or name in SECTIONS
 
 
 def control(kind, value=0):
@@ -57,7 +78,7 @@ def control(kind, value=0):
 
 
 class BenchTracker(Tracker):
-    """Block model with a pose that the bench delivers just after the next marker."""
+    """Block model with a pose that reaches the core just after the next marker."""
 
     def reset_core(self):
         super().reset_core()
@@ -125,42 +146,48 @@ class Case:
     def figure(self, code):
         self._line(9, code)
 
-    def _pose_lines(self, words):
+    def _pose_lines(self, words, outcome=None):
         for i in range(3):
             value = 0
             for k in range(4):
                 value |= (words[4 * i + k] & 0xFFFF) << (16 * k)
+            if i == 0:
+                value |= CLAIMS.get(outcome, 0) << 68
             self._line(1, (i << 64) | value)
 
     def pose(self, words, outcome="now"):
-        self._pose_lines(words)
+        self._pose_lines(words, outcome)
         self.actions.append(["pose", list(words), outcome])
 
     def background_pose(self, words):
-        # Follow it with enough rows that the twelfth word lands at least 200 ns before the next marker,
-        # because the model applies the pose at that marker.
+        # The bench holds the next marker until 1 us after the twelfth word, and the pose must land
+        # 1 us or more after peak_ready rose behind the last marker, or before it rose.
         self._line(11)
-        self._pose_lines(words)
+        self._pose_lines(words, "now")
         self.actions.append(["pose", list(words), "now"])
 
-    def timed_pose(self, words, nanoseconds, after):
-        self._line(7, nanoseconds | (int(after) << 32))
-        self._pose_lines(words)
+    def timed_pose(self, words, nanoseconds, after, between=None, gap=0):
+        index = len(self.stim)
+        self._line(7)
         if after:
             outcome = "next"
-        elif nanoseconds >= 200:
+        elif nanoseconds >= POSE_LEAD_NS:
             outcome = "now"
         else:
             outcome = "either_now_next"
+        self._pose_lines(words, outcome)
         self.actions.append(["pose", list(words), outcome])
 
-    def disturbed_pose(self, words, word_count, extra_cycles, pose_reset, core_reset, send_rest):
-        self._line(6, word_count | (extra_cycles << 8) | (int(pose_reset) << 16)
-                   | (int(core_reset) << 17) | (int(send_rest) << 20))
-        self._pose_lines(words)
-        if core_reset:
-            self.actions.append(["reset"])
+        # Lines played while the words are sent
+        if between is not None:
+            between()
+        count = len(self.stim) - index - 4
+        inside = [item if isinstance(item, list) else item >> 76 for item in self.stim[index + 4:]]
+        if any(not isinstance(item, list) and item not in (2, 13) for item in inside) or count > 0xFF:
+            raise ValueError("only beats, idle and label_ready lines go inside a timed pose")
+        self.stim[index] = (7 << 76) | (gap << 48) | (count << 40) | (int(after) << 32) | nanoseconds
 
+    def disturbed_pose(self, words, word_count, extra_cycles, pose_reset, core_reset, send_rest):
         # Decide what the port can make of the words
         complete = word_count == 12 or send_rest
         if pose_reset and word_count < 12:
@@ -169,8 +196,31 @@ class Case:
         elif pose_reset or core_reset:
             outcome = "either_now_lost" if complete else "lost"
         else:
-            outcome = "now"
+            outcome = "now" if complete else "lost"
+
+        self._line(6, word_count | (extra_cycles << 8) | (int(pose_reset) << 16)
+                   | (int(core_reset) << 17) | (int(send_rest) << 20))
+        self._pose_lines(words, outcome)
+        if core_reset:
+            self.actions.append(["reset"])
         self.actions.append(["pose", list(words), outcome])
+
+    def pose_request(self, words, count=12, gap=0, background=False, pose_reset=0, send_rest=False, outcome=None,
+                     stated=True):
+        # A pose reset in a cut pose loses it and the rest of its words, which make only a part of a pose
+        if outcome is None:
+            outcome = "now" if count == 12 and not pose_reset else "lost"
+        self._line(12, count | (gap << 8) | (int(background) << 16) | (int(pose_reset > 0) << 17)
+                   | ((pose_reset & 0xF) << 18) | (int(send_rest) << 22))
+        self._pose_lines(words, outcome if stated else None)
+        self.actions.append(["pose", list(words), outcome])
+
+    def joined_pose(self, words):
+        # Words of two transfers that the port takes as one pose
+        self.actions.append(["pose", list(words), "now"])
+
+    def label_hold(self, cycles):
+        self._line(13, cycles)
 
     def reset(self, core=CORE_RESET_CYCLES, pose=0, delay=0, overlap=None):
         self._line(5, core | (pose << 16) | (delay << 32) | (int(overlap is not None) << 48))
@@ -218,13 +268,33 @@ def run_model(model, actions, index):
                 first = model.clone()
                 first.pose(words)
                 second = model.clone()
+
+                # A pose left for the next frame still replaces the held one
                 if outcome == "either_now_next":
+                    second.held_pose = None
                     second.after_marker = words
                 expected_first, stop, first = run_model(first, actions, index + 1)
                 expected_second, _, _ = run_model(second, actions, index + 1)
                 return expected + fork(expected_first, expected_second), stop, first
         index += 1
     return expected, index, model
+
+
+def open_lines(lines):
+    """Positions that no choice in the lines covers."""
+    covered = [False] * (len(lines) + 1)
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if line >> 67 and (line >> 64) & 7 == CHOICE:
+            skip = index + (line & 0xFFFFFFFF)
+            end = skip + (lines[skip] & 0xFFFFFFFF)
+            for position in range(index + 1, end + 1):
+                covered[position] = True
+            index = end + 1
+        else:
+            index += 1
+    return [not flag for flag in covered]
 
 
 def fork(first, second):
@@ -236,7 +306,21 @@ def fork(first, second):
         return common + first
     if not first or not second or first[0] >> 67 or second[0] >> 67:
         raise ValueError("alternatives cannot be told apart by their first beat")
-    return common + [control(CHOICE, len(first) + 1)] + first + [control(SKIP, len(second))] + second
+
+    # Share the lines in which the alternatives agree again, cut where no choice is open
+    first_open = open_lines(first)
+    second_open = open_lines(second)
+    shared = 0
+    for length in range(1, min(len(first), len(second))):
+        if first[-length] != second[-length]:
+            break
+        if first_open[len(first) - length] and second_open[len(second) - length]:
+            shared = length
+    tail = first[len(first) - shared:]
+    first = first[:len(first) - shared]
+    second = second[:len(second) - shared]
+    return (common + [control(CHOICE, len(first) + 1)] + first + [control(SKIP, len(second))] + second
+            + tail)
 
 
 def build(case):
@@ -931,6 +1015,10 @@ def pose_reset_trials(case, scene, trajectory, pose_reset, core_reset, trials):
         case.reset()
 
 
+# Repeats that outlast a frame's rows, which the compositions of a steady sender slow down
+STREAM_REPEATS = 32
+
+
 def case_pose_reset():
     case = Case("pose_reset", 909)
     rng = case.rng
@@ -939,37 +1027,117 @@ def case_pose_reset():
     trajectory = Trajectory(yaw_deg=6.0, position=(30.0, -10.0, 5.0), yaw_rate_deg=0.6, velocity=(1.0, 0.5, 0.5))
 
     # Reset in every cycle of a transfer
-    trials = [(k, 0, False) for k in range(0, 12)] + [(12, extra, False) for extra in range(0, 16)]
-    pose_reset_trials(case, scene, trajectory, True, False, trials)
+    if section("every_cycle"):
+        trials = [(k, 0, False) for k in range(0, 12)] + [(12, extra, False) for extra in range(0, 16)]
+        pose_reset_trials(case, scene, trajectory, True, False, trials)
 
     # Partial pose, the rest of its words, then an aligned pose
-    for word_count in (1, 5, 11):
-        case.configure(scene.registers())
-        small_frames(case, scene, trajectory, 0, 1, 24)
-        case.disturbed_pose(pose_words(*trajectory.pose(1)), word_count, 0, True, False, True)
-        case.idle(40)
-        pose = trajectory.pose(1)
-        case.pose(pose_words(*pose))
-        case.marker()
-        for row in range(24):
-            case.row(scene.row_peaks(row, pose))
-        case.scene_frame(scene, trajectory, 2, rows=range(24))
+    if section("partial_pose"):
+        for word_count in (1, 5, 11):
+            case.configure(scene.registers())
+            small_frames(case, scene, trajectory, 0, 1, 24)
+            case.disturbed_pose(pose_words(*trajectory.pose(1)), word_count, 0, True, False, True)
+            case.idle(40)
+            pose = trajectory.pose(1)
+            case.pose(pose_words(*pose))
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.scene_frame(scene, trajectory, 2, rows=range(24))
 
     # Slow senders with gaps just under the word time-out
-    for pose_gap in (15, 9):
-        case.settings(ready=0, gaps=0, pose_gap=pose_gap)
-        case.configure(scene.registers())
-        small_frames(case, scene, trajectory, 0, 3, 24)
-        case.reset()
-    case.settings(ready=0, gaps=0)
+    if section("slow_sender"):
+        for pose_gap in (15, 9):
+            case.settings(ready=0, gaps=0, pose_gap=pose_gap)
+            case.configure(scene.registers())
+            small_frames(case, scene, trajectory, 0, 3, 24)
+            case.reset()
+        case.settings(ready=0, gaps=0)
 
     # Pose reset alone in traffic
-    def burst():
-        for row in range(6):
-            case.row(scene.row_peaks(row, trajectory.pose(2), fill_to=PEAKS))
+    if section("traffic"):
+        def burst():
+            for row in range(6):
+                case.row(scene.row_peaks(row, trajectory.pose(2), fill_to=PEAKS))
 
-    case.reset(core=0, pose=POSE_RESET_CYCLES, delay=5, overlap=burst)
-    case.scene_frame(scene, trajectory, 3, rows=range(24))
+        case.reset(core=0, pose=POSE_RESET_CYCLES, delay=5, overlap=burst)
+        case.scene_frame(scene, trajectory, 3, rows=range(24))
+
+    # Cut pose, then a whole pose after exactly 16 idle cycles, and after 17
+    if section("cut_pose"):
+        case.reset()
+        for cut, idle in ((1, 16), (1, 17), (1, 16), (5, 16), (11, 16), (1, 15)):
+            case.configure(scene.registers())
+            small_frames(case, scene, trajectory, 0, 1, 24)
+            case.pose_request(pose_words(*trajectory.pose(6)), count=cut, background=True)
+            pose = trajectory.pose(1)
+
+            # With fewer than 16 idle cycles the cut words and the first words of the whole pose make a
+            # pose, and the rest of the whole pose is a part of a pose that is discarded
+            if idle < 16:
+                cut_words = pose_words(*trajectory.pose(6))[:cut]
+                case.pose_request(pose_words(*pose), gap=idle, background=True, outcome="lost")
+                case.joined_pose(cut_words + pose_words(*pose)[:12 - cut])
+                case.idle(400)
+                case.marker()
+            else:
+                case.pose_request(pose_words(*pose), gap=idle)
+                case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.reset()
+
+    # Sender that keeps exactly 16 idle cycles between the poses of each frame
+    if section("steady_sender"):
+        case.configure(scene.registers())
+        small_frames(case, scene, trajectory, 0, 1, 24)
+        for frame in range(1, 6):
+            pose = trajectory.pose(frame)
+            case.pose_request(pose_words(*trajectory.pose(frame + 4)), background=True)
+            case.pose_request(pose_words(*trajectory.pose(frame + 8)), gap=16, background=True)
+            case.pose_request(pose_words(*pose), gap=16)
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+        case.reset()
+
+    # Sender that keeps exactly 16 idle cycles between every pose, across the markers
+    if section("pose_stream"):
+        # Each frame's pose is repeated from the previous marker on, and the marker is taken in the gap
+        # after a repeat. Every repeat but the last lands 1 us or more before the marker, so the frame
+        # gets its pose or, from the last one, none. Each frame doubles the expected outcomes, so a
+        # reset follows every third frame.
+        for first in (0, 3):
+            case.configure(scene.registers())
+            pose = trajectory.pose(first)
+            case.pose(pose_words(*pose))
+            case.marker()
+            for frame in range(first + 1, first + 4):
+                previous = pose
+                pose = trajectory.pose(frame)
+                for _ in range(STREAM_REPEATS):
+                    case.pose_request(pose_words(*pose), gap=16, background=True, stated=False)
+                for row in range(16):
+                    case.row(scene.row_peaks(row, previous))
+                case.timed_pose(pose_words(*pose), 100, False, gap=16)
+                case.marker()
+            for row in range(16):
+                case.row(scene.row_peaks(row, pose))
+            case.reset()
+
+    # Pose reset after k words, the rest of them as soon as pose_ready rises, a pose 16 idle cycles later
+    if section("mid_pose_reset"):
+        for cut, length in ((1, 4), (2, 8), (4, 6), (6, 5), (8, 7), (10, 8), (11, 4)):
+            case.configure(scene.registers())
+            small_frames(case, scene, trajectory, 0, 1, 24)
+            case.pose_request(pose_words(*trajectory.pose(5)), count=cut, background=True, pose_reset=length,
+                              send_rest=True)
+            pose = trajectory.pose(1)
+            case.pose_request(pose_words(*pose), gap=16)
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.reset()
     case.idle(100)
     case.end()
     return case
@@ -1002,32 +1170,162 @@ def case_both_resets():
 
 
 # Pose arrival against the frame marker
+SENSOR_ROW_CYCLES = 332
+LATE_HOLD_CYCLES = 400
+LABELS_QUEUED_CYCLES = 30
+ROW_SETTLE_CYCLES = 40
+
+
+def late_marker_frames(case, scene, trajectory, leads, rows, backpressure):
+    # Pose N lands shortly before marker N, which waits for the output queue or for its last row's work,
+    # and pose N+1 follows 16 idle cycles behind pose N once marker N is accepted.
+    pose = trajectory.pose(0)
+    case.pose(pose_words(*pose))
+    case.marker()
+    for row in range(rows - 1):
+        case.row(scene.row_peaks(row, pose))
+    frame = 0
+    for lead in leads:
+        previous = pose
+        last = scene.row_peaks(rows - 1, previous)
+        case.idle(ROW_SETTLE_CYCLES)
+
+        # With backpressure send the last row first and hold label_ready low once its labels are queued,
+        # and without it send the last row while the pose words go out
+        if backpressure:
+            case.row(last)
+
+        def inside(last=last):
+            if backpressure:
+                case.idle(LABELS_QUEUED_CYCLES)
+                case.label_hold(LATE_HOLD_CYCLES)
+            else:
+                case.row(last)
+
+        pose = trajectory.pose(frame + 1)
+        following = trajectory.pose(frame + 2)
+        case.timed_pose(pose_words(*pose), lead, False, between=inside)
+        case.marker()
+        case.pose_request(pose_words(*following), gap=16)
+        for row in range(rows):
+            case.row(scene.row_peaks(row, pose))
+        case.marker()
+        for row in range(rows - 1):
+            case.row(scene.row_peaks(row, following))
+        pose = following
+        frame += 2
+    case.row(scene.row_peaks(rows - 1, pose))
+
+
+def sensor_rate_frames(case, scene, trajectory, busy):
+    case.configure(scene.registers())
+    pose = trajectory.pose(0)
+    case.pose(pose_words(*pose))
+    case.pace(SENSOR_ROW_CYCLES)
+    for frame in range(5):
+        following = trajectory.pose(frame + 1)
+        case.marker()
+        case.background_pose(pose_words(*(trajectory.pose(frame + 7) if busy else following)))
+        for row in range(26):
+            case.row(scene.row_peaks(row, pose, fill_to=WORKLOAD_PEAKS))
+            if busy and row == 24:
+                case.background_pose(pose_words(*following))
+        pose = following
+    case.pace(0)
+    case.reset()
+
+
 def case_pose_timing():
     case = Case("pose_timing", 1111)
     rng = case.rng
     case.settings(ready=0, gaps=0)
     scene = standard_scene(rng, depth_mm=400.0)
     trajectory = Trajectory(yaw_deg=4.0, position=(10.0, 5.0, 0.0), yaw_rate_deg=0.7, velocity=(1.2, -0.6, 0.4))
-    for nanoseconds, after in ((400, False), (200, False), (150, False), (100, False), (50, False), (15, False),
-                               (0, True), (30, True), (120, True)):
-        case.configure(scene.registers())
-        small_frames(case, scene, trajectory, 0, 1, 24)
-        case.idle(300)
-        pose = trajectory.pose(1)
-        case.timed_pose(pose_words(*pose), nanoseconds, after)
-        case.marker()
-        for row in range(24):
-            case.row(scene.row_peaks(row, pose))
-        case.idle(40)
 
-        # A late pose is applied at the next marker unless a newer one replaces it
-        if not after or nanoseconds > 100:
-            pose = trajectory.pose(2)
-            case.pose(pose_words(*pose))
+    # Twelfth word before and after the marker, with an idle pipeline
+    if section("timed"):
+        for nanoseconds, after in ((2000, False), (1000, False), (600, False), (400, False), (360, False),
+                                   (280, False), (200, False), (150, False), (100, False), (50, False),
+                                   (40, False), (15, False), (0, True), (30, True), (120, True)):
+            case.configure(scene.registers())
+            small_frames(case, scene, trajectory, 0, 1, 24)
+            case.idle(600)
+            pose = trajectory.pose(1)
+            case.timed_pose(pose_words(*pose), nanoseconds, after)
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.idle(40)
+
+            # A late pose is applied at the next marker unless a newer one replaces it
+            if not after or nanoseconds > 100:
+                pose = trajectory.pose(2)
+                case.pose(pose_words(*pose))
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.reset()
+
+    # A pose inside the open interval replaces a held one even when it is left for the next frame
+    if section("replaced"):
+        for nanoseconds in (300, 700):
+            case.configure(scene.registers())
+            small_frames(case, scene, trajectory, 0, 1, 24)
+            case.pose(pose_words(*trajectory.pose(4)))
+            pose = trajectory.pose(1)
+            case.timed_pose(pose_words(*pose), nanoseconds, False)
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.marker()
+            for row in range(24):
+                case.row(scene.row_peaks(row, pose))
+            case.reset()
+
+    # Marker waiting for the output queue, pose N+1 arriving behind it, over many frames
+    if section("late_marker"):
+        case.configure(scene.registers())
+        late_marker_frames(case, scene, trajectory, (1000, 1200, 1000, 1500, 1000, 1100), 24, True)
+        case.reset()
+        for lead in (200, 100, 300, 40):
+            case.configure(scene.registers())
+            late_marker_frames(case, scene, trajectory, (lead,), 24, True)
+            case.reset()
+
+    # Marker right behind a sample row, the last row of a short frame
+    if section("late_marker_row"):
+        case.configure(scene.registers())
+        late_marker_frames(case, scene, trajectory, (1000, 1100, 1000, 1300, 1000), 17, False)
+        case.reset()
+        for lead in (200, 100, 300, 40):
+            case.configure(scene.registers())
+            late_marker_frames(case, scene, trajectory, (lead,), 17, False)
+            case.reset()
+
+    # Sensor rate, the marker in front of row 0 and the next pose started as soon as it is accepted
+    if section("sensor_rate"):
+        sensor_rate_frames(case, scene, trajectory, busy=False)
+
+    # Sensor rate, a stale pose at the marker and the next one landing while sample row 24 is at work
+    if section("sensor_rate_busy"):
+        sensor_rate_frames(case, scene, trajectory, busy=True)
+
+    # Pose landing while a sample row's work runs at full rate, the marker 600 cycles later
+    if section("busy_rows"):
+        case.configure(scene.registers())
+        pose = trajectory.pose(0)
+        case.pose(pose_words(*pose))
+        for frame in range(3):
+            following = trajectory.pose(frame + 1)
+            case.marker()
+            for row in range(25):
+                case.row(scene.row_peaks(row, pose, fill_to=WORKLOAD_PEAKS))
+            case.background_pose(pose_words(*following))
+            case.idle(600)
+            pose = following
         case.marker()
         for row in range(24):
             case.row(scene.row_peaks(row, pose))
-        case.reset()
     case.idle(100)
     case.end()
     return case
@@ -1198,8 +1496,11 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench's stimulus and expected files")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--sections", nargs="*", help="section names of pose_timing and pose_reset")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    global SECTIONS
+    SECTIONS = set(arguments.sections) if arguments.sections else None
 
     failed = False
     for make in CASES:

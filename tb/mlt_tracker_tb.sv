@@ -60,7 +60,9 @@ module mlt_tracker_tb;
 
   // Stimulus lines (80 bits, kind in [79:76]):
   //   0  peak-stream beat: [75] row gets a label_last beat, [73:72] tag, [64] last, [63:0] data
-  //   1  pose words: three lines, [65:64] = line 0..2, [63:0] four words, word 4i+k in bits 16k+15:16k
+  //   1  pose words: three lines, [65:64] = line 0..2, [63:0] four words, word 4i+k in bits 16k+15:16k;
+  //      line 0 [71:68] states the pose's timing against the markers (0 unchecked, 1 applied at the
+  //      next marker, 2 applied at the marker after it, 3 at either of them)
   //   2  idle: [31:0] clk_core cycles with peak_valid low
   //   3  end of stimulus
   //   4  settings: [3:0] label_ready pattern (0 high, 1 random, 2 long low bursts, 3 toggling,
@@ -70,12 +72,22 @@ module mlt_tracker_tb;
   //      assertion, [48] overlap with the beats up to the next kind 10 line
   //   6  disturbed pose and three kind 1 lines: after word [7:0] and [15:8] clk_pose cycles more,
   //      [16] pulses rst_pose_n, [17] rst_core_n; [20] sends the remaining words afterwards
-  //   7  timed pose, three kind 1 lines, then the marker: [32] = 0 puts the twelfth word [31:0] ns
-  //      before the marker, [32] = 1 offers it [31:0] ns after the marker is accepted
-  //   8  pacing: [31:0] cycles from one row's first beat to the next (0 = back to back)
+  //   7  timed pose, three kind 1 lines, [47:40] lines of kinds 0, 2 and 13 played from the start of
+  //      the transfer, then the marker: [32] = 0 puts the twelfth word [31:0] ns before the
+  //      marker, [32] = 1 offers it [31:0] ns after the marker is accepted; [55:48] as [15:8] of 12
+  //   8  pacing: [31:0] cycles from one row's first beat to the next (0 = back to back); a marker
+  //      takes a row's place and its row 0 follows at once
   //   9  figure point: [3:0] 0 power start, 1 power end, 2 row_cycles start, 3 row_cycles stop
   //   10 resume point after an overlapped reset
   //   11 background pose and three kind 1 lines: the peak stream goes on while the words are sent
+  //   12 pose request and three kind 1 lines: [7:0] words sent (12 = all), [15:8] exactly that many
+  //      idle clk_pose cycles after the previous word (0 = at least POSE_APART), [16] the peak
+  //      stream goes on, [17] pulses rst_pose_n after the words for [21:18] clk_pose cycles
+  //      (0 = 4), [22] sends the remaining words afterwards
+  //   13 label_ready low for [31:0] clk_core cycles from here, while the stimulus goes on
+  // A pose of kind 1 starts after peak_ready has risen behind a core reset and 1 us or more after it
+  // rose behind the last marker, and the peak stream waits until 1 us after its twelfth word. A marker waits until 1 us after the
+  // twelfth word of a background pose. Kinds 6 and 12 without [16] hold the stream for 1 us too.
   // Expected lines (68 bits): [66] label_last, [65:64] label_tag, [63:0] data; [67] marks a
   // control line with kind [66:64]: 1 choice of two alternatives ([31:0] lines in the first),
   // 2 skip ([31:0] lines), 3 core reset point, 7 end.
@@ -145,23 +157,69 @@ module mlt_tracker_tb;
   longint      measured_rows;
 
   // Pose driver requests
-  logic [15:0] pose_words [0:11];
-  bit          pose_go;
-  bit          pose_busy;
-  int          pose_mode;
-  int          pose_trigger_word;
-  int          pose_trigger_extra;
-  bit          pose_trigger_pose_reset;
-  bit          pose_trigger_core_reset;
-  bit          pose_send_rest;
+  localparam int POSE_APART = 20;
+  localparam real POSE_LEAD_NS = 1000.0;
+  localparam int CLAIM_NONE = 0;
+  localparam int CLAIM_NOW = 1;
+  localparam int CLAIM_NEXT = 2;
+  localparam int CLAIM_EITHER = 3;
+
+  typedef struct {
+    logic [11:0][15:0] words;
+    int               id;
+    int               count;
+    int               gap;
+    bit               hold_last;
+    bit               disturbed;
+    int               extra;
+    bit               pose_reset;
+    bit               core_reset;
+    int               reset_cycles;
+    bit               send_rest;
+    bit               background;
+    int               claim;
+    int               base;
+  } pose_request_t;
+
+  typedef struct {
+    int  id;
+    int  claim;
+    int  base;
+    real word_time;
+  } pose_claim_t;
+
+  pose_request_t pose_queue [$];
+  pose_claim_t pose_claims [$];
+  int          pose_requests_made;
+  int          pose_requests_done;
+  int          pose_active_id;
+  int          pose_idle_edges;
+  int          background_open;
+  real         background_word_time;
   bit          pose_release_last;
   int          pose_accepted;
   real         pose_last_time;
   real         beat_accept_time;
 
-  localparam int POSE_NORMAL = 0;
-  localparam int POSE_DISTURBED = 1;
-  localparam int POSE_HOLD_LAST = 2;
+  // Frame markers and their budget
+  localparam int MARKER_BUDGET = 320;
+  localparam int MARKER_QUIET = 600;
+  localparam int SENSOR_ROW_CYCLES = 332;
+
+  int          markers_accepted;
+  int          markers_processed;
+  int          reset_marker_base;
+  bit          reset_ready_pending;
+  real         reset_rise_time;
+  real         marker_accept_time [int];
+  real         marker_rise_time [int];
+  longint      last_row_cycle;
+  bit          marker_watching;
+  bit          marker_armed;
+  int          marker_low_cycles;
+  int          budget_markers;
+  int          budget_worst;
+  int          label_hold;
 
   // Fail and stop
   task automatic fail(input string reason);
@@ -277,7 +335,11 @@ module mlt_tracker_tb;
 
     label_valid_sampled = label_valid && !core_in_reset;
     label_sampled = {label_last, label_tag, label_data};
-    if (checking && !core_in_reset) begin
+    if (checking && !core_in_reset && label_hold > 0) begin
+      label_hold = label_hold - 1;
+      label_ready = 1'b0;
+      if (label_hold == 0) $display("bench: cycle %0d: label_ready released", cycle);
+    end else if (checking && !core_in_reset) begin
       label_ready = next_label_ready();
     end else begin
       label_ready = 1'b1;
@@ -390,16 +452,21 @@ module mlt_tracker_tb;
 
   // Send one peak-stream beat, called at a falling edge
   task automatic send_beat(input logic [79:0] line);
-    bit accepted;
-    bit ready_now;
+    bit     accepted;
+    bit     ready_now;
+    longint offered;
     if (gap_mode != 0) begin
       if ($urandom_range(3, 0) == 0) repeat ($urandom_range(3, 1)) @(negedge clk_core);
     end
-    if (line[73:72] == 2'd0 && !row_open && pace_cycles > 0) begin
+    if (line[73:72] inside {2'd0, 2'd1} && !row_open && pace_cycles > 0) begin
       while (cycle < last_row_start + longint'(pace_cycles)) @(negedge clk_core);
     end
     if (line[73:72] == 2'd0 && !row_open) last_row_start = cycle;
+
+    // Pace a marker like a row and let its row 0 follow at once
+    if (line[73:72] == 2'd1 && pace_cycles > 0) last_row_start = cycle - longint'(pace_cycles);
     if (core_reset_hit) return;
+    offered = cycle;
     peak_valid = 1'b1;
     peak_tag = line[73:72];
     peak_last = line[64];
@@ -411,6 +478,7 @@ module mlt_tracker_tb;
       if (core_reset_hit) break;
       accepted = ready_now && rst_core_n;
       if (accepted) beat_accept_time = $realtime;
+      if (accepted && line[73:72] == 2'd1) marker_accepted(offered);
       @(negedge clk_core);
     end
     peak_valid = 1'b0;
@@ -419,6 +487,7 @@ module mlt_tracker_tb;
     note_accepted(line[73:72], line[63:0]);
     if (line[73:72] == 2'd0) begin
       row_open = !line[64];
+      if (line[64]) last_row_cycle = cycle;
       if (line[64]) row_accepted(line[75]);
     end else if (line[73:72] == 2'd1) begin
       row_open = 1'b0;
@@ -440,12 +509,17 @@ module mlt_tracker_tb;
     shadow_setup = '0;
     active_setup = '0;
     accepted_setups.delete();
+    marker_watching = 1'b0;
+    markers_processed = markers_accepted;
+    reset_marker_base = markers_accepted;
+    pose_claims.delete();
     $display("bench: cycle %0d: rst_core_n asserted for %0d cycles", cycle, cycles);
     repeat (cycles) @(posedge clk_core);
     #0.5;
     rst_core_n = 1'b1;
     @(negedge clk_core);
     core_in_reset = 1'b0;
+    last_row_cycle = cycle + CORE_READY_EDGE;
   endtask
 
   task automatic assert_pose_reset(input int cycles);
@@ -549,7 +623,12 @@ module mlt_tracker_tb;
   int pose_release_edges = -1;
 
   always @(negedge rst_core_n) core_release_edges = -1;
-  always @(posedge rst_core_n) if (checking) core_release_edges = 0;
+  always @(posedge rst_core_n) begin
+    if (checking) begin
+      core_release_edges = 0;
+      reset_ready_pending = 1'b1;
+    end
+  end
   always @(posedge clk_core) if (core_release_edges >= 0) core_release_edges = core_release_edges + 1;
 
   always @(negedge clk_core) begin
@@ -562,6 +641,8 @@ module mlt_tracker_tb;
       else
         $display("bench: cycle %0d: peak_ready rose at clk_core edge %0d after the release", cycle, CORE_READY_EDGE);
       core_release_edges = -1;
+      reset_rise_time = $realtime - period_ns / 2.0;
+      reset_ready_pending = 1'b0;
     end
   end
 
@@ -607,55 +688,257 @@ module mlt_tracker_tb;
     pose_valid = 1'b0;
     pose_accepted = pose_accepted + 1;
     last_progress = cycle;
+  endtask
+
+  task automatic pose_word_gap();
     if (pose_gap > 0) repeat (pose_gap) @(negedge clk_pose);
     else if (gap_mode != 0 && $urandom_range(3, 0) == 0) repeat ($urandom_range(4, 1)) @(negedge clk_pose);
   endtask
 
+  // Count clk_pose edges with pose_valid low since the last word
+  always @(posedge clk_pose) begin
+    if (pose_valid) pose_idle_edges <= 0;
+    else if (pose_idle_edges < 1000000) pose_idle_edges <= pose_idle_edges + 1;
+  end
+
   initial begin
+    pose_request_t request;
     #1.0;
     forever begin
-      wait (pose_go);
-      pose_go = 1'b0;
+      wait (pose_queue.size() > 0);
+      request = pose_queue[0];
       @(negedge clk_pose);
-      for (int word = 0; word < 12; word++) begin
-        if (pose_mode == POSE_DISTURBED && word == pose_trigger_word) break;
-        if (pose_mode == POSE_HOLD_LAST && word == 11) begin
+
+      // Space the transfer from the previous word
+      if (request.gap > 0) begin
+        while (pose_idle_edges < request.gap) @(negedge clk_pose);
+        $display("bench: cycle %0d: pose %0d starts after %0d idle clk_pose cycles", cycle, request.id,
+                 pose_idle_edges);
+      end else begin
+        while (pose_idle_edges < POSE_APART) @(negedge clk_pose);
+      end
+      pose_accepted = 0;
+      pose_active_id = request.id;
+      for (int word = 0; word < request.count; word++) begin
+        if (request.hold_last && word == 11) begin
           wait (pose_release_last);
           @(negedge clk_pose);
         end
-        send_pose_word(pose_words[word]);
+        send_pose_word(request.words[word]);
+        if (word == 11) pose_complete(request);
+        pose_word_gap();
       end
 
       // Disturb the transfer
-      if (pose_mode == POSE_DISTURBED) begin
-        repeat (pose_trigger_extra) @(negedge clk_pose);
+      if (request.disturbed) begin
+        repeat (request.extra) @(negedge clk_pose);
         fork
-          if (pose_trigger_pose_reset) assert_pose_reset(4);
-          if (pose_trigger_core_reset) assert_core_reset(4);
+          if (request.pose_reset) assert_pose_reset(request.reset_cycles);
+          if (request.core_reset) assert_core_reset(4);
         join
         @(negedge clk_pose);
-        if (pose_send_rest) begin
-          for (int word = pose_trigger_word; word < 12; word++) send_pose_word(pose_words[word]);
+        if (request.send_rest) begin
+          for (int word = request.count; word < 12; word++) begin
+            send_pose_word(request.words[word]);
+            pose_word_gap();
+          end
         end
       end
-
-      // Keep poses apart
-      repeat (20) @(negedge clk_pose);
-      pose_busy = 1'b0;
+      if (request.background) background_open = background_open - 1;
+      void'(pose_queue.pop_front());
+      pose_requests_done = pose_requests_done + 1;
     end
   end
 
-  task automatic start_pose(input int mode, input int index);
+  // Queue a pose from the three kind 1 lines at index
+  task automatic queue_pose(input int index, input pose_request_t settings, output int id);
+    pose_request_t request;
+    request = settings;
     for (int i = 0; i < 3; i++) begin
-      for (int k = 0; k < 4; k++) pose_words[4 * i + k] = stimulus[index + i][16 * k +: 16];
+      for (int k = 0; k < 4; k++) request.words[4 * i + k] = stimulus[index + i][16 * k +: 16];
       if (stimulus[index + i][79:76] != 4'd1 || stimulus[index + i][65:64] != 2'(i))
         fail("pose lines out of order in the stimulus");
     end
-    pose_mode = mode;
-    pose_accepted = 0;
+    request.claim = int'(stimulus[index][71:68]);
+    request.base = markers_accepted;
+    request.id = pose_requests_made;
+    pose_requests_made = pose_requests_made + 1;
+    if (request.background) background_open = background_open + 1;
     pose_release_last = 1'b0;
-    pose_busy = 1'b1;
-    pose_go = 1'b1;
+    pose_queue.push_back(request);
+    id = request.id;
+  endtask
+
+  function automatic pose_request_t plain_request();
+    pose_request_t request;
+    request = '{default: 0};
+    request.count = 12;
+    request.reset_cycles = 4;
+    return request;
+  endfunction
+
+  // Wait for a queued pose to finish
+  task automatic wait_pose_done(input int id);
+    wait (pose_requests_done > id);
+  endtask
+
+  // Hold the stream until 1 us after the last pose word
+  task automatic wait_pose_lead();
+    if ($realtime < pose_last_time + POSE_LEAD_NS) #(pose_last_time + POSE_LEAD_NS - $realtime);
+    @(negedge clk_core);
+  endtask
+
+  // Start a pose 1 us or more after the last marker was processed
+  task automatic wait_marker_settled();
+    real rise;
+    wait (!reset_ready_pending);
+    wait (markers_processed == markers_accepted);
+    if (markers_accepted > reset_marker_base) begin
+      rise = marker_rise_time[markers_accepted - 1];
+      if ($realtime < rise + POSE_LEAD_NS) #(rise + POSE_LEAD_NS - $realtime);
+    end
+  endtask
+
+  // Pose timing against the markers
+  // A pose stated as applied at a marker must have its twelfth word 1 us or more before that marker,
+  // and either before the previous marker was processed or 1 us or more after that. The marker must
+  // also come 1 us or more after peak_ready rose behind the previous marker, or behind a core reset.
+  function automatic real previous_rise(input int previous);
+    if (previous >= reset_marker_base && marker_rise_time.exists(previous)) return marker_rise_time[previous];
+    return reset_rise_time;
+  endfunction
+
+  function automatic string rise_relation(input int previous, input real word_time);
+    real rise;
+    rise = previous_rise(previous);
+    if (previous < reset_marker_base)
+      return $sformatf("%.1f ns after peak_ready rose behind the core reset", word_time - rise);
+    if (word_time < rise) return $sformatf("%.1f ns before marker %0d was processed", rise - word_time, previous);
+    return $sformatf("%.1f ns after marker %0d was processed", word_time - rise, previous);
+  endfunction
+
+  function automatic bit clear_of_rise(input int previous, input real word_time, input real accepted_at);
+    real rise;
+    rise = previous_rise(previous);
+    if (accepted_at - rise < POSE_LEAD_NS) return 1'b0;
+    if (previous < reset_marker_base) return 1'b1;
+    return word_time < rise || word_time - rise >= POSE_LEAD_NS;
+  endfunction
+
+  task automatic pose_complete(input pose_request_t request);
+    pose_claim_t record;
+    if (request.claim == CLAIM_NONE || request.pose_reset || request.core_reset) return;
+    if (request.background) background_word_time = pose_last_time;
+    record.id = request.id;
+    record.claim = request.claim;
+    record.base = request.base;
+    record.word_time = pose_last_time;
+    if (request.claim == CLAIM_NEXT) begin
+      if (markers_accepted <= request.base)
+        fail($sformatf("pose %0d complete before the marker that it should follow", request.id));
+      else
+        $display("bench: cycle %0d: pose %0d: twelfth word %.1f ns after marker %0d was accepted", cycle,
+                 request.id, pose_last_time - marker_accept_time[request.base], request.base);
+    end
+    pose_claims.push_back(record);
+  endtask
+
+  task automatic check_claims(input int number);
+    real accepted_at;
+    accepted_at = marker_accept_time[number];
+
+    // Every pose stated for this marker has arrived
+    foreach (pose_queue[i]) begin
+      if (pose_queue[i].claim inside {CLAIM_NOW, CLAIM_EITHER} && !pose_queue[i].pose_reset
+          && !pose_queue[i].core_reset && pose_queue[i].base <= number
+          && !(pose_active_id == pose_queue[i].id && pose_accepted >= 12))
+        fail($sformatf("pose %0d not complete when marker %0d was accepted", pose_queue[i].id, number));
+    end
+
+    for (int i = pose_claims.size() - 1; i >= 0; i--) begin
+      pose_claim_t record;
+      int          target;
+      record = pose_claims[i];
+      target = record.claim == CLAIM_NEXT ? record.base + 1 : record.base;
+
+      // A pose left for the next marker must be settled there
+      if (record.claim == CLAIM_EITHER && record.base + 1 == number) begin
+        pose_claims.delete(i);
+        if (accepted_at - previous_rise(number - 1) < POSE_LEAD_NS)
+          fail($sformatf("marker %0d too close to marker %0d for pose %0d to be settled", number, number - 1,
+                         record.id));
+        continue;
+      end
+      if (target != number) continue;
+      $display("bench: cycle %0d: pose %0d for marker %0d: twelfth word %.1f ns before it, %s", cycle, record.id,
+               number, accepted_at - record.word_time, rise_relation(number - 1, record.word_time));
+      if (record.claim == CLAIM_EITHER) begin
+        if (record.word_time >= accepted_at)
+          fail($sformatf("pose %0d came after marker %0d, for which it is stated", record.id, number));
+      end else begin
+        pose_claims.delete(i);
+        if (accepted_at - record.word_time < POSE_LEAD_NS || !clear_of_rise(number - 1, record.word_time, accepted_at))
+          fail($sformatf("pose %0d is stated as applied at marker %0d, but its timing leaves the outcome open",
+                         record.id, number));
+      end
+    end
+  endtask
+
+  // Marker acceptance, called at the edge that takes it
+  task automatic marker_accepted(input longint offered);
+    int number;
+    number = markers_accepted;
+    marker_accept_time[number] = $realtime;
+    markers_accepted = markers_accepted + 1;
+    marker_watching = 1'b1;
+    marker_low_cycles = 0;
+
+    // Arm the budget when the rows before it have had time to finish
+    marker_armed = last_ready_low < last_row_cycle
+                   && (offered - last_row_cycle >= MARKER_QUIET || pace_cycles >= SENSOR_ROW_CYCLES);
+    check_claims(number);
+  endtask
+
+  // Time peak_ready after each marker
+  always @(negedge clk_core) begin
+    if (marker_watching && !core_in_reset) begin
+      if (peak_ready) begin
+        marker_watching = 1'b0;
+        marker_rise_time[markers_accepted - 1] = $realtime - period_ns / 2.0;
+        markers_processed = markers_accepted;
+        if (marker_armed && last_ready_low < last_row_cycle) begin
+          budget_markers = budget_markers + 1;
+          if (marker_low_cycles > budget_worst) budget_worst = marker_low_cycles;
+          $display("bench: cycle %0d: marker %0d: peak_ready low for %0d cycles after its acceptance", cycle,
+                   markers_accepted - 1, marker_low_cycles);
+        end else if (marker_low_cycles > MARKER_BUDGET) begin
+          $display("bench: cycle %0d: marker %0d: peak_ready low for %0d cycles after its acceptance, behind work",
+                   cycle, markers_accepted - 1, marker_low_cycles);
+        end
+      end else begin
+        marker_low_cycles = marker_low_cycles + 1;
+        if (marker_armed && last_ready_low < last_row_cycle && marker_low_cycles > MARKER_BUDGET)
+          fail($sformatf("peak_ready low for more than %0d cycles after marker %0d was accepted", MARKER_BUDGET,
+                         markers_accepted - 1));
+      end
+    end
+  end
+
+  // Play beats, idle and label_ready lines inside a timed pose
+  task automatic play_lines(input int index, input int count);
+    logic [79:0] line;
+    for (int i = 0; i < count; i++) begin
+      line = stimulus[index + i];
+      case (int'(line[79:76]))
+        0: send_beat(line);
+        2: repeat (int'(line[31:0])) @(negedge clk_core);
+        13: begin
+          label_hold = int'(line[31:0]);
+          $display("bench: cycle %0d: label_ready held low for %0d cycles", cycle, label_hold);
+        end
+        default: fail("only beats, idle and label_ready lines go inside a timed pose");
+      endcase
+    end
   endtask
 
   // Overlapped reset timer
@@ -700,6 +983,8 @@ module mlt_tracker_tb;
     int          kind;
     bit          done;
     bit          overlapping;
+    pose_request_t request;
+    int          pose_id;
 
     // Start from known bench state
     failed = 1'b0;
@@ -737,18 +1022,30 @@ module mlt_tracker_tb;
     measure_rows = 0;
     measured_cycles = 0;
     measured_rows = 0;
-    pose_go = 1'b0;
-    pose_busy = 1'b0;
-    pose_mode = POSE_NORMAL;
-    pose_trigger_word = 0;
-    pose_trigger_extra = 0;
-    pose_trigger_pose_reset = 1'b0;
-    pose_trigger_core_reset = 1'b0;
-    pose_send_rest = 1'b0;
+    pose_queue.delete();
+    pose_claims.delete();
+    pose_requests_made = 0;
+    pose_requests_done = 0;
+    pose_active_id = -1;
+    pose_idle_edges = POSE_APART;
+    background_open = 0;
+    background_word_time = -1.0e9;
     pose_release_last = 1'b0;
     pose_accepted = 0;
-    pose_last_time = 0.0;
+    pose_last_time = -1.0e9;
     beat_accept_time = 0.0;
+    markers_accepted = 0;
+    markers_processed = 0;
+    reset_marker_base = 0;
+    reset_ready_pending = 1'b0;
+    reset_rise_time = 0.0;
+    last_row_cycle = 0;
+    marker_watching = 1'b0;
+    marker_armed = 1'b0;
+    marker_low_cycles = 0;
+    budget_markers = 0;
+    budget_worst = 0;
+    label_hold = 0;
     overlap_go = 1'b0;
     overlap_done = 1'b0;
     overlap_delay = 0;
@@ -833,16 +1130,21 @@ module mlt_tracker_tb;
       last_progress = cycle;
       case (kind)
         0: begin
+          // Keep a marker 1 us behind the last background pose
+          if (line[73:72] == 2'd1 && background_open > 0) wait (background_open == 0);
+          if (line[73:72] == 2'd1 && $realtime < background_word_time + POSE_LEAD_NS) begin
+            #(background_word_time + POSE_LEAD_NS - $realtime);
+            @(negedge clk_core);
+          end
           send_beat(line);
           stimulus_index = stimulus_index + 1;
         end
         1: begin
-          wait (!pose_busy);
-          start_pose(POSE_NORMAL, stimulus_index);
-          wait (!pose_busy);
-          #300.0;
+          wait_marker_settled();
+          queue_pose(stimulus_index, plain_request(), pose_id);
+          wait_pose_done(pose_id);
+          wait_pose_lead();
           stimulus_index = stimulus_index + 3;
-          @(negedge clk_core);
         end
         2: begin
           repeat (int'(line[31:0])) @(negedge clk_core);
@@ -877,49 +1179,60 @@ module mlt_tracker_tb;
           @(negedge clk_core);
         end
         6: begin
-          wait (!pose_busy);
-          pose_trigger_word = int'(line[7:0]);
-          pose_trigger_extra = int'(line[15:8]);
-          pose_trigger_pose_reset = line[16];
-          pose_trigger_core_reset = line[17];
-          pose_send_rest = line[20];
-          start_pose(POSE_DISTURBED, stimulus_index + 1);
-          wait (!pose_busy);
-          #300.0;
+          request = plain_request();
+          request.count = int'(line[7:0]);
+          request.disturbed = 1'b1;
+          request.extra = int'(line[15:8]);
+          request.pose_reset = line[16];
+          request.core_reset = line[17];
+          request.send_rest = line[20];
+          wait_marker_settled();
+          queue_pose(stimulus_index + 1, request, pose_id);
+          wait_pose_done(pose_id);
+          wait_pose_lead();
           core_reset_hit = 1'b0;
           stimulus_index = stimulus_index + 4;
-          @(negedge clk_core);
         end
         7: begin
-          wait (!pose_busy);
-          if (stimulus[stimulus_index + 4][79:76] != 4'd0 || stimulus[stimulus_index + 4][73:72] != 2'd1)
+          int between;
+          int marker_index;
+          between = int'(line[47:40]);
+          marker_index = stimulus_index + 4 + between;
+          if (stimulus[marker_index][79:76] != 4'd0 || stimulus[marker_index][73:72] != 2'd1)
             fail("timed pose not followed by a frame marker");
+          request = plain_request();
+          request.gap = int'(line[55:48]);
           if (!line[32]) begin
             // Twelfth word first, the marker a set time later
-            start_pose(POSE_NORMAL, stimulus_index + 1);
+            queue_pose(stimulus_index + 1, request, pose_id);
+            wait (pose_active_id == pose_id);
+            @(negedge clk_core);
+            play_lines(stimulus_index + 4, between);
             wait (pose_accepted == 12);
             if (real'(line[31:0]) > $realtime - pose_last_time)
               #(real'(line[31:0]) - ($realtime - pose_last_time));
             @(negedge clk_core);
-            send_beat(stimulus[stimulus_index + 4]);
+            send_beat(stimulus[marker_index]);
             $display("bench: cycle %0d: marker accepted %.1f ns after the twelfth pose word", cycle,
                      beat_accept_time - pose_last_time);
           end else begin
             // Marker first, the twelfth word a set time later
-            start_pose(POSE_HOLD_LAST, stimulus_index + 1);
+            request.hold_last = 1'b1;
+            queue_pose(stimulus_index + 1, request, pose_id);
+            wait (pose_active_id == pose_id);
+            @(negedge clk_core);
+            play_lines(stimulus_index + 4, between);
             wait (pose_accepted == 11);
             @(negedge clk_core);
-            send_beat(stimulus[stimulus_index + 4]);
+            send_beat(stimulus[marker_index]);
             #(real'(line[31:0]));
             pose_release_last = 1'b1;
             wait (pose_accepted == 12);
             $display("bench: cycle %0d: twelfth pose word accepted %.1f ns after the marker", cycle,
                      pose_last_time - beat_accept_time);
+            @(negedge clk_core);
           end
-          wait (!pose_busy);
-          #300.0;
-          stimulus_index = stimulus_index + 5;
-          @(negedge clk_core);
+          stimulus_index = marker_index + 1;
         end
         8: begin
           pace_cycles = int'(line[31:0]);
@@ -944,15 +1257,37 @@ module mlt_tracker_tb;
         end
         10: stimulus_index = stimulus_index + 1;
         11: begin
-          wait (!pose_busy);
-          start_pose(POSE_NORMAL, stimulus_index + 1);
-          $display("bench: cycle %0d: background pose started", cycle);
+          request = plain_request();
+          request.background = 1'b1;
+          queue_pose(stimulus_index + 1, request, pose_id);
+          $display("bench: cycle %0d: background pose %0d queued", cycle, pose_id);
           stimulus_index = stimulus_index + 4;
+        end
+        12: begin
+          request = plain_request();
+          request.count = int'(line[7:0]);
+          request.gap = int'(line[15:8]);
+          request.background = line[16];
+          request.pose_reset = line[17];
+          request.disturbed = line[17];
+          if (line[21:18] != 4'd0) request.reset_cycles = int'(line[21:18]);
+          request.send_rest = line[22];
+          queue_pose(stimulus_index + 1, request, pose_id);
+          if (!request.background) begin
+            wait_pose_done(pose_id);
+            wait_pose_lead();
+          end
+          stimulus_index = stimulus_index + 4;
+        end
+        13: begin
+          label_hold = int'(line[31:0]);
+          $display("bench: cycle %0d: label_ready held low for %0d cycles", cycle, label_hold);
+          stimulus_index = stimulus_index + 1;
         end
         default: fail($sformatf("unknown stimulus kind %0d", kind));
       endcase
     end
-    wait (!pose_busy);
+    wait (pose_queue.size() == 0);
     $display("bench: cycle %0d: stimulus done, %0d rows sent", cycle, rows_sent);
 
     // Wait for the last expected beat
@@ -978,6 +1313,7 @@ module mlt_tracker_tb;
       $display("FIGURE row_cycles %0d", (measured_cycles + measured_rows / 2) / measured_rows);
     if (latency_rows > 0)
       $display("FIGURE row_latency %0d", row_latency_max);
+    $display("bench: marker budget: worst %0d cycles over %0d markers", budget_worst, budget_markers);
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -320,3 +320,42 @@ the requirements and the design as released at 1.4.
      - moderate
      - Changed nets are routed on Metal2 to Metal4. The ECO script passes over every candidate net with wire on ``Via4`` or ``Metal5`` and stops if a net that it must change has such wire. No branch is merged.
      - ``frozen`` with ``layers`` (``Via4``, ``Metal5``, ``TopVia1``, ``TopMetal1``) and LVS on the revision 2 database
+
+The plan for release 1.6, the repair of the pose port and of the frame
+marker's pose and budget, laid out anew, was read in the same way against the
+requirements and the plan alone, with the bounds worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-36
+     - A pose whose composition is dropped at marker N is composed again after the marker's windows, from about 258 to 321 cycles after the marker is processed. When frame N has no rows, marker N + 1 is accepted when ``peak_ready`` rises, about 290 cycles after, and the composition is dropped again, so the pose reaches frame N + 2, where the rule said N or N + 1.
+     - moderate
+     - The sender rule in the interface description is stated frame by frame: frame N is the first frame whose marker follows the twelfth word, and a pose that misses it is judged again for frame N + 1 from the rise of ``peak_ready`` after marker N.
+     - The bench's pose timing section; its pose outcomes between the bounds are choices of the model
+   * - DR-37
+     - Pose O is held and composed, and pose Q's twelfth word comes 20 ns before marker N is accepted, so Q reaches the core after the acceptance and stays in the port. Marker N takes O, where the rule said that frame N gets no motion.
+     - minor
+     - The rule says that frame N then gets the older pose or no motion, and which one is not specified.
+     - Interface description, Pose port
+   * - DR-38
+     - Rows of one beat with no bids, about 8 cycles apart, reach row 8b + 8 about 64 cycles after row 8b, while the windows of sample row 8(b + 2) are written about 150 cycles after it (214 with a composition ahead). The documents listed no reason for ``peak_ready`` to wait for them.
+     - moderate
+     - The block already holds ``peak_ready`` low until the next row's windows are loaded. The interface description's Timing lists it.
+     - Interface description, Timing; the bench's rows run, which paces rows back to back
+   * - DR-39
+     - "A pose cut short by a reset of either side is discarded" is false for a core reset (the pose port is not reset by it), and "every frame is then predicted with no motion" when ``clk_pose`` stops is false for a pose that the core had already taken.
+     - minor
+     - Both sentences corrected; the first rise of ``peak_ready`` after a core reset stands for the previous marker in the sender rule, and a core reset between the twelfth word and the marker can lose the pose.
+     - Interface description, Pose port and Resets
+   * - DR-40
+     - The composition's time and the marker's window work were not counted against the marker's 320 cycles: a pose that reached the core 23 cycles before the marker's acceptance, or one composed between the marker's projections at the sensor rate, kept ``peak_ready`` low for 342 to 366 cycles.
+     - serious
+     - The marker takes a pose only once its motion is composed, drops a composition under way, and no composition starts while a marker waits or makes its windows. The pose bound moves from 200 ns to 1 us because a composition, with the operation already chosen ahead of it, is ready 0.79 us after the pose.
+     - The bench's marker budget monitor over every armed marker, at pose timings from 40 ns to 2 us before the marker and at the sensor rate

@@ -405,13 +405,16 @@ gives the exact arithmetic.
 Timing
 ------
 
-With ``label_ready`` held high, a row's last output beat transfers at most 40
-``clk_core`` cycles after its last peak beat was accepted. Rows of 12 peaks
-offered back to back are accepted at a mean of well under 332 cycles a row.
-``peak_ready`` is low while ``rst_core_n`` is asserted, for the memory clear
-of 256 cycles after it is released, for up to 320 cycles after each frame
-marker, and whenever the matcher or the output queue is busy; a sender must
-not assume any other pattern.
+With ``label_ready`` held high from the acceptance of a row's last peak beat
+until its last output beat, that beat transfers at most 40 ``clk_core``
+cycles after the acceptance. Rows of 12 peaks offered back to back are
+accepted at a mean of well under 332 cycles a row. ``peak_ready`` is low
+while ``rst_core_n`` is asserted, for the memory clear of 256 cycles after it
+is released, from the acceptance of each frame marker until it has been
+processed, which takes at most 320 cycles once the rows accepted before it
+have finished their work, while the windows of the next row's band are still
+being written, and whenever the matcher or the output queue is busy. A
+sender must not assume any other pattern.
 
 Pose port
 ---------
@@ -425,20 +428,43 @@ The pose of frame N must be sent before frame N's marker, and the next pose
 must not start before that marker is accepted. The words of one pose must
 follow each other with gaps of fewer than 16 ``clk_pose`` cycles, and
 consecutive poses must be separated by at least 16 cycles with ``pose_valid``
-low. The word count returns to 0 after 16 cycles in which ``pose_valid`` is
-low, so a pose that was cut short, by a reset of either side, is discarded
-and the next pose is aligned again.
+low. The word count returns to 0 after 16 rising edges of ``clk_pose`` at
+which ``pose_valid`` is low, so the first word accepted after such a gap is
+word 0 of a pose, and a pose that was cut short by ``rst_pose_n`` is
+discarded. ``clk_pose`` may stop only while ``rst_pose_n`` is held low. A
+pose that the core had already taken is still applied, and every later frame
+is predicted with no motion.
 
 ``pose_ready`` falls after the twelfth word while the pose crosses to the core
-clock, and rises again when the core has taken it. A pose whose twelfth word
-is accepted at least 200 ns before its frame marker is accepted is applied to
-that frame. One accepted after the marker is not. Between the two, the pose
-is applied to this frame or to the next one, and which one is not specified.
+clock, and rises again when the core has taken it. The core takes no pose
+while a frame marker that it has accepted waits to be processed, so
+``pose_ready`` can stay low until then.
 
-When a marker is processed, a pose that the core holds becomes the frame's
-pose, and the slot is emptied. A newer complete pose replaces an older one
-that is still held. A frame without a pose is predicted with no motion, and
-its outgoing marker says so.
+A frame marker takes the pose that the core holds when the marker is
+processed, provided that the pose reached the core before the marker was
+accepted and its motion has been composed, and the slot is then emptied.
+Composition takes 63 ``clk_core`` cycles. It does not start while a marker
+waits or makes its own windows, and one still under way when a marker is
+processed is dropped and started again after that marker's windows. A newer
+complete pose replaces an older one that is still held.
+
+For the sender this gives the following rule. Let frame N be the first frame
+whose marker is accepted after the pose's twelfth word, and t the later of
+two times, the acceptance of the twelfth word and the first rise of
+``peak_ready`` after the acceptance of frame N - 1's marker (or after the
+release of ``rst_core_n``).
+
+* If t is at least 1 us before frame N's marker is accepted, the pose is
+  applied to frame N.
+* Otherwise the pose is applied to frame N, or it is held and the same rule
+  decides for frame N + 1, with t the first rise of ``peak_ready`` after the
+  acceptance of frame N's marker. Which one is not specified. While such a
+  pose is held, frame N gets the older pose that it replaced or no motion,
+  and which one is not specified either.
+
+A newer pose replaces the one that these rules would apply. A core reset
+between the twelfth word and the marker can lose the pose (Resets). A frame
+without a pose is predicted with no motion, and its outgoing marker says so.
 
 Resets
 ------
@@ -456,8 +482,11 @@ Resets
        progress and the output queue. Beats in flight are lost. After
        release the block writes every point and window entry invalid, which
        takes 256 cycles, with ``peak_ready`` low. Then it waits for a frame
-       marker. A pose whose transfer is under way is either delivered after
-       the release or lost; which is not specified.
+       marker. A pose whose twelfth word was accepted before the release and
+       that no frame marker has applied is either delivered after the
+       release or lost, and which is not specified. The pose port is not
+       reset, so a pose whose twelfth word is accepted after the release is
+       delivered.
    * - ``rst_pose_n`` alone
      - 4 ``clk_pose`` cycles
      - Clears the word count, the crossing request and the input register.
@@ -502,7 +531,8 @@ synchronizer refills and the register that drives ``pose_ready``. A release insi
 recovery or removal window of an edge can be taken at that edge or at the
 next one, so the count then has one cycle of uncertainty. The pose count
 holds while ``clk_core`` runs or ``rst_core_n`` is asserted, because
-``pose_ready`` also waits for the core's acknowledge to read low.
+``pose_ready`` also waits for the core's acknowledge to read low. The counts
+apply while ``scan_mode`` is 0.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``peak_ready`` and ``label_valid`` are low while ``rst_core_n`` is asserted,

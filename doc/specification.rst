@@ -168,11 +168,12 @@ holds, for the same entries, the window predicted for this frame. Both are
 single-buffered, and the schedule reads every entry before it is overwritten:
 
 1. At a frame marker, the shadow configuration becomes active and the held
-   pose, if any, becomes the frame's motion and the new reference pose. The
-   points of sample rows 0 and 8 are projected and their windows written.
-   ``peak_ready`` stays low until that is done, for at most 320 cycles,
-   which is less than one sensor row (332 cycles), so the front end holds
-   at most one row.
+   pose, if its motion has been composed, becomes the frame's motion and the
+   new reference pose. The points of sample rows 0 and 8 are projected and
+   their windows written. ``peak_ready`` is low from the acceptance of the
+   marker until it has been processed, which takes at most 320 cycles once
+   the rows accepted before it have finished their work. That is less than
+   one sensor row (332 cycles), so the front end holds at most one row.
 2. When row 8b of the frame is accepted (b = 0 to 125), the points of sample
    row 8(b + 2) are projected and their windows written.
 3. Every point is set invalid as it is read for projection, so a line that
@@ -188,10 +189,33 @@ before it has finished. A frame that ends before row 1023 leaves the points
 of the sample rows that it did not reach from an earlier frame; the next
 frame projects them as if they were its previous frame's.
 
+The core takes a pose from the port only while no accepted frame marker
+waits to be processed, so a pose that reaches the core after a marker's
+acceptance stays in the port's bank, with ``pose_ready`` low, until that
+marker has been processed. A pose that the core takes replaces the held one,
+and its motion is composed on the geometry pipeline ahead of any projection
+or triangulation, but not while a marker waits or runs its own projections.
+A marker takes the held pose only when its motion has been composed. A
+composition still in flight when the marker is processed is dropped, the
+frame is predicted with no motion, and the pose stays held and is composed
+again after the marker's projections, for the next frame.
+
+Two bounds follow. A marker's own work is the 16 projections of sample rows
+0 and 8, accepted one every 16 cycles, the last window written 36 cycles
+after the last acceptance, and the interpolation of row 0's windows. The bench
+measures 300 to 301 cycles from the marker's acceptance to the rise of
+``peak_ready``, at every pose timing that it drives, because no composition
+can delay it. A taken pose waits at most 32
+cycles for the pipeline (an operation already chosen, then its own turn),
+its composition takes 63 cycles, and the pose needs about 70 ns from its
+twelfth word to reach the core, so its motion is ready 0.79 us after the
+later of its twelfth word and the first rise of ``peak_ready`` after the
+previous marker. The interface description asks the sender for 1 us.
+
 Such stale points, or points left from before the scanner lost the lines
 (fast motion, an occlusion), give predictions that are valid but wrong, and a
-line with a valid prediction is never gated by its acquisition window. In
-revision 2, set ``REACQUIRE`` (bit 8 of ``LINE_ENABLE``) for the next frame.
+line with a valid prediction is never gated by its acquisition window. Set
+``REACQUIRE`` (bit 8 of ``LINE_ENABLE``) for the next frame.
 While it is active, every enabled line is gated by its acquisition window at
 every row, and the points that the frame matches are triangulated as usual.
 Clear it for the frame after, which then projects those points. Without it,
@@ -238,11 +262,12 @@ Cycles are counted in ``clk_core`` from the acceptance of a row's last beat
    * - 29
      - Labels queued
    * - 30 to 37
-     - At most eight label beats leave
+     - At most eight label beats are driven, one a cycle, and each transfers
+       at the next edge, the last in cycle 38
 
 ``peak_ready`` is held low while the matcher's worst-case remaining work on
 the previous row would make the next row miss the 40-cycle bound, so
-back-to-back rows are paced at about 30 cycles.
+back-to-back rows are paced at about 33 cycles for rows of 12 peaks.
 
 Memories
 --------
@@ -527,9 +552,7 @@ Every register of the design is a scan flop with reset (sg13g2_sdfrbpq_1 or
 sg13g2_sdfrbpq_2) on one of eight chains: chains 0 to 6 on ``clk_core`` and
 chain 7 on ``clk_pose``, so that no chain crosses clocks. The flow swaps the
 flops before the power grid and stitches the chains after global placement
-(Implementation flow). The spare flops (Spare cells) are on no chain. In
-revision 2 the two spare flops that it uses are stitched into the chains of
-their clock leaves (Revision 2).
+(Implementation flow). The spare flops (Spare cells) are on no chain.
 
 ``scan_mode`` selects test. While it is 1, each ``reset_sync`` passes its
 port straight to its domain, so that no chain can reset a domain in the
@@ -778,35 +801,25 @@ Revision 2
 ----------
 
 Revision 2 of the block adds ``REACQUIRE`` (bit 8 of ``LINE_ENABLE``) and
-reads ``ID`` as 0x4D4C5402. It is a change to release 1.4's metal masks
-alone: the base layers, the pins and the outline are release 1.4's, and the
-masks from ``Via4`` up are unchanged, so only ``Metal1`` to ``Metal4`` and
-``Via1`` to ``Via3`` are new. Release 1.4's RTL, bench, cases and flow stay
-as they are on the main line, so that make rebuilds release 1.4's database.
-The change is a patch (``eco/reacquire/revision2.patch``) to the RTL, the
-reference model and the bench, which make applies to a copy, and a script
-(``flow/mlt_tracker/eco_reacquire.tcl``) that makes the change on release
-1.4's final database with spare cells.
-
-The patch keeps the structure of the metal change, so that equivalence
-compares register by register:
+reads ``ID`` as 0x4D4C5402. Release 1.5 made it in metal on release 1.4's
+base layers with 36 spare cells (``runs/eco-reacquire-01.rst``), and the RTL
+has carried it since release 1.6, whose layout is built from it. The RTL
+keeps the structure of that metal change:
 
 * Two registers are added, the shadow and the active ``REACQUIRE`` bit. Both
   run on the ungated ``clk_core`` and load through a select, because the
   shadow clock gate of ``LINE_ENABLE`` drives one leaf buffer with its eight
-  registers, the kit's fanout limit, and its output is a trunk.
+  registers, the kit's fanout limit.
 * The shadow bit loads on the write enable of ``LINE_ENABLE`` with bit 8 of the
   write data, and the active bit loads on ``apply`` from the shadow bit.
 * The gate interpolator's case bits are cleared while the active bit is set,
   which is the case of a line with no valid prediction at either sample row,
   so the line takes its acquisition window and its label's bit 18 is 0.
 * The configuration response is revised at the label output's packet entry,
-  one cycle after the response register. The response read mux has been the
-  worst or nearly worst setup path of many builds and its cells are at their
-  largest drive, while the packet entry has about 1.9 ns of slack. The shadow
-  bit loads on the same edge as the response register, so at the packet
-  entry it holds the value after the access, also for two writes on
-  consecutive beats.
+  one cycle after the response register, because the response read mux has
+  been the worst or nearly worst setup path of many builds. The shadow bit
+  loads on the same edge as the response register, so at the packet entry it
+  holds the value after the access, also for two writes on consecutive beats.
 * Only addresses 0x00 and 0x04 answer without the error flag and with address
   bits 5, 4, 1 and 0 clear, so those four bits and the error flag find both,
   and bit 2 tells them apart. An ``ID`` response always holds 0x4D4C5401 and a
@@ -814,63 +827,13 @@ compares register by register:
   an ``ID`` response, and bit 8 takes the shadow bit for a ``LINE_ENABLE``
   response.
 
-The metal change takes 36 spare cells from 10 modules, by query from register
-and net names, and adds, removes, moves and resizes no cell:
-
-.. list-table:: Spare cells of revision 2
-   :header-rows: 1
-
-   * - Cell
-     - Used
-     - Roles
-   * - sg13g2_sdfrbpq_1
-     - 2
-     - The shadow ``REACQUIRE`` register (module r4c3, beside ``LINE_ENABLE``'s
-       shadow gate) and the active one (module parser, beside ``apply``)
-   * - sg13g2_mux2_1
-     - 4
-     - The two load selects, bit 8 of a response, and bit 0 of the packet entry
-   * - sg13g2_nor2_1, sg13g2_nand2_1, sg13g2_nand3_1, sg13g2_o21ai_1, sg13g2_inv_1
-     - 5, 4, 1, 1, 6
-     - The shadow write enable, the address decode, the case bits, and bit 1
-   * - sg13g2_buf_4
-     - 8
-     - Repeaters on new nets over about 300 um, and taps of nets whose drivers
-       are too weak for a new branch
-   * - sg13g2_antennanp
-     - 5
-     - Diodes on the pins that the route left over the antenna ratio
-
-The other 860 spare cells (110 flops, 643 gates and 107 diodes) stay free, and
-the spare cell map of revision 2 marks each cell as used or free. Every unused
-input of a used cell stays on its tie cell.
-
-How the metal change is made:
-
-1. The ECO stage first writes the digest of its start database's base layers
-   (``scripts/base_digest.tcl``: every instance's master, place and
-   orientation, fill included) and stops unless it equals the digest of
-   release 1.4's own final database (``eco/reacquire/release-1.4.digest``).
-   A rebuild can equal final-23 in every figure with another cell mirrored by
-   the trunk stage's mirror step.
-2. ``flow/mlt_tracker/eco_reacquire.tcl`` takes each cell from the nearest
-   module that has one free. A new input joins the branch of its signal's
-   buffer tree nearest to it that has room below the fanout limit of 8, no
-   wire on ``Via4`` or ``Metal5``, and a driver strong enough for the new
-   wire (150 um for each drive step). Where no branch is in reach, a spare
-   buf_4 is put beside the nearest branch. The script stops if a net that it
-   must change has wire on ``Via4`` or ``Metal5``.
-3. Each new register joins the nearest ungated ``clk_core`` leaf that has at
-   most 6 sinks and no wire on Metal5, takes its reset and scan enable from
-   the trees of a register of that leaf, and is stitched into the chain just
-   ahead of that register.
-4. ``flow/mlt_tracker/eco_route.tcl`` routes only the nets whose pins
-   changed, on Metal2 to Metal4, with every other net held as special wiring.
-   The held wiring keeps the router's minimum-area patches and is widened by
-   the spacing table's step beside wide wires, because the router otherwise
-   measures spacing to it too short. A route that leaves violations makes the
-   change again with the spare cells at those places left free, and a pin
-   over the antenna ratio gets the nearest free spare diode.
+The metal change's patch and scripts (``eco/reacquire/``,
+``flow/reacquire.mk``, ``flow/mlt_tracker/eco_reacquire.sh``,
+``eco_reacquire.tcl`` and ``eco_route.tcl``, and the sign-off configurations
+``signoff/mlt_tracker.reacquire.toml`` and
+``signoff/mlt_tracker.reacquire.window.toml``) stay in the repository outside
+the build and CI. They apply to release 1.4's sources and database, and run
+at commit cb3a6ef.
 
 Power
 -----

@@ -436,9 +436,26 @@ pose that the core had already taken is still applied, and every later frame
 is predicted with no motion.
 
 ``pose_ready`` falls after the twelfth word while the pose crosses to the core
-clock, and rises again when the core has taken it. The core takes no pose
-while a frame marker that it has accepted waits to be processed, so
-``pose_ready`` can stay low until then.
+clock, and rises again when the core has taken it. The crossing is a
+four-phase handshake through two-stage synchronizers, and its edges follow
+each other as listed below, each the first edge of its clock after the one
+before it. Count from the ``clk_pose`` edge that accepts the twelfth word.
+
+#. The request rises at the next ``clk_pose`` edge.
+#. The core samples it at two ``clk_core`` edges and raises its acknowledge
+   at the third.
+#. The port samples the acknowledge at two ``clk_pose`` edges and drops the
+   request at the third.
+#. The core samples the fall at two ``clk_core`` edges and drops the
+   acknowledge at the third.
+#. The port samples that at two ``clk_pose`` edges, and ``pose_ready`` is
+   driven high by the third.
+
+An edge of one clock that falls inside the other's setup and hold window
+can be taken one edge later. The list holds while neither reset is asserted
+and no frame marker waits. The core takes no pose while a frame marker that
+it has accepted waits to be processed, so step 2 then waits until the marker
+has been processed.
 
 A frame marker takes the pose that the core holds when the marker is
 processed, provided that the pose reached the core before the marker was

@@ -198,7 +198,7 @@ or triangulation, but not while a marker waits or runs its own projections.
 A marker takes the held pose only when its motion has been composed. A
 composition still in flight when the marker is processed is dropped, the
 frame is predicted with no motion, and the pose stays held and is composed
-again after the marker's projections, for the next frame.
+again after the marker's projections.
 
 Two bounds follow. A marker's own work is the 16 projections of sample rows
 0 and 8, accepted one every 16 cycles, the last window written 36 cycles

@@ -225,6 +225,7 @@ module mlt_tracker_tb;
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
+      report_crossings();
       $display("BENCH FAIL %s (test=%s, cycle %0d, stimulus line %0d, expected line %0d)",
                reason, test_name, cycle, stimulus_index, expected_index);
       $finish;
@@ -671,6 +672,203 @@ module mlt_tracker_tb;
       fail("unknown pose_ready after reset");
   end
 
+  // Pose crossing timing
+  // Each crossing's edges are worked out from the clock edges logged since its twelfth word. An edge
+  // of one clock within CROSSING_MARGIN_NS of the other's can be taken there or one edge later, so
+  // both outcomes are followed and either rise is accepted.
+  localparam real CROSSING_MARGIN_NS = 0.1;
+  localparam int  CROSSING_EDGE_LIMIT = 64;
+  localparam int  POSE_WORDS = 12;
+  localparam int  POSE_IDLE_CLEAR = 16;
+
+  int          port_words = 0;
+  int          port_idle_edges = 0;
+  bit          port_ready_sampled = 1'b0;
+  int          twelfth_words = 0;
+  int          crossings_checked = 0;
+  int          crossings_skipped = 0;
+  bit          crossings_reported = 1'b0;
+  bit          crossing_open = 1'b0;
+  bit          crossing_disturbed = 1'b0;
+  string       crossing_cause = "";
+  int          crossing_last_edge = -1;
+  real         crossing_pose_edges [$];
+  real         crossing_core_edges [$];
+  bit          crossing_marker_waits = 1'b0;
+
+  // Mark a crossing whose window meets a reset or a marker
+  task automatic crossing_disturb(input string cause);
+    if (!crossing_open || crossing_disturbed) return;
+    if (crossing_last_edge >= 0 && crossing_last_edge < crossing_pose_edges.size()
+        && $realtime > crossing_pose_edges[crossing_last_edge]) return;
+    crossing_disturbed = 1'b1;
+    crossing_cause = cause;
+  endtask
+
+  always @(negedge rst_core_n) crossing_disturb("rst_core_n");
+  always @(negedge rst_pose_n) crossing_disturb("rst_pose_n");
+
+  // A marker waits from its acceptance until peak_ready next rises
+  task automatic crossing_marker();
+    crossing_marker_waits = 1'b1;
+    crossing_disturb("a frame marker");
+  endtask
+
+  always @(negedge clk_core) if (crossing_marker_waits && peak_ready === 1'b1) crossing_marker_waits = 1'b0;
+
+  // Open a crossing at the twelfth word's edge
+  task automatic crossing_start();
+    twelfth_words = twelfth_words + 1;
+    crossing_open = 1'b1;
+    crossing_disturbed = 1'b0;
+    crossing_last_edge = -1;
+    crossing_pose_edges.delete();
+    crossing_core_edges.delete();
+    crossing_pose_edges.push_back($realtime);
+    if (!rst_core_n) crossing_disturb("rst_core_n");
+    if (crossing_marker_waits) crossing_disturb("a waiting frame marker");
+  endtask
+
+  // Follow the port's word count
+  always @(negedge clk_pose) port_ready_sampled = pose_ready === 1'b1;
+
+  always @(posedge clk_pose) begin
+    if (crossing_open) crossing_pose_edges.push_back($realtime);
+    if (!rst_pose_n) begin
+      port_words = 0;
+      port_idle_edges = 0;
+    end else if (pose_valid && port_ready_sampled) begin
+      port_words = port_words + 1;
+      port_idle_edges = 0;
+      if (port_words == POSE_WORDS) begin
+        port_words = 0;
+        crossing_start();
+      end
+    end else if (pose_valid) begin
+      port_idle_edges = 0;
+    end else if (port_idle_edges < POSE_IDLE_CLEAR) begin
+      port_idle_edges = port_idle_edges + 1;
+      if (port_idle_edges == POSE_IDLE_CLEAR) port_words = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (crossing_open && $realtime > crossing_pose_edges[0]) crossing_core_edges.push_back($realtime);
+  end
+
+  function automatic real logged_edge(input bit core, input int index);
+    if (core) return index < crossing_core_edges.size() ? crossing_core_edges[index] : -1.0;
+    return index < crossing_pose_edges.size() ? crossing_pose_edges[index] : -1.0;
+  endfunction
+
+  // Find the third edge of one clock after an edge of the other: two synchronizer samples and a
+  // register. Choice 1 takes the first sample one edge later, which only an edge within the margin
+  // allows. Returns -1 while the edges are still to come and -2 for a choice that does not exist.
+  function automatic int third_edge(input bit core, input int cause_edge, input int choice);
+    real cause_ns;
+    real edge_ns;
+    int  count;
+    cause_ns = logged_edge(!core, cause_edge);
+    if (cause_ns < 0.0) return -1;
+    count = core ? crossing_core_edges.size() : crossing_pose_edges.size();
+    for (int i = 0; i < count; i++) begin
+      edge_ns = logged_edge(core, i);
+      if (edge_ns > cause_ns - CROSSING_MARGIN_NS) begin
+        if (choice == 0) return i + 2;
+        return edge_ns < cause_ns + CROSSING_MARGIN_NS ? i + 3 : -2;
+      end
+    end
+    return -1;
+  endfunction
+
+  // List the clk_pose edges, counted from the twelfth word's, that may drive pose_ready high
+  function automatic bit crossing_rise_edges(output logic [CROSSING_EDGE_LIMIT-1:0] rise_edges,
+                                             output int last_edge);
+    bit resolved;
+    resolved = 1'b1;
+    rise_edges = '0;
+    last_edge = -1;
+    if (crossing_pose_edges.size() < 2) return 1'b0;
+
+    // Step through request rise, acknowledge rise, request fall, acknowledge fall and ready
+    for (int a = 0; a < 2; a++) begin
+      int acknowledge_rise;
+      acknowledge_rise = third_edge(1'b1, 1, a);
+      if (acknowledge_rise == -1) resolved = 1'b0;
+      if (acknowledge_rise < 0) continue;
+      for (int b = 0; b < 2; b++) begin
+        int request_fall;
+        request_fall = third_edge(1'b0, acknowledge_rise, b);
+        if (request_fall == -1) resolved = 1'b0;
+        if (request_fall < 0) continue;
+        for (int c = 0; c < 2; c++) begin
+          int acknowledge_fall;
+          acknowledge_fall = third_edge(1'b1, request_fall, c);
+          if (acknowledge_fall == -1) resolved = 1'b0;
+          if (acknowledge_fall < 0) continue;
+          for (int d = 0; d < 2; d++) begin
+            int ready_rise;
+            ready_rise = third_edge(1'b0, acknowledge_fall, d);
+            if (ready_rise == -1) resolved = 1'b0;
+            if (ready_rise < 0 || ready_rise >= CROSSING_EDGE_LIMIT) continue;
+            rise_edges[ready_rise] = 1'b1;
+            if (ready_rise > last_edge) last_edge = ready_rise;
+          end
+        end
+      end
+    end
+    return resolved;
+  endfunction
+
+  function automatic string edge_list(input logic [CROSSING_EDGE_LIMIT-1:0] edges);
+    string text;
+    text = "";
+    for (int i = 0; i < CROSSING_EDGE_LIMIT; i++) begin
+      if (!edges[i]) continue;
+      text = text == "" ? $sformatf("%0d", i) : $sformatf("%s or %0d", text, i);
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  // Check each rise of pose_ready against the crossing's edges
+  always @(negedge clk_pose) begin
+    logic [CROSSING_EDGE_LIMIT-1:0] rise_edges;
+    bit resolved;
+    int latest;
+    int last_edge;
+    if (crossing_open) begin
+      latest = crossing_pose_edges.size() - 1;
+      resolved = crossing_rise_edges(rise_edges, last_edge);
+      crossing_last_edge = resolved ? last_edge : -1;
+      if (crossing_disturbed) begin
+        crossing_open = 1'b0;
+        crossings_skipped = crossings_skipped + 1;
+        $display("bench: cycle %0d: pose crossing not checked, %s in its window", cycle, crossing_cause);
+      end else if (pose_ready === 1'b1) begin
+        crossing_open = 1'b0;
+        if (latest < CROSSING_EDGE_LIMIT && rise_edges[latest])
+          crossings_checked = crossings_checked + 1;
+        else if (rise_edges == '0)
+          fail($sformatf("pose_ready rose at clk_pose edge %0d after the twelfth word, before the crossing allows",
+                         latest));
+        else
+          fail($sformatf("pose_ready rose at clk_pose edge %0d after the twelfth word, expected edge %s",
+                         latest, edge_list(rise_edges)));
+      end else if ((resolved && latest >= last_edge) || latest >= CROSSING_EDGE_LIMIT) begin
+        crossing_open = 1'b0;
+        fail($sformatf("pose_ready still low at clk_pose edge %0d after the twelfth word, expected edge %s",
+                       latest, edge_list(rise_edges)));
+      end
+    end
+  end
+
+  // Report the crossings once, from the report or a failure
+  task automatic report_crossings();
+    if (crossings_reported) return;
+    crossings_reported = 1'b1;
+    $display("bench: pose crossing: %0d poses checked, %0d skipped", crossings_checked, crossings_skipped);
+  endtask
+
   // Pose driver
   task automatic send_pose_word(input logic [15:0] word);
     bit accepted;
@@ -892,6 +1090,7 @@ module mlt_tracker_tb;
     markers_accepted = markers_accepted + 1;
     marker_watching = 1'b1;
     marker_low_cycles = 0;
+    crossing_marker();
 
     // Arm the budget when the rows before it have had time to finish
     marker_armed = last_ready_low < last_row_cycle
@@ -1314,6 +1513,14 @@ module mlt_tracker_tb;
     if (latency_rows > 0)
       $display("FIGURE row_latency %0d", row_latency_max);
     $display("bench: marker budget: worst %0d cycles over %0d markers", budget_worst, budget_markers);
+
+    // Close the pose crossing checks
+    if (crossing_open && !crossing_disturbed)
+      fail("pose crossing still under way at the end of the run");
+    if (crossing_open) crossings_skipped = crossings_skipped + 1;
+    report_crossings();
+    if (twelfth_words > 0 && crossings_checked == 0)
+      fail($sformatf("%0d poses sent, but no pose crossing was checked", twelfth_words));
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -74,6 +74,7 @@ for test in "${tests[@]}"; do
     grep "^FIGURE" "$log" | sed "s/^/run: $test: /" || true
     grep "^bench: reset lengths: " "$log" | sed "s/^bench: reset lengths: /run: $test: /" || true
     grep "^bench: marker budget: " "$log" | sed "s/^bench: /run: $test: /" || true
+    grep "^bench: pose crossing: " "$log" | sed "s/^bench: /run: $test: /" || true
     printf 'run: %-14s %-4s %4d.%03d s  %s\n' "$test" "$verdict" $(( milliseconds / 1000 )) $(( milliseconds % 1000 )) "$last"
 done
 printf 'run: all runs took %d.%03d s\n' $(( total / 1000 )) $(( total % 1000 ))

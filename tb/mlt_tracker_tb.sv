@@ -58,6 +58,10 @@ module mlt_tracker_tb;
     .scan_out    (scan_out)
   );
 
+  // Trace only the block's ports and what lies below them
+  // The bench's own queues stop release 5.046 of the simulator with an internal error (V3Localize) in a traced build.
+  /* verilator tracing_off */
+
   // Stimulus lines (80 bits, kind in [79:76]):
   //   0  peak-stream beat: [75] row gets a label_last beat, [73:72] tag, [64] last, [63:0] data
   //   1  pose words: three lines, [65:64] = line 0..2, [63:0] four words, word 4i+k in bits 16k+15:16k;
@@ -785,6 +789,10 @@ module mlt_tracker_tb;
   function automatic bit crossing_rise_edges(output logic [CROSSING_EDGE_LIMIT-1:0] rise_edges,
                                              output int last_edge);
     bit resolved;
+    int acknowledge_rise;
+    int request_fall;
+    int acknowledge_fall;
+    int ready_rise;
     resolved = 1'b1;
     rise_edges = '0;
     last_edge = -1;
@@ -792,22 +800,18 @@ module mlt_tracker_tb;
 
     // Step through request rise, acknowledge rise, request fall, acknowledge fall and ready
     for (int a = 0; a < 2; a++) begin
-      int acknowledge_rise;
       acknowledge_rise = third_edge(1'b1, 1, a);
       if (acknowledge_rise == -1) resolved = 1'b0;
       if (acknowledge_rise < 0) continue;
       for (int b = 0; b < 2; b++) begin
-        int request_fall;
         request_fall = third_edge(1'b0, acknowledge_rise, b);
         if (request_fall == -1) resolved = 1'b0;
         if (request_fall < 0) continue;
         for (int c = 0; c < 2; c++) begin
-          int acknowledge_fall;
           acknowledge_fall = third_edge(1'b1, request_fall, c);
           if (acknowledge_fall == -1) resolved = 1'b0;
           if (acknowledge_fall < 0) continue;
           for (int d = 0; d < 2; d++) begin
-            int ready_rise;
             ready_rise = third_edge(1'b0, acknowledge_fall, d);
             if (ready_rise == -1) resolved = 1'b0;
             if (ready_rise < 0 || ready_rise >= CROSSING_EDGE_LIMIT) continue;
@@ -831,33 +835,35 @@ module mlt_tracker_tb;
   endfunction
 
   // Check each rise of pose_ready against the crossing's edges
+  // The working variables sit outside the block, because Verilator's tracing build fails on block locals here.
+  logic [CROSSING_EDGE_LIMIT-1:0] crossing_edges_now;
+  bit crossing_resolved;
+  int crossing_latest;
+  int crossing_last_now;
+
   always @(negedge clk_pose) begin
-    logic [CROSSING_EDGE_LIMIT-1:0] rise_edges;
-    bit resolved;
-    int latest;
-    int last_edge;
     if (crossing_open) begin
-      latest = crossing_pose_edges.size() - 1;
-      resolved = crossing_rise_edges(rise_edges, last_edge);
-      crossing_last_edge = resolved ? last_edge : -1;
+      crossing_latest = crossing_pose_edges.size() - 1;
+      crossing_resolved = crossing_rise_edges(crossing_edges_now, crossing_last_now);
+      crossing_last_edge = crossing_resolved ? crossing_last_now : -1;
       if (crossing_disturbed) begin
         crossing_open = 1'b0;
         crossings_skipped = crossings_skipped + 1;
         $display("bench: cycle %0d: pose crossing not checked, %s in its window", cycle, crossing_cause);
       end else if (pose_ready === 1'b1) begin
         crossing_open = 1'b0;
-        if (latest < CROSSING_EDGE_LIMIT && rise_edges[latest])
+        if (crossing_latest < CROSSING_EDGE_LIMIT && crossing_edges_now[crossing_latest])
           crossings_checked = crossings_checked + 1;
-        else if (rise_edges == '0)
+        else if (crossing_edges_now == '0)
           fail($sformatf("pose_ready rose at clk_pose edge %0d after the twelfth word, before the crossing allows",
-                         latest));
+                         crossing_latest));
         else
           fail($sformatf("pose_ready rose at clk_pose edge %0d after the twelfth word, expected edge %s",
-                         latest, edge_list(rise_edges)));
-      end else if ((resolved && latest >= last_edge) || latest >= CROSSING_EDGE_LIMIT) begin
+                         crossing_latest, edge_list(crossing_edges_now)));
+      end else if ((crossing_resolved && crossing_latest >= crossing_last_now) || crossing_latest >= CROSSING_EDGE_LIMIT) begin
         crossing_open = 1'b0;
         fail($sformatf("pose_ready still low at clk_pose edge %0d after the twelfth word, expected edge %s",
-                       latest, edge_list(rise_edges)));
+                       crossing_latest, edge_list(crossing_edges_now)));
       end
     end
   end

@@ -4,6 +4,7 @@ module request_sync_proof (
   input logic              clk,
   input logic              rst_core_n,
   input logic              request,
+  input logic              marker_held,
   input logic              scan_mode,
   input logic [191:0]       bank
 );
@@ -27,6 +28,7 @@ module request_sync_proof (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (1'b0),
+    .marker_held  (marker_held),
     .request      (request),
     .bank         (bank),
     .acknowledge  (gold_acknowledge),
@@ -38,6 +40,7 @@ module request_sync_proof (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (1'b0),
+    .marker_held  (marker_held),
     .request      (request),
     .bank         (bank),
     .acknowledge  (mutant_acknowledge),

@@ -160,6 +160,17 @@ proc insert_spares {} {
             if {[spare_reach $x $y $modules] > $reach} { lappend outside [list $x $y] }
         }
     }
+
+    # Sample every register where global placement put it, too
+    # The grid leaves out the memories' halos, and global placement can put a register there.
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_*df* $master] && ![regexp {^sg13g2_dl[hl]} $master]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[spare_reach $x $y $modules] > $reach} { lappend outside [list $x $y] }
+    }
     set filled 0
     set candidate_step [expr {2 * $step}]
     while {[llength $outside]} {

@@ -759,9 +759,11 @@ module's centre. The modules are placed as follows:
 3. One module stands at the middle of the registers of each unit where a fix
    is most likely: the stream parser, the configuration registers, the label
    output and the greedy matcher.
-4. While a point of the core off the memories is more than 190 um from every
-   module, one more module is added at the point within reach of it that
-   brings the most such points within reach.
+4. While a point of the core off the memories, or a register where global
+   placement put it, is more than 190 um from every module, one more module
+   is added at the point within reach of it that brings the most such points
+   within reach. The registers are sampled too because global placement can
+   put one in a memory's halo, which the grid leaves out.
 
 On the frozen outline this gives 56 modules: 37 on the lattice, 8 on the
 channels, 4 on the control units and 7 where the lattice left points out

@@ -528,8 +528,9 @@ if {$split} {
 # Hang the launch registers of the slowest paths early in the window
 # The configuration read mux runs from a few free address registers through 3 ns of logic that no sizing can
 # shorten, so those registers are hung on the open tree net nearest the window's earliest arrival and the paths gain
-# the difference. Only a free register whose outputs have less than 0.2 ns of setup slack at the slow corner moves,
-# and only so far that its own input keeps 0.5 ns. Port registers stay, because sign-off holds the skew among
+# the difference. Only a free register whose outputs have less than 0.4 ns of setup slack at the slow corner moves,
+# and only so far that its own input keeps 0.5 ns. With a bar of 0.2 ns, config_address[0] stayed in place, and
+# routing took 0.25 ns or more from its path, which missed setup by 0.050 ns at sign-off. Port registers stay, because sign-off holds the skew among
 # them, and so do the memory capture flops. The target lies inside the window, so the skew does not grow.
 proc hang_early {port} {
     global capture_names
@@ -557,7 +558,7 @@ proc hang_early {port} {
         }
         if {$on_port} continue
         set output_slack [get_property $output slack_max]
-        if {$output_slack >= 0.2} continue
+        if {$output_slack >= 0.4} continue
         set time [clock_arrival $clock_pin]
         set gain [expr {min($time - $earliest - 0.02, [get_property $input slack_max] - 0.5)}]
         if {$gain <= 0.05} continue

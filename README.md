@@ -126,9 +126,11 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/mlt_tracker.window.toml --only power --out build/signoff/window` | Power at the sensor rate on a built block, between the bench's two power figures; never recorded |
 | `make gate-activity` | Each clock gate's enable-high fraction in the workload's window on the RTL, against its bound (`scripts/activity/gate_bounds.tsv`) |
-| `make port-trace` | Every port of every bench run, cycle by cycle, against release 1.1's RTL (commit ad54aed, taken from the repository's history) |
+| `make port-trace` | Every port of every bench run, cycle by cycle, against release 1.1's RTL (commit ad54aed, taken from the repository's history). It showed that release 1.2's gating changed no port, and it runs at commit a6d34e2; the RTL of release 1.6 changes the pose port's and the frame marker's behaviour, so its ports differ from 1.1's |
 | `flow/mlt_tracker/spare_trial.sh ROUTED_ODB FOLDER` | On a copy of a routed database in its own folder, uses one spare NAND2 and one spare flop in metal alone, routes only the changed nets, and signs off frozen base layers, routing and antennas (`signoff/mlt_tracker.spare_trial.toml`); never part of the build |
 | `make mutant-proofs` | Proofs that the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
+
+Release 1.5's metal change, which the layout of release 1.6 no longer needs, stays in the repository outside the build and CI: the patch and digest in `eco/reacquire/`, the make rules in `flow/reacquire.mk` (`make reacquire`, `reacquire-check`, `reacquire-views`, `reacquire-port-trace` and the rest), the scripts `flow/mlt_tracker/eco_reacquire.sh`, `eco_reacquire.tcl` and `eco_route.tcl`, and the sign-off configurations `signoff/mlt_tracker.reacquire.toml` and `signoff/mlt_tracker.reacquire.window.toml`. They apply to release 1.4's sources and database and run at commit cb3a6ef, whose Makefile includes the rules.
 
 The test command is `make check`.
 

@@ -528,9 +528,8 @@ if {$split} {
 # Hang the launch registers of the slowest paths early in the window
 # The configuration read mux runs from a few free address registers through 3 ns of logic that no sizing can
 # shorten, so those registers are hung on the open tree net nearest the window's earliest arrival and the paths gain
-# the difference. Only a free register whose outputs have less than 0.4 ns of setup slack at the slow corner moves,
-# and only so far that its own input keeps 0.5 ns. With a bar of 0.2 ns, config_address[0] stayed in place, and
-# routing took 0.25 ns or more from its path, which missed setup by 0.050 ns at sign-off. Port registers stay, because sign-off holds the skew among
+# the difference. Only a free register whose outputs have less than 0.2 ns of setup slack at the slow corner moves,
+# and only so far that its own input keeps 0.5 ns. Port registers stay, because sign-off holds the skew among
 # them, and so do the memory capture flops. The target lies inside the window, so the skew does not grow.
 proc hang_early {port} {
     global capture_names
@@ -558,7 +557,7 @@ proc hang_early {port} {
         }
         if {$on_port} continue
         set output_slack [get_property $output slack_max]
-        if {$output_slack >= 0.4} continue
+        if {$output_slack >= 0.2} continue
         set time [clock_arrival $clock_pin]
         set gain [expr {min($time - $earliest - 0.02, [get_property $input slack_max] - 0.5)}]
         if {$gain <= 0.05} continue
@@ -569,6 +568,57 @@ proc hang_early {port} {
 }
 hang_early clk_core
 size_tree [tree_drivers] "sizing after hanging registers early,"
+
+# Hang the gates of the slowest capture groups late in the window
+# The configuration response registers sit behind their own gate and capture the read mux, whose launch registers
+# already hang at the window's earliest arrival, so the group's place in the window decides that path. A gate
+# moves later when one of its registers has less than 0.2 ns of setup slack at its input and every one keeps at
+# least 0.7 ns at its outputs, by no more than keeps its latest register inside the window and 0.5 ns at every
+# output.
+proc hang_gates_late {port} {
+    set block [ord::get_db_block]
+    sta::find_delays
+    lassign [register_arrivals $port] free gated
+    lassign [window_centre $free $gated] earliest latest centre
+    set open_nets [open_tree_nets $port]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set gate [register_gate [$inst findITerm CLK]]
+        if {$gate ne ""} { dict lappend members [$gate getName] $inst }
+    }
+    set moved 0
+    dict for {name times} $gated {
+        if {![dict exists $members $name]} continue
+        set input_slack ""
+        set output_slack ""
+        foreach inst [dict get $members $name] {
+            set register [string map {\\ {}} [$inst getName]]
+            foreach {pin_name kind} {D input Q output} {
+                set pin [get_pins -quiet $register/$pin_name]
+                if {$pin eq ""} continue
+                set slack [get_property $pin slack_max]
+                set current [set ${kind}_slack]
+                if {$current eq "" || $slack < $current} { set ${kind}_slack $slack }
+            }
+        }
+        if {$input_slack eq "" || $output_slack eq "" || $input_slack >= 0.2 || $output_slack < 0.7} continue
+        set gain [expr {min($latest - [tcl::mathfunc::max {*}$times] - 0.02, $output_slack - 0.5)}]
+        if {$gain <= 0.05} continue
+        set gate [$block findInst $name]
+        set feed_buffer ""
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set feed_buffer [$iterm getInst] }
+        }
+        if {$feed_buffer eq "" || ![string match sg13g2_buf_* [[$feed_buffer getMaster] getName]]} continue
+        incr moved [move_feed $feed_buffer [expr {-$gain}] $open_nets \
+            [format "the gate %s, with %.3f ns of input slack and %.3f ns of output slack," $name $input_slack $output_slack]]
+    }
+    puts "clock: hung $moved gates of $port late for their input paths"
+    report_window $port {*}[register_arrivals $port] "after hanging gates late,"
+}
+hang_gates_late clk_core
+size_tree [tree_drivers] "sizing after hanging gates late,"
 
 # Remove the buffers left driving nothing
 set removed 1

@@ -7,76 +7,67 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.5, revision 2 of release 1.4's base layers built in final-24, is
-the released block, and sign-off passes on it (the revision is described
-below). Release 1.4, built in the run final-23, is its base, and sign-off
-passes on that build. It keeps release 1.3's RTL, outline, pins, grid and
-clock targets, and adds 56 spare modules to the base layers for a later fix
-in metal (section Hand-off views, and the specification, Spare cells). Its
-shift mode times ``scan_en`` from both test clocks, under the tester rule of
-section Scan. No pin, strap, feed point or insertion delay target changes
-from 1.3, and the table below gives 1.4's figures beside 1.3's.
+Release 1.6, built in the run final-26, is the released block, and sign-off
+passes on it. It is a new layout of revision 2's RTL with the pose port and
+the frame marker repaired, on release 1.3's outline, pins and grid, with
+release 1.4's spare modules. For the chip this means:
 
-.. list-table:: Release 1.4 (final-23) beside release 1.3 (final-21)
+* Every mask is new. Take the views of final-26 from ``build/views``.
+* The die, the pins, the supply straps and the feed points stand where they
+  stood in releases 1.3 to 1.5, position for position, as
+  ``scripts/integration_figures.tcl`` prints them.
+* The pose port follows the interface description's new rules (Pose port).
+  A pose is sure of its frame when it is complete 1 us before the frame's
+  marker, where 200 ns was enough before, and a pose sent while a marker
+  waits is held for the next frame. ``pose_ready`` can stay low while a
+  marker waits.
+* ``ID`` reads 0x4D4C5402 and ``REACQUIRE`` works as in revision 2.
+* The figures below are read with the extracted wires scaled to each corner,
+  as sign-off reads them. The figures of releases up to 1.5 were read on
+  typical wires at both corners, which put the slow corner's insertion about
+  0.09 ns early (``runs/final-25.rst``).
+
+.. list-table:: Release 1.6 (final-26) beside release 1.4 (final-23)
    :header-rows: 1
 
    * - Figure
-     - 1.3 (final-21)
-     - 1.4 (final-23)
+     - 1.4 (final-23), typical wires
+     - 1.6 (final-26), wires scaled to the corner
    * - Die, core, pins, memories, straps and feed points
      - 2083.68 x 1389.12 um die, 27 TopMetal1 straps of each net, 378 feed points on each rail
-     - The same, position for position, as ``scripts/integration_figures.tcl`` prints them
+     - The same, position for position
    * - ``clk_core`` insertion at the slow corner, graded
-     - 1.823 to 2.321 ns, mean for the budgets 1.969 ns
      - 1.804 to 2.309 ns, mean 1.966 ns
+     - 1.921 to 2.513 ns, mean for the budgets 2.094 ns
    * - ``clk_pose`` insertion at the slow corner, graded
-     - 1.077 to 1.240 ns, mean 1.099 ns
      - 1.076 to 1.249 ns, mean 1.098 ns
+     - 1.140 to 1.283 ns, mean 1.131 ns
    * - ``clk_core`` insertion at the fast corner, graded
-     - 0.789 to 0.995 ns, mean 0.836 ns
      - 0.765 to 0.987 ns, mean 0.835 ns
+     - 0.704 to 0.982 ns, mean 0.807 ns
    * - ``clk_pose`` insertion at the fast corner, graded
-     - 0.457 to 0.522 ns, mean 0.461 ns
      - 0.457 to 0.526 ns, mean 0.460 ns
+     - 0.459 to 0.497 ns, mean 0.442 ns
    * - Worst clock transition at the slow corner
      - 0.160 ns
-     - 0.160 ns
+     - 0.181 ns on the port net, 0.164 ns in the tree
    * - Power over the sustained run, and at the sensor rate
-     - 19.58 mW, 10.44 mW
      - 19.55 mW, 10.41 mW
+     - 19.77 mW, 10.66 mW
    * - Static drop, VDD and VSS
-     - 0.066%, 0.057%
      - 0.061%, 0.053%
-   * - Spare modules
-     - none
-     - 56, with 112 flops, 672 gates and 112 open diodes (14,123 um2) and 336 tie cells (2,439 um2)
+     - 0.050%, 0.043%
+   * - Scan chains
+     - 1,140 and 1,141 flops on chains 0 to 6, 231 on chain 7
+     - 1,141 flops on chains 0 to 5, 1,142 on chain 6, 231 on chain 7 (8,219)
 
-The spare cells draw no switching power, because every input is tied. The
-hand-off views of 1.4 are written from final-23's final database.
-
-Revision 2 of release 1.4 (release 1.5) adds ``REACQUIRE`` (bit 8 of
-``LINE_ENABLE``) and reads ``ID`` as 0x4D4C5402 (interface description,
-Configuration packets). It is made with 36 of release 1.4's spare cells and
-changes only the masks of ``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3``:
-the base layers, ``Via4``, ``Metal5``, ``TopVia1`` and ``TopMetal1``, the
-pins and the outline are release 1.4's, which sign-off's frozen check shows
-on the revision's database against the rebuilt release 1.4 database
-(specification, Revision 2). For the chip this means:
-
-* New masks from ``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3``, from the
-  revision's GDS. The other masks are release 1.4's.
-* The LEF abstract is unchanged: ``make reacquire-views`` compares revision
-  2's LEF with release 1.4's byte for byte.
-* The Liberty models, the netlists and the SPEF change, because 36 spare cells
-  now carry logic and 80 nets were routed again. Take revision 2's views from
-  ``build/reacquire/views``, which ``make reacquire-views`` writes from the
-  revision's final database as ``make views`` does for the release.
-* The spare cell map of revision 2 (``mlt_tracker_spares.tsv`` there) has a
-  column ``state`` that marks each spare cell as used or free, and the module
-  file counts the used cells of each module.
-* The scan chains: the two new registers are on chain 4, which grows from
-  1,141 to 1,143 flops. The test program must take the longer chain.
-* Pins, straps, feed points and clock insertion targets do not change.
+Release 1.5, revision 2 of release 1.4's base layers built in final-24, was
+released before 1.6, and sign-off passes on it. It changes only the masks of
+``Metal1`` to ``Metal4`` and ``Via1`` to ``Via3`` of release 1.4, built in
+final-23, with 36 spare cells. Release 1.4 keeps release 1.3's RTL, outline,
+pins, grid and clock targets, and adds 56 spare modules to the base layers.
+Its shift mode times ``scan_en`` from both test clocks, under the tester
+rule of section Scan.
 
 Release 1.3, built in the run final-21, a clean build from an empty build
 folder, was released before 1.4, and sign-off passes on that build. It keeps
@@ -99,8 +90,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
-from the final database of the same build. For release 1.4 that is the
-database of final-23, which holds every view in the table below. The file
+from the final database of the same build. For release 1.6 that is the
+database of final-26, which holds every view in the table below. The file
 names are those that the views rule of the flow's make rules writes.
 
 .. list-table::
@@ -847,7 +838,9 @@ Scan
 ----
 
 Every flop of the block is a scan flop on one of eight chains. No chain
-crosses clocks, so no lockup latch is needed. The scan shift simulation of
+crosses clocks, so no lockup latch is needed. Release 1.6 holds 8,219 flops: 1,141 on each
+of chains 0 to 5, 1,142 on chain 6 and 231 on chain 7, so load or unload
+every chain in 1,142 cycles. The table below gives the releases before it. The scan shift simulation of
 final-11 traced no inversion between a chain's ports, and those of final-14,
 final-18 and final-21 passed the same patterns, final-18's and final-21's
 through the clock gates, which ``scan_en`` holds open in shift.
@@ -884,9 +877,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The spare flops
    clock, for example on the falling edge. The next rising edge takes it.
 5. Sample each ``scan_out`` in the second half of the period, from 20 ns
    after the rising edge up to the next one.
-6. Load or unload every chain in 1,141 cycles (45.64 us). Chains 0 and 7 are
-   shorter, so lead their patterns with 1 and 910 bits that are shifted out
-   again.
+6. Load or unload every chain in 1,142 cycles (45.68 us) in release 1.6.
+   Chains 0 to 5 and 7 are shorter, so lead their patterns with 1 and 911
+   bits that are shifted out again.
 
 ``scan_en`` reaches flops and clock gates of both clocks, so it may change
 only while both clocks are low, and within 20 ns after the rising edge of
@@ -913,8 +906,9 @@ Where the figures come from
 ``scripts/integration_figures.tcl`` prints every figure above that can be
 read from a build, and the memory positions, channels and clock tree cells
 that the specification gives as built. It reads the final database that ``openroad -db`` opens,
-extracts it once, times each corner in a process of its own, and reads the
-sign-off's report in the same build for power and IR drop::
+extracts it for each corner with the flow's scaling of that corner, times
+each corner in a process of its own, and reads the sign-off's report in the
+same build for power and IR drop::
 
     FLOW_BUILD=build/flow GRADE_BUILD=build/grade THREADS=2 \
         openroad -no_init -exit -db build/flow/6_final.odb scripts/integration_figures.tcl

@@ -899,7 +899,13 @@ round moved it by 0.14 to 0.19 ns, and the second route left it at -0.09 ns
 and the address registers are hung early at the clock stage. In final-21,
 release 1.3's build, the rounds reached +0.202 and +0.178 ns, the routes
 after them left +0.094 and +0.10 ns, and sign-off read +0.1166 ns
-(``runs/final-21.rst``). New buffers are not allowed, because the resizer
+(``runs/final-21.rst``). In final-25 the read mux's launch register was
+already at the window's earliest arrival, and its gated response registers
+captured 0.26 ns before it, so the path ended at -0.05 ns after the second
+route. The clock stage therefore also hangs a gate late in the window when
+one of its registers has under 0.2 ns of setup slack at its input and every
+one keeps 0.7 ns at its outputs, and in final-26 the path is no longer the
+worst (``runs/final-25.rst``). New buffers are not allowed, because the resizer
 stopped with RSZ-0074 when it rebuffered a net from the incremental route's
 guides. Only new and changed cells are legalised, with every other
 cell locked, and the whole design is then routed again from new guides. In
@@ -989,8 +995,13 @@ their own, and its build, final-23, holds 57,598 routed cells
 11,845 repair buffers, 212 memory channel buffers, 2,386 clock tree buffers,
 523 hold cells, 109 antenna diodes, 896 spare cells (14,123 um2: 112 flops,
 672 gates and 112 diodes) and 336 spare tie cells (2,439 um2)
-(``runs/final-23.rst``). Revision 2 adds no cell: 36 of the spare
-cells carry its logic (Revision 2). The estimate of about
+(``runs/final-23.rst``). Release 1.6, with revision 2's registers and the
+repaired pose logic in its RTL, synthesizes to 39,838 cells, and its build,
+final-26, holds 57,606 routed cells (1,011,657 um2): 39,835 synthesized,
+1,152 tie cells, 173 port buffers, 11,803 repair buffers, 212 memory channel
+buffers, 2,402 clock tree cells, 697 hold cells, 100 antenna diodes and
+release 1.4's 896 spare cells and 336 spare tie cells
+(``runs/final-26.rst``). The estimate of about
 31,000 standard cells as placed is not met. Release 1.1's synthesized
 netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
 above it. The routed design of final-11 holds 68,149 (67,411 in final-14,

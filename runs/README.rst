@@ -549,3 +549,23 @@ corner; clocks are ideal before the clock tree.
      - 57,598 placed, none added; 36 spare cells used
      - 2,839,237
      - ``eco-reacquire-01.rst``, ``final-24.png``
+   * - Build of 92871c1 from an empty folder, the repaired RTL with revision 2's function (final-25)
+     - sign-off: setup -0.0505 ns at one endpoint; the floorplan check failed at scan stitch, passed on the final database
+     - -0.0505 (sign-off)
+     - -0.050
+     - +0.0049 (sign-off)
+     - 0
+     - clean (862 rules)
+     - 39,846 synthesized; 1,011,256 um2 of cells, 52.6% routed utilization with the spare cells
+     - 2,839,237
+     - ``final-25.rst``
+   * - Build of 673baa9 on final-25's placement, scan stitch onward at 744955a, clock sizing onward at 673baa9, release 1.6 (final-26)
+     - release build: SIGNOFF PASS, every project script passes
+     - +0.0774 (sign-off)
+     - 0.000
+     - +0.0115 (sign-off)
+     - 0
+     - clean (862 rules)
+     - 39,838 synthesized, 57,606 placed, 1,011,657 um2 (52.6%) with 1,232 spare cells and ties
+     - 2,839,237
+     - ``final-26.rst``, ``final-26.png``

@@ -94,6 +94,7 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench, and the
 | 1.3 | a6b606f | `runs/final-21.rst`, a clean build of the same flow inputs (commit ad237b3) | The cells that the flow added without need removed, and the outline fixed at 52% for the RTL frozen at d21d017 |
 | 1.4 | 3f77b8a | `runs/final-23.rst`, a build of commit bdbd732 from an empty build folder whose trunk stage and later stages ran again at the same flow inputs as 3f77b8a (commit 6ba290e) | Spare cells in the base layers, the scan enable network timed in the shift mode, and the clock stage's repair reading what its report reads |
 | 1.5 | cb3a6ef | `runs/eco-reacquire-01.rst` (final-24): release 1.4 rebuilt from an empty build folder at e16f071, whose flow inputs are 3f77b8a's, and revision 2 made and signed off on it at f643e2a | Revision 2 of release 1.4's base layers, in metal alone: the reacquire bit of `LINE_ENABLE` and `ID` 0x4D4C5402 |
+| 1.6 | e1a11e3 | `runs/final-26.rst`: commit 673baa9 built on final-25's placement, whose stages up to global placement ran from an empty build folder at 92871c1 with the same inputs | A new layout with the pose port and the frame marker repaired and revision 2's function in the RTL |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
@@ -108,6 +109,8 @@ Release 1.3's clean build, final-21, gave SIGNOFF FAIL on one item alone: sign-o
 Release 1.4's build, final-23, gave SIGNOFF PASS with `RECORD=1`, and every script passed. Its trunk stage had stopped twice on one routing violation and was run again after each fix, with no earlier stage's input changed, so it is not a single clean pass (`runs/final-23.rst`). Commit 3f77b8a recorded its figures and documents and changed nothing that a flow stage reads. At 3f77b8a, on the same build, `make signoff THREADS=12` rebuilt no stage and gave SIGNOFF PASS with `record` passing (30 checks passed, the full DRC deck of 862 rules among them), and every script passed, so `make` ended without error. The release run, `signoff run signoff/mlt_tracker.toml --release -j 12` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (30 checks passed), and left the kit's extra DRC rules out as for the earlier releases. The hand-off views of 1.4, the spare cell map among them, are those that `make views` wrote from that build.
 
 Release 1.5's build, final-24, ran in three make runs on one build folder. At e16f071 `make signoff THREADS=12` rebuilt release 1.4 from an empty build folder and an empty home in one pass and gave SIGNOFF PASS with `record` passing against release 1.4's figures. At a2c4da3 `make signoff THREADS=12 RECORD=1` rebuilt no release 1.4 stage, made the change and its views, and stopped at a byte comparison of the two LEF views, which hold the same pins in another order. At f643e2a, which compares them pin by pin and changes no stage input, the same command gave SIGNOFF PASS on both configurations (30 checks for revision 2 and 29 for release 1.4, each with the full DRC deck of 862 rules) and every script passed on both. The release commit records the figures and documents and changes no flow input. Commit cb3a6ef recorded the figures and documents and changed nothing that a flow stage reads. At cb3a6ef, on the same build, `make signoff THREADS=12` rebuilt no stage, every script passed on both databases, and sign-off gave SIGNOFF PASS with `record` passing on release 1.4's configuration (30 checks) and on revision 2's (31 checks, the full DRC deck among them). The release run, `signoff run signoff/mlt_tracker.reacquire.toml --release -j 6` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (31 checks), and left the kit's extra DRC rules out as for the earlier releases. The hand-off views of revision 2 are those that `make reacquire-views` wrote into `build/reacquire/views` from that build.
+
+Release 1.6's build, final-26, gave SIGNOFF PASS with `RECORD=1`, and every script passed. Its stages up to global placement are final-25's, built from an empty build folder at 92871c1 with the same inputs, and its scan stitch and clock sizing stages ran again at 744955a and 673baa9 after the two flow fixes that final-25 called for, so it is not a single clean pass (`runs/final-25.rst`, `runs/final-26.rst`). Commit e1a11e3 recorded its figures and documents and changed nothing that a flow stage reads. At e1a11e3, on the same build, `make signoff THREADS=12` rebuilt no stage (no "inputs of" line), every script passed, and sign-off gave SIGNOFF PASS with `record` passing (30 checks, the full DRC deck of 862 rules among them). The release run, `signoff run signoff/mlt_tracker.toml --release -j 4` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (30 checks), and left the kit's extra DRC rules out as for the earlier releases. CI passed on a fresh clone of e1a11e3 in 810 s. The hand-off views of 1.6 are those that `make views` wrote from that build.
 
 ## RTL freeze
 

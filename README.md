@@ -114,7 +114,7 @@ Release 1.6's build, final-26, gave SIGNOFF PASS with `RECORD=1`, and every scri
 
 ## RTL freeze
 
-Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Releases 1.2 and 1.3 are built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. Release 1.3 changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. A later RTL change needs a reason from a report, a review or a failing test, and a new outline.
+Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Releases 1.2 and 1.3 are built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. Release 1.3 changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. Release 1.6 changes the RTL again, for the tests that fail on release 1.5's RTL at the pose port and the frame marker (`runs/pose-marker-01.rst`), and brings revision 2's registers into it. It keeps release 1.3's outline, because its routed design fills it to 52.6%, inside the floorplan check's band of 51 to 53%. A later RTL change needs a reason from a report, a review or a failing test, and an outline checked against it.
 
 ## Using the repository
 

@@ -5,12 +5,12 @@ module geometry_pipe (
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              op_valid,
-  output logic              op_ready,     // every second cycle from 16 cycles after an accept, 62 after a compose
+  output logic              op_ready,     // every second cycle from 12 cycles after an accept, 62 after a compose
   input  logic [1:0]        op_code,      // 0 compose, 1 project, 2 triangulate, 3 ignored
   input  logic [9:0]        op_tag,
   input  logic [23:0][15:0] op_operand,
   input  logic              op_abort,     // drops a compose in flight
-  output logic              res_valid,    // 35 cycles after a project accept, 39 after a triangulate, 63 after a compose
+  output logic              res_valid,    // 27 cycles after a project accept, 31 after a triangulate, 63 after a compose
   output logic [1:0]        res_code,
   output logic [9:0]        res_tag,
   output logic [7:0][15:0]  res_word
@@ -56,6 +56,7 @@ module geometry_pipe (
   logic [1:0]          front_code;
   logic [5:0]          front_step;
   logic [5:0]          front_last;
+  logic [1:0]          depth_due;
   logic [4:0]          pair;
   logic [3:0]          group;
   logic [1:0]          term;
@@ -198,7 +199,7 @@ module geometry_pipe (
     end else begin
       phase <= !phase;
       if (accept) begin
-        wait_pairs <= (op_code == OP_COMPOSE) ? 5'd30 : 5'd7;
+        wait_pairs <= (op_code == OP_COMPOSE) ? 5'd30 : 5'd5;
       end else if (compose_abort) begin
         wait_pairs <= 5'd0;
       end else if (phase && wait_pairs != 5'd0) begin
@@ -229,7 +230,7 @@ module geometry_pipe (
   // the compose reads them at its odd steps: to and tn in k order from steps 1 and 7, the columns of Ro from
   // step 25. The other readers take the place where their word is at that step.
   // The rings turn only from an accept to the last front step. Every read falls on a front step (T0 and T2
-  // through base_1 at steps 2 and 8, the middle registers at step 16), and the ring has turned in every cycle
+  // through base_1 at steps 2 and 8, the middle registers at step 12), and the ring has turned in every cycle
   // since the accept, so each word is found at the same place as on a free clock.
   logic ring_clk;
 
@@ -269,7 +270,7 @@ module geometry_pipe (
   end
 
   // Count the front steps
-  assign front_last = (front_code == OP_COMPOSE) ? 6'd62 : 6'd16;
+  assign front_last = (front_code == OP_COMPOSE) ? 6'd62 : 6'd12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -504,8 +505,19 @@ module geometry_pipe (
     end
   end
 
+  // Follow the depth past the last front step
+  // The next operation can be accepted at step 12, which restarts the step count, so steps 13 and 14 of a
+  // projection or triangulation are counted here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth_due <= 2'd0;
+    end else begin
+      depth_due <= {depth_due[0], front_step == 6'd12 && (front_code == OP_PROJECT || front_code == OP_TRIANGULATE)};
+    end
+  end
+
   // Take the magnitude of the depth or the plane denominator
-  // Zp and den stay in the sum from step 14 until the next operation's first product lands.
+  // Zp and den are in the sum at steps 14 and 15, before the next operation's first product lands.
   always_comb begin
     magnitude = dot_word[15] ? 16'd0 - dot_word : dot_word;
     lead = 4'd15;
@@ -518,7 +530,7 @@ module geometry_pipe (
     plane_fault = magnitude[15:10] == '0;
   end
 
-  assign divide_start = front_step == 6'd14 && (front_code == OP_PROJECT || front_code == OP_TRIANGULATE);
+  assign divide_start = depth_due[1];
 
   reciprocal u_reciprocal (
     .clk      (clk),
@@ -531,13 +543,15 @@ module geometry_pipe (
   );
 
   // Hand the operation to the back
-  // A projection carries Xp, fx and cx, a triangulation d, rx and ry. The operands stay held until step 16,
-  // the earliest next accept, where the rings hold d at tn place 0, cx at tn place 1 and fx at Ro place 0.
+  // A projection carries Xp, fx and cx, a triangulation d, rx and ry. The operands stay held until step 12,
+  // the earliest next accept, where the rings hold d at tn place 1, cx at tn place 2 and fx at Ro place 4.
+  // The operation before it reads these registers for the last time at its back stage 2, which falls on
+  // step 12 at the earliest.
   logic middle_clk;
 
   clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      (front_step == 6'd16 && (front_code == OP_PROJECT || front_code == OP_TRIANGULATE)),
+    .enable      (front_step == 6'd12 && (front_code == OP_PROJECT || front_code == OP_TRIANGULATE)),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
@@ -545,19 +559,31 @@ module geometry_pipe (
   always_ff @(posedge middle_clk) begin
     middle_triangulate <= front_code == OP_TRIANGULATE;
     middle_tag <= tag_hold;
-    middle_shift <= 4'd9 - lead;
-    middle_negative <= dot_word[15];
     if (front_code == OP_TRIANGULATE) begin
-      middle_a <= tn_ring[0];
+      middle_a <= tn_ring[1];
       middle_b <= front_x;
       middle_c <= front_y;
-      middle_fault <= plane_fault;
     end else begin
       middle_a <= front_x;
-      middle_b <= ro_ring[0];
-      middle_c <= tn_ring[1];
-      middle_fault <= front_fault || depth_fault;
+      middle_b <= ro_ring[4];
+      middle_c <= tn_ring[2];
     end
+  end
+
+  // Hand over the depth's shift, sign and faults at step 14
+  logic depth_clk;
+
+  clock_gate u_depth_gate (
+    .clk         (clk),
+    .enable      (depth_due[1]),
+    .test_enable (scan_en),
+    .gated_clk   (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk) begin
+    middle_shift <= 4'd9 - lead;
+    middle_negative <= dot_word[15];
+    middle_fault <= middle_triangulate ? plane_fault : front_fault || depth_fault;
   end
 
   // Track the back steps

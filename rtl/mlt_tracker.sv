@@ -399,7 +399,6 @@ module mlt_tracker #(
     .row_pending       (row_pending),
     .window_row        (window_row),
     .swap              (swap),
-    .marker_held       (marker_held),
     .marker_go         (marker_go),
     .marker_tag        (marker_tag),
     .match_bank        (match_bank),

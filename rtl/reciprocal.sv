@@ -6,30 +6,33 @@ module reciprocal (
   input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] divisor,    // any nonzero value, taken with start
-  output logic        done,       // 16 cycles after start, while the quotient is valid
+  output logic        done,       // 8 cycles after start, while the quotient is valid
   output logic [15:0] quotient    // RECIP of the divisor shifted left until bit 15 is set
 );
 
   logic        busy;
-  logic [3:0]  count;
+  logic [2:0]  count;
   logic [15:0] leading_one;
   logic [15:0] divisor_hold;
   logic [15:0] remainder;
-  logic [14:0] upper_bits;
-  logic [16:0] trial;
-  logic        fits;
+  logic [13:0] upper_bits;
+  logic [16:0] first_trial;
+  logic        first_fits;
+  logic [15:0] first_remainder;
+  logic [16:0] second_trial;
+  logic        second_fits;
 
   // Count the steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      count <= 4'd0;
+      count <= 3'd0;
     end else if (start) begin
       busy <= 1'b1;
-      count <= 4'd0;
+      count <= 3'd0;
     end else if (busy) begin
-      busy <= (count != 4'd15);
-      count <= count + 4'd1;
+      busy <= (count != 3'd7);
+      count <= count + 3'd1;
     end
   end
 
@@ -43,10 +46,14 @@ module reciprocal (
     end
   end
 
-  // Try the doubled remainder against the divisor
+  // Try the doubled remainder against the divisor, twice a cycle
   // The remainder never exceeds the divisor, so a difference that fits is below 2^16 and bit 16 is the borrow.
-  assign trial = {remainder, 1'b0} - {1'b0, divisor_hold};
-  assign fits = !trial[16];
+  // A remainder that does not fit is below half the divisor, so doubling it loses no bit.
+  assign first_trial = {remainder, 1'b0} - {1'b0, divisor_hold};
+  assign first_fits = !first_trial[16];
+  assign first_remainder = first_fits ? first_trial[15:0] : {remainder[14:0], 1'b0};
+  assign second_trial = {first_remainder, 1'b0} - {1'b0, divisor_hold};
+  assign second_fits = !second_trial[16];
 
   // Hold the divisor
   logic divisor_clk;
@@ -62,7 +69,7 @@ module reciprocal (
     divisor_hold <= divisor;
   end
 
-  // Take one quotient bit a cycle
+  // Take two quotient bits a cycle
   // Dividing 2^31 by the normalized divisor starts from the remainder 2^15. Scaling the divisor and that
   // remainder down together leaves every comparison unchanged, so the remainder starts at the divisor's
   // leading one and no shifter is needed. A normalized divisor of 32768 keeps the remainder equal to the
@@ -82,13 +89,13 @@ module reciprocal (
     if (start) begin
       remainder <= leading_one;
     end else begin
-      remainder <= fits ? trial[15:0] : {remainder[14:0], 1'b0};
+      remainder <= second_fits ? second_trial[15:0] : {first_remainder[14:0], 1'b0};
     end
-    upper_bits <= {upper_bits[13:0], fits};
+    upper_bits <= {upper_bits[11:0], first_fits, second_fits};
   end
 
-  // Finish with the last bit straight from the trial
-  assign done = busy && count == 4'd15;
-  assign quotient = {upper_bits, fits};
+  // Finish with the last two bits straight from the trials
+  assign done = busy && count == 3'd7;
+  assign quotient = {upper_bits, first_fits, second_fits};
 
 endmodule

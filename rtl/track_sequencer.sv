@@ -16,7 +16,6 @@ module track_sequencer #(
   input  logic              row_pending,
   input  logic [9:0]        window_row,
   output logic              swap,
-  input  logic              marker_held,
   input  logic              marker_go,
   input  logic [31:0]       marker_tag,
   input  logic              match_bank,
@@ -109,6 +108,7 @@ module track_sequencer #(
   logic       triangulation_busy;
   logic       marker_busy;
   logic       projection_busy;
+  logic       motion_pending;
 
   assign swap = (row_complete | row_pending) & window_ready & ~match_busy & ~clearing;
   assign row_load = match_busy & (match_finished | matcher_done) & row_free
@@ -155,11 +155,11 @@ module track_sequencer #(
   assign fill_locked = label_row_active & (label_read_bank != match_bank);
   assign accept_enable = ~clearing & ~marker_busy;
   assign packet_enable = ~match_busy & ~row_pending & packet_space & ~clearing & ~marker_busy;
-  assign marker_enable = packet_enable & ~label_row_active & ~triangulation_busy & ~projection_busy;
+  assign marker_enable = packet_enable & ~label_row_active & ~triangulation_busy & ~projection_busy & ~motion_pending;
 
   // Pose, reference and motion
-  // A marker takes the held pose only once its motion is composed. A compose still in flight is dropped at the
-  // marker, so that the marker's projections start at once, and the pose stays held for the next frame.
+  // A marker waits until the motion of the pose taken before it is composed. No pose is taken while a marker
+  // waits, so it waits for one composition at most.
   logic             held_valid;
   logic             motion_ready;
   logic             compose_needed;
@@ -173,8 +173,11 @@ module track_sequencer #(
   logic             held_motion_clk;
   logic             frame_motion_clk;
 
-  assign motion_ready = held_valid & ~pose_arrived & ~compose_needed & ~compose_outstanding;
-  assign op_abort = marker_go & compose_outstanding;
+  assign motion_pending = pose_arrived | compose_needed | compose_outstanding;
+  assign motion_ready = held_valid & ~motion_pending;
+
+  // Drop the composition of a pose that a newer one replaces
+  assign op_abort = pose_arrived & compose_outstanding;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,10 +190,11 @@ module track_sequencer #(
       end else if (marker_go && motion_ready) begin
         held_valid <= 1'b0;
       end
-      if (pose_arrived || op_abort) begin
-        compose_needed <= 1'b1;
-      end else if (op_accept && op_select == OpCompose) begin
+      // A compose accepted with pose_arrived high reads the new pose, which is held from that cycle
+      if (op_accept && op_select == OpCompose) begin
         compose_needed <= 1'b0;
+      end else if (pose_arrived) begin
+        compose_needed <= 1'b1;
       end
       if (op_abort) begin
         compose_outstanding <= 1'b0;
@@ -481,9 +485,9 @@ module track_sequencer #(
 
   assign project_candidate = operand_valid;
   assign triangulate_candidate = triangulation_issue & (triangulation_mask != 8'd0);
-  // Compose ahead of the rows' work, so that a pose is ready within a bounded time, but never while a marker
-  // waits or runs its projections, whose budget has no room for it.
-  assign compose_candidate = compose_needed & ~compose_outstanding & ~marker_held & ~marker_busy;
+  // Compose ahead of the rows' work, so that a waiting marker can go, but never during a marker's projections,
+  // whose budget has room for one composition before them and none among them.
+  assign compose_candidate = compose_needed & ~compose_outstanding & ~marker_busy;
   assign lock_kept = lock_valid & ((lock_select != OpCompose) | compose_candidate);
 
   always_comb begin

@@ -5,10 +5,10 @@
 module geometry_tb;
 
   localparam int LIMIT = 100000;
-  localparam int PROJECT_LATENCY = 35;
-  localparam int TRIANGULATE_LATENCY = 39;
+  localparam int PROJECT_LATENCY = 27;
+  localparam int TRIANGULATE_LATENCY = 31;
   localparam int COMPOSE_LATENCY = 63;
-  localparam int SHORT_GAP = 16;
+  localparam int SHORT_GAP = 12;
   localparam int COMPOSE_GAP = 62;
   localparam int RESET_GAP = 2;
 

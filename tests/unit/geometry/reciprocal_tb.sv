@@ -4,7 +4,7 @@
 
 module reciprocal_tb;
 
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 8;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

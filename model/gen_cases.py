@@ -15,9 +15,9 @@ from mlt_model.tracker import PEAKS, Tracker  # noqa: E402
 #   0  peak-stream beat: [75] row gets a label_last beat, [73:72] tag, [64] last, [63:0] data
 #   1  pose words: three lines, [65:64] = line 0..2, [63:0] four words (word 4i+k in bits 16k+15:16k);
 #      line 0 [71:68] states the outcome that the bench holds the timing to: 0 none, 1 applied at
-#      the next marker, 2 at the marker after it, 3 at either; a pose of its own starts after
-#      peak_ready has risen behind a core reset and 1 us or more after it rose behind the last
-#      marker, and the peak stream waits until the twelfth word is accepted and 1 us more has passed
+#      the next marker, 2 at the marker after it, 3 at either; a pose of its own starts once
+#      peak_ready has risen behind a core reset and behind the last marker, and the peak stream
+#      waits until the twelfth word is accepted and 200 ns more have passed
 #   2  idle: [31:0] clk_core cycles with peak_valid low
 #   3  end of stimulus
 #   4  settings: [3:0] label_ready pattern (0 high, 1 random, 2 long low bursts, 3 toggling,
@@ -31,22 +31,28 @@ from mlt_model.tracker import PEAKS, Tracker  # noqa: E402
 #      clk_pose cycles more, [16] pulses rst_pose_n and [17] rst_core_n at their minimum length;
 #      [20] sends the remaining words after the reset
 #   7  timed pose, followed by three kind 1 lines, [47:40] lines of kinds 0, 2 and 13 that are played
-#      from the start of the transfer, and then the frame marker beat: with [32] = 0 the twelfth word
-#      is accepted [31:0] ns before the marker is offered, with [32] = 1 the twelfth word is offered
-#      [31:0] ns after the marker is accepted; [55:48] as [15:8] of kind 12
+#      from the start of the transfer, and then the frame marker beat: with [32] = 0 the marker is
+#      offered so that the first clk_core edge that can take it is [31:0] ns or more after the
+#      twelfth word, with [32] = 1 the twelfth word is offered [31:0] ns after the marker is
+#      accepted; [55:48] as [15:8] of kind 12
 #   8  pacing: [31:0] clk_core cycles from one row's first beat to the next (0 = back to back);
 #      a marker is paced like a row, and its row 0 follows at once
 #   9  figure point: [3:0] 0 power window start, 1 power window end, 2 row_cycles start,
 #      3 row_cycles stop
 #   10 resume point after an overlapped reset
 #   11 background pose, followed by three kind 1 lines: the peak stream goes on while the words are
-#      sent, and the next marker waits until 1 us after the twelfth word
+#      sent, and the next marker waits until 200 ns after the twelfth word
 #   12 pose request, followed by three kind 1 lines: [7:0] words sent (12 = all), [15:8] exactly that
 #      many idle clk_pose cycles after the previous word, or at once when the line is reached later
-#      (0 = at least 20), [16] the peak stream goes on (otherwise it waits until 1 us after the
+#      (0 = at least 20), [16] the peak stream goes on (otherwise it waits until 200 ns after the
 #      twelfth word), [17] pulses rst_pose_n after the words for [21:18] clk_pose cycles (0 = 4),
 #      [22] sends the remaining words after that reset
 #   13 label_ready low for [31:0] clk_core cycles from this point, while the stimulus goes on
+#   14 poses behind a marker: the marker beat, three kind 1 lines for each of [19:16] poses, and the
+#      next marker beat; the first pose starts [15:0] clk_pose cycles after the first marker is
+#      accepted, a second one exactly [31:24] idle clk_pose cycles after the first, and the next
+#      marker is offered behind the last twelfth word, so that no edge before 200 ns after it can
+#      take the marker
 #
 # Expected lines are 68 bits (17 hex digits): [66] label_last, [65:64] label_tag, [63:0] data.
 # A line with [67] set is a control line, kind in [66:64]:
@@ -62,7 +68,7 @@ END_LINE = (1 << 68) - 1
 POSE_RESET_CYCLES = 4
 CORE_RESET_CYCLES = 4
 BENCH_DEPTH = 32768
-POSE_LEAD_NS = 1000
+POSE_LEAD_NS = 200
 CLAIMS = {"now": 1, "next": 2, "either_now_next": 3}
 
 # Sections to write, all when None
@@ -160,8 +166,7 @@ class Case:
         self.actions.append(["pose", list(words), outcome])
 
     def background_pose(self, words):
-        # The bench holds the next marker until 1 us after the twelfth word, and the pose must land
-        # 1 us or more after peak_ready rose behind the last marker, or before it rose.
+        # The bench holds the next marker until 200 ns after the twelfth word
         self._line(11)
         self._pose_lines(words, "now")
         self.actions.append(["pose", list(words), "now"])
@@ -186,6 +191,14 @@ class Case:
         if any(not isinstance(item, list) and item not in (2, 13) for item in inside) or count > 0xFF:
             raise ValueError("only beats, idle and label_ready lines go inside a timed pose")
         self.stim[index] = (7 << 76) | (gap << 48) | (count << 40) | (int(after) << 32) | nanoseconds
+
+    def behind_marker(self, poses, delay=0, gap=16):
+        self._line(14, delay | (len(poses) << 16) | (gap << 24))
+        self.marker()
+        for words in poses:
+            self._pose_lines(words, "now")
+            self.actions.append(["pose", list(words), "now"])
+        self.marker()
 
     def disturbed_pose(self, words, word_count, extra_cycles, pose_reset, core_reset, send_rest):
         # Decide what the port can make of the words
@@ -269,9 +282,8 @@ def run_model(model, actions, index):
                 first.pose(words)
                 second = model.clone()
 
-                # A pose left for the next frame still replaces the held one
+                # Leave this frame the pose held before it when the new one waits for the next frame
                 if outcome == "either_now_next":
-                    second.held_pose = None
                     second.after_marker = words
                 expected_first, stop, first = run_model(first, actions, index + 1)
                 expected_second, _, _ = run_model(second, actions, index + 1)
@@ -1104,9 +1116,8 @@ def case_pose_reset():
     # Sender that keeps exactly 16 idle cycles between every pose, across the markers
     if section("pose_stream"):
         # Each frame's pose is repeated from the previous marker on, and the marker is taken in the gap
-        # after a repeat. Every repeat but the last lands 1 us or more before the marker, so the frame
-        # gets its pose or, from the last one, none. Each frame doubles the expected outcomes, so a
-        # reset follows every third frame.
+        # after a repeat. Every repeat but the last lands 200 ns or more before the marker, so the
+        # frame gets its pose whether the last repeat or the one before it is applied.
         for first in (0, 3):
             case.configure(scene.registers())
             pose = trajectory.pose(first)
@@ -1266,9 +1277,9 @@ def case_pose_timing():
                 case.row(scene.row_peaks(row, pose))
             case.reset()
 
-    # A pose inside the open interval replaces a held one even when it is left for the next frame
+    # Newer pose over a held one, inside the open interval and clear of it
     if section("replaced"):
-        for nanoseconds in (300, 700):
+        for nanoseconds in (60, 150, 300, 700):
             case.configure(scene.registers())
             small_frames(case, scene, trajectory, 0, 1, 24)
             case.pose(pose_words(*trajectory.pose(4)))
@@ -1310,6 +1321,12 @@ def case_pose_timing():
     if section("sensor_rate_busy"):
         sensor_rate_frames(case, scene, trajectory, busy=True)
 
+    # Repeat the pose_lead and pose_behind cases here, because the sign-off bench takes at most twelve runs
+    if section("lead"):
+        lead_trials(case, scene, trajectory)
+    if section("behind"):
+        behind_trials(case, scene, trajectory)
+
     # Pose landing while a sample row's work runs at full rate, the marker 600 cycles later
     if section("busy_rows"):
         case.configure(scene.registers())
@@ -1326,6 +1343,88 @@ def case_pose_timing():
         case.marker()
         for row in range(24):
             case.row(scene.row_peaks(row, pose))
+    case.idle(100)
+    case.end()
+    return case
+
+
+# Set-up frame whose pose lands 2 us or more before its marker, so that only the trial's own pose is at stake
+SETTLE_CYCLES = 300
+
+
+def settled_frame(case, scene, trajectory, frame, rows):
+    pose = trajectory.pose(frame)
+    case.pose(pose_words(*pose))
+    case.idle(SETTLE_CYCLES)
+    case.marker()
+    for row in range(rows):
+        case.row(scene.row_peaks(row, pose))
+
+
+# Twelfth word at set leads before the marker, after a 64-row frame and 600 idle cycles
+# At 150 ns either frame may take the pose, and the last trial sends the twelfth word 20 ns after the marker.
+LEAD_TRIALS = ((200, False), (212, False), (309, False), (412, False), (513, False), (609, False), (150, False),
+               (20, True))
+
+
+def lead_trials(case, scene, trajectory):
+    for nanoseconds, after in LEAD_TRIALS:
+        case.configure(scene.registers())
+        settled_frame(case, scene, trajectory, 0, 64)
+        case.idle(600)
+        pose = trajectory.pose(1)
+        case.timed_pose(pose_words(*pose), nanoseconds, after)
+        case.marker()
+        for row in range(16):
+            case.row(scene.row_peaks(row, pose))
+        case.marker()
+        for row in range(4):
+            case.row(scene.row_peaks(row, pose))
+        case.reset()
+
+
+def case_pose_lead():
+    case = Case("pose_lead", 1414)
+    case.settings(ready=0, gaps=0)
+    scene = standard_scene(case.rng, depth_mm=410.0)
+    trajectory = Trajectory(yaw_deg=3.0, position=(8.0, -4.0, 2.0), yaw_rate_deg=0.6, velocity=(1.0, -0.5, 0.3))
+    lead_trials(case, scene, trajectory)
+    case.idle(100)
+    case.end()
+    return case
+
+
+# Pose sent behind the marker of an empty frame, and the next marker offered behind the pose
+# Each trial gives the clk_pose cycles from the first marker to the pose, the poses sent and whether the
+# empty frame has a pose of its own, which lands 2 us or more before its marker.
+BEHIND_TRIALS = ((0, 1, True), (0, 1, False), (100, 1, True), (300, 1, True), (0, 2, True))
+
+
+def behind_trials(case, scene, trajectory):
+    for delay, count, own_pose in BEHIND_TRIALS:
+        case.configure(scene.registers())
+        settled_frame(case, scene, trajectory, 0, 24)
+        case.idle(600)
+        if own_pose:
+            case.pose(pose_words(*trajectory.pose(1)))
+            case.idle(SETTLE_CYCLES)
+        pose = trajectory.pose(2)
+        poses = [pose_words(*trajectory.pose(6)), pose_words(*pose)][-count:]
+        case.behind_marker(poses, delay=delay)
+        for row in range(16):
+            case.row(scene.row_peaks(row, pose))
+        case.marker()
+        for row in range(4):
+            case.row(scene.row_peaks(row, pose))
+        case.reset()
+
+
+def case_pose_behind():
+    case = Case("pose_behind", 1515)
+    case.settings(ready=0, gaps=0)
+    scene = standard_scene(case.rng, depth_mm=400.0)
+    trajectory = Trajectory(yaw_deg=-2.0, position=(-6.0, 3.0, 0.0), yaw_rate_deg=-0.5, velocity=(-0.8, 0.6, 0.2))
+    behind_trials(case, scene, trajectory)
     case.idle(100)
     case.end()
     return case
@@ -1489,7 +1588,8 @@ def case_reacquire():
 
 
 CASES = [case_workload, case_review, case_rows, case_frame, case_config, case_random, case_backpressure,
-         case_core_reset, case_pose_reset, case_both_resets, case_pose_timing, case_latency_tail, case_reacquire]
+         case_core_reset, case_pose_reset, case_both_resets, case_pose_timing, case_latency_tail, case_reacquire,
+         case_pose_lead, case_pose_behind]
 
 
 def main():

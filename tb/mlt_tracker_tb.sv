@@ -77,8 +77,9 @@ module mlt_tracker_tb;
   //   6  disturbed pose and three kind 1 lines: after word [7:0] and [15:8] clk_pose cycles more,
   //      [16] pulses rst_pose_n, [17] rst_core_n; [20] sends the remaining words afterwards
   //   7  timed pose, three kind 1 lines, [47:40] lines of kinds 0, 2 and 13 played from the start of
-  //      the transfer, then the marker: [32] = 0 puts the twelfth word [31:0] ns before the
-  //      marker, [32] = 1 offers it [31:0] ns after the marker is accepted; [55:48] as [15:8] of 12
+  //      the transfer, then the marker: [32] = 0 offers the marker at the first clk_core edge
+  //      [31:0] ns or more after the twelfth word, [32] = 1 offers the twelfth word [31:0] ns after
+  //      the marker is accepted; [55:48] as [15:8] of 12
   //   8  pacing: [31:0] cycles from one row's first beat to the next (0 = back to back); a marker
   //      takes a row's place and its row 0 follows at once
   //   9  figure point: [3:0] 0 power start, 1 power end, 2 row_cycles start, 3 row_cycles stop
@@ -89,9 +90,13 @@ module mlt_tracker_tb;
   //      stream goes on, [17] pulses rst_pose_n after the words for [21:18] clk_pose cycles
   //      (0 = 4), [22] sends the remaining words afterwards
   //   13 label_ready low for [31:0] clk_core cycles from here, while the stimulus goes on
-  // A pose of kind 1 starts after peak_ready has risen behind a core reset and 1 us or more after it
-  // rose behind the last marker, and the peak stream waits until 1 us after its twelfth word. A marker waits until 1 us after the
-  // twelfth word of a background pose. Kinds 6 and 12 without [16] hold the stream for 1 us too.
+  //   14 poses behind a marker: the marker, three kind 1 lines for each of [19:16] poses, the next
+  //      marker; the first pose starts [15:0] clk_pose cycles after the first marker is accepted,
+  //      a second one exactly [31:24] idle clk_pose cycles after the first, and the next marker is
+  //      offered behind the last twelfth word, at the first clk_core edge 200 ns or more after it
+  // A pose of kind 1 starts once peak_ready has risen behind a core reset and behind the last marker,
+  // and the peak stream waits until 200 ns after its twelfth word. A marker waits until 200 ns after
+  // the twelfth word of a background pose. Kinds 6 and 12 without [16] hold the stream for 200 ns too.
   // Expected lines (68 bits): [66] label_last, [65:64] label_tag, [63:0] data; [67] marks a
   // control line with kind [66:64]: 1 choice of two alternatives ([31:0] lines in the first),
   // 2 skip ([31:0] lines), 3 core reset point, 7 end.
@@ -162,7 +167,11 @@ module mlt_tracker_tb;
 
   // Pose driver requests
   localparam int POSE_APART = 20;
-  localparam real POSE_LEAD_NS = 1000.0;
+  localparam real POSE_LEAD_NS = 200.0;
+
+  // Compare edge times with half a picosecond to spare, because a lead of exactly 200 ns can come out a
+  // rounding error short in real arithmetic.
+  localparam real TIME_EPSILON_NS = 0.0005;
   localparam int CLAIM_NONE = 0;
   localparam int CLAIM_NOW = 1;
   localparam int CLAIM_NEXT = 2;
@@ -183,6 +192,8 @@ module mlt_tracker_tb;
     bit               background;
     int               claim;
     int               base;
+    bit               behind;
+    int               delay;
   } pose_request_t;
 
   typedef struct {
@@ -218,9 +229,12 @@ module mlt_tracker_tb;
   real         marker_accept_time [int];
   real         marker_rise_time [int];
   longint      last_row_cycle;
+  longint      marker_clear_cycle;
   bit          marker_watching;
   bit          marker_armed;
   int          marker_low_cycles;
+  int          marker_grace;
+  int          beat_wait_cycles;
   int          budget_markers;
   int          budget_worst;
   int          label_hold;
@@ -460,6 +474,7 @@ module mlt_tracker_tb;
     bit     accepted;
     bit     ready_now;
     longint offered;
+    int     edges;
     if (gap_mode != 0) begin
       if ($urandom_range(3, 0) == 0) repeat ($urandom_range(3, 1)) @(negedge clk_core);
     end
@@ -477,13 +492,18 @@ module mlt_tracker_tb;
     peak_last = line[64];
     peak_data = line[63:0];
     accepted = 1'b0;
+    edges = 0;
     while (!accepted) begin
       ready_now = peak_ready;
       @(posedge clk_core);
+      edges = edges + 1;
       if (core_reset_hit) break;
       accepted = ready_now && rst_core_n;
-      if (accepted) beat_accept_time = $realtime;
-      if (accepted && line[73:72] == 2'd1) marker_accepted(offered);
+      if (accepted) begin
+        beat_accept_time = $realtime;
+        beat_wait_cycles = edges - 1;
+      end
+      if (accepted && line[73:72] == 2'd1) marker_accepted(offered + edges);
       @(negedge clk_core);
     end
     peak_valid = 1'b0;
@@ -647,6 +667,7 @@ module mlt_tracker_tb;
         $display("bench: cycle %0d: peak_ready rose at clk_core edge %0d after the release", cycle, CORE_READY_EDGE);
       core_release_edges = -1;
       reset_rise_time = $realtime - period_ns / 2.0;
+      marker_clear_cycle = cycle;
       reset_ready_pending = 1'b0;
     end
   end
@@ -911,7 +932,11 @@ module mlt_tracker_tb;
     forever begin
       wait (pose_queue.size() > 0);
       request = pose_queue[0];
+
+      // Start a pose behind a marker once that marker is accepted
+      if (request.behind) wait (markers_accepted >= request.base);
       @(negedge clk_pose);
+      if (request.behind && request.delay > 0) repeat (request.delay) @(negedge clk_pose);
 
       // Space the transfer from the previous word
       if (request.gap > 0) begin
@@ -964,7 +989,7 @@ module mlt_tracker_tb;
         fail("pose lines out of order in the stimulus");
     end
     request.claim = int'(stimulus[index][71:68]);
-    request.base = markers_accepted;
+    request.base = request.behind ? markers_accepted + 1 : markers_accepted;
     request.id = pose_requests_made;
     pose_requests_made = pose_requests_made + 1;
     if (request.background) background_open = background_open + 1;
@@ -986,27 +1011,27 @@ module mlt_tracker_tb;
     wait (pose_requests_done > id);
   endtask
 
-  // Hold the stream until 1 us after the last pose word
+  // Hold the stream until 200 ns after the last pose word
   task automatic wait_pose_lead();
     if ($realtime < pose_last_time + POSE_LEAD_NS) #(pose_last_time + POSE_LEAD_NS - $realtime);
     @(negedge clk_core);
   endtask
 
-  // Start a pose 1 us or more after the last marker was processed
+  // Start a pose once the core is out of reset and the last marker has been processed
+  // The pose could start as soon as the marker is accepted, but a marker that waits would hold its crossing back.
   task automatic wait_marker_settled();
-    real rise;
     wait (!reset_ready_pending);
     wait (markers_processed == markers_accepted);
-    if (markers_accepted > reset_marker_base) begin
-      rise = marker_rise_time[markers_accepted - 1];
-      if ($realtime < rise + POSE_LEAD_NS) #(rise + POSE_LEAD_NS - $realtime);
-    end
+  endtask
+
+  // Offer the next beat at the falling edge before the first rising edge at or after a time
+  task automatic wait_edge_after(input real time_ns);
+    while ($realtime + period_ns / 2.0 < time_ns - TIME_EPSILON_NS) @(negedge clk_core);
   endtask
 
   // Pose timing against the markers
-  // A pose stated as applied at a marker must have its twelfth word 1 us or more before that marker,
-  // and either before the previous marker was processed or 1 us or more after that. The marker must
-  // also come 1 us or more after peak_ready rose behind the previous marker, or behind a core reset.
+  // A pose stated as applied at a marker must have its twelfth word 200 ns or more before that marker,
+  // and one stated for the marker after it 200 ns or more before that one.
   function automatic real previous_rise(input int previous);
     if (previous >= reset_marker_base && marker_rise_time.exists(previous)) return marker_rise_time[previous];
     return reset_rise_time;
@@ -1019,14 +1044,6 @@ module mlt_tracker_tb;
       return $sformatf("%.1f ns after peak_ready rose behind the core reset", word_time - rise);
     if (word_time < rise) return $sformatf("%.1f ns before marker %0d was processed", rise - word_time, previous);
     return $sformatf("%.1f ns after marker %0d was processed", word_time - rise, previous);
-  endfunction
-
-  function automatic bit clear_of_rise(input int previous, input real word_time, input real accepted_at);
-    real rise;
-    rise = previous_rise(previous);
-    if (accepted_at - rise < POSE_LEAD_NS) return 1'b0;
-    if (previous < reset_marker_base) return 1'b1;
-    return word_time < rise || word_time - rise >= POSE_LEAD_NS;
   endfunction
 
   task automatic pose_complete(input pose_request_t request);
@@ -1068,9 +1085,8 @@ module mlt_tracker_tb;
       // A pose left for the next marker must be settled there
       if (record.claim == CLAIM_EITHER && record.base + 1 == number) begin
         pose_claims.delete(i);
-        if (accepted_at - previous_rise(number - 1) < POSE_LEAD_NS)
-          fail($sformatf("marker %0d too close to marker %0d for pose %0d to be settled", number, number - 1,
-                         record.id));
+        if (accepted_at - record.word_time < POSE_LEAD_NS - TIME_EPSILON_NS)
+          fail($sformatf("marker %0d too close to pose %0d for the pose to be settled", number, record.id));
         continue;
       end
       if (target != number) continue;
@@ -1081,15 +1097,15 @@ module mlt_tracker_tb;
           fail($sformatf("pose %0d came after marker %0d, for which it is stated", record.id, number));
       end else begin
         pose_claims.delete(i);
-        if (accepted_at - record.word_time < POSE_LEAD_NS || !clear_of_rise(number - 1, record.word_time, accepted_at))
+        if (accepted_at - record.word_time < POSE_LEAD_NS - TIME_EPSILON_NS)
           fail($sformatf("pose %0d is stated as applied at marker %0d, but its timing leaves the outcome open",
                          record.id, number));
       end
     end
   endtask
 
-  // Marker acceptance, called at the edge that takes it
-  task automatic marker_accepted(input longint offered);
+  // Marker acceptance, called at the edge that takes it, with the cycle count of the falling edge after it
+  task automatic marker_accepted(input longint accepted_cycle);
     int number;
     number = markers_accepted;
     marker_accept_time[number] = $realtime;
@@ -1098,33 +1114,49 @@ module mlt_tracker_tb;
     marker_low_cycles = 0;
     crossing_marker();
 
-    // Arm the budget when the rows before it have had time to finish
-    marker_armed = last_ready_low < last_row_cycle
-                   && (offered - last_row_cycle >= MARKER_QUIET || pace_cycles >= SENSOR_ROW_CYCLES);
+    // Count the budget once the rows before the marker have finished
+    // Rows accepted before the last marker or core reset have finished by the time peak_ready rose behind it.
+    // Later rows are given MARKER_QUIET cycles to finish, or their own slot at the sensor rate.
+    if (last_row_cycle <= marker_clear_cycle || pace_cycles >= SENSOR_ROW_CYCLES)
+      marker_grace = 0;
+    else
+      marker_grace = int'(last_row_cycle + MARKER_QUIET - accepted_cycle);
+    if (marker_grace < 0) marker_grace = 0;
+    marker_armed = last_ready_low < last_row_cycle;
     check_claims(number);
   endtask
 
   // Time peak_ready after each marker
+  int marker_counted;
+
   always @(negedge clk_core) begin
     if (marker_watching && !core_in_reset) begin
       if (peak_ready) begin
         marker_watching = 1'b0;
         marker_rise_time[markers_accepted - 1] = $realtime - period_ns / 2.0;
+        marker_clear_cycle = cycle;
         markers_processed = markers_accepted;
-        if (marker_armed && last_ready_low < last_row_cycle) begin
+        marker_counted = marker_low_cycles - marker_grace;
+
+        // Leave out a marker processed before its rows were known to be done
+        if (marker_armed && last_ready_low < last_row_cycle && (marker_grace == 0 || marker_counted > 0)) begin
           budget_markers = budget_markers + 1;
-          if (marker_low_cycles > budget_worst) budget_worst = marker_low_cycles;
-          $display("bench: cycle %0d: marker %0d: peak_ready low for %0d cycles after its acceptance", cycle,
-                   markers_accepted - 1, marker_low_cycles);
+          if (marker_counted > budget_worst) budget_worst = marker_counted;
+          if (marker_grace == 0)
+            $display("bench: cycle %0d: marker %0d: peak_ready low for %0d cycles after its acceptance", cycle,
+                     markers_accepted - 1, marker_low_cycles);
+          else
+            $display("bench: cycle %0d: marker %0d: peak_ready low for %0d cycles after its acceptance, %0d %s",
+                     cycle, markers_accepted - 1, marker_low_cycles, marker_counted, "after its rows were done");
         end else if (marker_low_cycles > MARKER_BUDGET) begin
           $display("bench: cycle %0d: marker %0d: peak_ready low for %0d cycles after its acceptance, behind work",
                    cycle, markers_accepted - 1, marker_low_cycles);
         end
       end else begin
         marker_low_cycles = marker_low_cycles + 1;
-        if (marker_armed && last_ready_low < last_row_cycle && marker_low_cycles > MARKER_BUDGET)
-          fail($sformatf("peak_ready low for more than %0d cycles after marker %0d was accepted", MARKER_BUDGET,
-                         markers_accepted - 1));
+        if (marker_armed && last_ready_low < last_row_cycle && marker_low_cycles - marker_grace > MARKER_BUDGET)
+          fail($sformatf("peak_ready low for more than %0d cycles after marker %0d was accepted and its rows were done",
+                         MARKER_BUDGET, markers_accepted - 1));
       end
     end
   end
@@ -1245,9 +1277,12 @@ module mlt_tracker_tb;
     reset_ready_pending = 1'b0;
     reset_rise_time = 0.0;
     last_row_cycle = 0;
+    marker_clear_cycle = 0;
     marker_watching = 1'b0;
     marker_armed = 1'b0;
     marker_low_cycles = 0;
+    marker_grace = 0;
+    beat_wait_cycles = 0;
     budget_markers = 0;
     budget_worst = 0;
     label_hold = 0;
@@ -1335,7 +1370,7 @@ module mlt_tracker_tb;
       last_progress = cycle;
       case (kind)
         0: begin
-          // Keep a marker 1 us behind the last background pose
+          // Keep a marker 200 ns behind the last background pose
           if (line[73:72] == 2'd1 && background_open > 0) wait (background_open == 0);
           if (line[73:72] == 2'd1 && $realtime < background_word_time + POSE_LEAD_NS) begin
             #(background_word_time + POSE_LEAD_NS - $realtime);
@@ -1414,9 +1449,8 @@ module mlt_tracker_tb;
             @(negedge clk_core);
             play_lines(stimulus_index + 4, between);
             wait (pose_accepted == 12);
-            if (real'(line[31:0]) > $realtime - pose_last_time)
-              #(real'(line[31:0]) - ($realtime - pose_last_time));
             @(negedge clk_core);
+            wait_edge_after(pose_last_time + real'(line[31:0]));
             send_beat(stimulus[marker_index]);
             $display("bench: cycle %0d: marker accepted %.1f ns after the twelfth pose word", cycle,
                      beat_accept_time - pose_last_time);
@@ -1488,6 +1522,38 @@ module mlt_tracker_tb;
           label_hold = int'(line[31:0]);
           $display("bench: cycle %0d: label_ready held low for %0d cycles", cycle, label_hold);
           stimulus_index = stimulus_index + 1;
+        end
+        14: begin
+          int poses;
+          int marker_index;
+          int previous;
+          poses = int'(line[19:16]);
+          marker_index = stimulus_index + 2 + 3 * poses;
+          if (poses < 1 || stimulus[stimulus_index + 1][79:76] != 4'd0 || stimulus[stimulus_index + 1][73:72] != 2'd1
+              || stimulus[marker_index][79:76] != 4'd0 || stimulus[marker_index][73:72] != 2'd1)
+            fail("poses behind a marker not framed by two markers");
+
+          // Queue the poses to start behind the first marker
+          for (int i = 0; i < poses; i++) begin
+            request = plain_request();
+            request.behind = 1'b1;
+            if (i == 0) request.delay = int'(line[15:0]);
+            else request.gap = int'(line[31:24]);
+            queue_pose(stimulus_index + 2 + 3 * i, request, pose_id);
+          end
+          previous = markers_accepted;
+          send_beat(stimulus[stimulus_index + 1]);
+
+          // Offer the next marker behind the last twelfth word, as early as the lead allows
+          wait (pose_active_id == pose_id && pose_accepted == 12);
+          $display("bench: cycle %0d: pose %0d: twelfth word %.1f ns after marker %0d was accepted", cycle, pose_id,
+                   pose_last_time - marker_accept_time[previous], previous);
+          @(negedge clk_core);
+          wait_edge_after(pose_last_time + POSE_LEAD_NS);
+          send_beat(stimulus[marker_index]);
+          $display("bench: cycle %0d: marker accepted %.1f ns after the twelfth pose word, offered %0d cycles before",
+                   cycle, beat_accept_time - pose_last_time, beat_wait_cycles);
+          stimulus_index = marker_index + 1;
         end
         default: fail($sformatf("unknown stimulus kind %0d", kind));
       endcase

@@ -14,7 +14,7 @@ reset_mode=${RANDOM_START:-0}
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     tests=(workload review rows frame config random backpressure core_reset pose_reset both_resets pose_timing latency_tail
-           reacquire)
+           reacquire pose_lead pose_behind)
 fi
 
 # Check the tools and models

@@ -337,12 +337,12 @@ requirements and the plan alone, with the bounds worked by hand.
    * - DR-36
      - A pose whose composition is dropped at marker N is composed again after the marker's windows, from about 258 to 321 cycles after the marker is processed. When frame N has no rows, marker N + 1 is accepted when ``peak_ready`` rises, about 290 cycles after, and the composition is dropped again, so the pose reaches frame N + 2, where the rule said N or N + 1.
      - moderate
-     - The sender rule in the interface description is stated frame by frame: frame N is the first frame whose marker follows the twelfth word, and a pose that misses it is judged again for frame N + 1 from the rise of ``peak_ready`` after marker N.
+     - No composition is dropped at a marker. A marker waits for the composition of the pose taken before it (DR-40), so the pose reaches frame N, or frame N + 1 when its twelfth word is less than 200 ns ahead of marker N.
      - The bench's pose timing section; its pose outcomes between the bounds are choices of the model
    * - DR-37
      - Pose O is held and composed, and pose Q's twelfth word comes 20 ns before marker N is accepted, so Q reaches the core after the acceptance and stays in the port. Marker N takes O, where the rule said that frame N gets no motion.
      - minor
-     - The rule says that frame N then gets the older pose or no motion, and which one is not specified.
+     - The rule says that frame N then gets the pose held before Q, or no motion if none was held.
      - Interface description, Pose port
    * - DR-38
      - Rows of one beat with no bids, about 8 cycles apart, reach row 8b + 8 about 64 cycles after row 8b, while the windows of sample row 8(b + 2) are written about 150 cycles after it (214 with a composition ahead). The documents listed no reason for ``peak_ready`` to wait for them.
@@ -357,5 +357,47 @@ requirements and the plan alone, with the bounds worked by hand.
    * - DR-40
      - The composition's time and the marker's window work were not counted against the marker's 320 cycles: a pose that reached the core 23 cycles before the marker's acceptance, or one composed between the marker's projections at the sensor rate, kept ``peak_ready`` low for 342 to 366 cycles.
      - serious
-     - The marker takes a pose only once its motion is composed, drops a composition under way, and no composition starts while a marker waits or makes its windows. The pose bound moves from 200 ns to 1 us because a composition, with the operation already chosen ahead of it, is ready 0.79 us after the pose.
-     - The bench's marker budget monitor over every armed marker, at pose timings from 40 ns to 2 us before the marker and at the sensor rate
+     - A marker is processed only when the composition of the pose taken before its acceptance has ended. A composition may run while a marker waits but not while it makes its windows, and one for a replaced pose is dropped. The pipeline accepts a projection every 12 cycles, with a reciprocal of two bits a cycle, so the marker's own work takes about 233 cycles and one composition ahead of it fits in 320. The pose bound stays at 200 ns.
+     - The bench's marker budget monitor over every armed marker; the runs pose_lead (twelfth word 200 ns to 609 ns before the marker) and pose_behind (a pose sent right behind the marker of an empty frame)
+
+The mend of the marker's pose for release 1.7, in which a marker waits for
+the composition of the pose taken before it and the pipeline accepts a
+projection every 12 cycles, was read in the same way against the
+requirements and the specification and interface description alone. No
+legal input was found that breaks the 200 ns rule or the 320 cycles. The
+findings are in the documents' wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-41
+     - "Processed" named two moments. Pose P sent right behind marker N - 1 of an empty frame reaches the core about 38 cycles after the acceptance. The specification took it at once, but the interface's crossing list made step 2 wait until ``peak_ready`` rose, about 255 cycles later, and "a marker takes the held pose when it is processed", read as its end, handed P to frame N - 1.
+     - moderate
+     - Both documents name the marker's start (its wait ends, it takes the held pose) and its end (``peak_ready`` rises). The core takes no pose from the acceptance to the start, and a pose that reaches the core after the start is held for the next frame.
+     - The bench's pose_behind run; its crossing check treats a marker as waiting until ``peak_ready`` rises, which is later than the start
+   * - DR-42
+     - The 320 cycles count from the end of the rows' work, which the ports do not show. A row 8b accepted at cycle 0 with a pose taken at 0 and the marker accepted at 2 leaves ``peak_ready`` low until about cycle 510.
+     - minor
+     - The specification derives a bound seen at the ports: about 530 cycles after the later of the marker's acceptance and the last row's, with ``label_ready`` held high.
+     - Derived only; the bench checks the 320 cycles for markers whose rows have had time to finish
+   * - DR-43
+     - A configuration read, then a marker, with ``label_ready`` held low: the marker waits behind the response, so ``peak_ready`` stays low for as long as ``label_ready`` does.
+     - minor
+     - The 320-cycle rule holds with ``label_ready`` held high, as the 40-cycle bound does.
+     - Interface description, Timing; the bench's late marker sections hold ``label_ready`` low and do not arm the budget
+   * - DR-44
+     - Twelfth word at t and ``rst_pose_n`` asserted at t + 10 ns, before the request rises: the pose is lost, where the pose rule named only a core reset.
+     - minor
+     - The rule names a reset of either side.
+     - Interface description, Pose port; the bench's pose_reset run
+   * - DR-45
+     - The specification named a pose taken during the previous marker's windows as the worst case (about 270 to 295 cycles), where a pose replacing one under composition in the cycle before the acceptance gives about 300.
+     - minor
+     - The specification gives the replacement case.
+     - The bench's pose_behind run with two poses behind the marker

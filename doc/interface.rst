@@ -412,7 +412,7 @@ accepted at a mean of well under 332 cycles a row. ``peak_ready`` is low
 while ``rst_core_n`` is asserted, for the memory clear of 256 cycles after it
 is released, from the acceptance of each frame marker until it has been
 processed, which takes at most 320 cycles once the rows accepted before it
-have finished their work, while the windows of the next row's band are still
+have finished their work if ``label_ready`` is held high, while the windows of the next row's band are still
 being written, and whenever the matcher or the output queue is busy. A
 sender must not assume any other pattern.
 
@@ -453,35 +453,30 @@ before it. Count from the ``clk_pose`` edge that accepts the twelfth word.
 
 An edge of one clock that falls inside the other's setup and hold window
 can be taken one edge later. The list holds while neither reset is asserted
-and no frame marker waits. The core takes no pose while a frame marker that
-it has accepted waits to be processed, so step 2 then waits until the marker
-has been processed.
+and no frame marker waits. The core takes no pose from the acceptance of a
+frame marker until the marker starts (below), so step 2 then waits until it
+has started.
 
-A frame marker takes the pose that the core holds when the marker is
-processed, provided that the pose reached the core before the marker was
-accepted and its motion has been composed, and the slot is then emptied.
-Composition takes 63 ``clk_core`` cycles. It does not start while a marker
-waits or makes its own windows, and one still under way when a marker is
-processed is dropped and started again after that marker's windows. A newer
-complete pose replaces an older one that is still held.
+A pose whose twelfth word is accepted at least 200 ns before the next frame
+marker is accepted is applied to that marker's frame. One accepted after the
+marker is not, and is held for the next frame. Between the two, the pose is
+applied to this frame, or it is held and applied to the next one, and which
+one is not specified. In the second case this frame gets the pose that was held
+before it, or no motion if there was none.
 
-For the sender this gives the following rule. Let frame N be the first frame
-whose marker is accepted after the pose's twelfth word, and t the later of
-two times, the acceptance of the twelfth word and the first rise of
-``peak_ready`` after the acceptance of frame N - 1's marker (or after the
-release of ``rst_core_n``).
+The core composes the motion of each pose that it takes on the geometry
+pipeline, which takes 63 ``clk_core`` cycles. A newer complete pose replaces
+an older one that is still held, and a composition of the older pose that is
+still under way is dropped. A marker is processed in two steps. It starts
+once the rows accepted before it have finished their work and the motion of
+the pose that the core holds has been composed. At its start it takes that
+pose, and the slot is emptied. A pose that reaches the core after the start
+is held for the next frame. The marker ends when ``peak_ready`` is driven
+high again (Timing).
 
-* If t is at least 1 us before frame N's marker is accepted, the pose is
-  applied to frame N.
-* Otherwise the pose is applied to frame N, or it is held and the same rule
-  decides for frame N + 1, with t the first rise of ``peak_ready`` after the
-  acceptance of frame N's marker. Which one is not specified. While such a
-  pose is held, frame N gets the older pose that it replaced or no motion,
-  and which one is not specified either.
-
-A newer pose replaces the one that these rules would apply. A core reset
-between the twelfth word and the marker can lose the pose (Resets). A frame
-without a pose is predicted with no motion, and its outgoing marker says so.
+A reset of either side between the twelfth word and the marker can lose the
+pose (Resets). A frame without a pose is predicted with no motion, and its
+outgoing marker says so.
 
 Resets
 ------

@@ -43,7 +43,7 @@ Units
      - ``geometry_pipe``, ``reciprocal``
      - Motion composition, projection and triangulation on one 17 x 17
        multiplier with a serial divider; one projection or triangulation
-       every 16 cycles
+       every 12 cycles
    * - Sequencer
      - ``track_sequencer``
      - Schedules the geometry operations, owns the memory ports, clears both
@@ -100,8 +100,8 @@ Formats:
 The constants are ``ZMIN`` = 64 (4 mm) and ``DEN_MIN`` = 1024 (1/16).
 
 Reciprocal. For 32,768 <= m <= 65,535, ``RECIP(m) = min(65535, floor(2^31 / m))``.
-The unit computes it exactly by restoring division, one quotient bit a cycle
-for 16 cycles.
+The unit computes it exactly by restoring division, two quotient bits a
+cycle for 8 cycles.
 
 Motion composition. When a pose (Rn, tn) arrives, the motion from the
 reference pose (Ro, to) is composed for rows i = 0 and i = 2 only, because
@@ -168,12 +168,12 @@ holds, for the same entries, the window predicted for this frame. Both are
 single-buffered, and the schedule reads every entry before it is overwritten:
 
 1. At a frame marker, the shadow configuration becomes active and the held
-   pose, if its motion has been composed, becomes the frame's motion and the
-   new reference pose. The points of sample rows 0 and 8 are projected and
-   their windows written. ``peak_ready`` is low from the acceptance of the
-   marker until it has been processed, which takes at most 320 cycles once
-   the rows accepted before it have finished their work. That is less than
-   one sensor row (332 cycles), so the front end holds at most one row.
+   pose becomes the frame's motion and the new reference pose. The points of
+   sample rows 0 and 8 are projected and their windows written.
+   ``peak_ready`` is low from the acceptance of the marker until it has been
+   processed, which takes at most 320 cycles once the rows accepted before
+   it have finished their work, with ``label_ready`` held high. That is less
+   than one sensor row (332 cycles), so the front end holds at most one row.
 2. When row 8b of the frame is accepted (b = 0 to 125), the points of sample
    row 8(b + 2) are projected and their windows written.
 3. Every point is set invalid as it is read for projection, so a line that
@@ -189,28 +189,43 @@ before it has finished. A frame that ends before row 1023 leaves the points
 of the sample rows that it did not reach from an earlier frame; the next
 frame projects them as if they were its previous frame's.
 
-The core takes a pose from the port only while no accepted frame marker
-waits to be processed, so a pose that reaches the core after a marker's
-acceptance stays in the port's bank, with ``pose_ready`` low, until that
-marker has been processed. A pose that the core takes replaces the held one,
-and its motion is composed on the geometry pipeline ahead of any projection
-or triangulation, but not while a marker waits or runs its own projections.
-A marker takes the held pose only when its motion has been composed. A
-composition still in flight when the marker is processed is dropped, the
-frame is predicted with no motion, and the pose stays held and is composed
-again after the marker's projections.
+A marker starts once the rows accepted before it have finished their work
+and the motion of the held pose has been composed, and it ends when
+``peak_ready`` rises. The core takes no pose from the port from the
+acceptance of a marker until its start, so a pose that reaches the core in
+that time stays in the port's bank, with ``pose_ready`` low, and belongs to
+the next frame. A pose that the core takes replaces the held one, and its
+motion is composed on the geometry pipeline ahead of any projection or
+triangulation, but not while a marker makes its own windows. The result goes
+to a register of its own, apart from the frame's motion, which the
+projections still queued for the current frame go on using. A composition
+of a replaced pose that is still under way is dropped. Every pose that the
+core took before a marker's acceptance is therefore applied to that frame,
+unless a newer one replaces it.
 
-Two bounds follow. A marker's own work is the 16 projections of sample rows
-0 and 8, accepted one every 16 cycles, the last window written 36 cycles
-after the last acceptance, and the interpolation of row 0's windows. The bench
-measures 300 to 301 cycles from the marker's acceptance to the rise of
-``peak_ready``, at every pose timing that it drives, because no composition
-can delay it. A taken pose waits at most 32
-cycles for the pipeline (an operation already chosen, then its own turn),
-its composition takes 63 cycles, and the pose needs about 70 ns from its
-twelfth word to reach the core, so its motion is ready 0.79 us after the
-later of its twelfth word and the first rise of ``peak_ready`` after the
-previous marker. The interface description asks the sender for 1 us.
+Two bounds follow. A pose needs at most about 60 ns from its twelfth word to
+reach the core (one ``clk_pose`` cycle, three ``clk_core`` edges, one edge
+taken late and the crossing's wire), so one that is complete 200 ns before
+the marker's acceptance is always taken before it. A marker's own work is
+the 16 projections of sample rows 0 and 8, accepted one every 12 cycles, the
+last window written 28 cycles after the last acceptance, and the
+interpolation of row 0's windows, 232 to 233 cycles in all on the bench.
+Because no pose is taken while a marker waits, the most that it waits for
+before that work is one composition of 63 cycles, with up to 2 cycles for a
+replaced one to leave the pipeline. The worst case is a pose that replaces
+one under composition in the cycle before the marker's acceptance, about
+2 + 63 + 233 cycles (with a cycle or two of hand-over between the steps,
+about 300) from the acceptance once the rows before it are done, against
+the budget of 320. Compositions may run during the memory clear
+after a reset, which ends before the first marker can be accepted.
+
+Seen at the ports, the rows' work ends at most about 290 cycles after the
+acceptance of the last row before the marker. A sample row 8b can leave one
+composition, the 8 projections of sample row 8(b + 2), which start at its
+acceptance, and its own 8 triangulations, which follow its labels, so 63 +
+16 x 12 + 31 cycles in all. With
+``label_ready`` held high, ``peak_ready`` therefore rises at most about
+530 cycles after the later of the marker's acceptance and the last row's.
 
 Such stale points, or points left from before the scanner lost the lines
 (fast motion, an occlusion), give predictions that are valid but wrong, and a

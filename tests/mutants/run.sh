@@ -10,7 +10,7 @@ if [ "${1:-}" = "--controls" ]; then
   controls=1
   shift
 fi
-proofs="${*:-request_sync booth_digit triangulation_hold word_load}"
+proofs="${*:-request_sync booth_digit triangulation_hold word_load sum_load}"
 
 # Check the tools
 for tool in yosys sby yosys-abc python3; do
@@ -101,7 +101,7 @@ request_sync() {
   verdict "request_sync_$label" "$expected"
 }
 
-# Mutant 23: Booth digit 111 marked negative in the third multiplier row
+# Mutant 22: Booth digit 111 marked negative in the third multiplier row
 # The registers are cut, so the gates only set which register inputs are compared. Written as load
 # enables, each compared input is the register's next state.
 booth_digit() {
@@ -123,7 +123,7 @@ booth_digit() {
   verdict "booth_digit_$label" "$expected"
 }
 
-# Mutant 24: the triangulation term of row_load stuck at 0
+# Mutant 23: the triangulation term of row_load stuck at 0
 # The mutant run proves on the unchanged RTL that the term is 0 whenever the rest of row_load is 1,
 # which holds whichever uses of row_load the mutant reaches.
 triangulation_hold() {
@@ -143,7 +143,7 @@ triangulation_hold() {
   verdict "triangulation_hold_$label" "$expected"
 }
 
-# Mutant 28: the compose test of result word 1's load stuck at 1
+# Mutant 27: the compose test of result word 1's load stuck at 1
 # The mutant run proves on the unchanged RTL that front step 38 is reached by a compose only, so the
 # mutant's word_load[1] equals the design's in every cycle.
 word_load() {
@@ -154,13 +154,44 @@ word_load() {
   # Let every operation count to step 62
   if [ "$label" = control ]; then
     edit "$work/geometry_pipe.sv" \
-      "  assign front_last = (front_code == OP_COMPOSE) ? 6'd62 : 6'd16;" \
+      "  assign front_last = (front_code == OP_COMPOSE) ? 6'd62 : 6'd12;" \
       "  assign front_last = 6'd62;"
   fi
   enables reciprocal geometry_pipe
   echo "run: word 1 load, $label"
   abc_prove word_load.ys
   verdict "word_load_$label" "$expected"
+}
+
+# Mutant 105: accumulate_2 held at 1, so the running sum loads the product in every cycle
+# The mutant run proves on the unchanged RTL that every load that reads the sum or the product sees the
+# value that the mutant holds as well, so no register of the mutant, and no output, can differ.
+sum_load() {
+  local label=$1
+  local expected=$2
+  prepare "sum_load_$label" reciprocal geometry_pipe
+  cp "$here/sum_load.ys" "$here/sum_load_proof.sv" "$work/"
+  # Check the load conditions that the proof restates
+  # Replacing each text by itself stops the run when the RTL no longer has it.
+  local text
+  for text in \
+    "    .enable      (front_step == 6'd10 && front_code == OP_TRIANGULATE)," \
+    "    if (front_step == 6'd8 && front_code == OP_PROJECT) begin" \
+    "    end else if (back_triangulate && (back_stage[4] || back_stage[6])) begin" \
+    "    .enable      ((front_code == OP_COMPOSE && front_step == 6'd26) || project_write || triangulate_write)," \
+    "    .enable      (front_step != 6'd0 || back_stage[7:1] != 7'd0 || inverse_done),"; do
+    edit "$work/geometry_pipe.sv" "$text" "$text"
+  done
+  # Load Xp at step 9, two cycles after its sum
+  if [ "$label" = control ]; then
+    edit "$work/geometry_pipe.sv" \
+      "  assign front_x_load = (front_step == 6'd8 && front_code == OP_PROJECT)" \
+      "  assign front_x_load = (front_step == 6'd9 && front_code == OP_PROJECT)"
+  fi
+  enables reciprocal geometry_pipe
+  echo "run: running sum load, $label"
+  abc_prove sum_load.ys
+  verdict "sum_load_$label" "$expected"
 }
 
 # Rewrite every RTL file and elaborate the whole block from the copies

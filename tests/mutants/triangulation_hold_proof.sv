@@ -72,6 +72,7 @@ module triangulation_hold_proof (
   logic [1:0]             op_code;
   logic [9:0]             op_tag;
   logic [23:0][15:0]      op_operand;
+  logic                   op_abort;
   logic                   res_valid;
   logic [1:0]             res_code;
   logic [9:0]             res_tag;
@@ -125,6 +126,7 @@ module triangulation_hold_proof (
     .op_code    (op_code),
     .op_tag     (op_tag),
     .op_operand (op_operand),
+    .op_abort   (op_abort),
     .res_valid  (res_valid),
     .res_code   (res_code),
     .res_tag    (res_tag),
@@ -189,6 +191,7 @@ module triangulation_hold_proof (
     .op_code           (op_code),
     .op_tag            (op_tag),
     .op_operand        (op_operand),
+    .op_abort          (op_abort),
     .res_valid         (res_valid),
     .res_code          (res_code),
     .res_tag           (res_tag),
@@ -220,9 +223,11 @@ module triangulation_hold_proof (
 
   // Count the triangulations in flight
   // Each is counted once, in the stage that holds it, from its accept to the sequencer's result register.
-  // The middle stage starts at reciprocal step 2, because steps 0 and 1 overlap front steps 15 and 16.
-  // Back steps 1 and 2 read middle_triangulate, because back_triangulate is loaded only at step 2.
+  // Front steps end at 12, depth_due covers steps 13 and 14, and the reciprocal is busy for the 8 cycles
+  // after it. The middle registers load at step 12, so both of those stages read middle_triangulate.
+  // Back steps 1 and 2 read middle_triangulate too, because back_triangulate is loaded only at step 2.
   logic       triangulate_front;
+  logic       triangulate_depth;
   logic       triangulate_middle;
   logic       triangulate_back;
   logic       triangulate_result;
@@ -230,18 +235,18 @@ module triangulation_hold_proof (
   logic [3:0] triangulations_in_flight;
 
   assign triangulate_front = u_geometry_pipe.front_code == 2'd2
-                           & u_geometry_pipe.front_step != 6'd0 & u_geometry_pipe.front_step <= 6'd16;
-  assign triangulate_middle = u_geometry_pipe.u_reciprocal.busy & u_geometry_pipe.u_reciprocal.count >= 4'd2
-                            & u_geometry_pipe.middle_triangulate;
+                           & u_geometry_pipe.front_step != 6'd0 & u_geometry_pipe.front_step <= 6'd12;
+  assign triangulate_depth = |u_geometry_pipe.depth_due & u_geometry_pipe.middle_triangulate;
+  assign triangulate_middle = u_geometry_pipe.u_reciprocal.busy & u_geometry_pipe.middle_triangulate;
   assign triangulate_back = (|u_geometry_pipe.back_stage[2:1] & u_geometry_pipe.middle_triangulate)
                           | (|u_geometry_pipe.back_stage[8:3] & u_geometry_pipe.back_triangulate);
   assign triangulate_result = res_valid & res_code == 2'd2;
   assign triangulate_written = u_track_sequencer.result_valid & u_track_sequencer.result_code == 2'd2;
-  assign triangulations_in_flight = 4'(triangulate_front) + 4'(triangulate_middle) + 4'(triangulate_back)
-                                  + 4'(triangulate_result) + 4'(triangulate_written);
+  assign triangulations_in_flight = 4'(triangulate_front) + 4'(triangulate_depth) + 4'(triangulate_middle)
+                                  + 4'(triangulate_back) + 4'(triangulate_result) + 4'(triangulate_written);
 
   always_comb begin
-    // Check the term that mutant 24 removes
+    // Check the term that mutant 23 removes
     // The mutant changes nothing while the term is 0 whenever the rest of row_load is 1.
     assert (!(u_track_sequencer.match_busy & (u_track_sequencer.match_finished | matcher_done) & row_free
               & (u_track_sequencer.match_row[2:0] == 3'd0) & u_track_sequencer.triangulation_busy));

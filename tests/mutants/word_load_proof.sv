@@ -6,7 +6,8 @@ module word_load_proof (
   input logic              op_valid,
   input logic [1:0]        op_code,
   input logic [9:0]        op_tag,
-  input logic [23:0][15:0] op_operand
+  input logic [23:0][15:0] op_operand,
+  input logic              op_abort
 );
 
   logic             op_ready;
@@ -24,6 +25,7 @@ module word_load_proof (
     .op_code    (op_code),
     .op_tag     (op_tag),
     .op_operand (op_operand),
+    .op_abort   (op_abort),
     .res_valid  (res_valid),
     .res_code   (res_code),
     .res_tag    (res_tag),
@@ -44,7 +46,7 @@ module word_load_proof (
     end
   end
 
-  // Check the term that mutant 28 holds at 1
+  // Check the term that mutant 27 holds at 1
   // The mutant's word_load[1] differs from the design's only where step 38 is reached by another code.
   always_comb begin
     assert (u_geometry_pipe.front_step != 6'd38 || u_geometry_pipe.front_code == 2'd0);

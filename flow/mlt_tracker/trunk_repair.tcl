@@ -8,6 +8,7 @@ source flow/mlt_tracker/trunks.tcl
 source flow/mlt_tracker/resize.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
+set stage_input 5_3_eco
 
 # Return the trunks whose own shapes break a routing rule in a route's violation report
 # The signal route holds the trunks as fixed shapes, so it can clear a violation between a trunk and a signal
@@ -240,7 +241,6 @@ if {[info exists ::env(TRUNK_STEP)]} {
         set ::env(EXTRACT_SPEF) $build_dir/$::env(TRUNK_INPUT)_slow.spef
         set ::env(EXTRACT_CORNER) slow
         exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
-        read_spef $::env(EXTRACT_SPEF)
         set trunks [trunk_nets]
         set keep [dict create]
         foreach net $trunks {
@@ -248,37 +248,55 @@ if {[info exists ::env(TRUNK_STEP)]} {
         }
         set before [cell_states]
 
+        # Extract the stage's input as well
+        # The trunk rounds rip up the signals that block a trunk, and this step's input holds those only in part
+        # until the route below puts them back, so a net that the ECO's route left long reads short here (a
+        # 314 um net at 0.039 pF against 0.089 pF routed, which signoff read at 0.459 ns). Drivers are judged on
+        # both extractions, the stage input's first.
+        set input_spef $build_dir/5_4_trunks_input_slow.spef
+        set ::env(EXTRACT_DB) $build_dir/$stage_input.odb
+        set ::env(EXTRACT_SPEF) $input_spef
+        exec openroad -no_init -no_splash -exit flow/mlt_tracker/extract.tcl >@ stdout 2>@ stderr
+
         # Start an incremental global route, so that the nets of new buffers get guides
         foreach {layer adjustment} $route_adjustments {
             set_global_routing_layer_adjustment $layer $adjustment
         }
         global_route -start_incremental
         set slew_threshold 0.40
+        read_spef $input_spef
+        upsize_slew_drivers $slew_threshold $build_dir/reports/5_4_trunks_slew_input.rpt $keep
+        read_spef $build_dir/$::env(TRUNK_INPUT)_slow.spef
         upsize_slew_drivers $slew_threshold $build_dir/reports/5_4_trunks_slew.rpt $keep
 
         # Buffer the nets over the grade's limit whose drivers have no larger drive
         # A buffer beside the driver takes every load, so that the driver sees only the buffer's input.
         set dbu [$block getDbUnitsPerMicron]
         set buffered 0
-        set channel [open $build_dir/reports/5_4_trunks_slew.rpt]
-        while {[gets $channel line] >= 0} {
-            if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} continue
-            lassign $line pin limit slew
-            if {$slew <= $grade_data_transition} continue
-            set slash [string last / $pin]
-            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-            if {$inst eq "NULL"} { error "trunks: no instance for $pin" }
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {![$iterm isOutputSignal] || [dict exists $keep [$inst getName]]} continue
-            if {[larger_master [$inst getMaster]] ne ""} continue
-            lassign [$inst getLocation] x y
-            set net [sta::find_net [string map {\\ {}} [[$iterm getNet] getName]]]
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] \
-                [expr {double($y) / $dbu}]] -buffer_name trunk_slew_buffer_$buffered
-            puts "trunks: buffered the net of $pin at [format %.4f $slew] ns"
-            incr buffered
+        set done [dict create]
+        foreach report [list $build_dir/reports/5_4_trunks_slew_input.rpt $build_dir/reports/5_4_trunks_slew.rpt] {
+            set channel [open $report]
+            while {[gets $channel line] >= 0} {
+                if {[llength $line] < 4 || ![string is double -strict [lindex $line 2]]} continue
+                lassign $line pin limit slew
+                if {$slew <= $grade_data_transition} continue
+                set slash [string last / $pin]
+                set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+                if {$inst eq "NULL"} { error "trunks: no instance for $pin" }
+                set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+                if {![$iterm isOutputSignal] || [dict exists $keep [$inst getName]]} continue
+                if {[larger_master [$inst getMaster]] ne ""} continue
+                set net [sta::find_net [string map {\\ {}} [[$iterm getNet] getName]]]
+                if {[dict exists $done [$iterm getNet]]} continue
+                dict set done [$iterm getNet] 1
+                lassign [$inst getLocation] x y
+                insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] \
+                    [expr {double($y) / $dbu}]] -buffer_name trunk_slew_buffer_$buffered
+                puts "trunks: buffered the net of $pin at [format %.4f $slew] ns"
+                incr buffered
+            }
+            close $channel
         }
-        close $channel
         set changed [place_changed_cells $before]
         global_connect
 

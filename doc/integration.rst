@@ -7,59 +7,63 @@ sits across a channel to the south-east. This page gives what the chip needs
 to place, feed, clock, test and connect it. The ports and their protocols are
 in the interface description.
 
-Release 1.6, built in the run final-26, is the released block, and sign-off
-passes on it. It is a new layout of revision 2's RTL with the pose port and
-the frame marker repaired, on release 1.3's outline, pins and grid, with
-release 1.4's spare modules. For the chip this means:
+Release 1.7, built in the run final-27, is the released block, and sign-off
+passes on it. It is a new layout of release 1.6's RTL with the frame
+marker's pose mended, on release 1.3's outline, pins and grid, with release
+1.4's spare modules. For the chip this means:
 
-* Every mask is new. Take the views of final-26 from ``build/views``.
+* Every mask is new. Take the views of final-27 from ``build/views``.
 * The die, the pins, the supply straps and the feed points stand where they
-  stood in releases 1.3 to 1.5, position for position, as
+  stood in releases 1.3 to 1.6, position for position, as
   ``scripts/integration_figures.tcl`` prints them.
-* The pose port follows the interface description's new rules (Pose port).
-  A pose is sure of its frame when it is complete 1 us before the frame's
-  marker, where 200 ns was enough before, and a pose sent while a marker
-  waits is held for the next frame. ``pose_ready`` can stay low while a
-  marker waits.
+* The pose port follows the interface description (Pose port). A pose that
+  is complete 200 ns before a frame's marker is applied to that frame, and a
+  pose sent while a marker waits is held for the next frame.
+  ``pose_ready`` can stay low while a marker waits, and ``peak_ready`` stays
+  low after a marker for at most 320 cycles once the rows before it are
+  done.
 * ``ID`` reads 0x4D4C5402 and ``REACQUIRE`` works as in revision 2.
 * The figures below are read with the extracted wires scaled to each corner,
-  as sign-off reads them. The figures of releases up to 1.5 were read on
-  typical wires at both corners, which put the slow corner's insertion about
-  0.09 ns early (``runs/final-25.rst``).
+  as sign-off reads them.
 
-.. list-table:: Release 1.6 (final-26) beside release 1.4 (final-23)
+.. list-table:: Release 1.7 (final-27) beside release 1.6 (final-26)
    :header-rows: 1
 
    * - Figure
-     - 1.4 (final-23), typical wires
-     - 1.6 (final-26), wires scaled to the corner
+     - 1.6 (final-26)
+     - 1.7 (final-27)
    * - Die, core, pins, memories, straps and feed points
      - 2083.68 x 1389.12 um die, 27 TopMetal1 straps of each net, 378 feed points on each rail
      - The same, position for position
    * - ``clk_core`` insertion at the slow corner, graded
-     - 1.804 to 2.309 ns, mean 1.966 ns
      - 1.921 to 2.513 ns, mean for the budgets 2.094 ns
+     - 2.036 to 2.483 ns, mean for the budgets 2.163 ns
    * - ``clk_pose`` insertion at the slow corner, graded
-     - 1.076 to 1.249 ns, mean 1.098 ns
      - 1.140 to 1.283 ns, mean 1.131 ns
+     - 1.099 to 1.272 ns, mean 1.135 ns
    * - ``clk_core`` insertion at the fast corner, graded
-     - 0.765 to 0.987 ns, mean 0.835 ns
      - 0.704 to 0.982 ns, mean 0.807 ns
+     - 0.786 to 0.975 ns, mean 0.831 ns
    * - ``clk_pose`` insertion at the fast corner, graded
-     - 0.457 to 0.526 ns, mean 0.460 ns
      - 0.459 to 0.497 ns, mean 0.442 ns
+     - 0.446 to 0.496 ns, mean 0.443 ns
    * - Worst clock transition at the slow corner
-     - 0.160 ns
      - 0.181 ns on the port net, 0.164 ns in the tree
+     - 0.201 ns on the port net, 0.154 ns in the tree
    * - Power over the sustained run, and at the sensor rate
-     - 19.55 mW, 10.41 mW
      - 19.77 mW, 10.66 mW
+     - 19.18 mW, 10.41 mW
    * - Static drop, VDD and VSS
-     - 0.061%, 0.053%
      - 0.050%, 0.043%
+     - 0.051%, 0.045%
    * - Scan chains
-     - 1,140 and 1,141 flops on chains 0 to 6, 231 on chain 7
      - 1,141 flops on chains 0 to 5, 1,142 on chain 6, 231 on chain 7 (8,219)
+     - The same counts
+
+Release 1.6, built in final-26, was released before 1.7, and sign-off
+passes on it. Its frame marker could drop a pose whose motion was still
+being composed, so release 1.7 replaces it. The README's table of targets
+gives the figures of every release side by side.
 
 Release 1.5, revision 2 of release 1.4's base layers built in final-24, was
 released before 1.6, and sign-off passes on it. It changes only the masks of
@@ -90,8 +94,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``, all
-from the final database of the same build. For release 1.6 that is the
-database of final-26, which holds every view in the table below. The file
+from the final database of the same build. For release 1.7 that is the
+database of final-27, which holds every view in the table below. The file
 names are those that the views rule of the flow's make rules writes.
 
 .. list-table::
@@ -838,7 +842,7 @@ Scan
 ----
 
 Every flop of the block is a scan flop on one of eight chains. No chain
-crosses clocks, so no lockup latch is needed. Release 1.6 holds 8,219 flops: 1,141 on each
+crosses clocks, so no lockup latch is needed. Release 1.7 holds 8,219 flops: 1,141 on each
 of chains 0 to 5, 1,142 on chain 6 and 231 on chain 7, so load or unload
 every chain in 1,142 cycles. The table below gives the releases before it. The scan shift simulation of
 final-11 traced no inversion between a chain's ports, and those of final-14,
@@ -877,7 +881,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The spare flops
    clock, for example on the falling edge. The next rising edge takes it.
 5. Sample each ``scan_out`` in the second half of the period, from 20 ns
    after the rising edge up to the next one.
-6. Load or unload every chain in 1,142 cycles (45.68 us) in release 1.6.
+6. Load or unload every chain in 1,142 cycles (45.68 us) in release 1.7.
    Chains 0 to 5 and 7 are shorter, so lead their patterns with 1 and 911
    bits that are shifted out again.
 

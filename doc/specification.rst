@@ -1016,7 +1016,12 @@ final-26, holds 57,606 routed cells (1,011,657 um2): 39,835 synthesized,
 1,152 tie cells, 173 port buffers, 11,803 repair buffers, 212 memory channel
 buffers, 2,402 clock tree cells, 697 hold cells, 100 antenna diodes and
 release 1.4's 896 spare cells and 336 spare tie cells
-(``runs/final-26.rst``). The estimate of about
+(``runs/final-26.rst``). Release 1.7, with the mended frame marker,
+synthesizes to 39,996 cells, and its build, final-27, holds 57,429 routed
+cells (1,009,001 um2): 39,993 synthesized, 1,149 tie cells, 173 port
+buffers, 11,690 repair buffers, 212 memory channel buffers, 2,369 clock tree
+cells, 534 hold cells, 77 antenna diodes, one slew buffer of the trunk stage
+and the same spare cells (``runs/final-27.rst``). The estimate of about
 31,000 standard cells as placed is not met. Release 1.1's synthesized
 netlist alone has 44,715 cells, 44% above it, and release 1.2's 39,958, 29%
 above it. The routed design of final-11 holds 68,149 (67,411 in final-14,

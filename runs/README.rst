@@ -569,3 +569,33 @@ corner; clocks are ideal before the clock tree.
      - 39,838 synthesized, 57,606 placed, 1,011,657 um2 (52.6%) with 1,232 spare cells and ties
      - 2,839,237
      - ``final-26.rst``, ``final-26.png``
+   * - Bench of the mended frame marker's pose on 9af83d5 and 82fd765
+     - bench: pose_lead and pose_behind fail on 9af83d5 and pass on 82fd765; markers 232 to 296 cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,395 cells in the geometry unit's synthesis-only check
+     - not run
+     - ``pose-marker-02.rst``, ``mutants-05.rst``
+   * - Build of 82fd765 from an empty folder, the mended frame marker (final-27, first pass)
+     - sign-off: slew 0.459 ns at one net, over 0.45 ns; every project script passed
+     - +0.1394 (sign-off)
+     - 0.000
+     - +0.0264 (sign-off)
+     - 0
+     - clean (862 rules)
+     - 39,996 synthesized, 57,428 placed
+     - 2,839,238
+     - ``final-27.rst``
+   * - Trunk stage onward again at 7ece318, release 1.7 (final-27)
+     - release build: SIGNOFF PASS, every project script passes
+     - +0.1394 (sign-off)
+     - 0.000
+     - +0.0264 (sign-off)
+     - 0
+     - clean (862 rules)
+     - 39,996 synthesized, 57,429 placed, 1,009,001 um2 (52.5%) with 1,232 spare cells and ties
+     - 2,839,238
+     - ``final-27.rst``, ``final-27.png``

@@ -10,49 +10,51 @@ Release 1.4 keeps release 1.3's RTL, outline and pins, and puts spare cells into
 
 Release 1.5 is revision 2 of release 1.4's base layers, a change in the metal masks alone. It adds `REACQUIRE` (bit 8 of `LINE_ENABLE`), which forces every enabled line onto its acquisition window for a frame so that the firmware can recover lines after a short frame or a loss of tracking, and reads `ID` as 0x4D4C5402 (interface description, Configuration packets). Release 1.4's RTL and flow stay on the main line; the change is a patch in `eco/reacquire/` that make applies to a copy, and `flow/mlt_tracker/eco_reacquire.tcl` makes it on the rebuilt release 1.4 database with 36 spare cells, routing only the 80 changed nets on Metal2 to Metal4. Sign-off's frozen check shows no cell added, removed, moved or resized, and no change to the base layers, pins, outline, `Via4`, `Metal5`, `TopVia1` or `TopMetal1`, so revision 2 needs new masks only from `Metal1` to `Metal4` and `Via1` to `Via3` (specification, Revision 2; `runs/eco-reacquire-01.rst`). Before the change, the rebuilt base was proven equal to release 1.4's own by a digest of final-23's final database. Its build, final-24, gives SIGNOFF PASS on revision 2 and on release 1.4, and every project script passes on both.
 
-Release 1.6 is a new layout of the block, built from revision 2's RTL with three faults of the pose port and the frame marker repaired (`runs/pose-marker-01.rst`). A word that follows exactly 16 idle `clk_pose` cycles is now word 0 of a pose. The core takes no pose while a frame marker that it has accepted waits to be processed, so a marker that waits behind the output queue or a sample row's work keeps its own pose, and a later pose is held for the next frame. A marker takes a pose only once its motion is composed and never waits for a composition, so `peak_ready` is high again within 320 cycles of every marker's acceptance once the rows before it are done: 301 cycles at worst on the bench, where the RTL before the repair took up to 366. A pose must now be complete 1 us before its marker to be sure of that frame, where 200 ns was enough before (interface description, Pose port). The skew and integration figure scripts now time each corner on extracted wires scaled to it. Release 1.5's metal change is no longer needed and stays in the repository outside the build (Using the repository). Its build, `runs/final-26.rst`, gives SIGNOFF PASS, every project script passes on it, and it takes 10.66 mW at the sensor rate and 19.77 mW over the sustained workload, on release 1.3's outline and pins with release 1.4's spare modules. Two flow fixes came from the first build of the repaired RTL, final-25: the spare stage now samples every register as placed, and the clock stage hangs the gates of the slowest capture groups late (`runs/final-25.rst`).
+Release 1.6 is a new layout of the block, built from revision 2's RTL with three faults of the pose port and the frame marker repaired (`runs/pose-marker-01.rst`). A word that follows exactly 16 idle `clk_pose` cycles is now word 0 of a pose, and the core takes no pose while a frame marker that it has accepted waits, so a marker that waits behind the output queue or a sample row's work keeps its own pose. Its frame marker could lose a pose whose motion was still being composed, which release 1.7 mends. The skew and integration figure scripts now time each corner on extracted wires scaled to it. Release 1.5's metal change is no longer needed and stays in the repository outside the build (Using the repository). Its build, `runs/final-26.rst`, gives SIGNOFF PASS, every project script passes on it, and it takes 10.66 mW at the sensor rate and 19.77 mW over the sustained workload, on release 1.3's outline and pins with release 1.4's spare modules. Two flow fixes came from the first build of the repaired RTL, final-25: the spare stage now samples every register as placed, and the clock stage hangs the gates of the slowest capture groups late (`runs/final-25.rst`).
+
+Release 1.7 is a new layout of release 1.6's RTL with the frame marker's pose mended (`runs/pose-marker-02.rst`). A marker now waits for the composition of the pose that the core took before its acceptance, and the geometry pipeline accepts a projection or triangulation every 12 cycles instead of 16, so the marker's own work takes 232 to 233 cycles and one composition ahead of it still fits the 320-cycle budget: 296 cycles at worst on the bench. A pose that is complete 200 ns before its marker is applied to that frame (interface description, Pose port). Its build, `runs/final-27.rst`, gives SIGNOFF PASS, every project script passes on it, and it takes 10.41 mW at the sensor rate and 19.18 mW over the sustained workload, on release 1.3's outline and pins with release 1.4's spare modules. The trunk stage now judges slow transitions on its input's extraction as well, because the first pass of that build failed sign-off on one net that the trunk rounds had left partly unrouted.
 
 Release 1.1 designed the clock tree for power, with the RTL frozen at release 1.0's: the tree's power at the sustained workload fell from 32.71 to 14.32 mW and the block's from 62.42 to 43.86 mW (`runs/final-14.rst`).
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed block of `runs/final-26.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, the registers of each unit in colour, and the spare modules in green.
+The picture shows the routed block of `runs/final-27.rst`, made by `scripts/layout_picture.py`: memories in dark blue at the north corners, with their channels, the clock tree in black, the registers of each unit in colour, and the spare modules in green.
 
 ## Targets and results
 
-The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. The 1.3 column comes from release 1.3's build, `runs/final-21.rst`: the clean build of commit ad237b3. The 1.4 column comes from release 1.4's build, `runs/final-23.rst`: the build of commit bdbd732 from an empty build folder, with the trunk stage and the stages after it run again at commit 6ba290e. The 1.5 column comes from final-24 (`runs/eco-reacquire-01.rst`): release 1.4 rebuilt from an empty build folder at e16f071, and revision 2 made on it and signed off at f643e2a. The 1.6 column comes from release 1.6's build, `runs/final-26.rst`: commit 673baa9 built on final-25's placement, which was built from an empty folder at 92871c1 with the same inputs up to global placement. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs, one set for each configuration.
+The 1.0 column comes from release 1.0's build, `runs/final-11.rst`: the clean build of commit 15a627e from an empty build folder, signed off at commit c5f87a0. The 1.1 column comes from release 1.1's build, `runs/final-14.rst`: the clean build of commit 4b31b6c. The 1.2 column comes from release 1.2's build, `runs/final-18.rst`: the clean build of commit 9cf4cff. The 1.3 column comes from release 1.3's build, `runs/final-21.rst`: the clean build of commit ad237b3. The 1.4 column comes from release 1.4's build, `runs/final-23.rst`: the build of commit bdbd732 from an empty build folder, with the trunk stage and the stages after it run again at commit 6ba290e. The 1.5 column comes from final-24 (`runs/eco-reacquire-01.rst`): release 1.4 rebuilt from an empty build folder at e16f071, and revision 2 made on it and signed off at f643e2a. The 1.6 column comes from release 1.6's build, `runs/final-26.rst`: commit 673baa9 built on final-25's placement, which was built from an empty folder at 92871c1 with the same inputs up to global placement. The 1.7 column comes from release 1.7's build, `runs/final-27.rst`: commit 82fd765 built from an empty build folder, with the trunk stage and the stages after it run again at commit 7ece318. `runs/signoff.csv` holds the figures that `signoff --record` wrote in the last of these runs, one set for each configuration.
 
-| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) | 1.3 (final-21) | 1.4 (final-23) | 1.5, revision 2 (final-24) | 1.6 (final-26) |
-|---|---|---|---|---|---|---|---|---|
-| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW | 6.66 mW | 6.64 mW | 6.64 mW | 6.87 mW |
-| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW | 19.58 mW | 19.55 mW | 19.57 mW, within 0.1% of 1.4's | 19.77 mW |
-| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW | 10.44 mW, tree 4.80 mW | 10.41 mW, tree 4.77 mW | 10.43 mW, within 0.2% of 1.4's | 10.66 mW, tree 5.02 mW |
-| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed | **Not met**: 39,955 counted by sign-off, 56,356 placed | **Not met**: 39,955 counted by sign-off, 57,598 placed, 1,232 of them spare cells and their ties | **Not met**: 39,871 counted by sign-off, 57,598 placed, none added; 36 spare cells carry the change | **Not met**: 39,838 counted by sign-off, 57,606 placed, 1,232 of them spare cells and their ties |
-| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` | +0.1166 ns, matcher (`line_select[14]` to `tied_lines[2]`) | +0.0947 ns, matcher (`update_reaches[6]` to `active_second[0]`); shift times `scan_en` and capture, +6.397 ns | +0.0946 ns, the same matcher path; shift +6.397 ns; new paths: +0.853 ns at the active `REACQUIRE` register, +1.196 ns at the packet entry | +0.0774 ns, matcher (`cost[186]` to `tied_lines[2]`); shift +6.428 ns |
-| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0222 ns, `acquire_centre[88]` to a configuration shadow flop's scan input; removal +0.0454 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0280 ns, `win_centre[114]` to `held_centre[114]` in both modes; removal +0.0451 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0279 ns, the same path; removal +0.0451 ns; new paths at the fast corner: +0.180 ns at a new register's scan input, +0.181 ns at the gate interpolator's case bit | hold +0.0115 ns, a configuration shadow flop's scan input (`g_shadow[35].stored[18]` to `g_shadow[31].stored[18]`); removal +0.0289 ns in shift, `rst_pose_n` to its first synchronizer stage |
-| Hold buffers in the final database | (reported) | 535 | 444 | 945 | 552 | 523, one on `scan_en` | 523, none added | 697 |
-| Port budgets, constraints, exceptions | per the limits | pass | pass | pass | pass | pass, `scan_en` on both clocks in shift | pass | pass |
-| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles | 38 cycles | 38 cycles | 38 cycles | 38 cycles |
-| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles | 36 cycles | 36 cycles | 36 cycles | 36 cycles |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches, on the patched RTL | 99.0% lines, 98.8% branches |
-| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) | the same, on the same RTL | the same, on the same RTL | 26 of 30 and 20 of 20 in control, the same four survivors | 26 of 30 and 20 of 20 in control; survivors 17, 22, 23 and 27, the same four mutants, proved again |
-| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns | clk_core 0.497 ns, 1.823 to 2.321 ns; clk_pose 0.164 ns, 1.077 to 1.240 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns | clk_core 0.592 ns, 1.921 to 2.513 ns; clk_pose 0.143 ns, 1.140 to 1.283 ns; on wires scaled to the slow corner, where the earlier columns used typical wires (final-25's database read 0.510 ns and 1.824 to 2.334 ns on typical wires, 0.507 ns and 1.918 to 2.425 ns scaled) |
-| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps | pass, worst 73.9 ps | pass, worst 74.3 ps | pass, worst 74.3 ps | pass, worst 99.6 ps |
-| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets | pass: 743 nets | pass: 740 nets | pass: 740 nets | pass: 782 nets |
-| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline | 51.9% routed; core 2063.52 x 1375.92 um, die 2083.68 x 1389.12 um (1.5000:1) | 52.5% routed with the spare cells; 1.3's core and die | 52.5% routed, 1.4's core and die | 52.6% routed, 1.3's core and die |
-| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns | pass, worst data slew 0.4196 ns | pass, worst data slew 0.4231 ns; `scan_en` network 0.318 ns | pass, worst data slew 0.4231 ns | pass, worst data slew 0.4354 ns |
-| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW | VDD 0.066%, VSS 0.057% at 19.58 mW | VDD 0.061%, VSS 0.053% at 19.55 mW | VDD 0.061%, VSS 0.053% at 19.57 mW | VDD 0.050%, VSS 0.043% at 19.77 mW |
-| DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) |
-| LVS | clean | clean (memories as the kit's black boxes) | clean | clean | clean | clean | clean | clean |
-| Antennas | clean | clean | clean | clean | clean | clean | clean | clean |
-| Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift | pass, through the gates in shift | pass, through the gates in shift; 112 spare flops on none | pass, 8,219 flops; chain 4 grows to 1,143 | pass, 8,219 flops |
-| No unknown control output after reset (Icarus) | pass | pass | pass | pass | pass | pass | pass, on the patched RTL | pass |
-| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass | pass | pass, with the spare cells in the netlist | pass, against the patched RTL's netlist and the patched RTL | pass |
-| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns | pass: 111 gates, worst setup 1.438 ns, hold 0.230 ns | pass: 111 gates, worst setup 0.786 ns, hold 0.239 ns | pass: 111 gates, worst setup 0.770 ns, hold 0.240 ns | pass: 111 gates, worst setup 1.081 ns, hold 0.206 ns |
-| Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates | the same, on the same RTL | the same, on the same RTL | not run on the patched RTL | pass on the RTL: 111 gates |
-| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under | the same, on the same RTL | the same, on the same RTL | the same, on release 1.4's RTL | the same, on the same matcher RTL |
-| Spare modules in the base layers | 1.4: every register within 200 um of a module; 9,900 to 14,900 um2 without ties | (none) | (none) | (none) | (none) | 56 modules, the farthest register at 194.2 um; 14,123 um2 and 2,439 um2 of ties; spare cell map among the views | 56 modules, 36 cells used, 860 free | 56 modules, the farthest register at 192.9 um; 14,123 um2 and 2,439 um2 of ties |
-| A spare module used in metal alone | 1.4: a trial on a routed trial database | (none) | (none) | (none) | (none) | pass: one NAND2 and one flop over a new net of 379 um, frozen base layers, routing and antennas (`runs/spare-trial-01.rst`) | pass: revision 2 itself, 36 cells, 80 nets, frozen base layers and `Via4` up (`runs/eco-reacquire-01.rst`) | not run on 1.6 |
+| Target | Required | 1.0 (final-11) | 1.1 (final-14) | 1.2 (final-18) | 1.3 (final-21) | 1.4 (final-23) | 1.5, revision 2 (final-24) | 1.6 (final-26) | 1.7 (final-27) |
+|---|---|---|---|---|---|---|---|---|---|
+| Clock tree power at the sustained workload | 1.1: at most 16.3 mW, half of 1.0's | 32.71 mW | 14.32 mW | 6.87 mW | 6.66 mW | 6.64 mW | 6.64 mW | 6.87 mW | 6.64 mW |
+| Block power at the sustained workload | (recorded); from 1.2 no higher than 1.1's 43.86 mW | 62.42 mW | 43.86 mW | 19.81 mW | 19.58 mW | 19.55 mW | 19.57 mW, within 0.1% of 1.4's | 19.77 mW | 19.18 mW |
+| Block power at the sensor rate, 64 rows at 332 cycles | (reported); from 1.2 at most 19.7 mW, half of 1.1's | 57.75 mW, tree 32.25 mW | 39.42 mW, tree 14.11 mW | 10.76 mW, tree 5.12 mW | 10.44 mW, tree 4.80 mW | 10.41 mW, tree 4.77 mW | 10.43 mW, within 0.2% of 1.4's | 10.66 mW, tree 5.02 mW | 10.41 mW, tree 4.86 mW |
+| Standard cells | about 31,000 as placed | **Not met**: 44,715 synthesized and 68,149 placed at `PEAKS` = 10, the smallest allowed, because the cost array, matcher and stream parser alone take about 29,000 and the transition and fanout limits, tie cells and clock tree add the rest in placement (specification, Size; `runs/size-01.rst`) | **Not met**: 44,715 synthesized, 67,411 placed | **Not met**: 39,955 counted by sign-off, 62,089 placed | **Not met**: 39,955 counted by sign-off, 56,356 placed | **Not met**: 39,955 counted by sign-off, 57,598 placed, 1,232 of them spare cells and their ties | **Not met**: 39,871 counted by sign-off, 57,598 placed, none added; 36 spare cells carry the change | **Not met**: 39,838 counted by sign-off, 57,606 placed, 1,232 of them spare cells and their ties | **Not met**: 39,996 counted by sign-off, 57,429 placed, 1,232 of them spare cells and their ties |
+| clk_core and clk_pose setup, both modes, both corners | slack >= 0 | +0.0230 ns, geometry pipeline (`recoded_b[12]` to `coordinate[12]`) | +0.0601 ns, label output (`remaining[6]` to `label_data[47]`) | +0.0129 ns, `config_address[3]` to `response_data[1]` | +0.1166 ns, matcher (`line_select[14]` to `tied_lines[2]`) | +0.0947 ns, matcher (`update_reaches[6]` to `active_second[0]`); shift times `scan_en` and capture, +6.397 ns | +0.0946 ns, the same matcher path; shift +6.397 ns; new paths: +0.853 ns at the active `REACQUIRE` register, +1.196 ns at the packet entry | +0.0774 ns, matcher (`cost[186]` to `tied_lines[2]`); shift +6.428 ns | +0.1394 ns, configuration read mux (`config_address[0]` to `response_data[27]`); shift +6.343 ns |
+| Hold and removal, both modes, both corners | slack >= 0 | hold +0.0089 ns, `plane_nz[13]` to a configuration shadow flop's scan input; removal +0.0450 ns | hold +0.0158 ns, `pass_column[13]` to a configuration shadow flop's scan input; removal +0.0048 ns in shift, `rst_core_n` to its second synchronizer stage | hold +0.0098 ns, `alive_second[20]` to a window flop's scan input; removal +0.0402 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0222 ns, `acquire_centre[88]` to a configuration shadow flop's scan input; removal +0.0454 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0280 ns, `win_centre[114]` to `held_centre[114]` in both modes; removal +0.0451 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0279 ns, the same path; removal +0.0451 ns; new paths at the fast corner: +0.180 ns at a new register's scan input, +0.181 ns at the gate interpolator's case bit | hold +0.0115 ns, a configuration shadow flop's scan input (`g_shadow[35].stored[18]` to `g_shadow[31].stored[18]`); removal +0.0289 ns in shift, `rst_pose_n` to its first synchronizer stage | hold +0.0264 ns, a matcher flop's scan input (`update_reaches[3]` to `line_peak[2]`); removal +0.0441 ns in shift, `rst_pose_n` to its first synchronizer stage |
+| Hold buffers in the final database | (reported) | 535 | 444 | 945 | 552 | 523, one on `scan_en` | 523, none added | 697 | 534 |
+| Port budgets, constraints, exceptions | per the limits | pass | pass | pass | pass | pass, `scan_en` on both clocks in shift | pass | pass | pass |
+| Row latency | <= 40 cycles | 38 cycles (`bench_row_latency`) | 38 cycles | 38 cycles | 38 cycles | 38 cycles | 38 cycles | 38 cycles | 38 cycles |
+| Row throughput | <= 332 cycles | 36 cycles (`bench_row_cycles`) | 36 cycles | 36 cycles | 36 cycles | 36 cycles | 36 cycles | 36 cycles | 34 cycles |
+| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | the same, on the frozen RTL | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches | 99.0% lines, 98.7% branches, on the patched RTL | 99.0% lines, 98.8% branches | 99.0% lines, 98.8% branches |
+| Mutants | 85% of all, 70% in control | 26 of 30, 20 of 20; of the four survivors, three are proved to change no output and one is argued (`runs/mutants-02.rst`) | the same; the fourth survivor is proved too (`runs/mutants-03.rst`) | 26 of 30, 20 of 20; survivors 17, 23, 24 and 28, all four proved (`runs/mutants-04.rst`) | the same, on the same RTL | the same, on the same RTL | 26 of 30 and 20 of 20 in control, the same four survivors | 26 of 30 and 20 of 20 in control; survivors 17, 22, 23 and 27, the same four mutants, proved again | 26 of 30 and 19 of 20 in control; survivors 17, 22, 23 and 27, and 105 in control, each proved to change no output |
+| Skew, insertion delay (slow corner, extracted wires) | 0.6 ns, 2.7 ns | clk_core 0.520 ns, 1.502 to 2.022 ns; clk_pose 0.146 ns, 1.107 to 1.254 ns | clk_core 0.472 ns, 1.653 to 2.124 ns; clk_pose 0.095 ns, 1.182 to 1.278 ns | clk_core 0.557 ns, 1.721 to 2.278 ns; clk_pose 0.170 ns, 1.083 to 1.254 ns | clk_core 0.497 ns, 1.823 to 2.321 ns; clk_pose 0.164 ns, 1.077 to 1.240 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns | clk_core 0.505 ns, 1.804 to 2.309 ns; clk_pose 0.173 ns, 1.076 to 1.249 ns | clk_core 0.592 ns, 1.921 to 2.513 ns; clk_pose 0.143 ns, 1.140 to 1.283 ns; on wires scaled to the slow corner, where the earlier columns used typical wires (final-25's database read 0.510 ns and 1.824 to 2.334 ns on typical wires, 0.507 ns and 1.918 to 2.425 ns scaled) | clk_core 0.447 ns, 2.036 to 2.483 ns; clk_pose 0.173 ns, 1.099 to 1.272 ns; on wires scaled to the slow corner |
+| Clock pin transition at the typical corner | 150 ps | pass | pass, worst 90.8 ps | pass, worst 77.3 ps | pass, worst 73.9 ps | pass, worst 74.3 ps | pass, worst 74.3 ps | pass, worst 99.6 ps | pass, worst 78 ps |
+| Clock trunks on Metal4 and Metal5 at double width | all | pass: 574 nets, no wire below Metal4 beyond one pin's access of 3.0 um, the router's patches counted | pass: 572 nets | pass: 758 nets | pass: 743 nets | pass: 740 nets | pass: 740 nets | pass: 782 nets | pass: 736 nets |
+| Utilization, outline | 52%, 1.5:1 | 52.0% routed; core 2158.56 x 1440.18 um, die 2178.72 x 1452.48 um (1.5000:1) | **Not met**: 50.0% routed on the same outline, because the tree's cells shrank by 58,700 um2 | **Not met**: 48.9% routed on the same outline | 51.9% routed; core 2063.52 x 1375.92 um, die 2083.68 x 1389.12 um (1.5000:1) | 52.5% routed with the spare cells; 1.3's core and die | 52.5% routed, 1.4's core and die | 52.6% routed, 1.3's core and die | 52.5% routed, 1.3's core and die |
+| Slew, capacitance, fanout | 0.45 ns data, 0.25 ns clock | pass, worst data slew 0.4201 ns | pass, worst data slew 0.4396 ns | pass, worst data slew 0.3839 ns | pass, worst data slew 0.4196 ns | pass, worst data slew 0.4231 ns; `scan_en` network 0.318 ns | pass, worst data slew 0.4231 ns | pass, worst data slew 0.4354 ns | pass, worst data slew 0.4356 ns |
+| IR drop | 2.5% per rail (block share 1.0%) | VDD 0.082%, VSS 0.113% at 62.42 mW | VDD 0.054%, VSS 0.059% at 43.86 mW | VDD 0.047%, VSS 0.045% at 19.81 mW | VDD 0.066%, VSS 0.057% at 19.58 mW | VDD 0.061%, VSS 0.053% at 19.55 mW | VDD 0.061%, VSS 0.053% at 19.57 mW | VDD 0.050%, VSS 0.043% at 19.77 mW | VDD 0.051%, VSS 0.045% at 19.18 mW |
+| DRC | clean | clean (the kit's deck, 862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) |
+| LVS | clean | clean (memories as the kit's black boxes) | clean | clean | clean | clean | clean | clean | clean |
+| Antennas | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| Scan shift through all 8 chains | pass | pass on the final database | pass | pass, through the gates in shift | pass, through the gates in shift | pass, through the gates in shift; 112 spare flops on none | pass, 8,219 flops; chain 4 grows to 1,143 | pass, 8,219 flops | pass, 8,219 flops |
+| No unknown control output after reset (Icarus) | pass | pass | pass | pass | pass | pass | pass, on the patched RTL | pass | pass |
+| Equivalence to the synthesized netlist and the RTL | pass | pass, and the bench passes on the final netlist | pass | pass | pass | pass, with the spare cells in the netlist | pass, against the patched RTL's netlist and the patched RTL | pass | pass |
+| Clock gate enables, setup slow and hold fast (the project's own check) | slack >= 0 | (no such check) | (no such check) | pass: 111 gates, worst setup 1.739 ns, hold 0.129 ns | pass: 111 gates, worst setup 1.438 ns, hold 0.230 ns | pass: 111 gates, worst setup 0.786 ns, hold 0.239 ns | pass: 111 gates, worst setup 0.770 ns, hold 0.240 ns | pass: 111 gates, worst setup 1.081 ns, hold 0.206 ns | pass: 112 gates, worst setup 1.095 ns, hold 0.163 ns |
+| Gate enable activity in the workload's window (the project's own check) | each gate within its bound | (no such check) | (no such check) | pass on the RTL: 111 gates | the same, on the same RTL | the same, on the same RTL | not run on the patched RTL | pass on the RTL: 111 gates | pass on the RTL: 112 gates |
+| Matcher's synthesis-only margin (the project's own check) | 2.3 ns | **Not met**: 1.176 ns on `tied_lines`, 8 of 18 register groups under | the same, on the frozen RTL | **Not met**: 1.254 ns on `line_peak`, 8 of 18 groups under | the same, on the same RTL | the same, on the same RTL | the same, on release 1.4's RTL | the same, on the same matcher RTL | the same, on the same matcher RTL |
+| Spare modules in the base layers | 1.4: every register within 200 um of a module; 9,900 to 14,900 um2 without ties | (none) | (none) | (none) | (none) | 56 modules, the farthest register at 194.2 um; 14,123 um2 and 2,439 um2 of ties; spare cell map among the views | 56 modules, 36 cells used, 860 free | 56 modules, the farthest register at 192.9 um; 14,123 um2 and 2,439 um2 of ties | 56 modules, the farthest register at 193.4 um; 14,123 um2 and 2,439 um2 of ties |
+| A spare module used in metal alone | 1.4: a trial on a routed trial database | (none) | (none) | (none) | (none) | pass: one NAND2 and one flop over a new net of 379 um, frozen base layers, routing and antennas (`runs/spare-trial-01.rst`) | pass: revision 2 itself, 36 cells, 80 nets, frozen base layers and `Via4` up (`runs/eco-reacquire-01.rst`) | not run on 1.6 | not run on 1.7 |
 
 The sensor-rate figures are sign-off's power analysis on each routed, extracted build, read between the bench's `power_start_ns` and `power_end_ns` with `signoff run signoff/mlt_tracker.window.toml --only power` and an `--out` of its own. The sign-off configuration's power stays on the sustained run, which is the IR analysis's case. For 1.0 the window was read on final-11, whose `record` check passed against 1.0's `runs/signoff.csv`, for 1.1 on final-14, and for 1.2 on final-18.
 
@@ -72,6 +74,8 @@ Release 1.5, revision 2 of 1.4's base layers: `signoff` gives SIGNOFF PASS on re
 
 Release 1.6: `signoff` gives SIGNOFF PASS on its build, `runs/final-26.rst`, and every project script passes on it: 782 clock nets above the leaf level on Metal4 and Metal5 at double width or more, skew and insertion on wires scaled to the slow corner (0.592 ns against 0.6 ns, the build's smallest margin), clock tree, clock gate, scan shift, four-state, feed point and floorplan scripts. Before the build, on the repaired RTL, the bench (13 runs, with the new sections that fail on the RTL before the repair), coverage and mutants passed in sign-off, `make mutant-proofs` proved the four survivors, and `make gate-activity` held the 111 gates to their bounds. The build was not one pass from an empty folder: its stages up to global placement are final-25's, and its scan stitch and clock sizing stages ran again after the two flow fixes that final-25 called for (`runs/final-25.rst`). The gate timing and the skew margins changed with the gates hung late: 697 hold cells where final-25 held 663, and 5.02 mW in the clock tree at the sensor rate where 1.4 takes 4.77 mW.
 
+Release 1.7: `signoff` gives SIGNOFF PASS on its build, `runs/final-27.rst`, and every project script passes on it: 736 clock nets above the leaf level on Metal4 and Metal5 at double width or more, skew and insertion on wires scaled to the slow corner (0.447 ns against 0.6 ns), clock tree, clock gate, scan shift, four-state, feed point and floorplan scripts. Before the build, on the mended RTL, the bench (15 runs in `tb/run.sh`, with pose_lead and pose_behind, which fail on release 1.6's RTL), coverage and mutants passed in sign-off, `make mutant-proofs` proved the five survivors, and `make gate-activity` held the 112 gates to their bounds. The build was not one pass from an empty folder: its first pass failed sign-off on one slow transition, and its trunk stage and the stages after it ran again after the fix that it called for (`runs/final-27.rst`).
+
 Open:
 
 - The floorplan check fails on releases 1.1 and 1.2: their routed utilization is 50.0% and 48.9%, outside the check's band of 51 to 53%, on the outline frozen at the first RTL freeze. Release 1.3, with the outline fixed again for the RTL frozen at d21d017, passes it at 51.9% (`runs/final-21.rst`), so `floorplan_utilization` has left `signoff/pending`.
@@ -82,7 +86,7 @@ Because these items stay open, the block is not signed off in full.
 
 Release 1.2 holds 945 hold cells where 1.1 holds 444. Nearly all of the new ones sit on direct copies from one gated register to another, which lost their hold muxes and are clocked about 0.2 ns apart at the fast corner, and on scan links between gated groups (`runs/final-18.rst`, read with `runs/hold_paths.tcl`). Release 1.3 orders the scan chains within the gated groups, and holds 552, of which 55 delay scan inputs where 1.2's 322 did (`runs/final-21.rst`).
 
-Four of the 30 mutants of the sign-off's mutant check survive the bench, and the check passes at 26 of 30 against its bar of 85%. On the gated RTL of release 1.2 they are survivors 17, 23, 24 and 28 of the default draw: three are release 1.1's survivors 17, 21 and 22 under new numbers, and survivor 28, the compose test in the load enable of a geometry result word held at 1, is new. Release 1.1's survivor 25 is no longer drawn, because the hold mux that it inverted is gone. `make mutant-proofs` proves that each of the four changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-04.rst`, which follows `runs/mutants-02.rst` and `runs/mutants-03.rst`).
+Four of the 30 mutants of the sign-off's mutant check survive the bench, and the check passes at 26 of 30 against its bar of 85%, and one of the 20 control mutants, so that check passes at 19 of 20 against its bar of 70%. On the RTL of release 1.7 they are survivors 17, 22, 23 and 27 of the default draw, the same four mutants as in releases 1.2 to 1.6 under today's numbers (`runs/mutants-04.rst`), and control survivor 105, the sum register of the geometry pipeline loaded in every cycle. Survivor 105 is new with the 12-cycle pipeline: every read of the sum now falls in the cycle after it loads, where 1.6's middle registers read it two cycles later. `make mutant-proofs` proves that each of the five changes no output, so no test at the ports can catch them, and shows that each proof fails on a changed design (`runs/mutants-05.rst`).
 
 ## Releases
 
@@ -114,7 +118,7 @@ Release 1.6's build, final-26, gave SIGNOFF PASS with `RECORD=1`, and every scri
 
 ## RTL freeze
 
-Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Releases 1.2 and 1.3 are built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. Release 1.3 changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. Release 1.6 changes the RTL again, for the tests that fail on release 1.5's RTL at the pose port and the frame marker (`runs/pose-marker-01.rst`), and brings revision 2's registers into it. It keeps release 1.3's outline, because its routed design fills it to 52.6%, inside the floorplan check's band of 51 to 53%. A later RTL change needs a reason from a report, a review or a failing test, and an outline checked against it.
+Releases 1.0 and 1.1 were built from the RTL frozen at commit a50e110 ("Select the matcher's third-cycle lines by pairwise compare ..."). Releases 1.2 and 1.3 are built from the RTL frozen again at commit d21d017 ("Gate the registers by the activity of the row ..."), the last commit that changed `rtl/`. Its reason is a report: the sensor-rate power of release 1.1, split by unit in `runs/gating-01.rst`, in which the free registers and their clock tree take 34.3 of the block's 39.4 mW while a row's work takes 36 of its 332 cycles. The change is limited to clocking: clock gates, their enables, and the hold muxes of the registers that moved behind a gate. No function, port, cycle, latency or reset behaviour changes, the locked bench passes unchanged, and `make port-trace` shows every port of every bench run identical, cycle by cycle, to release 1.1's RTL. Release 1.3 changes no RTL, and builds the synthesized netlist of release 1.2. Its outline is now fixed for the RTL frozen at d21d017. The outline fixed at the first freeze came from release 1.0's cell estimate, and after release 1.1's tree and release 1.2's gating the routed design filled only 48.9% of it. Release 1.3 also stops adding cells that the block does not need (shared tie cells, and scan chains ordered within clock gate groups), measured the growth from the synthesized to the routed cell area again, and derived the core at 52% from it. The outline is stated in the specification (Floorplan), with its calculation, and is fixed in `flow/mlt_tracker/setup.tcl`. Release 1.6 changes the RTL again, for the tests that fail on release 1.5's RTL at the pose port and the frame marker (`runs/pose-marker-01.rst`), and brings revision 2's registers into it. It keeps release 1.3's outline, because its routed design fills it to 52.6%, inside the floorplan check's band of 51 to 53%. Release 1.7 changes the RTL again, for the tests that fail on release 1.6's RTL when a pose's composition is under way at the frame marker (`runs/pose-marker-02.rst`), in the track sequencer, the geometry pipeline and its reciprocal. It keeps the same outline, which its routed design fills to 52.5%. A later RTL change needs a reason from a report, a review or a failing test, and an outline checked against it.
 
 ## Using the repository
 
@@ -135,7 +139,7 @@ You need the machine's installed tools, each as named here, with no package repl
 | `make gate-activity` | Each clock gate's enable-high fraction in the workload's window on the RTL, against its bound (`scripts/activity/gate_bounds.tsv`) |
 | `make port-trace` | Every port of every bench run, cycle by cycle, against release 1.1's RTL (commit ad54aed, taken from the repository's history). It showed that release 1.2's gating changed no port, and it runs at commit a6d34e2; the RTL of release 1.6 changes the pose port's and the frame marker's behaviour, so its ports differ from 1.1's |
 | `flow/mlt_tracker/spare_trial.sh ROUTED_ODB FOLDER` | On a copy of a routed database in its own folder, uses one spare NAND2 and one spare flop in metal alone, routes only the changed nets, and signs off frozen base layers, routing and antennas (`signoff/mlt_tracker.spare_trial.toml`); never part of the build |
-| `make mutant-proofs` | Proofs that the four mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
+| `make mutant-proofs` | Proofs that the five mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
 
 Release 1.5's metal change, which the layout of release 1.6 no longer needs, stays in the repository outside the build and CI: the patch and digest in `eco/reacquire/`, the make rules in `flow/reacquire.mk` (`make reacquire`, `reacquire-check`, `reacquire-views`, `reacquire-port-trace` and the rest), the scripts `flow/mlt_tracker/eco_reacquire.sh`, `eco_reacquire.tcl` and `eco_route.tcl`, and the sign-off configurations `signoff/mlt_tracker.reacquire.toml` and `signoff/mlt_tracker.reacquire.window.toml`. They apply to release 1.4's sources and database and run at commit cb3a6ef, whose Makefile includes the rules.
 

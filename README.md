@@ -99,6 +99,7 @@ Four of the 30 mutants of the sign-off's mutant check survive the bench, and the
 | 1.4 | 3f77b8a | `runs/final-23.rst`, a build of commit bdbd732 from an empty build folder whose trunk stage and later stages ran again at the same flow inputs as 3f77b8a (commit 6ba290e) | Spare cells in the base layers, the scan enable network timed in the shift mode, and the clock stage's repair reading what its report reads |
 | 1.5 | cb3a6ef | `runs/eco-reacquire-01.rst` (final-24): release 1.4 rebuilt from an empty build folder at e16f071, whose flow inputs are 3f77b8a's, and revision 2 made and signed off on it at f643e2a | Revision 2 of release 1.4's base layers, in metal alone: the reacquire bit of `LINE_ENABLE` and `ID` 0x4D4C5402 |
 | 1.6 | e1a11e3 | `runs/final-26.rst`: commit 673baa9 built on final-25's placement, whose stages up to global placement ran from an empty build folder at 92871c1 with the same inputs | A new layout with the pose port and the frame marker repaired and revision 2's function in the RTL |
+| 1.7 | 5e2f9a7 | `runs/final-27.rst`: commit 82fd765 built from an empty build folder, with the trunk stage and the stages after it run again at 7ece318 | A new layout with the frame marker's pose mended: a marker waits for the composition of the pose taken before it, and the geometry pipeline accepts an operation every 12 cycles |
 
 The repository holds no tag; the table names each release's commit. A release is cut as 1.0 was: a clean `make signoff THREADS=12 RECORD=1` from an empty build folder, then `runs/signoff.csv`, the run record and the documents in a commit that changes no flow input, and at that commit, on the same build, `make signoff` rebuilding no stage with SIGNOFF PASS, and `signoff run signoff/mlt_tracker.toml --release` with SIGNOFF PASS and `record` passing.
 
@@ -115,6 +116,8 @@ Release 1.4's build, final-23, gave SIGNOFF PASS with `RECORD=1`, and every scri
 Release 1.5's build, final-24, ran in three make runs on one build folder. At e16f071 `make signoff THREADS=12` rebuilt release 1.4 from an empty build folder and an empty home in one pass and gave SIGNOFF PASS with `record` passing against release 1.4's figures. At a2c4da3 `make signoff THREADS=12 RECORD=1` rebuilt no release 1.4 stage, made the change and its views, and stopped at a byte comparison of the two LEF views, which hold the same pins in another order. At f643e2a, which compares them pin by pin and changes no stage input, the same command gave SIGNOFF PASS on both configurations (30 checks for revision 2 and 29 for release 1.4, each with the full DRC deck of 862 rules) and every script passed on both. The release commit records the figures and documents and changes no flow input. Commit cb3a6ef recorded the figures and documents and changed nothing that a flow stage reads. At cb3a6ef, on the same build, `make signoff THREADS=12` rebuilt no stage, every script passed on both databases, and sign-off gave SIGNOFF PASS with `record` passing on release 1.4's configuration (30 checks) and on revision 2's (31 checks, the full DRC deck among them). The release run, `signoff run signoff/mlt_tracker.reacquire.toml --release -j 6` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (31 checks), and left the kit's extra DRC rules out as for the earlier releases. The hand-off views of revision 2 are those that `make reacquire-views` wrote into `build/reacquire/views` from that build.
 
 Release 1.6's build, final-26, gave SIGNOFF PASS with `RECORD=1`, and every script passed. Its stages up to global placement are final-25's, built from an empty build folder at 92871c1 with the same inputs, and its scan stitch and clock sizing stages ran again at 744955a and 673baa9 after the two flow fixes that final-25 called for, so it is not a single clean pass (`runs/final-25.rst`, `runs/final-26.rst`). Commit e1a11e3 recorded its figures and documents and changed nothing that a flow stage reads. At e1a11e3, on the same build, `make signoff THREADS=12` rebuilt no stage (no "inputs of" line), every script passed, and sign-off gave SIGNOFF PASS with `record` passing (30 checks, the full DRC deck of 862 rules among them). The release run, `signoff run signoff/mlt_tracker.toml --release -j 4` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (30 checks), and left the kit's extra DRC rules out as for the earlier releases. CI passed on a fresh clone of e1a11e3 in 810 s. The hand-off views of 1.6 are those that `make views` wrote from that build.
+
+Release 1.7's build, final-27, gave SIGNOFF PASS with `RECORD=1`, and every script passed. Its first pass built 82fd765 from an empty build folder and an empty home in one run and failed sign-off on one slow transition, and its trunk stage and the stages after it ran again at 7ece318 after the fix that the failure called for, so it is not a single clean pass (`runs/final-27.rst`). Commit 5e2f9a7 recorded its figures and documents and changed nothing that a flow stage reads. At 5e2f9a7, on the same build, `make signoff THREADS=10 RECORD=1` rebuilt no stage (no "inputs of" line), every script passed, sign-off gave SIGNOFF PASS (29 checks, the full DRC deck of 862 rules among them), and the figures that it wrote equal the committed `runs/signoff.csv`. The release run, `signoff run signoff/mlt_tracker.toml --release -j 4` with an `--out` of its own, ran beside it and gave SIGNOFF PASS with `record` passing (30 checks), and left the kit's extra DRC rules out as for the earlier releases. CI passed on a fresh clone of 5e2f9a7 in 743 s. The hand-off views of 1.7 are those that `make views` wrote from that build.
 
 ## RTL freeze
 
@@ -141,7 +144,7 @@ You need the machine's installed tools, each as named here, with no package repl
 | `flow/mlt_tracker/spare_trial.sh ROUTED_ODB FOLDER` | On a copy of a routed database in its own folder, uses one spare NAND2 and one spare flop in metal alone, routes only the changed nets, and signs off frozen base layers, routing and antennas (`signoff/mlt_tracker.spare_trial.toml`); never part of the build |
 | `make mutant-proofs` | Proofs that the five mutants which the bench cannot catch change no output, each followed by a run on a changed design that must fail |
 
-Release 1.5's metal change, which the layout of release 1.6 no longer needs, stays in the repository outside the build and CI: the patch and digest in `eco/reacquire/`, the make rules in `flow/reacquire.mk` (`make reacquire`, `reacquire-check`, `reacquire-views`, `reacquire-port-trace` and the rest), the scripts `flow/mlt_tracker/eco_reacquire.sh`, `eco_reacquire.tcl` and `eco_route.tcl`, and the sign-off configurations `signoff/mlt_tracker.reacquire.toml` and `signoff/mlt_tracker.reacquire.window.toml`. They apply to release 1.4's sources and database and run at commit cb3a6ef, whose Makefile includes the rules.
+Release 1.5's metal change, which the layouts of releases 1.6 and 1.7 no longer need, stays in the repository outside the build and CI: the patch and digest in `eco/reacquire/`, the make rules in `flow/reacquire.mk` (`make reacquire`, `reacquire-check`, `reacquire-views`, `reacquire-port-trace` and the rest), the scripts `flow/mlt_tracker/eco_reacquire.sh`, `eco_reacquire.tcl` and `eco_route.tcl`, and the sign-off configurations `signoff/mlt_tracker.reacquire.toml` and `signoff/mlt_tracker.reacquire.window.toml`. They apply to release 1.4's sources and database and run at commit cb3a6ef, whose Makefile includes the rules.
 
 The test command is `make check`.
 
